@@ -1,0 +1,710 @@
+=========================================
+Mammoth-CTE specification
+=========================================
+
+Mammoth-CTE is the compressed-memory translation engine of a CXL memory
+expander. The expander compresses each 64-byte host line into one to four
+16-byte sectors and keeps the sectors of 128 lines in one 4 KiB device set.
+The engine takes host line requests from the CXL.mem transaction layer and
+turns them into sector commands for eight DDR5 subchannels, keeping the
+placement metadata (where each line lives and which sectors are used) in its
+own caches, backed by a metadata memory reached over two ports.
+
+The top level, ``mammoth_cte``, holds a request distributor, a metadata
+crossbar, the command port registers, the root clock gates and a ring node.
+It places one hardened partition, ``cte_slice``, eight times. Slice *i*
+serves DDR5 subchannel *i*. The design runs at 850 MHz (1.176 ns) on
+``core_clk`` in ASAP7, with a 100 MHz management ring on ``ring_clk``.
+
+The statement of work gives the targets, and the plan gives names, the
+floorplan and the clocks. This page is the specification that the RTL, the
+reference model and the testbench follow. Where it departs from the plan, the
+departure and its reason are in the design review table (doc/design_review.rst).
+
+.. contents::
+   :local:
+   :depth: 1
+
+Address map
+===========
+
+A host request carries a 40-bit line address ``A[39:0]``. We use these
+fields.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - name
+     - definition
+     - use
+   * - page ``P``
+     - ``A[39:6]``, 34 bits
+     - 64 lines of 64 bytes
+   * - line in page ``a``
+     - ``A[5:0]``
+     - selects the hint nibble
+   * - slice ``s``
+     - ``P[2:0] ^ fold3(P[33:4])``
+     - subchannel and slice that own the page
+   * - device set ``D``
+     - ``P[33:4]``, 30 bits
+     - the 4 KiB set that holds the lines of pages ``P`` and ``P ^ 8``
+   * - line in set ``n``
+     - ``{P[3], A[5:0]}``, 7 bits
+     - picks the candidates
+   * - local page ``LP``
+     - ``P[33:3]``, 31 bits
+     - key of the page's hint entry
+
+``fold3(x)`` is the XOR of the ten 3-bit groups ``x[3k+2:3k]`` of the 30-bit
+value. The slice hash leaves out ``P[3]``, so the two buddy pages ``P`` and
+``P ^ 8`` that share device set ``D`` always land in the same slice. The plan
+folded ``P[33:3]``, which sent buddies to neighbouring slices and left every
+set half empty (see the design review table).
+
+Candidates
+----------
+
+Each line has four candidate start sectors in its set. With
+``x = {3'b000, D[29:0], n[6:0]}`` (40 bits), ``fold8(v)`` the XOR of the five
+bytes of a 40-bit value and ``rotl(v, r)`` a 40-bit rotate left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - candidate
+     - start sector
+   * - ``c0`` (home)
+     - ``{n, 1'b0}``
+   * - ``c1``
+     - ``fold8(x) ^ 8'h5B``
+   * - ``c2``
+     - ``fold8(rotl(x, 11)) ^ 8'hA7``
+   * - ``c3``
+     - ``fold8(rotl(x, 23)) ^ 8'h3D``
+
+A line of ``len`` sectors (1 to 4) at start ``c`` occupies sectors ``c`` to
+``c + len - 1`` modulo 256. We call this the line's window. Sector numbers
+wrap modulo 256 within the set everywhere: at the command port, in the fit
+unit, in the in-flight table and in the displacement controller. For example a
+four-sector line at 254 holds 254, 255, 0 and 1. Candidates of one line may
+coincide; they are still tried in index order.
+
+Metadata
+========
+
+Hint entry
+    One per page, 256 bits. Line ``a`` of the page has the nibble at bits
+    ``[4a+3:4a]``: bits ``[1:0]`` are its way (the candidate in use) and bits
+    ``[3:2]`` its length minus one.
+
+Occupancy vector
+    One per device set, 256 bits. Bit ``i`` is set when sector ``i`` belongs
+    to some line.
+
+Initial state
+    Every line sits at its home ``c0`` with one sector. All hint nibbles are
+    zero and every occupancy vector has its even bits set
+    (``0x5555...5555``). The metadata memory starts this way, so the caches
+    and the memory are consistent from the first request.
+
+The two buddy pages of a set own its 128 lines, so every line has a window
+at all times and the windows of one set never overlap.
+
+Metadata memory layout
+----------------------
+
+The metadata memory holds 128-bit words. A slice addresses a word with a
+33-bit address ``{kind, key[30:0], half}``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - key
+     - half 0
+     - half 1
+   * - 0, occupancy
+     - ``{1'b0, D}``
+     - sectors 0 to 127 (bit ``i`` is sector ``i``)
+     - sectors 128 to 255
+   * - 1, hint
+     - ``LP``
+     - lines 0 to 31 (nibble of line ``a`` at ``[4a+3:4a]``)
+     - lines 32 to 63 (line ``a`` at ``[4(a-32)+3:4(a-32)]``)
+
+The top prefixes the slice number: ``md{j}_req_addr = {s, addr}``. Entry
+``key`` uses metadata port ``key[0]``, so both words of one entry always go
+through the same port, and each port keeps the order of its requests.
+
+Operation
+=========
+
+Requests
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``req_op``
+     - request
+     - meaning
+   * - 0
+     - READ
+     - read line ``A``; ``req_size`` is ignored
+   * - 1
+     - WRITE
+     - write line ``A`` compressed to ``req_size + 1`` sectors
+   * - 2, 3
+     - reserved
+     - treated as READ
+
+Commands
+--------
+
+Each slice issues commands on its own command port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``cmd_op``
+     - command
+     - ``cmd_addr``
+     - ``cmd_len``
+     - ``cmd_dst``
+     - ``cmd_id``
+   * - 0
+     - READ
+     - ``{D, start}``
+     - length - 1
+     - 0
+     - in-flight table entry, ``{epoch, entry[4:0]}``
+   * - 1
+     - WRITE
+     - ``{D, new start}``
+     - new length - 1
+     - 0
+     - 0
+   * - 2
+     - MOVE
+     - ``{D, source start}``
+     - length - 1
+     - destination start
+     - 0
+   * - 3
+     - REJECT
+     - ``{D, start}`` of the line's unchanged window
+     - its length - 1
+     - 0
+     - 0
+
+``cmd_tag`` is the request's tag. A MOVE carries the tag of the WRITE that
+caused it.
+
+Read
+    The slice looks up the page's hint and issues READ at ``{D, c_way}`` with
+    the line's length. The READ takes an in-flight table entry until
+    ``cmd_done`` returns its id.
+
+Write
+    The slice clears the line's own window in the set's vector, then picks the
+    lowest-index candidate whose window of the new length is free. It sets the
+    window, writes the new nibble (way and length) and issues WRITE. If no
+    candidate is free, the displacement controller takes over.
+
+Fit rule and border flags
+-------------------------
+
+The fit unit works from the vector register, which holds the vector of the
+set being written. In one cycle it clears the old window, extracts the four
+candidate windows, computes each candidate's free flag and border flag, picks,
+sets the new window and writes the vector register back. A candidate window
+borders an occupied sector when sector ``c - 1`` or sector ``c + len`` (modulo
+256) is set after the old window is cleared.
+
+The base rule picks the lowest-index free candidate. Every placement whose
+chosen window borders an occupied sector increments ``BORDER_COUNT`` on the
+ring, for the customer's fragmentation study. The change order will pick,
+under a new ring bit, the lowest-index free candidate that borders an occupied
+sector, falling back to the base rule. The pick is a cone of its own
+(``cte_fit_pick``) so that the change order replaces only that cone.
+
+Back-to-back writes to one set use the vector register directly. The fit
+loop (vector register, clear, extract, pick, set, vector register) is the
+slice's critical path and must close with at least 100 ps of setup slack at
+the slow corner, because the change order adds about 80 ps inside it.
+
+Displacement
+------------
+
+When no candidate of line ``L`` (new length ``len``) is free, the displacement
+controller tries to make one free by moving at most two other lines of the
+set. It needs the hint entries of both buddy pages; if the buddy page's entry
+is not cached, the write waits in the replay queue for it (see Misses). The
+steps are:
+
+1. Let ``V'`` be the set's vector with ``L``'s old window cleared.
+2. For candidate ``k`` = 0, 1, 2, 3 of ``L``: find the blockers, the lines of
+   the set other than ``L`` whose windows overlap window ``(c_k, len)``.
+   Skip ``k`` when there are more than two.
+3. Otherwise build ``V''`` from ``V'`` by clearing the blockers' windows and
+   setting ``L``'s window at ``c_k``. Take the blockers in increasing ``n``.
+   For each, find its lowest-index candidate whose window (with the blocker's
+   own length) is free in ``V''``, and set it in ``V''``. If every blocker
+   finds one, ``k`` succeeds.
+4. On success the slice issues one MOVE per blocker, in increasing ``n``,
+   then the WRITE of ``L`` at ``c_k``. The vector becomes ``V''`` and the
+   hints of the blockers and of ``L`` are updated.
+5. If no ``k`` succeeds, the slice issues REJECT. The line keeps its old
+   window, length and hint, and the vector is unchanged. The sticky
+   placement-failure status is set with the line address, and
+   ``FAIL_COUNT`` increments.
+
+A MOVE is issued only when no outstanding READ in the in-flight table
+overlaps its source or its destination window in the same device set; the
+controller waits for those READs' ``cmd_done``. Firmware keeps sets below
+the fill at which this fails, so REJECT is an error outcome.
+
+Command port contract
+---------------------
+
+The subchannel keeps issue order between any two commands to overlapping
+sectors of one set, with one exception: its copy engine may execute a MOVE
+ahead of an earlier READ. Commands to sectors that do not overlap may execute
+in any order. So the only ordering that the slice enforces by itself is
+MOVE behind overlapping READs, through the in-flight table. WRITEs, MOVEs and
+REJECTs take no table entry. ``cmd_done_valid`` with ``cmd_done_id`` completes
+one READ; a completion whose id matches no outstanding READ, or carries the
+other epoch, is dropped. The environment returns every completion within
+256 cycles of its READ's transfer.
+
+Request order
+-------------
+
+Within a slice, commands for requests to one page, or to one device set, are
+issued in request order. Requests to other pages and sets may pass each
+other: a hit passes requests waiting in the replay queue. Across slices there
+is no order. A MOVE follows the request that caused it and precedes its
+WRITE.
+
+Every request sees the newest metadata. A request that is looked up before a
+write or displacement ahead of it updates its line's hint takes the new hint;
+the slice compares every request between lookup and issue with every hint
+update made after its lookup, and refetches the request from its input queue
+when they meet. Two cases that this rule covers:
+
+* Line ``L`` is at sector 20. Writes W1(L), W2(M), W3(L) arrive back to back
+  in one set. W1 moves ``L`` to 90-93 and frees 20, W2 places ``M`` at 20.
+  W3 must clear 90-93, not 20.
+* A READ just behind a write that displaced its line reads the line at its
+  new place.
+
+Misses and the replay queue
+---------------------------
+
+Each slice caches 128 sets x 2 ways of hint entries (indexed by ``P[9:3]``,
+tag ``P[33:10]``) and 128 sets x 2 ways of occupancy vectors (indexed by
+``P[10:4]``, tag ``P[33:11]``). A READ needs its page's hint entry. A WRITE
+needs its page's hint entry and its set's occupancy vector, and, only when it
+must displace, the buddy page's hint entry.
+
+A request that misses goes to the replay queue (four entries, in order) and
+later requests pass it when they hit. These rules keep order and progress:
+
+* A request joins the replay queue behind any queued request to the same page
+  or the same device set, whether or not a fill is still pending. It leaves
+  the queue only when its command has been issued. (Without this, a READ that
+  arrives just after the fill of an earlier WRITE to its line would pass the
+  WRITE and read stale data.)
+* The miss handler serves the head of the queue alone. It fetches each entry
+  that the head lacks, evicting the least recently used way of that set, and
+  pins the filled way until the head's command is issued. A pinned way is
+  never a victim. The head needs at most one entry of any set, so a victim
+  always exists, and no other miss can evict the head's entries.
+* Before a way is evicted, its newest contents are assembled: buffered hint
+  words and the vector register are merged into the write-back, and those
+  copies are invalidated before the fill is written.
+* The head is then replayed through the lookup stage ahead of new requests.
+* When the replay queue is full and another request must join, that request
+  and the ones behind it are refetched from the input queue later.
+
+Hits are not held up by a miss: with one page missing in slice 5, hits to
+other pages in slice 5 keep their 9-cycle latency.
+
+Metadata transfers
+------------------
+
+An entry is two 128-bit words. A fetch is two read requests (half 0, then
+half 1); a write-back is two write requests and has no response. Write-backs
+are posted: the slice never fetches an entry whose write-back has not yet
+been accepted, and because both go through one in-order port, the fetch
+returns the written data. ``md_req_id`` is ``{epoch, slot, half}`` for a
+fetch (two fill slots) and ``{epoch, 2'b00}`` for a write-back. The top
+prefixes the slice number. The metadata memory answers every fetch within
+256 cycles; responses may come back on both ports for one slice in the same
+cycle, and the top's response path has back-pressure for that case.
+
+Slice pipeline
+==============
+
+Edge 0 is the edge at which the top's request port transfers a request. A
+hit READ that finds no earlier request waiting in its slice and a ready
+command port takes these stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - work
+   * - 0
+     - top input
+     - request register at the west edge
+   * - 1
+     - distribute
+     - slice select, credit check, broadcast register; the slice's root
+       clock enable is raised in the same cycle
+   * - 2
+     - slice queue
+     - entry written into the slice input queue (6 entries, credit flow)
+   * - 3
+     - lookup
+     - hashes, T0 and T1 reads, both ways' hint words read
+   * - 4
+     - resolve
+     - tag compare, way select, hint nibble (newest copy)
+   * - 5
+     - issue
+     - start select, sector address, table allocate and compare
+   * - 6
+     - slice out
+     - command output register
+   * - 7
+     - top out
+     - command register in the spine; the command is at the port
+
+The limit is 9 cycles from the request transfer to the cycle in which
+``cmd{i}_valid`` is first high, so two stages are spare. The testbench
+asserts the limit on isolated hit reads and reports the worst case under
+load. A WRITE adds the vector load when the vector register holds another
+set (write back two words, read two) and the fit stage.
+
+The slice input queue returns a ``req_credit`` pulse for each entry that it
+frees. The top starts with six credits per slice. With the credit loop under
+six cycles, one slice alone can take one request per cycle.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - contents
+   * - ``u_mem0`` .. ``u_mem3``
+     - fakeram_256x128
+     - words 0-127: occupancy vectors, words 128-255: hint entries.
+       ``u_memK`` holds way ``K/2``, half ``K%2``.
+   * - ``u_tag0``
+     - fakeram7_128x64
+     - occupancy tags, way 0 in bits 31:0 and way 1 in bits 63:32
+   * - ``u_tag1``
+     - fakeram7_128x64
+     - hint tags, the same layout
+
+Valid, dirty and LRU bits are flip-flops. The macros are single port with no
+write mask; a tag write is a read-modify-write. One scheduler grants each
+macro one access per cycle in this order: fill writes, write-backs of evicted
+vector and hint words, request reads. Updates never go straight to a macro.
+The 256-bit vector register holds the active set's vector, and a hint word
+buffer of four 128-bit words in flip-flops holds the words of recent
+lookups. Every lookup takes the newest copy of its word, every write merges
+its nibble into the buffered word, and a word goes back to its macro only
+when it is evicted from the buffer or its entry is evicted or flushed. A
+run of writes to one page therefore costs no macro access beyond the first
+lookup, and a read just after a write of its line sees the new hint.
+
+The SRAM wrappers contain the kit's macros. The kit's fakeram_256x128 model
+ORs each write into the stored word and fakeram7_128x64 ships no model, so the
+project has plain models of both (a write stores the word; a read returns
+the word as it was before a write in the same cycle; the output holds when
+``ce_in`` is low).
+
+In-flight table
+---------------
+
+``IFT_DEPTH`` entries (16). Each holds the device set, start and length of an
+outstanding READ and its epoch. An entry is allocated at issue and freed by
+its ``cmd_done``. The id is ``{epoch, entry}``. A READ that finds the table
+full waits. At one request in eight per slice and completions at 128 cycles
+(150 ns), 16 entries cover the latency; depths of 8 to 24 were acceptable in
+the plan, and the depth is set from the first synthesis.
+
+Top
+===
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - work
+   * - request input and distributor
+     - input register with ``req_ready`` from a register, slice select,
+       per-slice credits (6), broadcast register along the spine, in order
+       (a request whose slice has no credit holds the link)
+   * - root clock gates
+     - one ``cte_clock_gate`` per slice; enable is a request launched to the
+       slice in the last four cycles, the slice's ``busy``, reset of either
+       domain and its pipeline, or the synchronized ``ring_wake``
+   * - metadata crossbar
+     - four column nodes, each serving the slice above and below, with a
+       lane per port and registered hops east to the two port registers; a
+       weighted round robin gives each source its share (a node's west lane
+       carries the traffic of all slices west of it); responses routed back
+       by ``md_rsp_id[5:3]`` with back-pressure
+   * - command registers
+     - one output and one done register set per port, beside the slice's pins
+   * - ring node, reset synchronizers
+     - top configuration, reset synchronizers for both domains
+
+A slice's ``busy`` is high while anything is in its input queue, pipeline,
+replay queue, miss handler or displacement controller, while its in-flight
+table or a fetch is outstanding, while a FLUSH runs, while a metadata write
+waits to be accepted, while a command waits at its port, and while a status
+change has not yet been taken by the ring snapshot. So a completion or fill
+never reaches a stopped slice, and a FLUSH or status update always finishes.
+With no requests every root gate closes once its ``busy`` falls, and register
+banks inside the slices have their own clock gates. Idle power is then the
+top's free-running registers, the clock trunk and leakage, which must be at
+most 15% of the full-load standard-cell power.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode func
+     - mode shift
+   * - ``core_clk``
+     - 1.176 ns
+     - 10 ns
+   * - ``ring_clk``
+     - 10 ns, asynchronous to ``core_clk``
+     - 10 ns
+
+In mode ``shift``, ``scan_en`` is 1. Uncertainty is 35 ps for setup and
+8 ps for hold, with 5% on-chip variation. Setup is signed off at the slow
+corner (SS, 0.63 V, 100 C) and hold at the slow and fast corners.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are asynchronous at the top pins. Each is
+synchronized at the top and reaches the slices as a synchronous reset,
+because ASAP7 scan flops have no asynchronous reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+     - keeps
+   * - ``core_rst_n`` alone
+     - 16 ``core_clk`` cycles
+     - queues, pipelines, caches (valid and dirty bits, so cached metadata is
+       discarded), in-flight table, credits, crossbar, command registers
+     - configuration, status, counters; flips the epoch
+   * - ``ring_rst_n`` alone
+     - 4 ``ring_clk`` cycles, with ``core_clk`` running
+     - ring nodes, ring registers, the core copies of the configuration
+       with their synchronizers and edge registers, status and counters,
+       the epoch
+     - everything on ``core_clk`` else
+   * - both
+     - both lengths
+     - everything
+     -
+
+A core reset alone discards cached metadata, including dirty entries, so a
+planned core reset is preceded by the ring's FLUSH command. The core copy of
+the configuration is reset by ``ring_rst_n`` synchronized into ``core_clk``,
+never by ``core_rst_n``, so the configuration in force after any sequence of
+writes and resets is the last one written since the last ring reset.
+
+No port accepts a transfer while the logic behind it is in reset:
+``req_ready``, ``md{j}_rsp_ready`` and the command valids are low, and
+``cmd{i}_done_valid`` and ``ring_in_valid`` are ignored. After a core reset
+the top keeps ``req_ready`` low for a drain window of 256 cycles. Every
+completion and metadata response for work issued before the reset arrives
+within that window (each is due within 256 cycles of its request, and a
+response held during the reset is taken as soon as it ends), and is dropped.
+So no old completion or response can meet an id reused after the reset, even
+after two resets in a row that bring the epoch back to its old value, and an
+outstanding READ from before the reset cannot be passed by a MOVE issued
+after it. The epoch bit in every id is kept as a second guard.
+
+Ring
+====
+
+The ring is a 16-bit daisy chain on ``ring_clk``: west pins, top node,
+slices 0 to 3, slices 7 to 4, back to the west pins. Each node passes each
+word through one register. A transaction is a frame of two words on
+consecutive cycles with ``ring_*_valid`` high: a header and a data word. The
+first valid word after a cycle without valid is a header, so the master
+leaves at least one idle cycle between frames.
+
+.. list-table::
+   :header-rows: 1
+
+   * - header bits
+     - field
+   * - 15:14
+     - op: 0 none, 1 read, 2 write, 3 reserved
+   * - 13:10
+     - hop count
+   * - 9:4
+     - register
+   * - 3
+     - done
+   * - 2:0
+     - zero
+
+A node that sees a read or write header with done clear and hop count zero
+is the target: a write loads the data word into the register, and a read
+replaces the data word with the register's value. It then sets done. Any
+other node decrements the hop count of a header with done clear. Frames
+leave the ring with done set when a node took them. Hop 0 is the top node,
+hops 1 to 4 are slices 0 to 3, hops 5 to 8 are slices 7 to 4.
+
+Slice registers
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reg
+     - name
+     - access
+     - contents
+   * - 0
+     - ID
+     - read
+     - ``16'h534C``
+   * - 1
+     - CTRL
+     - read/write
+     - bit 0 is reserved for the change order's fit rule (reads 0 in the
+       base); bit 1 COUNT_EN enables ``BORDER_COUNT`` (reset value 1);
+       other bits reserved, read 0
+   * - 2
+     - CMD
+     - write
+     - bit 0 FLUSH, bit 1 clear the placement-failure status and counters
+   * - 3
+     - STATUS
+     - read
+     - bit 0 placement failure (sticky), bit 1 FLUSH running, bit 2 busy
+   * - 4, 5, 6
+     - FAIL_ADDR
+     - read
+     - address of the last failed placement, bits 15:0, 31:16 and 39:32
+   * - 7
+     - FAIL_COUNT
+     - read
+     - placements that failed (saturating)
+   * - 8
+     - BORDER_COUNT
+     - read
+     - placements whose window borders an occupied sector (wrapping)
+
+Unlisted registers read 0 and ignore writes.
+
+The top node has ID (reg 0, ``16'h4354``) and SCRATCH (reg 1, read/write).
+
+Crossings
+---------
+
+Ring to core: CTRL and CMD are held in the ring domain and qualified by a
+toggle. A write flips the toggle; the core side synchronizes the toggle, and
+its edge loads the held word into the core copy (a CMD write then acts once).
+Core to ring: the status is carried by a snapshot handshake. The ring side
+asks for a snapshot whenever the previous one has arrived; the core side
+captures the status into a held register and answers with a toggle. A
+status read returns a snapshot taken at most 12 ``ring_clk`` cycles earlier
+while the core clock runs, and the slice stays busy until every status change
+has been captured.
+
+A slice raises ``ring_wake`` from the ring domain while a CTRL or CMD
+transfer has not been taken by the core side; the top synchronizes it into
+that slice's gate enable.
+
+FLUSH
+-----
+
+A FLUSH stops the slice from taking new requests from its input queue, lets
+the requests already in the pipeline, replay queue and displacement
+controller finish, then writes back every dirty hint entry and occupancy
+vector (merging the buffered words and the vector register first) and marks
+them clean. Entries stay valid. STATUS bit 1 is high until the last
+write-back has been accepted; requests then resume.
+
+Scan
+====
+
+Each slice has four ``core_clk`` chains and one ``ring_clk`` chain. At the
+top each chain runs through the top's own segment and then slices 0 to 7, at
+``scan_in[4:0]`` and ``scan_out[4:0]``, with index 4 for the ring domain.
+Flops are swapped to SDFH and stitched by location after placement. Clock
+gates are ICGx1 with SE on ``scan_en``. No chain ends on a synchronizer's
+first stage.
+
+Sizes and margins
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - derivation
+   * - register-to-register budget
+     - 1,045 ps
+     - 1,176 ps less 35 ps uncertainty, 69 ps SDFH clock-to-output and
+       25 ps setup, before 5% derate
+   * - fit loop
+     - at most 945 ps
+     - 100 ps of slack kept for the change order
+   * - SRAM read to resolve register
+     - 240 ps macro output plus tag compare and way select
+     - typical view with 10% derate
+   * - hint-hit read latency
+     - 7 cycles of 9
+     - pipeline table above
+   * - in-flight table
+     - 16 entries
+     - one READ in eight per slice at 128 cycles of completion latency
+   * - slice input queue
+     - 6 entries
+     - credit loop under 6 cycles
+   * - replay queue
+     - 4 entries
+     - one miss handler, two fill slots
+
+Floorplan and clocking
+======================
+
+The slice is near-square, about 140 um on a side at 52% starting
+utilization. The four big macros stand in an 84 um band along the north edge
+with the tag macros stacked in the central region, and all ports lie on the
+south edge, which faces the spine. North-row copies are placed R0 and
+south-row copies MX. The top is about 616 by 336 um with 12 um channels.
+The core clock runs from the west pin to the spine's midpoint and is balanced
+to the eight root gates and the top's registers; the top's registers are
+balanced to the slice registers' clock arrival, taken from the slice's timing
+view at each corner. SRAM clock pins hang on leaves of their own. The flow
+document (doc/flow.rst) gives the details.
