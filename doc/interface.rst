@@ -331,6 +331,9 @@ Ports of cte_slice
 All slice ports lie on the south edge, which faces the spine. The top gives
 each slice its own gated ``core_clk`` from that slice's root clock gate, and
 its resets as synchronous, active-low signals from the top's synchronizers.
+The slice carries ``ring_rst_n`` into its own ``core_clk`` through a reset
+synchronizer, which resets the core copies of CTRL and CMD, the status, the
+counters and the epoch.
 The slice's command and metadata ports are the top's ports without the
 index, with the top's registers between them (see Latency).
 
@@ -368,14 +371,6 @@ index, with the top's registers between them (see Latency).
      - ``ring_clk``
      -
      - ring reset, synchronous
-   * - ``ring_core_rst_n``
-     - 1
-     - in
-     - ``core_clk``
-     -
-     - ring reset synchronized into ``core_clk``, resets the core copies of
-       CTRL and CMD with their synchronizers, the status, the counters and
-       the epoch
    * - ``req_valid``
      - 1
      - in
