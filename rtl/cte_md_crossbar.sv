@@ -1,0 +1,107 @@
+// Metadata crossbar: four column nodes chained west to east, then the two port registers
+module cte_md_crossbar (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              draining,
+  // slices
+  input  logic [7:0]        slice_req_valid,
+  output logic [7:0]        slice_req_ready,
+  input  logic [7:0]        slice_req_write,
+  input  logic [7:0][32:0]  slice_req_addr,
+  input  logic [7:0][127:0] slice_req_data,
+  input  logic [7:0][2:0]   slice_req_id,
+  output logic [7:0]        slice_rsp_valid,
+  input  logic [7:0]        slice_rsp_ready,
+  output logic [7:0][127:0] slice_rsp_data,
+  output logic [7:0][2:0]   slice_rsp_id,
+  // metadata ports
+  output logic [1:0]        md_req_valid,
+  input  logic [1:0]        md_req_ready,
+  output logic [1:0]        md_req_write,
+  output logic [1:0][35:0]  md_req_addr,
+  output logic [1:0][127:0] md_req_data,
+  output logic [1:0][5:0]   md_req_id,
+  input  logic [1:0]        md_rsp_valid,
+  output logic [1:0]        md_rsp_ready,
+  input  logic [1:0][127:0] md_rsp_data,
+  input  logic [1:0][5:0]   md_rsp_id
+);
+
+  // lanes between columns; index c is the boundary west of column c, 4 the east edge
+  logic [4:0][1:0]        req_valid;
+  logic [4:0][1:0][170:0] req_word;
+  logic [4:0][1:0]        req_take;
+  logic [4:0][1:0]        rsp_valid;
+  logic [4:0][1:0][133:0] rsp_word;
+  logic [4:0][1:0]        rsp_take;
+
+  assign req_valid[0] = 2'b00;
+  assign req_word[0] = '0;
+  assign rsp_take[0] = 2'b00;
+
+  for (genvar c = 0; c < 4; c++) begin : gen_column
+    cte_md_node #(
+      .COLUMN (c)
+    ) u_node (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .north_req_valid (slice_req_valid[c]),
+      .north_req_ready (slice_req_ready[c]),
+      .north_req_write (slice_req_write[c]),
+      .north_req_addr  (slice_req_addr[c]),
+      .north_req_data  (slice_req_data[c]),
+      .north_req_id    (slice_req_id[c]),
+      .north_rsp_valid (slice_rsp_valid[c]),
+      .north_rsp_ready (slice_rsp_ready[c]),
+      .north_rsp_data  (slice_rsp_data[c]),
+      .north_rsp_id    (slice_rsp_id[c]),
+      .south_req_valid (slice_req_valid[c + 4]),
+      .south_req_ready (slice_req_ready[c + 4]),
+      .south_req_write (slice_req_write[c + 4]),
+      .south_req_addr  (slice_req_addr[c + 4]),
+      .south_req_data  (slice_req_data[c + 4]),
+      .south_req_id    (slice_req_id[c + 4]),
+      .south_rsp_valid (slice_rsp_valid[c + 4]),
+      .south_rsp_ready (slice_rsp_ready[c + 4]),
+      .south_rsp_data  (slice_rsp_data[c + 4]),
+      .south_rsp_id    (slice_rsp_id[c + 4]),
+      .west_req_valid  (req_valid[c]),
+      .west_req_word   (req_word[c]),
+      .west_req_take   (req_take[c]),
+      .east_req_valid  (req_valid[c + 1]),
+      .east_req_word   (req_word[c + 1]),
+      .east_req_take   (req_take[c + 1]),
+      .east_rsp_valid  (rsp_valid[c + 1]),
+      .east_rsp_word   (rsp_word[c + 1]),
+      .east_rsp_take   (rsp_take[c + 1]),
+      .west_rsp_valid  (rsp_valid[c]),
+      .west_rsp_word   (rsp_word[c]),
+      .west_rsp_take   (rsp_take[c])
+    );
+  end
+
+  for (genvar j = 0; j < 2; j++) begin : gen_port
+    cte_md_port u_port (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .draining       (draining),
+      .lane_req_valid (req_valid[4][j]),
+      .lane_req_word  (req_word[4][j]),
+      .lane_req_take  (req_take[4][j]),
+      .lane_rsp_valid (rsp_valid[4][j]),
+      .lane_rsp_word  (rsp_word[4][j]),
+      .lane_rsp_take  (rsp_take[4][j]),
+      .md_req_valid   (md_req_valid[j]),
+      .md_req_ready   (md_req_ready[j]),
+      .md_req_write   (md_req_write[j]),
+      .md_req_addr    (md_req_addr[j]),
+      .md_req_data    (md_req_data[j]),
+      .md_req_id      (md_req_id[j]),
+      .md_rsp_valid   (md_rsp_valid[j]),
+      .md_rsp_ready   (md_rsp_ready[j]),
+      .md_rsp_data    (md_rsp_data[j]),
+      .md_rsp_id      (md_rsp_id[j])
+    );
+  end
+
+endmodule
