@@ -27,17 +27,16 @@ module cte_md_crossbar (
   input  logic [1:0][5:0]   md_rsp_id
 );
 
-  // lanes between columns; index c is the boundary west of column c, 4 the east edge
+  // request lanes between columns; index c is the boundary west of column c, 4 the east edge
   logic [4:0][1:0]        req_valid;
   logic [4:0][1:0][170:0] req_word;
   logic [4:0][1:0]        req_take;
-  logic [4:0][1:0]        rsp_valid;
-  logic [4:0][1:0][133:0] rsp_word;
-  logic [4:0][1:0]        rsp_take;
+  logic [1:0]             rsp_valid;
+  logic [1:0][133:0]      rsp_word;
+  logic [3:0][1:0]        rsp_take;
 
   assign req_valid[0] = 2'b00;
   assign req_word[0] = '0;
-  assign rsp_take[0] = 2'b00;
 
   for (genvar c = 0; c < 4; c++) begin : gen_column
     cte_md_node #(
@@ -71,12 +70,9 @@ module cte_md_crossbar (
       .east_req_valid  (req_valid[c + 1]),
       .east_req_word   (req_word[c + 1]),
       .east_req_take   (req_take[c + 1]),
-      .east_rsp_valid  (rsp_valid[c + 1]),
-      .east_rsp_word   (rsp_word[c + 1]),
-      .east_rsp_take   (rsp_take[c + 1]),
-      .west_rsp_valid  (rsp_valid[c]),
-      .west_rsp_word   (rsp_word[c]),
-      .west_rsp_take   (rsp_take[c])
+      .port_rsp_valid  (rsp_valid),
+      .port_rsp_word   (rsp_word),
+      .port_rsp_take   (rsp_take[c])
     );
   end
 
@@ -88,9 +84,9 @@ module cte_md_crossbar (
       .lane_req_valid (req_valid[4][j]),
       .lane_req_word  (req_word[4][j]),
       .lane_req_take  (req_take[4][j]),
-      .lane_rsp_valid (rsp_valid[4][j]),
-      .lane_rsp_word  (rsp_word[4][j]),
-      .lane_rsp_take  (rsp_take[4][j]),
+      .lane_rsp_valid (rsp_valid[j]),
+      .lane_rsp_word  (rsp_word[j]),
+      .lane_rsp_take  (rsp_take[0][j] || rsp_take[1][j] || rsp_take[2][j] || rsp_take[3][j]),
       .md_req_valid   (md_req_valid[j]),
       .md_req_ready   (md_req_ready[j]),
       .md_req_write   (md_req_write[j]),

@@ -1,10 +1,10 @@
 // Metadata crossbar column node, serving slice COLUMN (north) and COLUMN+4 (south).
 // Requests of each slice enter an input register, get the slice number in
 // front of address and id, and join lane addr[1] (the metadata port) through
-// a weighted round robin with the lane from the west. Responses come in from
-// the east on both lanes and either leave for one of the two slices or go on
-// west. Every register here takes a word only when empty, so no ready signal
-// runs through more than one hop.
+// a weighted round robin with the lane from the west. Responses come straight
+// from the port registers on the east edge, and the node whose slice a
+// response names takes it. Every register here takes a word only when empty,
+// so no ready signal runs through more than one hop.
 module cte_md_node #(
   parameter int COLUMN = 0
 ) (
@@ -39,13 +39,10 @@ module cte_md_node #(
   output logic [1:0]           east_req_valid,
   output logic [1:0][170:0]    east_req_word,
   input  logic [1:0]           east_req_take,
-  // response lanes
-  input  logic [1:0]           east_rsp_valid,
-  input  logic [1:0][133:0]    east_rsp_word,
-  output logic [1:0]           east_rsp_take,
-  output logic [1:0]           west_rsp_valid,
-  output logic [1:0][133:0]    west_rsp_word,
-  input  logic [1:0]           west_rsp_take
+  // responses from the port registers
+  input  logic [1:0]           port_rsp_valid,
+  input  logic [1:0][133:0]    port_rsp_word,
+  output logic [1:0]           port_rsp_take
 );
 
   localparam logic [2:0] NORTH_SLICE = 3'(COLUMN);
@@ -140,38 +137,21 @@ module cte_md_node #(
   assign north_taken = |north_grant;
   assign south_taken = |south_grant;
 
-  // response lanes
-  logic [1:0]        rsp_valid;
-  logic [1:0][133:0] rsp_word;
-  logic [1:0]        for_north;
-  logic [1:0]        for_south;
-  logic [1:0]        north_pick;
-  logic [1:0]        south_pick;
+  // responses for this column
+  logic [1:0] for_north;
+  logic [1:0] for_south;
+  logic [1:0] north_pick;
+  logic [1:0] south_pick;
 
-  for (genvar j = 0; j < 2; j++) begin : gen_rsp_lane
-    assign for_north[j] = rsp_valid[j] && rsp_word[j][5:3] == NORTH_SLICE;
-    assign for_south[j] = rsp_valid[j] && rsp_word[j][5:3] == SOUTH_SLICE;
-    assign west_rsp_valid[j] = rsp_valid[j] && !for_north[j] && !for_south[j];
-    assign west_rsp_word[j] = rsp_word[j];
-    assign east_rsp_take[j] = east_rsp_valid[j] && !rsp_valid[j];
-
-    always_ff @(posedge clk) begin
-      if (!rst_n)
-        rsp_valid[j] <= 1'b0;
-      else if (rsp_valid[j])
-        rsp_valid[j] <= !(west_rsp_take[j] || north_pick[j] || south_pick[j]);
-      else
-        rsp_valid[j] <= east_rsp_valid[j];
-    end
-
-    always_ff @(posedge clk) begin
-      if (east_rsp_take[j])
-        rsp_word[j] <= east_rsp_word[j];
-    end
+  for (genvar j = 0; j < 2; j++) begin : gen_rsp
+    assign for_north[j] = port_rsp_valid[j] && port_rsp_word[j][5:3] == NORTH_SLICE;
+    assign for_south[j] = port_rsp_valid[j] && port_rsp_word[j][5:3] == SOUTH_SLICE;
   end
 
-  // Both ports can answer one slice in the same cycle. The lanes then take
-  // turns, and the loser waits in its register.
+  assign port_rsp_take = north_pick | south_pick;
+
+  // Both ports can answer one slice in the same cycle. The ports then take
+  // turns, and the other response waits in its port register.
   logic north_turn;
   logic south_turn;
   logic north_load_rsp;
@@ -222,12 +202,12 @@ module cte_md_node #(
 
   always_ff @(posedge clk) begin
     if (north_load_rsp) begin
-      north_rsp_data <= north_pick[1] ? rsp_word[1][133:6] : rsp_word[0][133:6];
-      north_rsp_id <= north_pick[1] ? rsp_word[1][2:0] : rsp_word[0][2:0];
+      north_rsp_data <= north_pick[1] ? port_rsp_word[1][133:6] : port_rsp_word[0][133:6];
+      north_rsp_id <= north_pick[1] ? port_rsp_word[1][2:0] : port_rsp_word[0][2:0];
     end
     if (south_load_rsp) begin
-      south_rsp_data <= south_pick[1] ? rsp_word[1][133:6] : rsp_word[0][133:6];
-      south_rsp_id <= south_pick[1] ? rsp_word[1][2:0] : rsp_word[0][2:0];
+      south_rsp_data <= south_pick[1] ? port_rsp_word[1][133:6] : port_rsp_word[0][133:6];
+      south_rsp_id <= south_pick[1] ? port_rsp_word[1][2:0] : port_rsp_word[0][2:0];
     end
   end
 
