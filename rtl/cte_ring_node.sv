@@ -20,6 +20,8 @@ module cte_ring_node (
   localparam logic [1:0] OP_READ = 2'd1;
   localparam logic [1:0] OP_WRITE = 2'd2;
 
+  logic        armed;
+  logic        accepted;
   logic        header;
   logic        data_word;
   logic [1:0]  op;
@@ -31,9 +33,20 @@ module cte_ring_node (
   logic        target_write;
   logic [15:0] next_data;
 
+  // A frame cut by a reset must be lost whole, so after a reset we drop words
+  // until the first idle cycle. The reset tracks the input so that a header
+  // right after the reset is still taken.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      armed <= !in_valid;
+    else if (!in_valid)
+      armed <= 1'b1;
+  end
+
   // header fields
-  assign header = in_valid && !out_valid;
-  assign data_word = in_valid && header_last;
+  assign accepted = in_valid && armed;
+  assign header = accepted && !out_valid;
+  assign data_word = accepted && header_last;
   assign op = in_data[15:14];
   assign hop = in_data[13:10];
   assign done = in_data[3];
@@ -61,7 +74,7 @@ module cte_ring_node (
       target_read <= 1'b0;
       target_write <= 1'b0;
     end else begin
-      out_valid <= in_valid;
+      out_valid <= accepted;
       header_last <= header;
       target_read <= header && target && op == OP_READ;
       target_write <= header && target && op == OP_WRITE;
