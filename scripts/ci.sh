@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# Landing checks: function at both levels, the slice flow through global
+# placement with its floorplan check, and early constraint checks.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+export TMPDIR=/tmp
+cores=${CI_CORES:-8}
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# A sign-off run passes on PASS, OPEN (pending rows) or PARTIAL (--only, --early).
+signoff_step() {
+  local log=$1
+  shift
+  signoff run "$@" -j "$cores" 2>&1 | tee "$log"
+  local status=${PIPESTATUS[0]}
+  [ "$status" -eq 0 ] && tail -n 1 "$log" | grep -Eq 'SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+mkdir -p build/ci
+
+step slice_function signoff_step build/ci/slice_function.log signoff/cte_slice.toml \
+  --only lock,design,bench --out build/ci/slice_function
+step top_function signoff_step build/ci/top_function.log signoff/mammoth_cte.toml \
+  --only ${CI_TOP_CHECKS:-lock,design,bench} --out build/ci/top_function
+step slice_flow make ci-flow
+step slice_early signoff_step build/ci/slice_early.log signoff/cte_slice.toml \
+  --early "$(make -s print-slice-placed)" --out build/ci/slice_early
+step top_early signoff_step build/ci/top_early.log signoff/mammoth_cte.toml \
+  --early "$(make -s print-top-early)" --out build/ci/top_early
+
+echo "failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
