@@ -1,0 +1,63 @@
+# cte_slice, the hardened translation slice
+export DESIGN_NAME     = cte_slice
+export DESIGN_NICKNAME = cte_slice
+export PLATFORM        = asap7
+
+export VERILOG_FILES = $(SLICE_RTL)
+export SDC_FILE      = $(PROJECT)/constraints/cte_slice_func.sdc
+export PROJECT_SDC   = $(SDC_FILE)
+
+# Macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+
+# Synthesis
+export CORNER              = WC
+export ASAP7_USE_VT        = LVT RVT SLVT
+export SYNTH_SCRIPT        = $(PROJECT)/flow/synth.tcl
+export SYNTH_ARGS          = -noabc
+export SYNTH_HDL_FRONTEND  = slang
+export ADDER_MAP_FILE      =
+export ABC_AREA            = 0
+export CLOCK_GATE_MIN_BITS = 4
+export DFF_LIB_FILE        = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+# Corners: SS for setup, FF for hold
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+# The core side comes from the synthesized area at 52% (see doc/flow.rst).
+export CORE_UTILIZATION    = 52
+export CORE_ASPECT_RATIO   = 1
+export CORE_MARGIN         = 1.08
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export POST_FLOORPLAN_TCL  = $(PROJECT)/flow/cte_slice/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/cte_slice/macros.tcl
+export PDN_TCL             = $(PROJECT)/flow/cte_slice/pdn.tcl
+export PRE_IO_PLACEMENT_TCL = $(PROJECT)/flow/cte_slice/pins.tcl
+
+# Placement
+export PLACE_DENSITY          = 0.62
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT)/flow/scan_stitch.tcl
+export SCAN_CHAINS            = core_clk:4 ring_clk:1
+
+# Routing layers
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M5
+export MIN_CLK_ROUTING_LAYER = M3
+export IO_PLACER_H           = M4
+export IO_PLACER_V           = M5
+
+# Clock tree and repair
+export PRE_CTS_TCL            = $(PROJECT)/flow/cts_pre.tcl
+export POST_CTS_TCL           = $(PROJECT)/flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export HOLD_SLACK_MARGIN      = 20
+export SETUP_SLACK_MARGIN     = 0
+export TNS_END_PERCENT        = 100

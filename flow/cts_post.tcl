@@ -1,0 +1,66 @@
+# After the clock tree (POST_CTS_TCL)
+
+set block [ord::get_db_block]
+
+# SRAM clock pins
+# Each SRAM gets a leaf of its own: a copy of the nearest leaf buffer, fed
+# from that buffer's input, so that the macro is clocked with the registers
+# around it. The pin sits at the far end of the 84 um edge and loads 25 fF.
+proc leaf_buffers {block} {
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match *BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach sink [[$output getNet] getITerms] {
+      if {[[[$sink getInst] getMaster] isSequential]} {
+        lappend leaves $inst
+        break
+      }
+    }
+  }
+  return $leaves
+}
+
+if {[info exists ::sram_clock_pins] && [dict size $::sram_clock_pins] > 0} {
+  set leaves [leaf_buffers $block]
+  dict for {name net_name} $::sram_clock_pins {
+    set inst [$block findInst $name]
+    set pin [$inst findITerm clk]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set best ""
+    foreach leaf $leaves {
+      if {[[[$leaf findITerm A] getNet] getName] eq ""} {
+        continue
+      }
+      lassign [$leaf getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    set parent [[$best findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$best getMaster] "${name}_clock_leaf"]
+    set leaf_net [odb::dbNet_create $block "${name}_clock"]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $leaf_net
+    $pin connect $leaf_net
+    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $buffer setPlacementStatus PLACED
+  }
+  global_connect
+  detailed_placement
+}
+
+# Port budgets against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement

@@ -1,0 +1,114 @@
+# Physical flow of both levels on OpenROAD-flow-scripts, through placement
+# Each stage reruns when the content of its inputs changes: a stamp holds
+# their checksums and is rewritten only when one differs.
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+NUM_CORES ?= 6
+FLOW_BUILD := build/flow
+SLICE_RESULTS := $(FLOW_BUILD)/results/asap7/cte_slice/base
+TOP_RESULTS := $(FLOW_BUILD)/results/asap7/mammoth_cte/base
+
+SLICE_RTL ?= $(shell $(PYTHON) flow/rtl_files.py cte_slice)
+TOP_RTL ?= $(shell $(PYTHON) flow/rtl_files.py mammoth_cte)
+
+# DFFHQx4 has no scan twin, so it is kept out of synthesis. The list must
+# be given on make's command line, since the platform sets it.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  PROJECT=$(CURDIR) WORK_HOME=$(CURDIR)/$(FLOW_BUILD) NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS="$(DONT_USE)"
+SLICE_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/cte_slice/config.mk \
+  SLICE_RTL="$(addprefix $(CURDIR)/,$(SLICE_RTL))"
+TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mammoth_cte/config.mk \
+  TOP_RTL="$(addprefix $(CURDIR)/,$(TOP_RTL))" SLICE_VIEWS=$(CURDIR)/$(SLICE_RESULTS)
+
+# Stage inputs
+SLICE_SYNTH_IN := $(SLICE_RTL) flow/synth.tcl flow/cte_slice/config.mk constraints/cte_slice_func.sdc
+SLICE_FLOORPLAN_IN := flow/scan_swap.tcl flow/cte_slice/floorplan.tcl flow/cte_slice/macros.tcl \
+  flow/cte_slice/pins.tcl flow/cte_slice/pdn.tcl
+SLICE_PLACE_IN := flow/scan_stitch.tcl
+TOP_SYNTH_IN := $(TOP_RTL) flow/synth.tcl flow/mammoth_cte/config.mk constraints/mammoth_cte_func.sdc
+TOP_FLOORPLAN_IN := flow/scan_swap.tcl flow/mammoth_cte/floorplan.tcl flow/mammoth_cte/macros.tcl \
+  flow/mammoth_cte/pins.tcl flow/mammoth_cte/pdn.tcl
+TOP_PLACE_IN := flow/scan_stitch.tcl
+
+define stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(FLOW_BUILD)/stamps/%.sha: FORCE
+	$(call stamp,$(STAMP_INPUTS))
+
+$(FLOW_BUILD)/stamps/slice_synth.sha: STAMP_INPUTS = $(SLICE_SYNTH_IN)
+$(FLOW_BUILD)/stamps/slice_floorplan.sha: STAMP_INPUTS = $(SLICE_FLOORPLAN_IN)
+$(FLOW_BUILD)/stamps/slice_place.sha: STAMP_INPUTS = $(SLICE_PLACE_IN)
+$(FLOW_BUILD)/stamps/top_synth.sha: STAMP_INPUTS = $(TOP_SYNTH_IN)
+$(FLOW_BUILD)/stamps/top_floorplan.sha: STAMP_INPUTS = $(TOP_FLOORPLAN_IN)
+$(FLOW_BUILD)/stamps/top_place.sha: STAMP_INPUTS = $(TOP_PLACE_IN)
+
+# Slice
+$(FLOW_BUILD)/stamps/slice_synth.done: $(FLOW_BUILD)/stamps/slice_synth.sha
+	$(SLICE_ORFS) clean_synth
+	$(SLICE_ORFS) synth
+	touch $@
+
+$(FLOW_BUILD)/stamps/slice_floorplan.done: $(FLOW_BUILD)/stamps/slice_synth.done $(FLOW_BUILD)/stamps/slice_floorplan.sha
+	$(SLICE_ORFS) clean_floorplan
+	$(SLICE_ORFS) floorplan
+	touch $@
+
+$(FLOW_BUILD)/stamps/slice_place.done: $(FLOW_BUILD)/stamps/slice_floorplan.done $(FLOW_BUILD)/stamps/slice_place.sha
+	$(SLICE_ORFS) clean_place
+	$(SLICE_ORFS) place
+	touch $@
+
+# Slice views for the top, from the placed slice, one session a corner
+$(FLOW_BUILD)/stamps/slice_views.done: $(FLOW_BUILD)/stamps/slice_place.done
+	$(SLICE_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
+	$(SLICE_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
+	touch $@
+
+# Top
+$(FLOW_BUILD)/stamps/top_synth.done: $(FLOW_BUILD)/stamps/slice_views.done $(FLOW_BUILD)/stamps/top_synth.sha
+	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) synth
+	touch $@
+
+$(FLOW_BUILD)/stamps/top_floorplan.done: $(FLOW_BUILD)/stamps/top_synth.done $(FLOW_BUILD)/stamps/top_floorplan.sha
+	$(TOP_ORFS) clean_floorplan
+	$(TOP_ORFS) floorplan
+	touch $@
+
+$(FLOW_BUILD)/stamps/top_place.done: $(FLOW_BUILD)/stamps/top_floorplan.done $(FLOW_BUILD)/stamps/top_place.sha
+	$(TOP_ORFS) clean_place
+	$(TOP_ORFS) place
+	touch $@
+
+.PHONY: slice-synth slice-floorplan slice-place top-synth top-floorplan top-place ci-flow \
+  check-floorplan check-floorplan-bad FORCE
+FORCE:
+
+slice-synth: $(FLOW_BUILD)/stamps/slice_synth.done
+slice-floorplan: $(FLOW_BUILD)/stamps/slice_floorplan.done
+slice-place: $(FLOW_BUILD)/stamps/slice_place.done
+top-synth: $(FLOW_BUILD)/stamps/top_synth.done
+top-floorplan: $(FLOW_BUILD)/stamps/top_floorplan.done
+top-place: $(FLOW_BUILD)/stamps/top_place.done
+
+# Floorplan and scan targets on the placed slice
+check-floorplan: slice-place
+	openroad -exit -no_init -python scripts/check_floorplan.py \
+	  --level cte_slice --odb $(SLICE_RESULTS)/3_place.odb --config flow/cte_slice/config.mk
+
+# The same check on a known-bad floorplan must fail
+check-floorplan-bad:
+	! openroad -exit -no_init -python scripts/check_floorplan.py \
+	  --level cte_slice --def tests/cases/slice_pin_on_west_edge.def --config flow/cte_slice/config.mk
+
+# CI: the slice through placement, its floorplan check and early sign-off
+ci-flow: slice-place check-floorplan check-floorplan-bad
+	signoff run signoff/cte_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out build/signoff_early_slice

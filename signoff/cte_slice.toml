@@ -1,0 +1,64 @@
+# cte_slice as the flow builds it
+include = "signoff/cte_slice.limits.toml"
+design = "designs/cte_slice.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cte_slice_func.sdc", "constraints/scan_en_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cte_slice_shift.sdc", "constraints/scan_en_shift.sdc"]
+
+[files]
+synth = "build/flow/results/asap7/cte_slice/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/cte_slice/base/6_final.odb"
+gds = "build/flow/results/asap7/cte_slice/base/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become SDFH after floorplan and are stitched into four core_clk chains and one ring_clk chain after placement"
+
+# Ring to core: configuration and command toggles, status snapshot request
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.ctrl_toggle", "u_ring.cmd_toggle", "u_ring.snap_request"]
+reason = "toggles into two-flop synchronizers on core_clk"
+
+# Core to ring: acknowledges and the snapshot answer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.ctrl_seen", "u_ring.cmd_seen", "u_ring.snap_answer"]
+reason = "toggles into two-flop synchronizers on ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.ctrl_count_en", "u_ring.cmd_flush_held", "u_ring.cmd_clear_held"]
+reason = "ring words held until the core acknowledges their toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.status_held*"]
+reason = "status held on core_clk until the ring side has seen the snapshot answer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "the ring reset is synchronized into core_clk inside the slice for the configuration copies"
+
+[[crossing]]
+scheme = "other"
+from = ["ring_rst_n"]
+modes = ["shift"]
+reason = "in shift the reset synchronizer is part of a core_clk chain and only shifts"

@@ -1,0 +1,59 @@
+# mammoth_cte as the flow builds it
+include = "signoff/mammoth_cte.limits.toml"
+design = "designs/mammoth_cte.json"
+patience = 3
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mammoth_cte_func.sdc", "constraints/scan_en_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mammoth_cte_shift.sdc", "constraints/scan_en_shift.sdc"]
+
+[files]
+synth = "build/flow/results/asap7/mammoth_cte/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/mammoth_cte/base/6_final.odb"
+gds = "build/flow/results/asap7/mammoth_cte/base/6_final.gds"
+
+[[macro]]
+name = "cte_slice"
+lef = "build/flow/results/asap7/cte_slice/base/cte_slice.lef"
+gds = "build/flow/results/asap7/cte_slice/base/6_final.gds"
+lib = { slow = "build/flow/results/asap7/cte_slice/base/cte_slice_slow.lib", fast = "build/flow/results/asap7/cte_slice/base/cte_slice_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's flops become SDFH after floorplan; each chain runs through the top's segment and then slices 0 to 7"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous pins, each into a reset synchronizer of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in shift the reset synchronizers are part of their clock's chain and only shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset.ring_rst_n"]
+reason = "ring reset into core_clk for the root gate hold"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["slice_ring_wake*"]
+reason = "each slice's ring_wake into the core_clk synchronizer of its root gate"
