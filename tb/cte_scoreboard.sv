@@ -1,0 +1,319 @@
+// Scoreboard and run state shared by the bench modules
+`timescale 1ns/1ps
+
+package cte_bench_pkg;
+
+  import cte_ref_pkg::*;
+
+  // Run state
+  longint cycle;
+  int errors;
+  int error_limit = 12;
+  bit [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  // Environment settings, changed by the tests
+  int cmd_ready_percent = 100;
+  int read_latency_min = 20;
+  int read_latency_max = 120;
+  int md_ready_percent = 100;
+  int md_latency_min = 4;
+  int md_latency_max = 40;
+
+  // Reset state seen by the port models; nothing is judged before the first reset has acted
+  bit monitoring;
+  bit core_in_reset;
+  longint core_reset_cycles;
+  longint core_release_cycle = -1000;
+  bit epoch;
+  longint epoch_settled;
+
+  // Work still held by the port models
+  int subchannel_pending [8];
+  int memory_pending [2];
+  longint memory_last_request [2];
+
+  function automatic void report_error(string text);
+    errors++;
+    if (errors <= error_limit)
+      $display("ERROR %0.3f ns cycle %0d: %s", $realtime, cycle, text);
+    if (errors == error_limit)
+      $display("ERROR further errors are counted, not printed");
+  endfunction
+
+  function automatic int unsigned random_next();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[47:16];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    if (high <= low)
+      return low;
+    return low + int'(random_next() % (high - low + 1));
+  endfunction
+
+  function automatic bit random_percent(int percent);
+    return int'(random_next() % 100) < percent;
+  endfunction
+
+  function automatic string op_name(bit [1:0] op);
+    case (op)
+      OP_READ: return "READ";
+      OP_WRITE: return "WRITE";
+      OP_MOVE: return "MOVE";
+      default: return "REJECT";
+    endcase
+  endfunction
+
+  function automatic string command_text(bit [1:0] op, bit [37:0] addr, bit [1:0] len, bit [7:0] dst, bit [11:0] tag);
+    if (op == OP_MOVE)
+      return $sformatf("MOVE set %h sectors %0d+%0d to %0d tag %h", addr[37:8], addr[7:0], int'(len) + 1, dst, tag);
+    return $sformatf("%s set %h sectors %0d+%0d dst %0d tag %h", op_name(op), addr[37:8], addr[7:0], int'(len) + 1, dst, tag);
+  endfunction
+
+  class cte_request;
+    int serial;
+    bit [39:0] address;
+    bit [1:0] op;
+    bit [1:0] size;
+    bit [11:0] tag;
+    bit [2:0] slice;
+    bit [29:0] set;
+    bit [6:0] line;
+    bit [39:0] line_key;
+    longint accepted;
+    int version;
+    bit check_data;
+    bit isolated;
+    bit epoch_known;
+    bit expected_epoch;
+    int latency;
+
+    function string text();
+      return $sformatf("request #%0d %s A=%h tag %h slice %0d (set %h line %0d) accepted at cycle %0d",
+                       serial, op == OP_WRITE ? $sformatf("WRITE size %0d", int'(size) + 1) : "READ",
+                       address, tag, slice, set, line, accepted);
+    endfunction
+  endclass
+
+  typedef struct {
+    bit [1:0]  op;
+    bit [37:0] addr;
+    bit [1:0]  len;
+    bit [7:0]  dst;
+    bit [11:0] tag;
+    int        serial;
+    bit        last;
+  } expect_t;
+
+  class cte_expect_queue;
+    expect_t items [$];
+  endclass
+
+  class cte_scoreboard;
+    cte_metadata_store memory;
+    cte_ref_model model;
+    cte_expect_queue sets [bit [32:0]];
+    cte_request requests [int];
+    int tag_owner [bit [11:0]];
+    int line_version [bit [39:0]];
+    bit poisoned [bit [32:0]];
+    bit written_since_flush [bit [32:0]];
+    int pending_commands;
+    int serial;
+    int write_serial;
+
+    // Statistics
+    int accepted;
+    int commands;
+    int moves_seen;
+    int rejects_seen;
+    int lost_to_reset;
+    int latency_worst;
+    int latency_last;
+    int latency_isolated_worst;
+    int latency_isolated_count;
+    int reads_checked;
+    int sectors_checked;
+
+    function new();
+      memory = new();
+      model = new(memory);
+    endfunction
+
+    function void accept(bit [39:0] address, bit [1:0] op, bit [1:0] size, bit [11:0] tag, bit isolated, longint now);
+      cte_request request = new();
+      bit [32:0] set_key;
+
+      request.serial = serial++;
+      request.address = address;
+      request.op = (op == OP_WRITE) ? OP_WRITE : OP_READ;
+      request.size = size;
+      request.tag = tag;
+      request.slice = page_slice(address[39:6]);
+      request.set = address[39:10];
+      request.line = {address[9], address[5:0]};
+      request.line_key = {request.slice, request.set, request.line};
+      request.accepted = now;
+      request.isolated = isolated;
+      request.epoch_known = now > epoch_settled;
+      request.expected_epoch = epoch;
+      set_key = {request.slice, request.set};
+      request.check_data = !poisoned.exists(set_key);
+
+      if (tag_owner.exists(tag))
+        report_error($sformatf("bench reused tag %h of %s", tag, requests[tag_owner[tag]].text()));
+
+      model.process(address, op, size);
+
+      if (request.op == OP_WRITE) begin
+        write_serial++;
+        request.version = write_serial;
+        if (!model.last_reject)
+          line_version[request.line_key] = request.version;
+        written_since_flush[set_key] = 1'b1;
+      end else begin
+        request.version = line_version.exists(request.line_key) ? line_version[request.line_key] : 0;
+      end
+
+      if (!sets.exists(set_key))
+        sets[set_key] = new();
+      foreach (model.out[k]) begin
+        sets[set_key].items.push_back('{model.out[k].op, model.out[k].addr, model.out[k].len, model.out[k].dst,
+                                        tag, request.serial, k == model.out.size() - 1});
+        pending_commands++;
+      end
+      requests[request.serial] = request;
+      tag_owner[tag] = request.serial;
+      accepted++;
+    endfunction
+
+    // A command transferred at port; returns its request, or null when it matches nothing
+    function cte_request command(int port, bit [1:0] op, bit [37:0] addr, bit [1:0] len, bit [7:0] dst,
+                                 bit [11:0] tag, bit [5:0] id, longint start, longint now);
+      bit [32:0] set_key = {3'(port), addr[37:8]};
+      string got = command_text(op, addr, len, dst, tag);
+      cte_request request;
+      expect_t head;
+      cte_expect_queue queue;
+      int found = -1;
+
+      commands++;
+      if (!sets.exists(set_key) || sets[set_key].items.size() == 0) begin
+        if (tag_owner.exists(tag))
+          report_error($sformatf("slice %0d issued %s that no request expects; the tag belongs to %s", port, got,
+                                 requests[tag_owner[tag]].text()));
+        else
+          report_error($sformatf("slice %0d issued %s that no request expects", port, got));
+        return null;
+      end
+
+      queue = sets[set_key];
+      foreach (queue.items[k]) begin
+        expect_t item = queue.items[k];
+        if (found < 0 && item.op == op && item.addr == addr && item.len == len && item.dst == dst && item.tag == tag)
+          found = k;
+      end
+      head = queue.items[0];
+      if (found != 0) begin
+        string wanted = command_text(head.op, head.addr, head.len, head.dst, head.tag);
+        if (found > 0)
+          report_error($sformatf("slice %0d out of request order: expected %s for %s, got %s, which is command %0d behind it",
+                                 port, wanted, requests[head.serial].text(), got, found));
+        else
+          report_error($sformatf("slice %0d for %s: expected %s, got %s", port, requests[head.serial].text(), wanted, got));
+        found = (found > 0) ? found : 0;
+      end
+
+      head = queue.items[found];
+      queue.items.delete(found);
+      pending_commands--;
+      request = requests[head.serial];
+
+      if (op == OP_MOVE)
+        moves_seen++;
+      if (op == OP_REJECT)
+        rejects_seen++;
+
+      if (op == OP_READ && head.op == OP_READ) begin
+        int latency = int'(start - request.accepted);
+        request.latency = latency;
+        latency_last = latency;
+        if (latency > latency_worst)
+          latency_worst = latency;
+        if (request.isolated) begin
+          latency_isolated_count++;
+          if (latency > latency_isolated_worst)
+            latency_isolated_worst = latency;
+          if (latency > 9)
+            report_error($sformatf("slice %0d hit READ took %0d cycles from the request transfer to cmd%0d_valid, limit 9: %s",
+                                   port, latency, port, request.text()));
+        end
+        if (request.epoch_known && id[5] != request.expected_epoch)
+          report_error($sformatf("slice %0d READ id %h carries epoch %0d, expected %0d: %s", port, id, id[5],
+                                 request.expected_epoch, request.text()));
+      end else if (id != 6'd0) begin
+        report_error($sformatf("slice %0d %s carries id %h, expected 0", port, got, id));
+      end
+
+      if (head.last) begin
+        requests.delete(head.serial);
+        if (tag_owner.exists(request.tag) && tag_owner[request.tag] == head.serial)
+          tag_owner.delete(request.tag);
+      end
+      return request;
+    endfunction
+
+    // The core reset has ended: work in flight is gone and the cached metadata with it
+    function void core_reset(bit flushed);
+      foreach (sets[key]) begin
+        lost_to_reset += sets[key].items.size();
+      end
+      sets.delete();
+      requests.delete();
+      tag_owner.delete();
+      pending_commands = 0;
+      if (!flushed) begin
+        foreach (written_since_flush[key])
+          poisoned[key] = 1'b1;
+      end
+      written_since_flush.delete();
+      model.reset_core();
+    endfunction
+
+    // The epoch changes under requests already accepted
+    function void forget_epoch();
+      foreach (requests[k])
+        requests[k].epoch_known = 1'b0;
+    endfunction
+
+    function void flushed(bit [7:0] slices);
+      bit [32:0] done [$];
+      foreach (written_since_flush[key])
+        if (slices[key[32:30]])
+          done.push_back(key);
+      foreach (done[k])
+        written_since_flush.delete(done[k]);
+    endfunction
+
+    function void dump_pending(int limit);
+      int shown = 0;
+      foreach (sets[key]) begin
+        cte_expect_queue queue = sets[key];
+        foreach (queue.items[k]) begin
+          expect_t item = queue.items[k];
+          if (shown < limit)
+            $display("  waiting: slice %0d %s for %s", key[32:30], command_text(item.op, item.addr, item.len, item.dst, item.tag),
+                     requests[item.serial].text());
+          shown++;
+        end
+      end
+      if (shown > limit)
+        $display("  waiting: %0d more", shown - limit);
+    endfunction
+  endclass
+
+  cte_scoreboard board;
+
+endpackage

@@ -1,0 +1,1171 @@
+// Self-checking top-level testbench of mammoth_cte
+`timescale 1ns/1ps
+
+`define CMD_PORT(i) \
+  .cmd``i``_valid(cmd_valid[i]), .cmd``i``_ready(cmd_ready[i]), .cmd``i``_op(cmd_op[i]), \
+  .cmd``i``_addr(cmd_addr[i]), .cmd``i``_len(cmd_len[i]), .cmd``i``_dst(cmd_dst[i]), \
+  .cmd``i``_tag(cmd_tag[i]), .cmd``i``_id(cmd_id[i]), .cmd``i``_done_valid(cmd_done_valid[i]), \
+  .cmd``i``_done_id(cmd_done_id[i])
+
+`define MD_PORT(j) \
+  .md``j``_req_valid(md_req_valid[j]), .md``j``_req_ready(md_req_ready[j]), .md``j``_req_write(md_req_write[j]), \
+  .md``j``_req_addr(md_req_addr[j]), .md``j``_req_data(md_req_data[j]), .md``j``_req_id(md_req_id[j]), \
+  .md``j``_rsp_valid(md_rsp_valid[j]), .md``j``_rsp_ready(md_rsp_ready[j]), .md``j``_rsp_data(md_rsp_data[j]), \
+  .md``j``_rsp_id(md_rsp_id[j])
+
+module mammoth_cte_tb;
+
+  import cte_ref_pkg::*;
+  import cte_bench_pkg::*;
+
+  // Ring registers of a slice
+  localparam int REG_ID = 0;
+  localparam int REG_CTRL = 1;
+  localparam int REG_CMD = 2;
+  localparam int REG_STATUS = 3;
+  localparam int REG_FAIL_ADDR = 4;
+  localparam int REG_FAIL_COUNT = 7;
+  localparam int REG_BORDER_COUNT = 8;
+
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam int RING_RESET_CYCLES = 4;
+  localparam int DRAIN_CYCLES = 256;
+
+  // Clocks and resets
+  logic core_clk;
+  logic ring_clk;
+  logic core_rst_n;
+  logic ring_rst_n;
+  real period_ns = 1.176;
+
+  // Request link
+  logic req_valid;
+  logic req_ready;
+  logic [39:0] req_addr;
+  logic [11:0] req_tag;
+  logic [1:0] req_op;
+  logic [1:0] req_size;
+
+  // Command ports
+  logic cmd_valid [8];
+  logic cmd_ready [8];
+  logic [1:0] cmd_op [8];
+  logic [37:0] cmd_addr [8];
+  logic [1:0] cmd_len [8];
+  logic [7:0] cmd_dst [8];
+  logic [11:0] cmd_tag [8];
+  logic [5:0] cmd_id [8];
+  logic cmd_done_valid [8];
+  logic [5:0] cmd_done_id [8];
+
+  // Metadata ports
+  logic md_req_valid [2];
+  logic md_req_ready [2];
+  logic md_req_write [2];
+  logic [35:0] md_req_addr [2];
+  logic [127:0] md_req_data [2];
+  logic [5:0] md_req_id [2];
+  logic md_rsp_valid [2];
+  logic md_rsp_ready [2];
+  logic [127:0] md_rsp_data [2];
+  logic [5:0] md_rsp_id [2];
+
+  // Ring and scan
+  logic ring_in_valid;
+  logic [15:0] ring_in_data;
+  logic ring_out_valid;
+  logic [15:0] ring_out_data;
+  logic scan_en;
+  logic [4:0] scan_in;
+  logic [4:0] scan_out;
+
+  mammoth_cte dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .req_valid      (req_valid),
+    .req_ready      (req_ready),
+    .req_addr       (req_addr),
+    .req_tag        (req_tag),
+    .req_op         (req_op),
+    .req_size       (req_size),
+    `CMD_PORT(0),
+    `CMD_PORT(1),
+    `CMD_PORT(2),
+    `CMD_PORT(3),
+    `CMD_PORT(4),
+    `CMD_PORT(5),
+    `CMD_PORT(6),
+    `CMD_PORT(7),
+    `MD_PORT(0),
+    `MD_PORT(1),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  for (genvar i = 0; i < 8; i++) begin : g_subchannel
+    cte_subchannel_model #(.PORT(i)) u_subchannel (
+      .clk        (core_clk),
+      .cmd_valid  (cmd_valid[i]),
+      .cmd_ready  (cmd_ready[i]),
+      .cmd_op     (cmd_op[i]),
+      .cmd_addr   (cmd_addr[i]),
+      .cmd_len    (cmd_len[i]),
+      .cmd_dst    (cmd_dst[i]),
+      .cmd_tag    (cmd_tag[i]),
+      .cmd_id     (cmd_id[i]),
+      .done_valid (cmd_done_valid[i]),
+      .done_id    (cmd_done_id[i])
+    );
+  end
+
+  for (genvar j = 0; j < 2; j++) begin : g_memory
+    cte_metadata_memory #(.PORT(j)) u_memory (
+      .clk       (core_clk),
+      .req_valid (md_req_valid[j]),
+      .req_ready (md_req_ready[j]),
+      .req_write (md_req_write[j]),
+      .req_addr  (md_req_addr[j]),
+      .req_data  (md_req_data[j]),
+      .req_id    (md_req_id[j]),
+      .rsp_valid (md_rsp_valid[j]),
+      .rsp_ready (md_rsp_ready[j]),
+      .rsp_data  (md_rsp_data[j]),
+      .rsp_id    (md_rsp_id[j])
+    );
+  end
+
+  cte_ring_master u_ring (
+    .ring_clk       (ring_clk),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // Clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_clk = 1'b0;
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #3.1;
+    forever #5.0 ring_clk = ~ring_clk;
+  end
+
+  // Cycle count and reset state, updated away from the active edge
+  always @(negedge core_clk) begin
+    cycle++;
+    core_in_reset = !core_rst_n;
+    core_reset_cycles = core_rst_n ? 0 : core_reset_cycles + 1;
+  end
+
+  // Request link driver
+  typedef struct {
+    bit [39:0] address;
+    bit [1:0]  op;
+    bit [1:0]  size;
+    longint    not_before;
+    bit        isolated;
+  } link_request_t;
+
+  link_request_t link_queue [$];
+  bit [11:0] next_tag;
+  longint link_accepted;
+  longint last_accept_cycle;
+
+  always @(posedge core_clk) begin
+    if (req_valid && req_ready && monitoring) begin
+      if (core_reset_cycles > 8)
+        report_error($sformatf("request A=%h accepted in core reset", req_addr));
+      if (cycle - core_release_cycle < DRAIN_CYCLES)
+        report_error($sformatf("request A=%h accepted %0d cycles after the core reset ended, inside the drain window of %0d",
+                               req_addr, cycle - core_release_cycle, DRAIN_CYCLES));
+      board.accept(req_addr, req_op, req_size, req_tag, link_queue[0].isolated, cycle);
+      void'(link_queue.pop_front());
+      next_tag++;
+      link_accepted++;
+      last_accept_cycle = cycle;
+    end
+    if (link_queue.size() > 0 && cycle + 1 >= link_queue[0].not_before) begin
+      req_valid <= 1'b1;
+      req_addr <= link_queue[0].address;
+      req_op <= link_queue[0].op;
+      req_size <= link_queue[0].size;
+      req_tag <= next_tag;
+    end else begin
+      req_valid <= 1'b0;
+    end
+  end
+
+  // Helpers
+
+  string test = "random";
+  int seed = 1;
+  bit [22:0] fresh_count;
+  bit [22:0] fresh_base;
+  bit [30:0] warm_page [8][32];
+  int warm_count;
+
+  // A device set that no earlier step used, with the given cache index D[6:0]
+  function automatic bit [29:0] fresh_set(bit [6:0] index);
+    fresh_count++;
+    return {fresh_base ^ 23'(fresh_count * 23'h1E3779), index};
+  endfunction
+
+  function automatic bit [39:0] page_line(int slice, bit [30:0] local_page, bit [5:0] line);
+    return {slice_page(3'(slice), local_page), line};
+  endfunction
+
+  function automatic int hop_of(int slice);
+    return slice < 4 ? slice + 1 : 12 - slice;
+  endfunction
+
+  task automatic request(bit [39:0] address, bit [1:0] op, bit [1:0] size, int delay = 0, bit isolated = 1'b0);
+    link_request_t entry;
+    entry.address = address;
+    entry.op = op;
+    entry.size = size;
+    entry.not_before = cycle + delay;
+    entry.isolated = isolated;
+    link_queue.push_back(entry);
+  endtask
+
+  task automatic set_environment(int ready, int latency_min, int latency_max, int md_ready, int md_min, int md_max);
+    cmd_ready_percent = ready;
+    read_latency_min = latency_min;
+    read_latency_max = latency_max;
+    md_ready_percent = md_ready;
+    md_latency_min = md_min;
+    md_latency_max = md_max;
+  endtask
+
+  function automatic int environment_pending();
+    int total = 0;
+    for (int i = 0; i < 8; i++)
+      total += subchannel_pending[i];
+    for (int j = 0; j < 2; j++) begin
+      total += memory_pending[j];
+      if (cycle - memory_last_request[j] < 16)
+        total++;
+    end
+    return total;
+  endfunction
+
+  task automatic finish_run();
+    $display("SUMMARY test %s seed %0d: %0d requests, %0d reads and %0d writes in the model, %0d commands, %0d MOVEs, %0d REJECTs",
+             test, seed, board.accepted, board.model.reads, board.model.writes, board.commands, board.moves_seen, board.rejects_seen);
+    $display("SUMMARY %0d displacements (%0d across the wrap), %0d READs data-checked over %0d sectors, %0d commands lost to resets",
+             board.model.displacements, board.model.wrapped, board.reads_checked, board.sectors_checked, board.lost_to_reset);
+    $display("SUMMARY worst READ latency %0d cycles, worst isolated hit latency %0d cycles over %0d hits",
+             board.latency_worst, board.latency_isolated_worst, board.latency_isolated_count);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors > 0)
+      $display("BENCH FAIL: %0d errors in test %s", errors, test);
+    else
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // Every accepted request has its commands and the environment is idle
+  task automatic wait_quiet(int limit = 3000);
+    int waited = 0;
+    int calm = 0;
+    longint progress = board.commands + link_accepted;
+    while (calm < 8) begin
+      @(posedge core_clk);
+      waited++;
+      if (board.commands + link_accepted != progress) begin
+        progress = board.commands + link_accepted;
+        waited = 0;
+      end
+      if (link_queue.size() == 0 && board.pending_commands == 0 && environment_pending() == 0)
+        calm++;
+      else
+        calm = 0;
+      if (waited > limit) begin
+        report_error($sformatf("no progress in %0d cycles: %0d requests not accepted, %0d commands missing, %0d items in the port models",
+                               limit, link_queue.size(), board.pending_commands, environment_pending()));
+        board.dump_pending(8);
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_ring(int count);
+    repeat (count) @(posedge ring_clk);
+  endtask
+
+  // Ring access
+
+  task automatic slice_read(int slice, int register, output bit [15:0] value);
+    u_ring.read(hop_of(slice), register, value);
+  endtask
+
+  task automatic slice_write(int slice, int register, bit [15:0] value);
+    u_ring.write(hop_of(slice), register, value);
+  endtask
+
+  task automatic expect_register(int slice, int register, bit [15:0] mask, bit [15:0] expected, string what);
+    bit [15:0] value;
+    slice_read(slice, register, value);
+    if ((value & mask) != (expected & mask))
+      report_error($sformatf("slice %0d %s reads %h, expected %h (mask %h)", slice, what, value, expected, mask));
+  endtask
+
+  // Status, failure registers and the border counter against the model, after the snapshot age
+  task automatic check_status(int slice, bit border);
+    bit [15:0] fail_count = 16'(board.model.fail_count[slice]);
+    bit [39:0] fail_address = board.model.fail_address[slice];
+    wait_ring(18);
+    expect_register(slice, REG_STATUS, 16'h0007, {13'd0, 1'b0, 1'b0, board.model.fail_flag[slice]}, "STATUS");
+    expect_register(slice, REG_FAIL_COUNT, 16'hFFFF, fail_count, "FAIL_COUNT");
+    if (board.model.fail_flag[slice]) begin
+      expect_register(slice, REG_FAIL_ADDR, 16'hFFFF, fail_address[15:0], "FAIL_ADDR[15:0]");
+      expect_register(slice, REG_FAIL_ADDR + 1, 16'hFFFF, fail_address[31:16], "FAIL_ADDR[31:16]");
+      expect_register(slice, REG_FAIL_ADDR + 2, 16'h00FF, {8'd0, fail_address[39:32]}, "FAIL_ADDR[39:32]");
+    end
+    if (border && board.model.border_exact[slice])
+      expect_register(slice, REG_BORDER_COUNT, 16'hFFFF, 16'(board.model.border_count[slice]), "BORDER_COUNT");
+  endtask
+
+  // Take the border counter as it stands, where displacements left the model's count open
+  task automatic sync_border(int slice);
+    bit [15:0] value;
+    wait_ring(18);
+    slice_read(slice, REG_BORDER_COUNT, value);
+    board.model.border_count[slice] = int'(value);
+    board.model.border_exact[slice] = 1'b1;
+  endtask
+
+  // FLUSH the slices, wait for STATUS to show the end, then compare the metadata memory with the model
+  task automatic flush_and_compare(bit [7:0] slices, bit hold_memory = 1'b0);
+    bit [15:0] status;
+    int saved_ready = md_ready_percent;
+    int mismatches = 0;
+
+    if (hold_memory)
+      md_ready_percent = 0;
+    for (int s = 0; s < 8; s++)
+      if (slices[s])
+        slice_write(s, REG_CMD, 16'h0001);
+
+    // With the write-backs held, FLUSH stays visible in STATUS
+    if (hold_memory) begin
+      wait_ring(20);
+      for (int s = 0; s < 8; s++)
+        if (slices[s])
+          expect_register(s, REG_STATUS, 16'h0006, 16'h0006, "STATUS while FLUSH is held");
+      md_ready_percent = saved_ready;
+    end
+
+    for (int s = 0; s < 8; s++) begin
+      if (slices[s]) begin
+        int polls = 0;
+        do begin
+          wait_ring(18);
+          slice_read(s, REG_STATUS, status);
+          polls++;
+        end while (status[1] && polls < 40);
+        if (status[1])
+          report_error($sformatf("slice %0d FLUSH still running after %0d status reads", s, polls));
+      end
+    end
+    wait_quiet();
+
+    foreach (board.model.vectors[key]) begin
+      if (slices[key[32:30]]) begin
+        bit [255:0] stored = {board.memory.read(vector_word(key[32:30], key[29:0], 1'b1)),
+                              board.memory.read(vector_word(key[32:30], key[29:0], 1'b0))};
+        if (stored != board.model.vectors[key]) begin
+          mismatches++;
+          if (mismatches <= 4)
+            report_error($sformatf("after FLUSH slice %0d set %h occupancy in memory %h, expected %h", key[32:30], key[29:0],
+                                   stored, board.model.vectors[key]));
+        end
+      end
+    end
+    foreach (board.model.hints[key]) begin
+      if (slices[key[33:31]]) begin
+        bit [255:0] stored = {board.memory.read(hint_word(key[33:31], key[30:0], 1'b1)),
+                              board.memory.read(hint_word(key[33:31], key[30:0], 1'b0))};
+        if (stored != board.model.hints[key]) begin
+          mismatches++;
+          if (mismatches <= 4)
+            report_error($sformatf("after FLUSH slice %0d local page %h hint entry in memory %h, expected %h", key[33:31],
+                                   key[30:0], stored, board.model.hints[key]));
+        end
+      end
+    end
+    board.flushed(slices);
+    $display("NOTE %0.3f ns FLUSH of slices %b checked %0d vectors and %0d hint entries, %0d differ", $realtime, slices,
+             board.model.vectors.size(), board.model.hints.size(), mismatches);
+  endtask
+
+  // Resets: asserted at a random point of a cycle and held for the given length
+
+  task automatic core_reset(bit flushed, int length = CORE_RESET_CYCLES);
+    #(period_ns * random_range(5, 95) / 100.0);
+    core_rst_n = 1'b0;
+    repeat (length) @(posedge core_clk);
+    #(period_ns * random_range(5, 95) / 100.0);
+    core_rst_n = 1'b1;
+    core_release_cycle = cycle;
+    board.core_reset(flushed);
+    epoch = ~epoch;
+    epoch_settled = cycle + 8;
+    $display("NOTE %0.3f ns core reset of %0d cycles ended, epoch now %0d", $realtime, length, epoch);
+  endtask
+
+  task automatic ring_reset(int length = RING_RESET_CYCLES);
+    #(random_range(1, 9) * 1.0);
+    ring_rst_n = 1'b0;
+    epoch = 1'b0;
+    epoch_settled = 64'h7FFF_FFFF_FFFF_FFFF;
+    board.forget_epoch();
+    repeat (length) @(posedge ring_clk);
+    #(random_range(1, 9) * 1.0);
+    ring_rst_n = 1'b1;
+    board.model.reset_ring();
+    epoch_settled = cycle + 64;
+    $display("NOTE %0.3f ns ring reset of %0d ring cycles ended", $realtime, length);
+  endtask
+
+  task automatic both_reset(bit flushed);
+    #(period_ns * random_range(5, 95) / 100.0);
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    epoch_settled = 64'h7FFF_FFFF_FFFF_FFFF;
+    board.forget_epoch();
+    fork
+      repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+      repeat (RING_RESET_CYCLES) @(posedge ring_clk);
+    join
+    #(period_ns * random_range(5, 95) / 100.0);
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    core_release_cycle = cycle;
+    board.core_reset(flushed);
+    board.model.reset_ring();
+    epoch = 1'b0;
+    epoch_settled = cycle + 8;
+    $display("NOTE %0.3f ns reset of both domains ended", $realtime);
+  endtask
+
+  // Hint caches of every slice warmed with pages of distinct cache indices
+  task automatic warm_up(int count);
+    for (int s = 0; s < 8; s++) begin
+      for (int k = 0; k < count; k++) begin
+        warm_page[s][k] = {fresh_set(7'(k * 2 + (s & 1))), 1'b0};
+        request(page_line(s, warm_page[s][k], 6'd0), OP_READ, 2'd0);
+      end
+    end
+    warm_count = count;
+    wait_quiet();
+  endtask
+
+  function automatic bit [39:0] warm_line(int slice);
+    return page_line(slice, warm_page[slice][random_range(0, warm_count - 1)], 6'(random_range(0, 63)));
+  endfunction
+
+  function automatic bit [1:0] random_size();
+    int pick = random_range(0, 99);
+    return pick < 30 ? 2'd0 : pick < 50 ? 2'd1 : pick < 70 ? 2'd2 : 2'd3;
+  endfunction
+
+  // Traffic over a small pool of sets, so that sets fill and caches evict
+  bit [2:0] pool_slice [8];
+  bit [29:0] pool_set [8];
+  bit [6:0] pool_hot [8][24];
+
+  task automatic make_pool();
+    bit [2:0] first = 3'(random_range(0, 7));
+    bit [2:0] second = first ^ 3'(random_range(1, 7));
+    bit [6:0] first_index = 7'(random_range(0, 127));
+    bit [6:0] second_index = 7'(random_range(0, 127));
+    for (int k = 0; k < 8; k++) begin
+      pool_slice[k] = k < 3 ? first : k < 6 ? second : 3'(random_range(0, 7));
+      pool_set[k] = fresh_set(k < 3 ? first_index : k < 6 ? second_index : 7'(random_range(0, 127)));
+      for (int h = 0; h < 24; h++)
+        pool_hot[k][h] = 7'(random_range(0, 127));
+    end
+  endtask
+
+  function automatic bit [7:0] pool_slices();
+    bit [7:0] mask = '0;
+    for (int k = 0; k < 8; k++)
+      mask[pool_slice[k]] = 1'b1;
+    return mask;
+  endfunction
+
+  task automatic random_traffic(int count, int write_percent, int gap_percent);
+    int delay = 0;
+    for (int i = 0; i < count; i++) begin
+      int k = random_range(0, 7);
+      bit [6:0] line = random_percent(60) ? pool_hot[k][random_range(0, 23)] : 7'(random_range(0, 127));
+      bit [1:0] op = random_percent(write_percent) ? OP_WRITE : random_percent(6) ? 2'(random_range(2, 3)) : OP_READ;
+      if (random_percent(gap_percent))
+        delay += random_range(1, 8);
+      if (random_range(0, 999) < 3)
+        delay += 300;
+      request(line_address(pool_slice[k], pool_set[k], line), op, random_size(), delay);
+    end
+  endtask
+
+  task automatic read_pool_back();
+    for (int k = 0; k < 8; k++)
+      for (int h = 0; h < 24; h++)
+        request(line_address(pool_slice[k], pool_set[k], pool_hot[k][h]), OP_READ, 2'd0);
+    wait_quiet();
+  endtask
+
+  // Request sequences on one fresh set, found by running a scratch copy of the model
+  typedef struct {
+    bit [6:0] line;
+    bit [1:0] op;
+    bit [1:0] size;
+  } step_t;
+
+  step_t steps [$];
+
+  localparam int SEARCH_WRAP = 0;
+  localparam int SEARCH_READ_THEN_MOVE = 1;
+  localparam int SEARCH_REJECT = 2;
+
+  function automatic bit [1:0] large_size();
+    int pick = random_range(0, 99);
+    return pick < 15 ? 2'd0 : pick < 35 ? 2'd1 : pick < 60 ? 2'd2 : 2'd3;
+  endfunction
+
+  function automatic bit search_hit(int kind, cte_ref_model scratch);
+    case (kind)
+      SEARCH_WRAP: return scratch.last_displaced && scratch.last_wrap;
+      SEARCH_REJECT: return scratch.last_reject;
+      default: begin
+        if (!scratch.last_displaced)
+          return 1'b0;
+        foreach (scratch.last_blockers[b])
+          for (int i = steps.size() - 2; i >= 0 && i >= steps.size() - 9; i--)
+            if (steps[i].op == OP_READ && steps[i].line == scratch.last_blockers[b])
+              return 1'b1;
+        return 1'b0;
+      end
+    endcase
+  endfunction
+
+  function automatic bit search_steps(int kind, bit [2:0] slice, bit [29:0] set, int tries, int length);
+    bit [6:0] near_wrap [$];
+    for (int n = 0; n < 128; n++) begin
+      bit near = n >= 124 || n <= 1;
+      for (int k = 1; k < 4; k++) begin
+        bit [7:0] start = candidate(set, 7'(n), k);
+        if (start >= 8'd250 || start <= 8'd2)
+          near = 1'b1;
+      end
+      if (near)
+        near_wrap.push_back(7'(n));
+    end
+
+    for (int attempt = 0; attempt < tries; attempt++) begin
+      cte_metadata_store store = new();
+      cte_ref_model scratch = new(store);
+      steps.delete();
+      for (int i = 0; i < length; i++) begin
+        bit [6:0] line = (kind == SEARCH_WRAP && random_percent(50)) ? near_wrap[random_range(0, near_wrap.size() - 1)]
+                                                                    : 7'(random_range(0, 127));
+        bit [1:0] size = large_size();
+        steps.push_back('{line, OP_WRITE, size});
+        scratch.process(line_address(slice, set, line), OP_WRITE, size);
+        if (search_hit(kind, scratch))
+          return 1'b1;
+        if (kind == SEARCH_READ_THEN_MOVE && random_percent(50)) begin
+          steps.push_back('{line, OP_READ, 2'd0});
+          scratch.process(line_address(slice, set, line), OP_READ, 2'd0);
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic send_steps(bit [2:0] slice, bit [29:0] set, int gap_percent);
+    int delay = 0;
+    foreach (steps[i]) begin
+      if (random_percent(gap_percent))
+        delay += random_range(1, 6);
+      request(line_address(slice, set, steps[i].line), steps[i].op, steps[i].size, delay);
+    end
+  endtask
+
+  task automatic search_and_send(int kind, bit [2:0] slice, string what);
+    bit [29:0] set = fresh_set(7'(random_range(0, 127)));
+    if (search_steps(kind, slice, set, 60, 400)) begin
+      $display("NOTE %0.3f ns %s: %0d requests on slice %0d set %h", $realtime, what, steps.size(), slice, set);
+      send_steps(slice, set, 0);
+      wait_quiet();
+    end else begin
+      report_error($sformatf("bench: no request sequence found for %s", what));
+    end
+  endtask
+
+  // W1(L) moves L off its home, W2(L-1) grows over L's old sector, W3(L) must clear L's new window
+  task automatic send_moved_line(bit [2:0] slice);
+    for (int attempt = 0; attempt < 50; attempt++) begin
+      bit [29:0] set = fresh_set(7'(random_range(0, 127)));
+      bit [6:0] line = 7'(random_range(1, 63));
+      cte_metadata_store store = new();
+      cte_ref_model scratch = new(store);
+      bit [7:0] moved;
+      scratch.process(line_address(slice, set, line), OP_WRITE, 2'd3);
+      moved = scratch.out[0].addr[7:0];
+      if (scratch.out.size() != 1 || moved == {line, 1'b0})
+        continue;
+      scratch.process(line_address(slice, set, line - 1), OP_WRITE, 2'd2);
+      if (scratch.out.size() != 1 || scratch.out[0].addr[7:0] != {line - 7'd1, 1'b0})
+        continue;
+      $display("NOTE %0.3f ns W1 W2 W3 on slice %0d set %h line %0d moved to %0d", $realtime, slice, set, line, moved);
+      request(line_address(slice, set, line), OP_WRITE, 2'd3);
+      request(line_address(slice, set, line - 1), OP_WRITE, 2'd2);
+      request(line_address(slice, set, line), OP_WRITE, 2'd0);
+      request(line_address(slice, set, line), OP_READ, 2'd0);
+      request(line_address(slice, set, line - 1), OP_READ, 2'd0);
+      return;
+    end
+    report_error("bench: no line found for the W1 W2 W3 case");
+  endtask
+
+  // A CTRL write that the configuration in force must show through BORDER_COUNT
+  task automatic border_probe(int slice);
+    bit [29:0] set = fresh_set(7'(random_range(0, 127)));
+    request(line_address(3'(slice), set, 7'(random_range(0, 127))), OP_WRITE, 2'd1);
+    wait_quiet();
+    wait_ring(18);
+    if (board.model.border_exact[slice])
+      expect_register(slice, REG_BORDER_COUNT, 16'hFFFF, 16'(board.model.border_count[slice]), "BORDER_COUNT");
+  endtask
+
+  task automatic check_enable(int slice, bit enable, string what);
+    board.model.count_enable[slice] = enable;
+    expect_register(slice, REG_CTRL, 16'hFFFF, {14'd0, enable, 1'b0}, $sformatf("CTRL %s", what));
+    border_probe(slice);
+  endtask
+
+  // Reset of kind 0 (core), 1 (ring) or 2 (both) swept over the crossing of a CTRL write
+  task automatic sweep_crossing(int kind, int slice, int first, int last, int step);
+    bit [15:0] value = 16'h0002;
+    for (int offset = first; offset <= last; offset += step) begin
+      bit [15:0] result;
+      bit [15:0] header;
+      bit returned;
+      bit taken;
+      value = (kind == 0) ? (value ^ 16'h0002) : 16'h0000;
+      fork
+        u_ring.access(2'd2, hop_of(slice), REG_CTRL, value, result, returned, taken, header);
+        begin
+          @(posedge ring_clk);
+          repeat (offset) @(posedge core_clk);
+          case (kind)
+            0: core_reset(1'b0);
+            1: ring_reset();
+            default: both_reset(1'b0);
+          endcase
+        end
+      join
+      if (kind == 0 && !(returned && taken))
+        report_error($sformatf("CTRL write to slice %0d lost across a core reset at offset %0d", slice, offset));
+      wait_cycles(24);
+      check_enable(slice, kind == 0 ? value[1] : 1'b1, $sformatf("after reset kind %0d at offset %0d", kind, offset));
+    end
+  endtask
+
+  // Runs
+
+  task automatic test_workload();
+    int window_cycles = 4096;
+    longint window_start;
+    longint load_start_ns;
+    longint load_end_ns;
+    longint idle_start_ns;
+    longint idle_end_ns;
+    longint accepted_before;
+    int rate;
+
+    set_environment(100, 40, 56, 100, 4, 20);
+    warm_up(16);
+
+    // Hint-hit reads, each slice once in every eight requests
+    for (int i = 0; i < (window_cycles + 640) / 8; i++) begin
+      int order [8];
+      for (int s = 0; s < 8; s++)
+        order[s] = s;
+      for (int s = 7; s > 0; s--) begin
+        int j = random_range(0, s);
+        int swap = order[s];
+        order[s] = order[j];
+        order[j] = swap;
+      end
+      for (int s = 0; s < 8; s++)
+        request(warm_line(order[s]), OP_READ, 2'd0);
+    end
+    accepted_before = link_accepted;
+    while (link_accepted == accepted_before)
+      @(posedge core_clk);
+    window_start = link_accepted;
+    load_start_ns = longint'($realtime);
+    wait_cycles(window_cycles);
+    load_end_ns = longint'($realtime);
+    rate = int'((link_accepted - window_start) * 1000 / window_cycles);
+    wait_quiet();
+
+    idle_start_ns = longint'($realtime);
+    wait_cycles(2200);
+    idle_end_ns = longint'($realtime);
+
+    $display("FIGURE hit_translations_per_kcycle %0d", rate);
+    $display("FIGURE load_start_ns %0d", load_start_ns);
+    $display("FIGURE load_end_ns %0d", load_end_ns);
+    $display("FIGURE idle_start_ns %0d", idle_start_ns);
+    $display("FIGURE idle_end_ns %0d", idle_end_ns);
+  endtask
+
+  task automatic test_latency();
+    set_environment(100, 10, 30, 100, 4, 12);
+    warm_up(8);
+
+    // Isolated hits, one at a time
+    for (int i = 0; i < 48; i++) begin
+      request(warm_line(i % 8), OP_READ, 2'd0, 0, 1'b1);
+      wait_quiet();
+    end
+    $display("FIGURE hit_latency_isolated_cycles %0d", board.latency_isolated_worst);
+
+    // A miss, then hits to other pages of the same slice
+    set_environment(100, 10, 30, 100, 60, 120);
+    for (int pass = 0; pass < 4; pass++) begin
+      int slice = pass < 2 ? 5 : 2;
+      if (pass % 2 == 0)
+        request(page_line(slice, {fresh_set(7'h7F), 1'b1}, 6'd3), OP_READ, 2'd0);
+      else
+        request(line_address(3'(slice), fresh_set(7'h7E), 7'd5), OP_WRITE, 2'd2);
+      for (int i = 0; i < 30; i++)
+        request(warm_line(slice), OP_READ, 2'd0, 4 * (i + 1), 1'b1);
+      wait_quiet();
+    end
+
+    // Loaded mix with misses and writes
+    board.latency_worst = 0;
+    set_environment(80, 20, 120, 80, 10, 80);
+    for (int i = 0; i < 1500; i++) begin
+      int slice = random_range(0, 7);
+      int pick = random_range(0, 99);
+      if (pick < 75)
+        request(warm_line(slice), OP_READ, 2'd0);
+      else if (pick < 88)
+        request(warm_line(slice), OP_WRITE, random_size());
+      else
+        request(page_line(slice, {fresh_set(7'(random_range(0, 127))), 1'b1}, 6'(random_range(0, 63))), OP_READ, 2'd0);
+    end
+    wait_quiet();
+    $display("FIGURE read_latency_loaded_worst_cycles %0d", board.latency_worst);
+    $display("FIGURE hit_latency_isolated_cycles %0d", board.latency_isolated_worst);
+  endtask
+
+  task automatic test_random();
+    if (seed % 2 == 1)
+      set_environment(70, 4, 200, 70, 4, 150);
+    else
+      set_environment(35, 4, 216, 40, 30, 200);
+    make_pool();
+    for (int s = 0; s < 8; s++)
+      sync_border(s);
+    random_traffic(2400, 55, 30);
+    wait_quiet();
+    for (int s = 0; s < 8; s++)
+      if (pool_slices()[s])
+        check_status(s, 1'b1);
+    flush_and_compare(pool_slices());
+    read_pool_back();
+  endtask
+
+  task automatic test_hazards();
+    bit [29:0] first_set [8];
+    bit [29:0] shrink_set [8];
+
+    // Read one cycle after a write of its line, and writes to lines that share a hint word
+    set_environment(100, 100, 200, 100, 10, 40);
+    for (int s = 0; s < 8; s++) begin
+      first_set[s] = fresh_set(7'(random_range(0, 127)));
+      request(line_address(3'(s), first_set[s], 7'd10), OP_READ, 2'd0);
+      request(line_address(3'(s), first_set[s], 7'd11), OP_WRITE, 2'd0);
+    end
+    wait_quiet();
+    for (int s = 0; s < 8; s++) begin
+      request(line_address(3'(s), first_set[s], 7'd10), OP_WRITE, 2'(1 + s % 3));
+      request(line_address(3'(s), first_set[s], 7'd10), OP_READ, 2'd0);
+      request(line_address(3'(s), first_set[s], 7'd12), OP_WRITE, 2'd1);
+      request(line_address(3'(s), first_set[s], 7'd13), OP_WRITE, 2'd2);
+      request(line_address(3'(s), first_set[s], 7'd12), OP_READ, 2'd0);
+      request(line_address(3'(s), first_set[s], 7'd13), OP_READ, 2'd0);
+    end
+    wait_quiet();
+
+    // Evict those entries through sets of the same cache indices, then read them again
+    for (int s = 0; s < 8; s++) begin
+      for (int m = 0; m < 2; m++) begin
+        bit [29:0] other = fresh_set(first_set[s][6:0]);
+        request(line_address(3'(s), other, 7'd0), OP_READ, 2'd0);
+        request(line_address(3'(s), other, 7'd64), OP_READ, 2'd0);
+        request(line_address(3'(s), other, 7'd1), OP_WRITE, 2'd1);
+      end
+    end
+    wait_quiet();
+    for (int s = 0; s < 8; s++)
+      for (int n = 10; n < 14; n++)
+        request(line_address(3'(s), first_set[s], 7'(n)), OP_READ, 2'd0);
+    wait_quiet();
+
+    // Lines that grow and shrink, then refills of the ways that held them
+    set_environment(80, 20, 80, 80, 10, 40);
+    for (int s = 0; s < 8; s++) begin
+      shrink_set[s] = fresh_set(7'(random_range(0, 127)));
+      for (int n = 0; n < 16; n++)
+        request(line_address(3'(s), shrink_set[s], 7'(n)), OP_WRITE, 2'd3);
+      for (int n = 0; n < 16; n += 3)
+        request(line_address(3'(s), shrink_set[s], 7'(n)), OP_WRITE, 2'd0);
+      for (int n = 0; n < 16; n++)
+        request(line_address(3'(s), shrink_set[s], 7'(n)), OP_READ, 2'd0);
+    end
+    wait_quiet();
+    for (int s = 0; s < 8; s++) begin
+      for (int m = 0; m < 2; m++) begin
+        bit [29:0] other = fresh_set(shrink_set[s][6:0]);
+        for (int n = 0; n < 16; n++)
+          request(line_address(3'(s), other, 7'(n)), OP_READ, 2'd0);
+        for (int n = 0; n < 16; n += 5)
+          request(line_address(3'(s), other, 7'(n)), OP_WRITE, 2'd1);
+      end
+    end
+    wait_quiet();
+    for (int s = 0; s < 8; s++)
+      for (int n = 0; n < 16; n++)
+        request(line_address(3'(s), shrink_set[s], 7'(n)), OP_READ, 2'd0);
+    wait_quiet();
+
+    // A buffered hint word that outlives its cache entry
+    for (int s = 0; s < 8; s++) begin
+      bit [29:0] x = fresh_set(7'(random_range(0, 127)));
+      bit [29:0] y = fresh_set(x[6:0]);
+      bit [29:0] z = fresh_set(x[6:0]);
+      request(line_address(3'(s), x, 7'd0), OP_READ, 2'd0);
+      request(line_address(3'(s), y, 7'd0), OP_READ, 2'd0);
+      wait_quiet();
+      request(line_address(3'(s), x, 7'd7), OP_WRITE, 2'd2);
+      request(line_address(3'(s), x, 7'd8), OP_READ, 2'd0);
+      request(line_address(3'(s), y, 7'd1), OP_READ, 2'd0);
+      request(line_address(3'(s), z, 7'd0), OP_READ, 2'd0);
+      wait_quiet();
+      for (int n = 0; n < 12; n++)
+        request(line_address(3'(s), x, 7'(n)), OP_READ, 2'd0);
+      request(line_address(3'(s), y, 7'd7), OP_READ, 2'd0);
+      request(line_address(3'(s), z, 7'd7), OP_READ, 2'd0);
+    end
+    wait_quiet();
+
+    // Three misses that share a cache index, back to back
+    for (int s = 0; s < 8; s++) begin
+      bit [29:0] a = fresh_set(7'(random_range(0, 127)));
+      bit [29:0] b = fresh_set(a[6:0]);
+      bit [29:0] c = fresh_set(a[6:0]);
+      request(line_address(3'(s), a, 7'd2), OP_READ, 2'd0);
+      request(line_address(3'(s), b, 7'd2), OP_READ, 2'd0);
+      request(line_address(3'(s), c, 7'd2), OP_READ, 2'd0);
+      request(line_address(3'(s), a, 7'd3), OP_WRITE, 2'd3);
+      request(line_address(3'(s), b, 7'd3), OP_WRITE, 2'd3);
+      request(line_address(3'(s), c, 7'd3), OP_WRITE, 2'd3);
+      request(line_address(3'(s), a, 7'd3), OP_READ, 2'd0);
+      request(line_address(3'(s), b, 7'd3), OP_READ, 2'd0);
+      request(line_address(3'(s), c, 7'd3), OP_READ, 2'd0);
+    end
+    wait_quiet();
+
+    // W1(L), W2(M), W3(L) back to back
+    for (int s = 0; s < 8; s++)
+      send_moved_line(3'(s));
+    wait_quiet();
+
+    // A READ just after the fill of an earlier missing WRITE to its line, swept over the fill's return.
+    // Both metadata ports answer at one fixed latency, so one slice also gets two responses in one cycle.
+    set_environment(100, 10, 30, 100, 24, 24);
+    for (int group = 0; group < 8; group++) begin
+      bit [39:0] lines [8];
+      for (int s = 0; s < 8; s++)
+        lines[s] = line_address(3'(s), fresh_set(7'(random_range(0, 127))), 7'(random_range(0, 127)));
+      for (int t = 0; t < 8 + 8 * 8; t++) begin
+        for (int s = 0; s < 8; s++) begin
+          if (t == s)
+            request(lines[s], OP_WRITE, 2'(s % 4), t);
+          if (t == s + group * 8 + s)
+            request(lines[s], OP_READ, 2'd0, t);
+        end
+      end
+      wait_quiet();
+    end
+
+    // MOVEs behind outstanding READs of their lines, and displacements across the sector wrap
+    set_environment(70, 120, 216, 90, 10, 60);
+    for (int s = 0; s < 8; s += 3)
+      search_and_send(SEARCH_READ_THEN_MOVE, 3'(s), "MOVE of a line just written and read");
+    for (int s = 1; s < 8; s += 3)
+      search_and_send(SEARCH_WRAP, 3'(s), "displacement across the sector wrap");
+  endtask
+
+  task automatic test_gaps();
+    longint first_accept;
+    longint last_accept;
+    longint accepted_before;
+    int rate;
+
+    // Bursts of hit reads, with idle gaps longer than the completion latency
+    set_environment(100, 40, 60, 100, 4, 20);
+    warm_up(4);
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < 20; i++)
+        for (int s = 0; s < 8; s++)
+          if ((s + round) % 2 == 0)
+            request(warm_line(s), OP_READ, 2'd0);
+      wait_cycles(400 + 80 * round);
+    end
+    for (int i = 0; i < 40; i++)
+      for (int s = 0; s < 8; s++)
+        request(warm_line(s), OP_READ, 2'd0);
+    wait_quiet();
+
+    // Back-to-back writes to one page, then a hit read behind them
+    request(page_line(3, warm_page[3][0], 6'd0), OP_WRITE, 2'd0);
+    wait_quiet();
+    accepted_before = link_accepted;
+    for (int i = 0; i < 64; i++)
+      request(page_line(3, warm_page[3][0], 6'(i % 32)), OP_WRITE, 2'(i % 2));
+    request(page_line(3, warm_page[3][0], 6'd40), OP_READ, 2'd0);
+    while (link_accepted == accepted_before)
+      @(posedge core_clk);
+    first_accept = last_accept_cycle;
+    while (link_accepted < accepted_before + 64)
+      @(posedge core_clk);
+    last_accept = last_accept_cycle;
+    wait_quiet();
+    rate = int'(63 * 1000 / (last_accept - first_accept));
+    $display("FIGURE write_burst_per_kcycle %0d", rate);
+    $display("FIGURE read_after_writes_latency_cycles %0d", board.latency_last);
+    if (rate <= 500)
+      report_error($sformatf("back-to-back writes to one page accepted at %0d per 1000 cycles, not above one per two cycles", rate));
+
+    // A nearly full set: REJECT, then the registers and the metadata that it left alone
+    set_environment(100, 20, 60, 100, 4, 30);
+    sync_border(4);
+    search_and_send(SEARCH_REJECT, 3'd4, "nearly full set");
+    request(board.model.fail_address[4], OP_READ, 2'd0);
+    wait_quiet();
+    check_status(4, 1'b1);
+    flush_and_compare(8'h10);
+    slice_write(4, REG_CMD, 16'h0002);
+    board.model.fail_flag[4] = 1'b0;
+    board.model.fail_count[4] = 0;
+    board.model.border_count[4] = 0;
+    check_status(4, 1'b1);
+
+    // FLUSH of an idle slice with dirty entries, held in STATUS while the memory is not ready
+    for (int n = 0; n < 24; n++)
+      request(line_address(3'd6, fresh_set(7'(n * 5)), 7'(n)), OP_WRITE, 2'd2);
+    wait_quiet();
+    flush_and_compare(8'h40, 1'b1);
+    check_status(6, 1'b0);
+  endtask
+
+  task automatic test_core_reset();
+    // Core reset alone in mid-traffic, with completions and responses still due
+    set_environment(70, 100, 216, 70, 60, 200);
+    make_pool();
+    for (int round = 0; round < 3; round++) begin
+      random_traffic(700, 50, 40);
+      wait_cycles(random_range(200, 900));
+      core_reset(1'b0);
+      wait_quiet();
+    end
+
+    // FLUSH, then core reset: the memory holds everything and reads after the reset see it
+    set_environment(80, 20, 120, 80, 10, 80);
+    random_traffic(500, 55, 20);
+    wait_quiet();
+    flush_and_compare(8'hFF);
+    core_reset(1'b1);
+    read_pool_back();
+
+    // Two short core resets in a row with a fetch and READs outstanding
+    set_environment(100, 200, 216, 100, 180, 200);
+    warm_up(2);
+    for (int s = 0; s < 8; s++) begin
+      request(warm_line(s), OP_READ, 2'd0);
+      request(page_line(s, {fresh_set(7'(random_range(0, 127))), 1'b0}, 6'd1), OP_READ, 2'd0);
+    end
+    wait_cycles(40);
+    core_reset(1'b0);
+    wait_cycles(3);
+    core_reset(1'b0);
+    set_environment(90, 20, 120, 90, 10, 80);
+    for (int i = 0; i < 200; i++)
+      request(warm_line(i % 8), random_percent(30) ? OP_WRITE : OP_READ, random_size());
+    wait_quiet();
+
+    // Core reset swept over the crossing of a CTRL write
+    set_environment(100, 10, 30, 100, 4, 12);
+    sync_border(0);
+    sweep_crossing(0, 0, 14, 40, 1);
+  endtask
+
+  task automatic test_ring_reset();
+    bit [15:0] value;
+    bit [15:0] header;
+    bit returned;
+    bit taken;
+
+    set_environment(100, 20, 80, 100, 4, 30);
+
+    // Ring nodes and registers
+    u_ring.read(0, REG_ID, value);
+    if (value != 16'h4354)
+      report_error($sformatf("top node ID reads %h, expected 4354", value));
+    u_ring.write(0, 1, 16'hA5C3);
+    u_ring.read(0, 1, value);
+    if (value != 16'hA5C3)
+      report_error($sformatf("top node SCRATCH reads %h, expected a5c3", value));
+    for (int s = 0; s < 8; s++)
+      expect_register(s, REG_ID, 16'hFFFF, 16'h534C, "ID");
+    slice_write(5, 9, 16'hFFFF);
+    expect_register(5, 9, 16'hFFFF, 16'h0000, "unlisted register 9");
+    slice_write(5, REG_CTRL, 16'hFFFF);
+    expect_register(5, REG_CTRL, 16'hFFFF, 16'h0002, "CTRL after writing ffff");
+    u_ring.access(2'd1, 15, REG_ID, 16'h0000, value, returned, taken, header);
+    if (!returned || header != {2'd1, 4'd6, 6'd0, 1'b0, 3'b000})
+      report_error($sformatf("frame for hop 15 came back %s with header %h, expected 5800 untaken", returned ? "" : "never", header));
+    for (int s = 0; s < 8; s++)
+      sync_border(s);
+
+    // Odd and even counts of CTRL writes, then each reset alone and both
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int count = 1; count <= 2; count++) begin
+        for (int k = 0; k < count; k++)
+          slice_write(2, REG_CTRL, 16'h0000);
+        wait_cycles(24);
+        case (kind)
+          0: core_reset(1'b0);
+          1: ring_reset();
+          default: both_reset(1'b0);
+        endcase
+        wait_cycles(24);
+        check_enable(2, kind == 0 ? 1'b0 : 1'b1, $sformatf("after %0d writes of 0 and reset kind %0d", count, kind));
+        slice_write(2, REG_CTRL, 16'h0002);
+        wait_cycles(24);
+      end
+    end
+    slice_write(2, REG_CTRL, 16'h0000);
+    wait_cycles(24);
+    check_enable(2, 1'b0, "after a write of 0");
+
+    // Ring reset alone, then both, in mid-traffic
+    set_environment(70, 20, 200, 70, 10, 150);
+    make_pool();
+    random_traffic(500, 40, 40);
+    wait_cycles(random_range(200, 600));
+    ring_reset();
+    wait_quiet();
+    random_traffic(500, 40, 40);
+    wait_cycles(random_range(200, 600));
+    both_reset(1'b0);
+    wait_quiet();
+
+    // A frame in the first ring cycle after the ring reset ends
+    ring_reset();
+    u_ring.access(2'd2, 0, 1, 16'h1234, value, returned, taken, header);
+    $display("NOTE %0.3f ns frame in the first ring cycle after reset %s", $realtime,
+             returned && taken ? "was taken" : "was ignored");
+    u_ring.read(0, 1, value);
+    if (returned && taken && value != 16'h1234)
+      report_error($sformatf("top node SCRATCH reads %h after a write taken in the first ring cycle, expected 1234", value));
+    expect_register(7, REG_ID, 16'hFFFF, 16'h534C, "ID after ring reset");
+    for (int s = 0; s < 8; s++)
+      sync_border(s);
+
+    // Ring reset and both swept over the crossing of a CTRL write
+    set_environment(100, 10, 30, 100, 4, 12);
+    sweep_crossing(1, 0, 14, 40, 2);
+    sweep_crossing(2, 0, 14, 40, 2);
+  endtask
+
+  // Watchdog
+  initial begin
+    #2_000_000;
+    report_error("watchdog: the run did not end within 2 ms");
+    board.dump_pending(8);
+    finish_run();
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
+    void'(random_next());
+    fresh_base = 23'(random_next());
+    board = new();
+
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    req_valid = 1'b0;
+    req_addr = '0;
+    req_tag = '0;
+    req_op = '0;
+    req_size = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    for (int j = 0; j < 2; j++)
+      memory_last_request[j] = -1000;
+
+    // Both resets at the start, long enough for both domains
+    repeat (3) @(posedge ring_clk);
+    monitoring = 1'b1;
+    repeat (3) @(posedge ring_clk);
+    #0.4;
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    core_release_cycle = cycle;
+    epoch_settled = cycle + 8;
+    wait_cycles(DRAIN_CYCLES + 8);
+
+    $display("NOTE test %s seed %0d, core_clk %0.3f ns, ring_clk 10 ns", test, seed, period_ns);
+    case (test)
+      "workload": test_workload();
+      "latency": test_latency();
+      "random": test_random();
+      "hazards": test_hazards();
+      "gaps": test_gaps();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      default: report_error($sformatf("unknown test %s", test));
+    endcase
+    wait_quiet();
+    finish_run();
+  end
+
+endmodule
