@@ -10,7 +10,8 @@ module cte_displace #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         start,
-  input  logic [39:0]  start_addr,
+  input  logic [39:9]  start_page,
+  input  logic [5:0]   start_line,
   input  logic [11:0]  start_tag,
   input  logic [1:0]   start_size,
   input  logic [3:0]   start_nibble,
@@ -81,7 +82,8 @@ module cte_displace #(
   localparam logic [3:0] REJECT = 4'd13;
 
   logic [3:0]   state;
-  logic [39:0]  line_addr;
+  logic [39:9]  page_addr;
+  logic [5:0]   page_line;
   logic [11:0]  tag;
   logic [1:0]   size;
   logic [3:0]   old_nibble;
@@ -136,8 +138,8 @@ module cte_displace #(
 
   // Stay active in the result cycle, so the pipeline restarts only after the request is released
   assign active = state != IDLE || done;
-  assign set_addr = line_addr[39:10];
-  assign line = {line_addr[9], line_addr[5:0]};
+  assign set_addr = page_addr[39:10];
+  assign line = {page_addr[9], page_line};
 
   // Candidates of the written line and of the line under test
   cte_hash u_line_hash (
@@ -204,8 +206,8 @@ module cte_displace #(
   // Hint words of both buddy pages: entry {page bit, half}
   assign entry_index = state == UPDATE ? update_line[6:5] : step;
   assign entry_page = entry_index[1];
-  assign entry_set = {line_addr[15:10], entry_page};
-  assign entry_way = entry_page == line_addr[9] ? page_way : buddy_way;
+  assign entry_set = {page_addr[15:10], entry_page};
+  assign entry_way = entry_page == page_addr[9] ? page_way : buddy_way;
 
   assign update_line = step == blocker_count ? line : blocker_line[7*step[0] +: 7];
   assign update_nibble = step == blocker_count ? {size, candidate} : {blocker_length[2*step[0] +: 2], moved_way[2*step[0] +: 2]};
@@ -218,8 +220,8 @@ module cte_displace #(
   // Outputs
   always_comb begin
     tag_ce = 1'b0;
-    tag_addr = {line_addr[15:10], ~line_addr[9]};
-    state_index = {line_addr[15:10], ~line_addr[9]};
+    tag_addr = {page_addr[15:10], ~page_addr[9]};
+    state_index = {page_addr[15:10], ~page_addr[9]};
     mem_ce = 4'd0;
     mem_we = 4'd0;
     mem_addr = {4{1'b1, buffer_set[7*step +: 7]}};
@@ -276,7 +278,8 @@ module cte_displace #(
   // Sequence
   always_ff @(posedge clk) begin
     if (start) begin
-      line_addr <= start_addr;
+      page_addr <= start_page;
+      page_line <= start_line;
       tag <= start_tag;
       size <= start_size;
       old_nibble <= start_nibble;
@@ -310,10 +313,10 @@ module cte_displace #(
         end
         TAG_CHECK: begin
           step <= 2'd0;
-          if (state_valid[0] && tag_rdata[23:0] == line_addr[39:16]) begin
+          if (state_valid[0] && tag_rdata[31:0] == {8'd0, page_addr[39:16]}) begin
             buddy_way <= 1'b0;
             state <= STORE;
-          end else if (state_valid[1] && tag_rdata[55:32] == line_addr[39:16]) begin
+          end else if (state_valid[1] && tag_rdata[63:32] == {8'd0, page_addr[39:16]}) begin
             buddy_way <= 1'b1;
             state <= STORE;
           end else begin

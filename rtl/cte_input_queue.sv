@@ -1,5 +1,7 @@
 // Slice input queue. Entries are read in order for lookup and freed only when
 // their request leaves the pipeline, so a squashed request is read again from here.
+// A request released by the displacement controller was already rewound, so its
+// free does not count against the dispatched entries.
 module cte_input_queue (
   input  logic        clk,
   input  logic        rst_n,
@@ -53,7 +55,7 @@ module cte_input_queue (
       if (free) head <= advance(head, 3'd1);
       count <= count + 3'(push) - 3'(free);
       if (rewind) dispatched <= 3'd0;
-      else dispatched <= dispatched + 3'(dispatch_take) - 3'(free);
+      else dispatched <= dispatched + 3'(dispatch_take) - 3'(free && dispatched != 3'd0);
     end
   end
 

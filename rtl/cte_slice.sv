@@ -328,7 +328,7 @@ module cte_slice #(
   genvar e;
   generate
     for (e = 0; e < 4; e++) begin : g_join
-      assign join_match[e] = replay_valid[e] && !(s4_replay && replay_head[e]) && replay_set[30*e +: 30] == x_set;
+      assign join_match[e] = replay_valid[e] && !s4_replay && replay_set[30*e +: 30] == x_set;
     end
   endgenerate
 
@@ -765,7 +765,8 @@ module cte_slice #(
     .clk                   (core_clk),
     .rst_n                 (rst_n),
     .start                 (disp_start),
-    .start_addr            (s4_req[39:0]),
+    .start_page            (s4_req[39:9]),
+    .start_line            (s4_req[5:0]),
     .start_tag             (s4_req[51:40]),
     .start_size            (s4_req[53:52]),
     .start_nibble          (s4_nibble),
