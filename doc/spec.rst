@@ -708,3 +708,104 @@ to the eight root gates and the top's registers; the top's registers are
 balanced to the slice registers' clock arrival, taken from the slice's timing
 view at each corner. SRAM clock pins hang on leaves of their own. The flow
 document (doc/flow.rst) gives the details.
+
+Slice micro-architecture
+========================
+
+This section records the choices inside ``cte_slice`` that the sections above
+leave open.
+
+Pipeline and refetch
+--------------------
+
+A request is read from the input queue (or the replay queue head, which goes
+first) in the cycle before edge 3, and the same cycle drives the tag macros
+and the two hint macros of its half. Resolve compares the tags, takes the
+newest hint word and decodes the window masks for the fit unit. Issue runs the
+fit loop, allocates the in-flight table entry and decides where the request
+goes. The command is registered at edge 5 and reaches the output register at
+edge 6. A request is admitted only when the command queue (the output register
+and four places behind it) and, for a READ, the in-flight table have room for
+every request already in flight, so issue never waits.
+
+Issue never stalls. A request that cannot go on is squashed together with the
+requests behind it, and the input queue is rewound to its oldest entry that
+has not left. The causes are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - what follows
+   * - WRITE whose set is not in the vector register
+     - the vector register is written back (when modified) and loaded
+   * - request that must join a full replay queue
+     - refetched until the queue has room
+   * - WRITE that needs a buffer word while the write-back slot is busy
+     - refetched the next cycle
+   * - WRITE at issue to the same line as the request in resolve
+     - the younger request is refetched and then reads the updated hint
+   * - WRITE, or request bound for the replay queue, while a task holds the
+       pipeline
+     - refetched once the task ends
+   * - displacement started by the request ahead
+     - the whole pipeline is refetched after the displacement
+
+Hit READs go on while a task holds the pipeline, so a miss delays only the
+requests dispatched during its eviction (a few cycles).
+
+Hint word buffer
+----------------
+
+Words enter the buffer only when a WRITE merges a nibble. A word is keyed by
+its cache location (set, way, half), and the buffer replaces its entries in
+turn. A replaced word that was modified goes to a one-word write-back slot,
+which is written to its macro in the next free cycle and is searched by
+lookups like a fifth entry.
+
+Misses and fills
+----------------
+
+The miss handler has one fetch outstanding, for the replay head. The victim is
+an invalid way if there is one, else the LRU way unless it is pinned. The
+eviction holds the pipeline for a few cycles: it reads the victim's words,
+merges the buffered hint words or the vector register, drops those copies,
+writes the new tag and clears the valid bit. The write-back (only when the
+entry is dirty) and then the fetch go out through one request register. The
+fill slot in ``md_req_id`` is the entry kind (0 occupancy, 1 hint). Each
+response is taken into a register and written straight into its macro while
+no task holds the pipeline. The valid bit is set with the second half, and the
+head is then replayed.
+
+FLUSH
+-----
+
+FLUSH waits until the pipeline, the replay queue and the miss handler are
+empty, then visits the 512 ways of both caches in order and writes back every
+valid dirty entry, merging the buffered hint words and the vector register.
+Those copies stay in place, so they are still written to their macros when
+they are replaced.
+
+Displacement
+------------
+
+The controller looks up the buddy page's hint tag, writes modified buffer
+words back to their macros and loads the four hint words of the set into the
+buffer (entry ``{page bit, half}``, so line ``n`` is in entry ``n[6:5]``). It
+scans the 128 lines of the set once per candidate (a cycle each), places the
+blockers one candidate per cycle, and checks the in-flight table one entry per
+cycle before each MOVE. No READ is issued while it runs. ``BORDER_COUNT``
+counts placements made by the fit unit. The MOVEs and the WRITE of a
+displacement are not counted.
+
+Other choices
+-------------
+
+* The epoch flips in the first cycle of a core reset. In-flight table entries
+  do not store it, because the table is emptied by the same reset, and a
+  completion is matched on its id's epoch bit.
+* A clear write also sets ``FAIL_ADDR`` to zero.
+* ``md_rsp_ready`` is low while the response register holds a response, so
+  the slice takes at most one response every two cycles.
+* Register banks have plain enables, which synthesis turns into integrated
+  clock gates.

@@ -8,7 +8,6 @@ module cte_replay_queue (
   output logic [54:0]  head_req,
   output logic [2:0]   count,
   output logic [3:0]   entry_valid,
-  output logic [3:0]   entry_head,
   output logic [119:0] entry_set
 );
 
@@ -25,7 +24,6 @@ module cte_replay_queue (
 
       assign offset = 2'(e) - head;
       assign entry_valid[e] = {1'b0, offset} < count;
-      assign entry_head[e] = head == 2'(e);
       assign entry_set[30*e +: 30] = entries[e][39:10];
     end
   endgenerate

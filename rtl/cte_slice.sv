@@ -142,7 +142,6 @@ module cte_slice #(
   logic [54:0]  replay_head_req;
   logic [2:0]   replay_count;
   logic [3:0]   replay_valid;
-  logic [3:0]   replay_head;
   logic [119:0] replay_set;
   logic [1:0]   head_state;
 
@@ -155,7 +154,6 @@ module cte_slice #(
     .head_req    (replay_head_req),
     .count       (replay_count),
     .entry_valid (replay_valid),
-    .entry_head  (replay_head),
     .entry_set   (replay_set)
   );
 
