@@ -1,8 +1,10 @@
 // Reset synchronizers, reset stages to the slices and the drain window.
 // Both reset pins are asynchronous, so each is synchronized into its own
-// clock and then registered once more for the top and once per slice. The
-// root gates are held open during either reset and for RESET_HOLD cycles
-// after it, and req_ready is held low for DRAIN_CYCLES after a core reset.
+// clock and then registered once more per slice. The top's core logic takes
+// the synchronizer output itself, so that its port valids and readies fall
+// within three cycles of the pin. The root gates are held open during either
+// reset and for RESET_HOLD cycles after it, and req_ready is held low for
+// DRAIN_CYCLES after a core reset.
 module cte_reset_ctrl (
   input  logic       core_clk,
   input  logic       ring_clk,
@@ -28,8 +30,9 @@ module cte_reset_ctrl (
     .rst_n       (core_rst_sync_n)
   );
 
+  assign core_rst_n = core_rst_sync_n;
+
   always_ff @(posedge core_clk) begin
-    core_rst_n <= core_rst_sync_n;
     slice_core_rst_n <= {8{core_rst_sync_n}};
   end
 
