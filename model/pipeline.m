@@ -19,6 +19,10 @@ const
   SPEC_PIN: 1;
   SPEC_JOIN_QUEUED: 1;
 
+  -- 0 compares a hint update with the request in resolve only, 1 also with
+  -- the one in lookup
+  COMPARE_LOOKUP: 0;
+
   -- rule that the specification did not state, 1 as adopted
   RULE_IN_FLIGHT_NOT_VICTIM: 1;
 
@@ -418,7 +422,7 @@ begin
     oldest := NREQ + 1;
     for l: line_t do
       if updated[l] then
-        if resolve.valid & resolve.request.line = l & resolve.request.seq < oldest then
+        if COMPARE_LOOKUP = 1 & resolve.valid & resolve.request.line = l & resolve.request.seq < oldest then
           oldest := resolve.request.seq;
         end;
         if issue.valid & issue.request.line = l & issue.request.seq < oldest then
