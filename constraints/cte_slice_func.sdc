@@ -65,12 +65,11 @@ set_input_delay {*}$core_outside -max 350 [get_ports core_rst_n]
 set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
 
 # Scan
-# scan_en reaches the slice from the west end like the reset. Shift paths are
-# timed here too, since the flow leaves scan_en free.
+# scan_en reaches the slice from the west end like the reset, on core_clk
+# alone. Its paths into the ring chain fall under the crossing bound below.
+# Shift paths are timed here too, since the flow leaves scan_en free.
 set_input_delay {*}$core_outside -max 350 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_input_delay {*}$ring_outside -max 5000 -add_delay [get_ports scan_en]
-set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
 set_output_delay {*}$core_outside -max 150 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 

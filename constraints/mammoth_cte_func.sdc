@@ -56,8 +56,6 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_dat
 # The tester drives scan pins with half a period of margin, also in this mode.
 set_input_delay {*}$core_outside -max 588 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_input_delay {*}$ring_outside -max 5000 -add_delay [get_ports scan_en]
-set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
 set_output_delay {*}$core_outside -max 588 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 

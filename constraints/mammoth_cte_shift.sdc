@@ -39,8 +39,6 @@ set_output_delay {*}$core_outside -min 0 $core_outputs
 # Ring-clock ports
 set_input_delay {*}$ring_outside -max 5000 [get_ports {ring_in_valid ring_in_data[*] scan_in[4]}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in_valid ring_in_data[*] scan_in[4]}]
-set_input_delay {*}$ring_outside -max 5000 -add_delay [get_ports scan_en]
-set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
 set_output_delay {*}$ring_outside -max 5000 [get_ports {ring_out_valid ring_out_data[*] scan_out[4]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_data[*] scan_out[4]}]
 

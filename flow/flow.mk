@@ -28,11 +28,11 @@ TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mammoth_cte/config.mk \
 SLICE_SYNTH_IN := $(SLICE_RTL) flow/synth.tcl flow/cte_slice/config.mk constraints/cte_slice_func.sdc
 SLICE_FLOORPLAN_IN := flow/scan_swap.tcl flow/cte_slice/floorplan.tcl flow/cte_slice/macros.tcl \
   flow/cte_slice/pins.tcl flow/cte_slice/pdn.tcl
-SLICE_PLACE_IN := flow/scan_stitch.tcl
+SLICE_PLACE_IN := flow/scan_stitch.tcl flow/place_repair.tcl
 TOP_SYNTH_IN := $(TOP_RTL) flow/synth.tcl flow/mammoth_cte/config.mk constraints/mammoth_cte_func.sdc
 TOP_FLOORPLAN_IN := flow/scan_swap.tcl flow/mammoth_cte/floorplan.tcl flow/mammoth_cte/macros.tcl \
   flow/mammoth_cte/pins.tcl flow/mammoth_cte/pdn.tcl
-TOP_PLACE_IN := flow/scan_stitch.tcl
+TOP_PLACE_IN := flow/scan_stitch.tcl flow/place_repair.tcl
 
 define stamp
 	@mkdir -p $(dir $@)
@@ -104,10 +104,15 @@ check-floorplan: slice-place
 	openroad -exit -no_init -python scripts/check_floorplan.py \
 	  --level cte_slice --odb $(SLICE_RESULTS)/3_place.odb --config flow/cte_slice/config.mk
 
-# The same check on a known-bad floorplan must fail
+# The same check must fail on a slice floorplan with one pin on the west edge
 check-floorplan-bad:
-	! openroad -exit -no_init -python scripts/check_floorplan.py \
-	  --level cte_slice --def tests/cases/slice_pin_on_west_edge.def --config flow/cte_slice/config.mk
+	@mkdir -p $(FLOW_BUILD)
+	if openroad -exit -no_init -python scripts/check_floorplan.py --level cte_slice \
+	  --def tests/cases/slice_pin_on_west_edge.def --config flow/cte_slice/config.mk \
+	  --checks outline,macros,channels,pins > $(FLOW_BUILD)/check_floorplan_bad.txt 2>&1; then \
+	  echo "check_floorplan passed a floorplan with a pin on the west edge"; exit 1; fi
+	grep -a "^FAIL\|passed," $(FLOW_BUILD)/check_floorplan_bad.txt
+	grep -aq "^FAIL pins: .*md_req_valid on W, plan S" $(FLOW_BUILD)/check_floorplan_bad.txt
 
 # CI: the slice through placement, its floorplan check and early sign-off
 ci-flow: slice-place check-floorplan check-floorplan-bad

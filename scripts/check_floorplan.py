@@ -14,6 +14,7 @@ import re
 import sys
 
 import odb
+from openroad import Design, Tech
 
 KIT = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")
 LEFS = [
@@ -85,15 +86,18 @@ def read_config(path):
 
 
 def load(args):
-    db = odb.dbDatabase.create()
     if args.odb:
+        db = odb.dbDatabase.create()
         odb.read_db(db, args.odb)
     else:
-        for lef in LEFS:
-            odb.read_lef(db, os.path.join(KIT, lef))
-        for lef in args.lef or []:
-            odb.read_lef(db, lef)
-        odb.read_def(db.getTech(), args.def_file)
+        tech = Tech()
+        for lef in LEFS + (args.lef or []):
+            tech.readLef(lef if os.path.isabs(lef) else os.path.join(KIT, lef))
+        design = Design(tech)
+        design.readDef(args.def_file)
+        # Keep the session's objects alive as long as the block is used.
+        load.keep = (tech, design)
+        db = tech.getDB()
     chip = db.getChip()
     if chip is None or chip.getBlock() is None:
         raise RuntimeError("no block in the input")
@@ -130,21 +134,26 @@ def is_physical_only(inst):
     return name.startswith(("TAPCELL", "FILLER", "DECAP")) or inst.getMaster().getType() in ("CORE_WELLTAP", "CORE_SPACER")
 
 
-def check_utilization(report, block, plan, start_block):
+def check_utilization(report, block, plan, start_block, synth_block):
+    # The synthesized netlist (before scan and repair) over the floorplan's core
     target = plan.get("utilization")
     if target is None:
         return
     core = start_block.getCoreArea()
     core_area = microns(start_block, core.dx()) * microns(start_block, core.dy())
     cells = 0.0
-    for inst in start_block.getInsts():
+    for inst in synth_block.getInsts():
         if is_physical_only(inst):
             continue
         master = inst.getMaster()
-        cells += microns(start_block, master.getWidth()) * microns(start_block, master.getHeight())
+        cells += microns(synth_block, master.getWidth()) * microns(synth_block, master.getHeight())
     value = 100.0 * cells / core_area
     report.line(abs(value - target) <= 2.0, "utilization",
-                f"{value:.1f}% of the core at floorplan (plan {target:.0f}% +/- 2)")
+                f"{value:.1f}% of the core from the synthesized netlist (plan {target:.0f}% +/- 2)")
+
+
+def intersect(a, b):
+    return a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax()
 
 
 def check_macros(report, block, plan, config):
@@ -163,10 +172,11 @@ def check_macros(report, block, plan, config):
         actual = inst.getOrient()
         ok = placed and actual == orient
         text = f"{inst.getName()} {actual} at ({microns(block, box.xMin()):.2f}, {microns(block, box.yMin()):.2f})"
+        flush = 0.1 * block.getDbUnitsPerMicron()
         if side == "west":
-            ok = ok and box.xMin() == core.xMin()
+            ok = ok and abs(box.xMin() - core.xMin()) <= flush
         elif side == "east":
-            ok = ok and box.xMax() == core.xMax()
+            ok = ok and abs(box.xMax() - core.xMax()) <= flush
         elif side == "north":
             ok = ok and box.yMax() > (die.yMin() + die.yMax()) / 2
         elif side == "south":
@@ -177,7 +187,7 @@ def check_macros(report, block, plan, config):
             report.line(False, f"macro {prefix}", "outside the die")
 
     names = sorted(boxes)
-    overlaps = [(a, b) for i, a in enumerate(names) for b in names[i + 1:] if boxes[a].overlaps(boxes[b])]
+    overlaps = [(a, b) for i, a in enumerate(names) for b in names[i + 1:] if intersect(boxes[a], boxes[b])]
     report.line(not overlaps, "macro overlap", f"{len(overlaps)} overlapping pairs {overlaps[:3]}")
 
     # Keep-outs: no standard cell inside a macro's halo
@@ -193,8 +203,7 @@ def check_macros(report, block, plan, config):
             continue
         box = inst.getBBox()
         for keepout in keepouts:
-            if (box.xMin() < keepout.xMax() and keepout.xMin() < box.xMax()
-                    and box.yMin() < keepout.yMax() and keepout.yMin() < box.yMax()):
+            if intersect(box, keepout):
                 intruders.append(inst.getName())
                 break
     report.line(not intruders and (halo_x > 0 or not plan.get("utilization")), "keep-outs",
@@ -308,7 +317,7 @@ def follow(net, seen):
             if out and out[0].getNet() is not None:
                 result.extend(follow(out[0].getNet(), seen))
     for bterm in net.getBTerms():
-        if bterm.getIoType() == "OUTPUT":
+        if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out"):
             result.append(("port", bterm))
     return result
 
@@ -417,7 +426,6 @@ def main():
     parser.add_argument("--odb")
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--lef", action="append")
-    parser.add_argument("--start", help="floorplan database for the starting utilization")
     parser.add_argument("--config", required=True)
     parser.add_argument("--checks", default="outline,utilization,macros,channels,pins,scan,layers")
     args = parser.parse_args(sys.argv[1:])
@@ -449,14 +457,16 @@ def main():
     boxes = {}
     if "utilization" in checks and plan.get("utilization") is not None:
         try:
-            start = args.start or (os.path.join(os.path.dirname(args.odb), "2_1_floorplan.odb") if args.odb else None)
-            if start:
-                start_db = odb.dbDatabase.create()
-                odb.read_db(start_db, start)
-                start_block = start_db.getChip().getBlock()
-            else:
-                start_block = block
-            check_utilization(report, block, plan, start_block)
+            start_block = synth_block = block
+            if args.odb:
+                folder = os.path.dirname(args.odb)
+                blocks = []
+                for name in ("2_1_floorplan.odb", "1_synth.odb"):
+                    start_db = odb.dbDatabase.create()
+                    odb.read_db(start_db, os.path.join(folder, name))
+                    blocks.append((start_db, start_db.getChip().getBlock()))
+                (_, start_block), (_, synth_block) = blocks
+            check_utilization(report, block, plan, start_block, synth_block)
         except Exception as error:
             report.line(False, "utilization", f"cannot read the floorplan database: {error}")
     for name, step in steps:

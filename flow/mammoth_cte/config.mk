@@ -41,6 +41,7 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT)/flow/mammoth_cte/pins.tcl
 export PLACE_DENSITY         = 0.55
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scan_stitch.tcl
 export SCAN_CHAINS           = core_clk:4 ring_clk:1
+export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/place_repair.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER     = M2
