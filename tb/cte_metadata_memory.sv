@@ -27,6 +27,7 @@ module cte_metadata_memory #(
   } response_t;
 
   response_t responses [$];
+  longint fetched [bit [34:0]];
   longint last_due;
   int reads;
   int writes;
@@ -70,6 +71,9 @@ module cte_metadata_memory #(
       if (!core_in_reset && cycle > epoch_settled && req_id[2] != epoch)
         report_error($sformatf("md%0d request id %h carries epoch %0d, expected %0d", PORT, req_id, req_id[2], epoch));
       if (req_write) begin
+        // A core reset empties the caches, so every later write-back must be of an entry fetched since
+        if (!core_in_reset && (!fetched.exists(req_addr[35:1]) || fetched[req_addr[35:1]] < core_release_cycle))
+          report_error($sformatf("md%0d write-back of %s, an entry not fetched since the last core reset", PORT, word_text(req_addr)));
         if (req_id[1:0] != 2'b00)
           report_error($sformatf("md%0d write-back of %s with id %h, expected {epoch, 2'b00}", PORT, word_text(req_addr), req_id));
         board.memory.write(req_addr, req_data);
@@ -77,6 +81,7 @@ module cte_metadata_memory #(
       end else begin
         if (req_id[0] != req_addr[0])
           report_error($sformatf("md%0d fetch of %s with id %h, whose half bit differs", PORT, word_text(req_addr), req_id));
+        fetched[req_addr[35:1]] = cycle;
         response.data = board.memory.read(req_addr);
         response.id = req_id;
         response.due = cycle + random_range(md_latency_min, md_latency_max);
@@ -95,6 +100,8 @@ module cte_metadata_memory #(
       else if (req_write != held_write || req_addr != held_addr || req_id != held_id || (req_write && req_data != held_data))
         report_error($sformatf("md%0d request changed while waiting for ready: %s became %s", PORT, word_text(held_addr), word_text(req_addr)));
     end
+    if (req_valid && monitoring && (core_reset_cycles > 8 || (!core_in_reset && cycle - core_release_cycle inside {[8:255]})))
+      report_error($sformatf("md%0d_req_valid is high in core reset or its drain window, for %s", PORT, word_text(req_addr)));
     if (rsp_ready && monitoring && core_reset_cycles > 8)
       report_error($sformatf("md%0d_rsp_ready is high in core reset", PORT));
     waiting = req_valid && !req_ready;

@@ -21,6 +21,7 @@ package cte_bench_pkg;
 
   // Reset state seen by the port models; nothing is judged before the first reset has acted
   bit monitoring;
+  bit verbose;
   bit core_in_reset;
   longint core_reset_cycles;
   longint core_release_cycle = -1000;
@@ -121,6 +122,7 @@ package cte_bench_pkg;
     bit poisoned [bit [32:0]];
     bit written_since_flush [bit [32:0]];
     int pending_commands;
+    bit [39:0] last_reject_address [8];
     int serial;
     int write_serial;
 
@@ -140,6 +142,12 @@ package cte_bench_pkg;
     function new();
       memory = new();
       model = new(memory);
+    endfunction
+
+    function string request_text(int serial);
+      if (requests.exists(serial))
+        return requests[serial].text();
+      return $sformatf("request #%0d", serial);
     endfunction
 
     function void accept(bit [39:0] address, bit [1:0] op, bit [1:0] size, bit [11:0] tag, bit isolated, longint now);
@@ -163,7 +171,7 @@ package cte_bench_pkg;
       request.check_data = !poisoned.exists(set_key);
 
       if (tag_owner.exists(tag))
-        report_error($sformatf("bench reused tag %h of %s", tag, requests[tag_owner[tag]].text()));
+        report_error($sformatf("bench reused tag %h of %s", tag, request_text(tag_owner[tag])));
 
       model.process(address, op, size);
 
@@ -186,6 +194,8 @@ package cte_bench_pkg;
       end
       requests[request.serial] = request;
       tag_owner[tag] = request.serial;
+      if (verbose)
+        $display("TRACE cycle %0d accept %s", now, request.text());
       accepted++;
     endfunction
 
@@ -200,10 +210,12 @@ package cte_bench_pkg;
       int found = -1;
 
       commands++;
+      if (verbose)
+        $display("TRACE cycle %0d slice %0d issued %s id %h", now, port, got, id);
       if (!sets.exists(set_key) || sets[set_key].items.size() == 0) begin
         if (tag_owner.exists(tag))
           report_error($sformatf("slice %0d issued %s that no request expects; the tag belongs to %s", port, got,
-                                 requests[tag_owner[tag]].text()));
+                                 request_text(tag_owner[tag])));
         else
           report_error($sformatf("slice %0d issued %s that no request expects", port, got));
         return null;
@@ -220,21 +232,25 @@ package cte_bench_pkg;
         string wanted = command_text(head.op, head.addr, head.len, head.dst, head.tag);
         if (found > 0)
           report_error($sformatf("slice %0d out of request order: expected %s for %s, got %s, which is command %0d behind it",
-                                 port, wanted, requests[head.serial].text(), got, found));
+                                 port, wanted, request_text(head.serial), got, found));
         else
-          report_error($sformatf("slice %0d for %s: expected %s, got %s", port, requests[head.serial].text(), wanted, got));
+          report_error($sformatf("slice %0d for %s: expected %s, got %s", port, request_text(head.serial), wanted, got));
         found = (found > 0) ? found : 0;
       end
 
       head = queue.items[found];
       queue.items.delete(found);
       pending_commands--;
+      if (!requests.exists(head.serial))
+        return null;
       request = requests[head.serial];
 
       if (op == OP_MOVE)
         moves_seen++;
-      if (op == OP_REJECT)
+      if (op == OP_REJECT && head.op == OP_REJECT) begin
         rejects_seen++;
+        last_reject_address[port] = request.address;
+      end
 
       if (op == OP_READ && head.op == OP_READ) begin
         int latency = int'(start - request.accepted);
@@ -305,7 +321,7 @@ package cte_bench_pkg;
           expect_t item = queue.items[k];
           if (shown < limit)
             $display("  waiting: slice %0d %s for %s", key[32:30], command_text(item.op, item.addr, item.len, item.dst, item.tag),
-                     requests[item.serial].text());
+                     request_text(item.serial));
           shown++;
         end
       end

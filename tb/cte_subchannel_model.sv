@@ -193,8 +193,9 @@ module cte_subchannel_model #(
                                command_text(held_op, held_addr, held_len, held_dst, held_tag),
                                command_text(cmd_op, cmd_addr, cmd_len, cmd_dst, cmd_tag)));
     end
-    if (cmd_valid && monitoring && core_reset_cycles > 8)
-      report_error($sformatf("cmd%0d_valid is high in core reset", PORT));
+    if (cmd_valid && monitoring && (core_reset_cycles > 8 || (!core_in_reset && cycle - core_release_cycle inside {[8:255]})))
+      report_error($sformatf("cmd%0d_valid is high in core reset or its drain window: %s", PORT,
+                             command_text(cmd_op, cmd_addr, cmd_len, cmd_dst, cmd_tag)));
     if (cmd_valid && !waiting)
       start_cycle = cycle;
     waiting = cmd_valid && !cmd_ready;

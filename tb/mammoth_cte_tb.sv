@@ -326,10 +326,11 @@ module mammoth_cte_tb;
       report_error($sformatf("slice %0d %s reads %h, expected %h (mask %h)", slice, what, value, expected, mask));
   endtask
 
-  // Status, failure registers and the border counter against the model, after the snapshot age
+  // Status, failure registers and the border counter against the model, after the snapshot age.
+  // Sets are independent, so the last failed placement is the last REJECT at the port, not in request order.
   task automatic check_status(int slice, bit border);
     bit [15:0] fail_count = 16'(board.model.fail_count[slice]);
-    bit [39:0] fail_address = board.model.fail_address[slice];
+    bit [39:0] fail_address = board.last_reject_address[slice];
     wait_ring(18);
     expect_register(slice, REG_STATUS, 16'h0007, {13'd0, 1'b0, 1'b0, board.model.fail_flag[slice]}, "STATUS");
     expect_register(slice, REG_FAIL_COUNT, 16'hFFFF, fail_count, "FAIL_COUNT");
@@ -427,7 +428,7 @@ module mammoth_cte_tb;
     board.core_reset(flushed);
     epoch = ~epoch;
     epoch_settled = cycle + 8;
-    $display("NOTE %0.3f ns core reset of %0d cycles ended, epoch now %0d", $realtime, length, epoch);
+    $display("NOTE %0.3f ns cycle %0d core reset of %0d cycles ended, epoch now %0d", $realtime, cycle, length, epoch);
   endtask
 
   task automatic ring_reset(int length = RING_RESET_CYCLES);
@@ -620,25 +621,33 @@ module mammoth_cte_tb;
     end
   endtask
 
-  // W1(L) moves L off its home, W2(L-1) grows over L's old sector, W3(L) must clear L's new window
+  // W1(L) moves L off its home, W2(L-1) grows over L's old sector, W3(L) must clear L's new window.
+  // In the initial state a line of three or four sectors never fits, so W1 is a displacement.
   task automatic send_moved_line(bit [2:0] slice);
-    for (int attempt = 0; attempt < 50; attempt++) begin
+    for (int attempt = 0; attempt < 400; attempt++) begin
       bit [29:0] set = fresh_set(7'(random_range(0, 127)));
       bit [6:0] line = 7'(random_range(1, 63));
+      bit [7:0] home = {line, 1'b0};
       cte_metadata_store store = new();
       cte_ref_model scratch = new(store);
-      bit [7:0] moved;
+      command_t placed;
+      command_t grown;
+      vector_t covered;
       scratch.process(line_address(slice, set, line), OP_WRITE, 2'd3);
-      moved = scratch.out[0].addr[7:0];
-      if (scratch.out.size() != 1 || moved == {line, 1'b0})
+      placed = scratch.out[scratch.out.size() - 1];
+      covered = window(placed.addr[7:0], 4);
+      if (placed.op != OP_WRITE || covered[home])
         continue;
       scratch.process(line_address(slice, set, line - 1), OP_WRITE, 2'd2);
-      if (scratch.out.size() != 1 || scratch.out[0].addr[7:0] != {line - 7'd1, 1'b0})
+      grown = scratch.out[scratch.out.size() - 1];
+      covered = window(grown.addr[7:0], 3);
+      if (grown.op != OP_WRITE || !covered[home])
         continue;
-      $display("NOTE %0.3f ns W1 W2 W3 on slice %0d set %h line %0d moved to %0d", $realtime, slice, set, line, moved);
+      $display("NOTE %0.3f ns W1 W2 W3 on slice %0d set %h line %0d moved from %0d to %0d", $realtime, slice, set, line,
+               home, placed.addr[7:0]);
       request(line_address(slice, set, line), OP_WRITE, 2'd3);
       request(line_address(slice, set, line - 1), OP_WRITE, 2'd2);
-      request(line_address(slice, set, line), OP_WRITE, 2'd0);
+      request(line_address(slice, set, line), OP_WRITE, random_size());
       request(line_address(slice, set, line), OP_READ, 2'd0);
       request(line_address(slice, set, line - 1), OP_READ, 2'd0);
       return;
@@ -752,6 +761,7 @@ module mammoth_cte_tb;
     $display("FIGURE hit_latency_isolated_cycles %0d", board.latency_isolated_worst);
 
     // A miss, then hits to other pages of the same slice
+    board.latency_isolated_worst = 0;
     set_environment(100, 10, 30, 100, 60, 120);
     for (int pass = 0; pass < 4; pass++) begin
       int slice = pass < 2 ? 5 : 2;
@@ -763,6 +773,7 @@ module mammoth_cte_tb;
         request(warm_line(slice), OP_READ, 2'd0, 4 * (i + 1), 1'b1);
       wait_quiet();
     end
+    $display("FIGURE hit_latency_behind_miss_cycles %0d", board.latency_isolated_worst);
 
     // Loaded mix with misses and writes
     board.latency_worst = 0;
@@ -779,7 +790,6 @@ module mammoth_cte_tb;
     end
     wait_quiet();
     $display("FIGURE read_latency_loaded_worst_cycles %0d", board.latency_worst);
-    $display("FIGURE hit_latency_isolated_cycles %0d", board.latency_isolated_worst);
   endtask
 
   task automatic test_random();
@@ -995,6 +1005,26 @@ module mammoth_cte_tb;
   endtask
 
   task automatic test_core_reset();
+    bit [29:0] dropped [8];
+
+    // Dirty hints and vectors dropped by a core reset: later requests see the memory's placement
+    set_environment(100, 10, 40, 100, 4, 20);
+    for (int s = 0; s < 8; s++) begin
+      dropped[s] = fresh_set(7'(random_range(0, 127)));
+      request(line_address(3'(s), dropped[s], 7'd5), OP_WRITE, 2'd1);
+      request(line_address(3'(s), dropped[s], 7'd70), OP_WRITE, 2'd1);
+      request(line_address(3'(s), dropped[s], 7'd5), OP_READ, 2'd0);
+    end
+    wait_quiet();
+    core_reset(1'b0);
+    for (int s = 0; s < 8; s++) begin
+      request(line_address(3'(s), dropped[s], 7'd5), OP_READ, 2'd0);
+      request(line_address(3'(s), dropped[s], 7'd70), OP_READ, 2'd0);
+      request(line_address(3'(s), dropped[s], 7'd6), OP_WRITE, 2'd1);
+      request(line_address(3'(s), dropped[s], 7'd4), OP_WRITE, 2'd1);
+    end
+    wait_quiet();
+
     // Core reset alone in mid-traffic, with completions and responses still due
     set_environment(70, 100, 216, 70, 60, 200);
     make_pool();
@@ -1125,6 +1155,7 @@ module mammoth_cte_tb;
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
     void'(random_next());
     fresh_base = 23'(random_next());
