@@ -890,7 +890,10 @@ cycle is served normally.
        flips. Dirty metadata is discarded, so the memory holds exactly the
        words transferred at the metadata ports, and a line whose entry was
        dirty reads with its last written-back placement. A write-back cut
-       between its two words leaves the entry half written. CTRL, STATUS,
+       between its two words leaves the entry half written, and a hint entry
+       and the vector of its set may no longer agree, so firmware restores
+       the memory (for example to the initial state) before requests
+       resume. CTRL, STATUS,
        FAIL_ADDR and the counters keep their values, and the ring carries on.
    * - ``ring_rst_n`` alone, in mid-traffic
      - Frames in the ring are lost, and every ring register, the core copy
@@ -902,11 +905,12 @@ cycle is served normally.
      - Everything in the engine returns to its reset state, as at power-up,
        with the epoch bit 0. The metadata memory keeps its contents.
 
-A planned core reset is done with traffic stopped: the master writes FLUSH to
-every slice, waits until STATUS bit 1 reads 0 on each of them, and then
-asserts ``core_rst_n``. STATUS bit 1 falls only after the FLUSH's last
-write-back has been transferred at the top's metadata port, so nothing is
-lost.
+A planned core reset is done with traffic stopped. The master writes FLUSH
+to every slice, waits until STATUS bits 1 and 2 both read 0 on each of them,
+and then asserts ``core_rst_n``. STATUS bit 1 falls only after the top's
+metadata ports have taken every write-back of the slice, including those of
+evictions before the FLUSH, and bit 2 falls only once no command waits at
+the slice's port, so nothing is lost.
 
 Where requests meet
 ===================
