@@ -10,6 +10,7 @@ model:
 	$(MODEL_RUN) messages_contention model/messages.m pass CONFIG=2
 	$(MODEL_RUN) pipeline_hints model/pipeline.m pass CONFIG=0
 	$(MODEL_RUN) pipeline_contention model/pipeline.m pass CONFIG=1
+	$(MODEL_RUN) pipeline_buffer model/pipeline.m pass CONFIG=2
 
 # each run leaves out one rule and must fail
 model-counterexamples:
@@ -24,3 +25,4 @@ model-counterexamples:
 	$(MODEL_RUN) cex_merge model/pipeline.m fail SPEC_MERGE_ON_EVICT=0
 	$(MODEL_RUN) cex_victim model/pipeline.m fail RULE_IN_FLIGHT_NOT_VICTIM=0
 	$(MODEL_RUN) cex_pipeline_join model/pipeline.m fail SPEC_JOIN_QUEUED=0
+	$(MODEL_RUN) cex_scheduler model/pipeline.m fail CONFIG=2 SPEC_SCHEDULER=0

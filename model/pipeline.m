@@ -2,15 +2,18 @@
 
 const
   -- configuration: 0 is page 0 (lines 0 and 1, set 0) and page 1 (line 2)
-  -- sharing one hint way, 1 is three pages of one line each competing for
-  -- two hint ways with READs only
+  -- sharing one hint way, with a buffer word for each half; 1 is three pages
+  -- of one line each competing for two hint ways with READs only; 2 is
+  -- configuration 0 with one buffer word, so that words are replaced and go
+  -- through the write-back slot, from the home placement only
   CONFIG: 0;
 
-  NPAGES: 2 + CONFIG;
-  WAYS: 1 + CONFIG;
-  NREQ: 5 - CONFIG;
+  NPAGES: CONFIG = 1 ? 3 : 2;
+  WAYS: CONFIG = 1 ? 2 : 1;
+  NREQ: CONFIG = 1 ? 4 : 5;
   INPUT_DEPTH: 3;
-  REPLAY_DEPTH: 2 + CONFIG;
+  REPLAY_DEPTH: CONFIG = 1 ? 3 : 2;
+  BUFFER_WORDS: CONFIG = 2 ? 1 : 2 * WAYS;
   SECTORS: 4;
 
   -- rules that the specification states; set one to 0 to see why
@@ -18,6 +21,7 @@ const
   SPEC_MERGE_ON_EVICT: 1;
   SPEC_PIN: 1;
   SPEC_JOIN_QUEUED: 1;
+  SPEC_SCHEDULER: 1;
 
   -- 0 compares a hint update with the request in resolve only, 1 also with
   -- the one in lookup
@@ -61,10 +65,21 @@ type
 
   fill_state_t: enum {INVALID, FILLING, VALID};
 
+  -- a hint word is one line's nibble, so a word is named by way and half
+  word_t: record
+    valid: boolean;
+    way: way_t;
+    half: slot_t;
+    nibble: nibble_t;
+    dirty: boolean;
+  end;
+  buffer_t: array[0..BUFFER_WORDS-1] of word_t;
+
 var
   -- ghost: the newest hint of every page, in issue order
   truth: array[page_t] of hint_t;
   issued: seq_t;
+  last_seq: array[page_t] of seq_t;
   arrived: seq_t;
 
   memory: array[page_t] of hint_t;
@@ -73,9 +88,9 @@ var
   tag: array[way_t] of page_t;
   pinned: array[way_t] of boolean;
   lru: way_t;
-  buffer_valid: array[way_t] of boolean;
-  buffer_dirty: array[way_t] of boolean;
-  buffer: array[way_t] of hint_t;
+  buffer: buffer_t;
+  turn: 0..BUFFER_WORDS-1;
+  parked: word_t;
   vector: vector_t;
 
   input: array[0..INPUT_DEPTH-1] of request_t;
@@ -87,7 +102,6 @@ var
   fill_pending: boolean;
 
   lookup: stage_t;
-  resolve: stage_t;
   issue: stage_t;
 
 function page_of(line: line_t): page_t;
@@ -100,7 +114,7 @@ end;
 
 function slot_of(line: line_t): slot_t;
 begin
-  return CONFIG = 0 & line = 1 ? 1 : 0;
+  return CONFIG != 1 & line = 1 ? 1 : 0;
 end;
 
 function candidate(slot: slot_t; way: cand_t): sector_t;
@@ -144,7 +158,6 @@ end;
 function in_flight(seq: seq_t): boolean;
 begin
   return (lookup.valid & lookup.request.seq = seq)
-       | (resolve.valid & resolve.request.seq = seq)
        | (issue.valid & issue.request.seq = seq);
 end;
 
@@ -192,7 +205,6 @@ procedure refetch(seq: seq_t);
 var position: 0..INPUT_DEPTH;
 begin
   if lookup.valid & lookup.request.seq >= seq then clear_stage(lookup); end;
-  if resolve.valid & resolve.request.seq >= seq then clear_stage(resolve); end;
   if issue.valid & issue.request.seq >= seq then clear_stage(issue); end;
   position := next;
   for i := INPUT_DEPTH - 1 to 0 by -1 do
@@ -203,13 +215,76 @@ begin
   next := position;
 end;
 
--- newest contents of a way, as they go into a write-back
-function newest(w: way_t): hint_t;
+-- newest copy of a word: the buffer, else the write-back slot, else the macro
+function newest_in(words: buffer_t; slot_word: word_t; w: way_t; h: slot_t; fallback: nibble_t): nibble_t;
 begin
-  if SPEC_MERGE_ON_EVICT = 1 & buffer_valid[w] then
-    return buffer[w];
+  for i: 0..BUFFER_WORDS-1 do
+    if words[i].valid & words[i].way = w & words[i].half = h then
+      return words[i].nibble;
+    end;
   end;
-  return macro[w];
+  if slot_word.valid & slot_word.way = w & slot_word.half = h then
+    return slot_word.nibble;
+  end;
+  return fallback;
+end;
+
+function newest(w: way_t): hint_t;
+var result: hint_t;
+begin
+  for h: slot_t do
+    if SPEC_MERGE_ON_EVICT = 1 then
+      result[h] := newest_in(buffer, parked, w, h, macro[w][h]);
+    else
+      result[h] := macro[w][h];
+    end;
+  end;
+  return result;
+end;
+
+function buffered(w: way_t; h: slot_t): boolean;
+begin
+  return exists i: 0..BUFFER_WORDS-1 do buffer[i].valid & buffer[i].way = w & buffer[i].half = h end;
+end;
+
+-- a WRITE can merge its word when the word is buffered, a buffer word is
+-- free, or the word to be replaced is clean or can go to the slot
+function can_merge(w: way_t; h: slot_t): boolean;
+begin
+  return buffered(w, h)
+       | (exists i: 0..BUFFER_WORDS-1 do !buffer[i].valid end)
+       | !buffer[turn].dirty | !parked.valid;
+end;
+
+procedure merge(w: way_t; h: slot_t; nibble: nibble_t);
+var index: 0..BUFFER_WORDS;
+begin
+  index := BUFFER_WORDS;
+  for i: 0..BUFFER_WORDS-1 do
+    if buffer[i].valid & buffer[i].way = w & buffer[i].half = h then
+      index := i;
+    end;
+  end;
+  if index = BUFFER_WORDS then
+    for i: 0..BUFFER_WORDS-1 do
+      if index = BUFFER_WORDS & !buffer[i].valid then
+        index := i;
+      end;
+    end;
+  end;
+  if index = BUFFER_WORDS then
+    index := turn;
+    turn := (turn + 1) % BUFFER_WORDS;
+    if buffer[index].dirty then
+      assert !parked.valid "write-back slot overrun";
+      parked := buffer[index];
+    end;
+  end;
+  buffer[index].valid := true;
+  buffer[index].way := w;
+  buffer[index].half := h;
+  buffer[index].nibble := nibble;
+  buffer[index].dirty := true;
 end;
 
 ruleset arrival: 0..6; fill: boolean do
@@ -235,12 +310,15 @@ var updated: array[line_t] of boolean;
     victim: 0..WAYS;
     must_join: boolean;
     oldest: 0..NREQ + 1;
-    word_valid: array[way_t] of boolean;
-    word: array[way_t] of hint_t;
+    words: buffer_t;
+    slot_word: word_t;
+    before: array[way_t] of hint_t;
+    merged: boolean;
 begin
   for l: line_t do updated[l] := false; end;
-  word_valid := buffer_valid;
-  word := buffer;
+  words := buffer;
+  slot_word := parked;
+  before := macro;
 
   -- issue: commands and hint updates
   if issue.valid then
@@ -250,8 +328,11 @@ begin
     assert state[issue.way] = VALID & tag[issue.way] = page "way evicted under a request in flight";
     assert issue.nibble = truth[page][slot] "request issued with a stale hint";
 
+    merged := true;
     if request.write then
-      hint := buffer[issue.way];
+      for h: slot_t do
+        hint[h] := newest_in(buffer, parked, issue.way, h, macro[issue.way][h]);
+      end;
       cleared := vector;
       set_window(cleared, candidate(slot, hint[slot].way), hint[slot].len, false);
       chosen := 2;
@@ -278,24 +359,32 @@ begin
         end;
       end;
 
-      if chosen != 2 then
+      merged := chosen = 2
+              | (can_merge(issue.way, slot) & (other_way = 2 | can_merge(issue.way, other)));
+      if chosen != 2 & !merged then
+        -- the write-back slot is busy: refetch and try again
+        refetch(request.seq);
+      elsif chosen != 2 then
         vector := cleared;
         if other_way != 2 then
           set_window(vector, candidate(other, hint[other].way), hint[other].len, false);
           set_window(vector, candidate(other, other_way), hint[other].len, true);
           hint[other].way := other_way;
           updated[other] := true;
+          merge(issue.way, other, hint[other]);
         end;
         set_window(vector, candidate(slot, chosen), request.len, true);
         hint[slot].way := chosen;
         hint[slot].len := request.len;
         updated[request.line] := true;
-        buffer[issue.way] := hint;
-        buffer_dirty[issue.way] := true;
+        merge(issue.way, slot, hint[slot]);
         truth[page] := hint;
       end;
     end;
 
+    if merged then
+    assert request.seq > last_seq[page] "commands out of request order";
+    last_seq[page] := request.seq;
     issued := issued + 1;
     if issue.replayed then
       pop_replay();
@@ -305,49 +394,38 @@ begin
       remove_input(request.seq);
     end;
     clear_stage(issue);
+    end;
   end;
 
   -- resolve: tag compare, newest copy of the word, hit or join
-  if resolve.valid then
-    request := resolve.request;
+  if lookup.valid then
+    request := lookup.request;
     page := page_of(request.line);
     must_join := !present(page)
-      | (!resolve.replayed & SPEC_JOIN_QUEUED = 1
+      | (!lookup.replayed & SPEC_JOIN_QUEUED = 1
          & exists i: 0..REPLAY_DEPTH-1 do i < replay_count & page_of(replay[i].line) = page end);
     if !must_join then
       for w: way_t do
         if state[w] = VALID & tag[w] = page then
-          resolve.way := w;
+          lookup.way := w;
         end;
       end;
-      -- the buffer as it was at the start of the cycle, since the issue
-      -- stage's update lands at the same edge
-      if word_valid[resolve.way] then
-        resolve.nibble := word[resolve.way][slot_of(request.line)];
-      else
-        buffer_valid[resolve.way] := true;
-        buffer_dirty[resolve.way] := false;
-        buffer[resolve.way] := resolve.words[resolve.way];
-        resolve.nibble := resolve.words[resolve.way][slot_of(request.line)];
-      end;
-      issue := resolve;
-      clear_stage(resolve);
-    elsif resolve.replayed then
-      clear_stage(resolve);
+      -- the buffer and slot as they were at the start of the cycle, since
+      -- the issue stage's update lands at the same edge
+      lookup.nibble := newest_in(words, slot_word, lookup.way, slot_of(request.line),
+                                  lookup.words[lookup.way][slot_of(request.line)]);
+      issue := lookup;
+      clear_stage(lookup);
+    elsif lookup.replayed then
+      clear_stage(lookup);
     elsif replay_count < REPLAY_DEPTH then
       replay[replay_count] := request;
       replay_count := replay_count + 1;
       remove_input(request.seq);
-      clear_stage(resolve);
+      clear_stage(lookup);
     else
       refetch(request.seq);
     end;
-  end;
-
-  -- lookup moves on
-  if lookup.valid then
-    resolve := lookup;
-    clear_stage(lookup);
   end;
 
   -- fill write takes the macro for this cycle
@@ -363,18 +441,26 @@ begin
     macro_busy := true;
   end;
 
+  -- write-back slot goes to its macro in the next free cycle
+  if !fill & slot_word.valid & parked.valid then
+    macro[parked.way][parked.half] := parked.nibble;
+    undefine parked;
+    parked.valid := false;
+    macro_busy := SPEC_SCHEDULER = 1;
+  end;
+
   -- lookup: the replay head goes ahead of new requests
   if !macro_busy then
     if replay_count > 0 & present(page_of(replay[0].line)) & !in_flight(replay[0].seq) then
       lookup.valid := true;
       lookup.request := replay[0];
       lookup.replayed := true;
-      lookup.words := macro;
+      lookup.words := before;
     elsif next < input_count then
       lookup.valid := true;
       lookup.request := input[next];
       lookup.replayed := false;
-      lookup.words := macro;
+      lookup.words := before;
       next := next + 1;
     end;
   end;
@@ -402,9 +488,17 @@ begin
         memory[tag[victim]] := newest(victim);
       end;
       if SPEC_MERGE_ON_EVICT = 1 then
-        buffer_valid[victim] := false;
-        buffer_dirty[victim] := false;
-        undefine buffer[victim];
+        for i: 0..BUFFER_WORDS-1 do
+          if buffer[i].valid & buffer[i].way = victim then
+            undefine buffer[i];
+            buffer[i].valid := false;
+            buffer[i].dirty := false;
+          end;
+        end;
+        if parked.valid & parked.way = victim then
+          undefine parked;
+          parked.valid := false;
+        end;
       end;
       undefine macro[victim];
       state[victim] := FILLING;
@@ -422,8 +516,8 @@ begin
     oldest := NREQ + 1;
     for l: line_t do
       if updated[l] then
-        if COMPARE_LOOKUP = 1 & resolve.valid & resolve.request.line = l & resolve.request.seq < oldest then
-          oldest := resolve.request.seq;
+        if COMPARE_LOOKUP = 1 & lookup.valid & lookup.request.line = l & lookup.request.seq < oldest then
+          oldest := lookup.request.seq;
         end;
         if issue.valid & issue.request.line = l & issue.request.seq < oldest then
           oldest := issue.request.seq;
@@ -451,13 +545,23 @@ begin
 end;
 end;
 
-startstate "home"
+-- start from every consistent placement of page 0, because displacement
+-- cannot be reached from the home placement with these candidates
+ruleset way0: cand_t; len0: len_t; way1: cand_t; len1: len_t do
+startstate "placement"
 begin
   undefine truth;
   undefine memory;
   undefine macro;
   undefine tag;
   undefine buffer;
+  undefine parked;
+  parked.valid := false;
+  turn := 0;
+  for i: 0..BUFFER_WORDS-1 do
+    buffer[i].valid := false;
+    buffer[i].dirty := false;
+  end;
   undefine input;
   undefine replay;
   for p: page_t do
@@ -466,18 +570,32 @@ begin
       truth[p][s].len := 1;
     end;
   end;
+  if CONFIG = 0 then
+    truth[0][0].way := way0;
+    truth[0][0].len := len0;
+    truth[0][1].way := way1;
+    truth[0][1].len := len1;
+    if exists s: sector_t do
+         in_window(candidate(0, way0), len0, s) & in_window(candidate(1, way1), len1, s)
+       end then
+      truth[0][0].way := 0;
+      truth[0][0].len := 1;
+      truth[0][1].way := 0;
+      truth[0][1].len := 1;
+    end;
+  end;
   memory := truth;
   issued := 0;
+  for p: page_t do last_seq[p] := 0; end;
   arrived := 0;
   for w: way_t do
     state[w] := INVALID;
     pinned[w] := false;
-    buffer_valid[w] := false;
-    buffer_dirty[w] := false;
   end;
   lru := 0;
   for s: sector_t do
-    vector[s] := s = 0 | s = 2;
+    vector[s] := in_window(candidate(0, truth[0][0].way), truth[0][0].len, s)
+               | in_window(candidate(1, truth[0][1].way), truth[0][1].len, s);
   end;
   input_count := 0;
   next := 0;
@@ -485,8 +603,8 @@ begin
   head_fetches := 0;
   fill_pending := false;
   clear_stage(lookup);
-  clear_stage(resolve);
   clear_stage(issue);
+end;
 end;
 
 invariant "vector register matches the placement"
