@@ -24,7 +24,7 @@ module cte_gate_control (
 
   // Keep the gate open for the cycle of a launch and the three after it, by
   // then the slice's own busy has risen.
-  logic [7:0] launch_history [2];
+  logic [1:0][7:0] launch_history;
   logic [7:0] keep_open;
 
   always_ff @(posedge clk) begin
