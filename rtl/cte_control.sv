@@ -1,7 +1,8 @@
 // Miss handler and maintenance controller. It loads the vector register, evicts a
-// way and starts the fetch for the replay head, and runs FLUSH. Each task holds the
-// pipeline and uses the macros only once the pipeline is empty (own). Evicted and
-// flushed words are assembled from the macros, the hint buffer and the vector register.
+// way and starts the fetch for the replay head, and runs FLUSH. Vector loads and
+// evictions take single macro cycles between request reads (own), while FLUSH waits
+// for an empty pipeline. Evicted and flushed words are assembled from the macros,
+// the hint buffer and the vector register.
 module cte_control (
   input  logic         clk,
   input  logic         rst_n,
@@ -17,6 +18,8 @@ module cte_control (
   output logic         flush_done,
   input  logic         own,
   output logic         active,
+  output logic         macro_request,
+  output logic         quiesce,
   input  logic         head_pop,
   // macros
   output logic [3:0]   mem_ce,
@@ -74,6 +77,7 @@ module cte_control (
   localparam logic [3:0] FL_CHECK = 4'd6;
   localparam logic [3:0] FL_WRITE = 4'd7;
   localparam logic [3:0] FL_DRAIN = 4'd8;
+  localparam logic [3:0] EV_CAPTURE = 4'd9;
 
   logic [3:0]   state;
   logic         task_kind;
@@ -90,6 +94,7 @@ module cte_control (
   logic [2:0]   pin_way;
   logic         lru_pinned;
   logic [63:0]  tag_word;
+  logic [63:0]  victim_word;
   logic [23:0]  old_tag;
   logic [255:0] assembled;
   logic [3:0]   buffer_match;
@@ -97,6 +102,15 @@ module cte_control (
   logic [31:0]  old_key;
 
   assign active = state != IDLE;
+  assign quiesce = state == FL_CHECK || state == FL_WRITE || state == FL_DRAIN;
+
+  always_comb begin
+    case (state)
+      VL_STORE, VL_READ, EV_WRITE: macro_request = 1'b1;
+      EV_READ: macro_request = !md_wb_busy;
+      default: macro_request = 1'b0;
+    endcase
+  end
 
   // Victim: an invalid way first, else the LRU way unless the replay head pinned it
   always_comb begin
@@ -139,7 +153,7 @@ module cte_control (
     tag_ce = 2'd0;
     tag_we = 2'd0;
     tag_addr = {2{task_set}};
-    tag_wdata = {2{tag_word}};
+    tag_wdata = {2{victim_word}};
     tag_wdata[64*task_kind + 32*task_way +: 32] = {8'd0, task_tag};
     vector_load = 1'b0;
     vector_load_data = {mem_rdata[256*task_way+128 +: 128], mem_rdata[256*task_way +: 128]};
@@ -165,7 +179,7 @@ module cte_control (
         end
       end
       VL_READ: begin
-        mem_ce[2*task_way +: 2] = 2'b11;
+        if (own) mem_ce[2*task_way +: 2] = 2'b11;
       end
       VL_LOAD: begin
         vector_load = 1'b1;
@@ -177,13 +191,17 @@ module cte_control (
           tag_ce[task_kind] = 1'b1;
         end
       end
-      EV_WRITE: begin
-        tag_ce[task_kind] = 1'b1;
-        tag_we[task_kind] = 1'b1;
-        state_invalidate = 1'b1;
-        buffer_drop = buffer_match;
+      EV_CAPTURE: begin
         wb_start = victim_dirty;
-        fetch_start = 1'b1;
+      end
+      EV_WRITE: begin
+        if (own) begin
+          tag_ce[task_kind] = 1'b1;
+          tag_we[task_kind] = 1'b1;
+          state_invalidate = 1'b1;
+          buffer_drop = buffer_match;
+          fetch_start = 1'b1;
+        end
       end
       FL_CHECK: begin
         state_index = scan[8:2];
@@ -236,16 +254,17 @@ module cte_control (
           end
         end
         VL_STORE: if (own) state <= VL_READ;
-        VL_READ: state <= VL_LOAD;
+        VL_READ: if (own) state <= VL_LOAD;
         VL_LOAD: state <= IDLE;
         EV_READ: begin
           if (own && !md_wb_busy) begin
-            state <= EV_WRITE;
+            state <= EV_CAPTURE;
             task_way <= victim;
             victim_dirty <= state_valid[victim] && state_dirty[victim];
           end
         end
-        EV_WRITE: state <= IDLE;
+        EV_CAPTURE: state <= EV_WRITE;
+        EV_WRITE: if (own) state <= IDLE;
         FL_CHECK: begin
           task_kind <= scan[1];
           task_set <= scan[8:2];
@@ -282,6 +301,11 @@ module cte_control (
     else victim = state_lru ^ lru_pinned;
   end
 
+  // The victim's tag word is kept for the tag write, because request reads may come in between
+  always_ff @(posedge clk) begin
+    if (state == EV_CAPTURE) victim_word <= tag_word;
+  end
+
   // Vector register tag
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -297,7 +321,7 @@ module cte_control (
         vector_way <= task_way;
         vector_dirty <= 1'b0;
       end
-      if (state == EV_WRITE && !task_kind && vector_match) vector_valid <= 1'b0;
+      if (state == EV_WRITE && own && !task_kind && vector_match) vector_valid <= 1'b0;
       if (vector_modify) vector_dirty <= 1'b1;
     end
   end
@@ -306,7 +330,7 @@ module cte_control (
   always_ff @(posedge clk) begin
     if (!rst_n || head_pop) begin
       pin_valid <= 3'd0;
-    end else if (state == EV_WRITE) begin
+    end else if (state == EV_WRITE && own) begin
       for (int p = 2; p >= 0; p--) begin
         if (!pin_valid[p]) begin
           pin_valid <= pin_valid | (3'd1 << p);

@@ -180,7 +180,14 @@ module cte_slice #(
   logic         hold;
   logic         own;
   logic         control_active;
+  logic         control_macro_request;
+  logic         control_quiesce;
+  logic         control_own;
+  logic         control_using;
+  logic [1:0]   control_tag_we;
   logic         displace_active;
+  logic         drained;
+  logic         yield;
   logic         disp_squash;
   logic [2:0]   cmdq_count;
   logic [5:0]   ift_count;
@@ -199,23 +206,48 @@ module cte_slice #(
   logic [3:0]  dispatch_mems;
   logic [3:0]  in_flight;
   logic [5:0]  reads_in_flight;
+  logic        dispatch_want;
   logic        dispatch;
+  logic        starved;
+  logic        input_want;
+  logic        input_starved;
   logic        squash_pipe;
   logic        hazard;
+  logic        kill_resolve;
+  logic        evict_kill;
+  logic        control_state_kind;
+  logic [6:0]  control_state_index;
   logic        flush_pending;
 
   assign replay_ready = replay_count != 3'd0 && head_state == HEAD_READY;
-  assign source_replay = replay_ready;
-  assign source_valid = replay_ready || (iq_dispatch_valid && !flush_pending);
-  assign source_req = replay_ready ? replay_head_req : iq_req;
+  assign input_want = iq_dispatch_valid && !flush_pending;
+  assign source_replay = replay_ready && !(input_starved && input_want);
+  assign source_valid = replay_ready || input_want;
+  assign source_req = source_replay ? replay_head_req : iq_req;
   assign dispatch_mems = source_req[5] ? 4'b1010 : 4'b0101;
   assign in_flight = {1'b0, cmdq_count} + 4'(s3_valid) + 4'(s4_valid) + 4'(s5_valid);
   assign reads_in_flight = ift_count + 6'(s3_valid && !s3_req[54]) + 6'(s4_valid && !s4_req[54]);
 
   // Each request in flight has a command queue place and each READ a table entry
-  assign dispatch = source_valid && !hold && !squash_pipe && !hazard && in_flight < 4'd5 &&
-                    (source_req[54] || reads_in_flight < 6'(IFT_DEPTH)) && !(|(write_mems & dispatch_mems));
+  assign dispatch_want = source_valid && !displace_active && !control_quiesce && in_flight < 4'd5 &&
+                         (source_req[54] || reads_in_flight < 6'(IFT_DEPTH));
+  assign dispatch = dispatch_want && !squash_pipe && !kill_resolve && !control_using &&
+                    !(|(write_mems & dispatch_mems));
   assign iq_take = dispatch && !source_replay;
+
+  // A request that lost its macros or its turn to the replay head goes first in the
+  // next cycle, so no hit waits twice
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      starved <= 1'b0;
+      input_starved <= 1'b0;
+    end else begin
+      starved <= dispatch_want && !squash_pipe && !kill_resolve && !dispatch;
+      input_starved <= input_want && dispatch && source_replay;
+    end
+  end
+
+  assign yield = starved && dispatch_want;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) s3_valid <= 1'b0;
@@ -271,7 +303,7 @@ module cte_slice #(
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) s4_valid <= 1'b0;
-    else s4_valid <= s3_valid && !squash_pipe && !hazard;
+    else s4_valid <= s3_valid && !squash_pipe && !kill_resolve;
   end
 
   always_ff @(posedge core_clk) begin
@@ -349,6 +381,11 @@ module cte_slice #(
 
   // A write squashes a lookup of its own line that resolved before its hint update
   assign hazard = s4_valid && x_write && s3_valid && s3_req[39:0] == s4_req[39:0];
+
+  // The lookup in resolve may have hit the way whose tag an eviction rewrites now
+  assign evict_kill = control_using && |control_tag_we && s3_valid &&
+                      (control_state_kind ? s3_req[15:9] == control_state_index : s3_req[16:10] == control_state_index);
+  assign kill_resolve = hazard || evict_kill;
   assign squash_pipe = squash_x || disp_squash;
 
   assign read_start = s4_candidates[8*s4_nibble[1:0] +: 8];
@@ -416,13 +453,13 @@ module cte_slice #(
   assign replay_push_req = to_replay ? s4_req : disp_req;
   assign replay_pop = ((issue_read || issue_write) && s4_replay) || (disp_release && disp_replay);
   assign iq_free = ((issue_read || issue_write || to_replay) && !s4_replay) || ((disp_release || disp_to_replay) && !disp_replay);
-  assign iq_rewind = squash_pipe || hazard;
+  assign iq_rewind = squash_pipe || kill_resolve;
 
   // Replay head state
   logic fill_done;
   logic head_killed;
 
-  assign head_killed = (s3_valid && s3_replay && (squash_pipe || hazard)) || (s4_valid && s4_replay && squash_pipe);
+  assign head_killed = (s3_valid && s3_replay && (squash_pipe || kill_resolve)) || (s4_valid && s4_replay && squash_pipe);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -523,8 +560,6 @@ module cte_slice #(
 
   // ---------------------------------------------------------------------------
   // Cache state
-  logic       control_state_kind;
-  logic [6:0] control_state_index;
   logic       control_state_invalidate;
   logic       control_state_clean;
   logic       control_state_way;
@@ -605,6 +640,7 @@ module cte_slice #(
   logic         fill_half;
   logic [127:0] fill_data;
   logic         fill_take;
+  logic [3:0]   fill_target;
 
   cte_slice_md u_md (
     .clk              (core_clk),
@@ -643,7 +679,8 @@ module cte_slice #(
   );
 
   // Fills write straight into the macros while no task runs
-  assign fill_take = fill_valid && !hold;
+  assign fill_take = fill_valid && !hold && !(yield && |(fill_target & dispatch_mems));
+  assign fill_target = 4'd1 << {fill_way, fill_half};
 
   // ---------------------------------------------------------------------------
   // FLUSH
@@ -676,11 +713,15 @@ module cte_slice #(
   logic [31:0]  control_mem_addr;
   logic [511:0] control_mem_wdata;
   logic [1:0]   control_tag_ce;
-  logic [1:0]   control_tag_we;
   logic [13:0]  control_tag_addr;
   logic [127:0] control_tag_wdata;
 
-  assign own = hold && !s3_valid && !s4_valid && !slot_valid;
+  // Displacement and FLUSH take the macros once the pipeline is empty; vector loads
+  // and evictions take single cycles between request reads
+  assign drained = !s3_valid && !s4_valid && !slot_valid;
+  assign own = displace_active && drained;
+  assign control_own = control_quiesce ? drained : !slot_valid && !yield;
+  assign control_using = control_own && (control_macro_request || control_quiesce);
 
   cte_control u_control (
     .clk              (core_clk),
@@ -694,8 +735,10 @@ module cte_slice #(
     .evict_tag        (evict_tag),
     .flush_req        (flush_req),
     .flush_done       (flush_done),
-    .own              (own),
+    .own              (control_own),
     .active           (control_active),
+    .macro_request    (control_macro_request),
+    .quiesce          (control_quiesce),
     .head_pop         (replay_pop),
     .mem_ce           (control_mem_ce),
     .mem_we           (control_mem_we),
@@ -883,9 +926,9 @@ module cte_slice #(
   logic [13:0]  tag_addr;
   logic [127:0] tag_wdata;
 
-  assign fill_mems = fill_take ? 4'd1 << {fill_way, fill_half} : 4'd0;
+  assign fill_mems = fill_take ? fill_target : 4'd0;
   assign slot_mems = 4'd1 << {slot_way, slot_half};
-  assign slot_write = slot_valid && !own && !(|(fill_mems & slot_mems));
+  assign slot_write = slot_valid && !own && !(|(fill_mems & slot_mems)) && !(yield && |(slot_mems & dispatch_mems));
   assign write_mems = fill_mems | (slot_write ? slot_mems : 4'd0);
 
   always_comb begin
@@ -894,7 +937,7 @@ module cte_slice #(
       mem_we[k] = 1'b0;
       mem_addr[8*k +: 8] = {1'b1, source_req[15:9]};
       mem_wdata[128*k +: 128] = fill_data;
-      if (own) begin
+      if (own || control_using) begin
         mem_ce[k] = control_active ? control_mem_ce[k] : disp_mem_ce[k];
         mem_we[k] = control_active ? control_mem_we[k] : disp_mem_we[k];
         mem_addr[8*k +: 8] = control_active ? control_mem_addr[8*k +: 8] : disp_mem_addr[8*k +: 8];
@@ -919,7 +962,7 @@ module cte_slice #(
     tag_we = 2'd0;
     tag_addr = {source_req[15:9], source_req[16:10]};
     tag_wdata = control_tag_wdata;
-    if (own) begin
+    if (own || control_using) begin
       if (control_active) begin
         tag_ce = control_tag_ce;
         tag_we = control_tag_we;
