@@ -56,13 +56,17 @@ set_output_delay {*}$core_outside -max 150 \
 set_output_delay {*}$core_outside -min 0 \
   [get_ports {md_req_valid md_req_write md_req_addr[*] md_req_data[*] md_req_id[*] md_rsp_ready}]
 
-# Status and reset
+# Status and resets
 # busy meets the enable logic of the column's root clock gate (300 ps there).
-# core_rst_n comes from the top's synchronizer at the west end, 350 ps as the request.
+# Both resets come from the top's reset registers at the west end, 350 ps as
+# the request, each on its own clock. The ring reset also enters the slice's
+# own core_clk synchronizer, under the crossing bound below.
 set_output_delay {*}$core_outside -max 300 [get_ports busy]
 set_output_delay {*}$core_outside -min 0 [get_ports busy]
 set_input_delay {*}$core_outside -max 350 [get_ports core_rst_n]
 set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+set_input_delay {*}$ring_outside -max 350 [get_ports ring_rst_n]
+set_input_delay {*}$ring_outside -min 0 [get_ports ring_rst_n]
 
 # Scan
 # scan_en reaches the slice from the west end like the reset, on core_clk
@@ -75,8 +79,8 @@ set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[0] scan_out[1] sca
 
 # Ring
 # The ring hop between two nodes has half the ring period on each side.
-set_input_delay {*}$ring_outside -max 5000 [get_ports {ring_in_valid ring_in_data[*] ring_rst_n scan_in[4]}]
-set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in_valid ring_in_data[*] ring_rst_n scan_in[4]}]
+set_input_delay {*}$ring_outside -max 5000 [get_ports {ring_in_valid ring_in_data[*] scan_in[4]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in_valid ring_in_data[*] scan_in[4]}]
 set_output_delay {*}$ring_outside -max 5000 [get_ports {ring_out_valid ring_out_data[*] ring_wake scan_out[4]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_data[*] ring_wake scan_out[4]}]
 

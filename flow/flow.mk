@@ -89,7 +89,7 @@ $(FLOW_BUILD)/stamps/top_place.done: $(FLOW_BUILD)/stamps/top_floorplan.done $(F
 	touch $@
 
 .PHONY: slice-synth slice-floorplan slice-place top-synth top-floorplan top-place ci-flow \
-  check-floorplan check-floorplan-bad FORCE
+  check-floorplan check-floorplan-bad pictures FORCE
 FORCE:
 
 slice-synth: $(FLOW_BUILD)/stamps/slice_synth.done
@@ -117,3 +117,8 @@ check-floorplan-bad:
 # CI: the slice through placement, its floorplan check and early sign-off
 ci-flow: slice-place check-floorplan check-floorplan-bad
 	signoff run signoff/cte_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out build/signoff_early_slice
+
+# Placement pictures for runs/ (written by flow/picture.py)
+pictures:
+	openroad -exit -no_init -python flow/picture.py $(SLICE_RESULTS)/3_place.odb runs/cte_slice_place.png 640
+	openroad -exit -no_init -python flow/picture.py $(TOP_RESULTS)/3_place.odb runs/mammoth_cte_place.png 800

@@ -124,9 +124,20 @@ def check_outline(report, block, plan):
         report.line(low <= ratio <= high, "outline",
                     f"{width:.2f} x {height:.2f} um, aspect {ratio:.3f} (plan {low} to {high})")
     if "size" in plan:
+        # Four slices and three channels plus the edges across, two slices
+        # plus the spine and strips down: 616 x 336 um for 140 um slices.
         plan_w, plan_h = plan["size"]
-        ok = abs(width - plan_w) <= 0.05 * plan_w and abs(height - plan_h) <= 0.05 * plan_h
-        report.line(ok, "outline", f"{width:.2f} x {height:.2f} um (plan about {plan_w:.0f} x {plan_h:.0f})")
+        slices = [inst for inst in block.getInsts() if inst.getMaster().getName() == "cte_slice"]
+        if not slices:
+            report.line(False, "outline", "no cte_slice instance")
+            return
+        slice_w = microns(block, slices[0].getMaster().getWidth())
+        slice_h = microns(block, slices[0].getMaster().getHeight())
+        want_w = plan_w - 4 * 140.0 + 4 * slice_w
+        want_h = plan_h - 2 * 140.0 + 2 * slice_h
+        ok = abs(width - want_w) <= 1.0 and abs(height - want_h) <= 1.0
+        report.line(ok, "outline", f"{width:.2f} x {height:.2f} um for {slice_w:.2f} x {slice_h:.2f} um slices "
+                    f"(plan {want_w:.2f} x {want_h:.2f}, {plan_w:.0f} x {plan_h:.0f} at 140 um)")
 
 
 def is_physical_only(inst):

@@ -1,0 +1,156 @@
+Physical flow
+=============
+
+Both levels are built with OpenROAD-flow-scripts on ASAP7. The slice
+``cte_slice`` is hardened once and placed eight times in ``mammoth_cte``.
+Our own hooks do the floorplan, the pins, the power grid, scan and the clock
+tree fix-ups, and they find every object by query (instance name and master),
+so they follow the RTL as it changes. The flow is driven by ``flow/flow.mk``.
+
+Slice floorplan
+---------------
+
+The slice is square. Its core side comes from the first synthesis at 52%
+starting utilization, counting the macros:
+
+.. math::
+
+   s = \sqrt{(A_\mathrm{cells} + A_\mathrm{macros}) / 0.52}
+
+The macros take 6,340 um2 (four 16.72 x 84 um and two 16.72 x 21.6 um). The
+plan's estimate of 3,800 um2 of cells gave a side of about 140 um. The first
+synthesis of the real RTL gave 58,000 cells and 6,650 um2 of cells (12,990 um2
+with the macros), so the core is 158.8 um on a side and the die 161.1 um,
+with a 1.08 um margin (four rows) all round.
+
+The four 256x128 macros stand in an 84 um band along the north edge, and the
+logic band below them takes the rest (about 75 um). A fakeram has all its
+pins on its west edge at R0, so MY turns them east.
+
+========  ===============  ======  ============================================
+Instance  Macro            Orient  Place
+========  ===============  ======  ============================================
+u_mem0    fakeram_256x128  MY      west edge, pins east into a 14 um channel
+u_mem1    fakeram_256x128  MY      14 um east of u_mem0, pins into the centre
+u_mem2    fakeram_256x128  R0      14 um west of u_mem3, pins into the centre
+u_mem3    fakeram_256x128  R0      east edge, pins west into a 14 um channel
+u_tag0    fakeram7_128x64  R0      centre, upper half of the band, pins to u_mem1
+u_tag1    fakeram7_128x64  MY      centre, under u_tag0, pins to u_mem2
+========  ===============  ======  ============================================
+
+The central region is as wide as the core less the four big macros and the
+two outer channels (158.8 - 4 x 16.72 - 2 x 14 = 63.9 um), so the side
+channels beside the tag macros are 23.7 um wide, against 14 um in the plan at
+a 140 um side. Standard-cell rows keep 2 um off every macro
+(``MACRO_ROWS_HALO_X`` and ``_Y``).
+
+Slice pins
+----------
+
+Every pin is on the south edge, which faces the spine, on M5 (vertical) and
+M4. The interfaces take fixed stretches of the edge, west to east, in the order
+in which the top brings them in:
+
+=========================================  ==========  =====================================
+Interface                                  Edge share  Reason
+=========================================  ==========  =====================================
+clocks, resets, scan, ring (50 pins)       1 to 11%    they enter the top on its west edge
+request and credit (58)                    12 to 26%   broadcast bus from the west end
+command port and busy (78)                 27 to 45%   under the fit and issue logic
+metadata port (300)                        46 to 99%   towards the metadata ports in the east
+=========================================  ==========  =====================================
+
+Within its stretch the pin placer orders an interface's pins by the logic
+behind them. The mirrored south-row copies keep the same west-to-east order,
+since MX mirrors only in y.
+
+Slice power grid
+----------------
+
+M1 and M2 follow the rows, and M5 straps (0.12 um, 5.4 um pitch) cross the
+whole core from south to north, over the SRAMs too. The straps are the
+slice's supply pins. Over each SRAM a macro grid drops vias from M5 onto the
+macro's M4 rails. Routing stops at M5 (``MAX_ROUTING_LAYER``), so the top can
+use M6 and M7 above the slice.
+
+Port budgets of the slice
+-------------------------
+
+Every slice port meets a spine register or buffer of the top, and the top's
+registers are balanced to the slice registers' clock arrival, so a budget is
+the top's clock-to-output (or setup) plus the spine wire on its side. The
+slice gets the rest of the 1,176 ps period less 35 ps of uncertainty.
+
+=========================  =========  ==============================================================
+Ports                      Outside    Top side
+=========================  =========  ==============================================================
+req_*, core_rst_n,         350 ps     broadcast or reset register at the spine's west end: 69 ps clock-to-output
+ring_rst_n, scan_en,                  and up to 600 um of repeated spine wire (about 260 ps at SS)
+scan_in[3:0]
+req_credit                 350 ps     the same wire back to the credit counters
+cmd_*                      150 ps     command registers beside the pins: 69 ps or 25 ps setup, one buffer, 40 um
+md_*                       150 ps     column node registers under the slice, as above
+busy                       300 ps     enable logic and setup of the column's root clock gate
+ring_in_*, ring_out_*,     5,000 ps   half the ring period on each side of a hop (ring_clk)
+ring_wake, scan_in[4],
+scan_out[4]
+=========================  =========  ==============================================================
+
+ring_rst_n is timed on ring_clk, and scan_en on core_clk alone. Both also
+reach the other clock's flops inside the slice (the ring reset through the
+slice's own core_clk synchronizer), where the crossing bound below applies. A
+5 ns budget on either would use up that bound outside the slice. In the shift
+mode every port gets half of the 10 ns period, as at the top.
+The top's own port budgets are the specification's (request link 470 ps,
+command ports 590 ps, metadata ports 530 ps, ring 5 ns).
+
+Clocks and scan
+---------------
+
+The flow keeps one SDC per level for the functional mode and leaves scan_en
+free in it, so that the shift paths get hold repair. The sign-off modes add
+``set_case_analysis`` on scan_en (0 in func, 1 in shift). Crossings between
+core_clk and ring_clk are bounded by ``set_max_delay -ignore_clock_latency``
+of one core_clk period, with hold cut by ``set_false_path -hold``. Port delays
+count from the registers' mean clock arrival (``at_mean_arrival``), and the
+SDC is read again after the clock tree with ``::clock_tree_built`` set.
+
+Yosys inserts clock gates (``clockgate``, ICGx1_ASAP7_75t_R, four bits and
+up) with SE tied low. After floorplan, every DFFHQN is rebuilt as the SDFH of
+the same drive and Vt, and SE of every flop and clock gate goes to scan_en.
+After global placement, each clock's flops are cut into vertical stripes, one
+per chain: four on core_clk and one on ring_clk in each slice. A chain climbs
+the west half of its stripe and comes back down the east half, so both of its
+ends lie near the scan pins on the south edge. A chain never ends on a
+synchronizer's first stage. SDFH has only QN, so the chains invert at every
+stage. At the top each chain runs through the top's own flops and then through
+slices 0 to 7.
+
+Before clock tree synthesis the SRAM clock pins are taken off the net. After
+it, each SRAM gets a leaf of its own, a copy of the nearest leaf buffer fed
+from that buffer's input, and the SDC is read again for repair.
+
+Top floorplan
+-------------
+
+The top's outline is derived from the slice's abstract: four slices a row
+with 12 um channels and 10 um at the west and east edges, two rows about a
+40 um spine, and an 8 um strip along the north and south edges for the
+command port buffers. With 140 um slices this is the plan's 616 x 336 um. The
+161.1 um slices give 700.5 x 378.2 um. Slices 0 to 3 are placed R0 in the north
+row and 4 to 7 MX in the south row, west to east, so every slice's pins face
+the spine. Request link, ring, clocks, resets and scan pins are on the west
+edge, command port i above (0 to 3) or below (4 to 7) its own slice, and both
+metadata ports on the east edge. The top routes signals up to M7. Its grid
+has M5 and M6 straps over the rows, and M8 and M9 straps over the whole die,
+which drop onto every slice's M5 pins.
+
+Checks
+------
+
+``scripts/check_floorplan.py`` holds a placed level and its settings to this
+plan: starting utilization, outline, macro orientation and side, keep-outs,
+channels, pin edges, scan chains per clock with every flop on one, and the
+routing and supply layers. It prints one line per check and fails on any miss
+or on an input that it cannot read. ``make check-floorplan-bad`` runs it on a
+small slice DEF with one pin on the west edge and expects that failure.
