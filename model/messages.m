@@ -180,13 +180,13 @@ begin
   return kind = HINT ? key % 2 : (key + 1) % 2;
 end;
 
--- slot 0 has candidates 0 and 2, slot 1 has 2 and 1
+-- slot 0 has candidates 0 and 2, slot 1 has 2 and 3
 function candidate(slot: slot_t; way: cand_t): sector_t;
 begin
   if slot = 0 then
     return way = 0 ? 0 : 2;
   else
-    return way = 0 ? 2 : 1;
+    return way = 0 ? 2 : 3;
   end;
 end;
 

@@ -122,7 +122,7 @@ begin
   if slot = 0 then
     return way = 0 ? 0 : 2;
   else
-    return way = 0 ? 2 : 1;
+    return way = 0 ? 2 : 3;
   end;
 end;
 
