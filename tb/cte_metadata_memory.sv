@@ -62,6 +62,9 @@ module cte_metadata_memory #(
     if (req_valid && req_ready && monitoring) begin
       key = req_addr[31:1];
       memory_last_request[PORT] = cycle;
+      if (verbose)
+        $display("TRACE cycle %0d md%0d %s %s id %h data %h", cycle, PORT, req_write ? "write" : "fetch", word_text(req_addr),
+                 req_id, req_write ? req_data : board.memory.read(req_addr));
       if (key[0] != 1'(PORT))
         report_error($sformatf("md%0d request for %s, whose key uses port %0d", PORT, word_text(req_addr), key[0]));
       if (!req_addr[32] && key[30])

@@ -18,6 +18,7 @@ package cte_bench_pkg;
   int md_ready_percent = 100;
   int md_latency_min = 4;
   int md_latency_max = 40;
+  int stray_done_percent = 0;
 
   // Reset state seen by the port models; nothing is judged before the first reset has acted
   bit monitoring;

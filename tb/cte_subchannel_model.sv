@@ -62,6 +62,7 @@ module cte_subchannel_model #(
   int reads_done;
   int writes_done;
   int moves_done;
+  int strays;
 
   initial begin
     cmd_ready = 1'b0;
@@ -133,6 +134,7 @@ module cte_subchannel_model #(
     int read_pick;
     int index;
     bit blocked;
+    bit other_outstanding;
 
     // Command transfer
     if (cmd_valid && cmd_ready && monitoring) begin
@@ -236,6 +238,17 @@ module cte_subchannel_model #(
       done_id <= entry.id;
       on_wire = entry;
       on_wire_valid = 1'b1;
+    end else if (random_percent(stray_done_percent) && monitoring && !core_in_reset && cycle > epoch_settled) begin
+      // A completion of the other epoch matches no READ and must be dropped without freeing an entry
+      other_outstanding = 1'b0;
+      foreach (queue[k])
+        if (queue[k].op == OP_READ && queue[k].id[5] != epoch)
+          other_outstanding = 1'b1;
+      if (!other_outstanding) begin
+        done_valid <= 1'b1;
+        done_id <= {~epoch, 5'(random_range(0, 31))};
+        strays++;
+      end
     end
 
     subchannel_pending[PORT] = queue.size();

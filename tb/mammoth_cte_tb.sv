@@ -793,10 +793,12 @@ module mammoth_cte_tb;
   endtask
 
   task automatic test_random();
-    if (seed % 2 == 1)
+    if (seed % 2 == 1) begin
       set_environment(70, 4, 200, 70, 4, 150);
-    else
+    end else begin
       set_environment(35, 4, 216, 40, 30, 200);
+      stray_done_percent = 10;
+    end
     make_pool();
     for (int s = 0; s < 8; s++)
       sync_border(s);
@@ -933,8 +935,9 @@ module mammoth_cte_tb;
       wait_quiet();
     end
 
-    // MOVEs behind outstanding READs of their lines, and displacements across the sector wrap
+    // MOVEs behind outstanding READs of their lines, and displacements across the sector wrap, with stray completions
     set_environment(70, 120, 216, 90, 10, 60);
+    stray_done_percent = 20;
     for (int s = 0; s < 8; s += 3)
       search_and_send(SEARCH_READ_THEN_MOVE, 3'(s), "MOVE of a line just written and read");
     for (int s = 1; s < 8; s += 3)
