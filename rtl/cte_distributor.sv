@@ -1,8 +1,8 @@
 // Request distributor: slice select, per-slice credits and the broadcast register.
 // The head request goes out when its slice holds a credit, otherwise it holds
 // the link, so requests leave in order. Each slice returns a credit pulse per
-// freed input-queue entry. A pulse counts only when the slice clock took the
-// edge that raised it, because a gated slice holds its outputs.
+// freed input-queue entry, and its busy keeps its clock running while the
+// pulse is high.
 module cte_distributor (
   input  logic        clk,
   input  logic        rst_n,
@@ -10,7 +10,6 @@ module cte_distributor (
   input  logic [55:0] head_request,
   output logic        head_take,
   input  logic [7:0]  slice_credit,
-  input  logic [7:0]  slice_clocked,
   output logic [7:0]  bcast_valid,
   output logic [55:0] bcast_request,
   output logic [7:0]  launch
@@ -55,7 +54,7 @@ module cte_distributor (
     if (!rst_n)
       credit_back <= 8'd0;
     else
-      credit_back <= slice_credit & slice_clocked;
+      credit_back <= slice_credit;
   end
 
   always_ff @(posedge clk) begin

@@ -7,8 +7,7 @@ module cte_gate_control (
   input  logic [7:0] slice_busy,
   input  logic [7:0] ring_wake,
   input  logic       gate_reset,
-  output logic [7:0] gate_enable,
-  output logic [7:0] slice_clocked
+  output logic [7:0] gate_enable
 );
 
   // ring_wake synchronizers
@@ -40,10 +39,5 @@ module cte_gate_control (
   end
 
   assign gate_enable = keep_open | slice_busy | {8{gate_reset}};
-
-  // enable that governed the last edge
-  always_ff @(posedge clk) begin
-    slice_clocked <= gate_enable;
-  end
 
 endmodule

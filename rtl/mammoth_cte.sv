@@ -162,7 +162,6 @@ module mammoth_cte (
   logic [55:0] head_request;
   logic        head_take;
   logic [7:0]  slice_credit;
-  logic [7:0]  slice_clocked;
   logic [7:0]  bcast_valid;
   logic [55:0] bcast_request;
   logic [7:0]  launch;
@@ -193,7 +192,6 @@ module mammoth_cte (
     .head_request  (head_request),
     .head_take     (head_take),
     .slice_credit  (slice_credit),
-    .slice_clocked (slice_clocked),
     .bcast_valid   (bcast_valid),
     .bcast_request (bcast_request),
     .launch        (launch)
@@ -215,8 +213,7 @@ module mammoth_cte (
     .slice_busy    (slice_busy),
     .ring_wake     (slice_ring_wake),
     .gate_reset    (gate_reset),
-    .gate_enable   (gate_enable),
-    .slice_clocked (slice_clocked)
+    .gate_enable   (gate_enable)
   );
 
   cte_clock_gate u_gate0 (
