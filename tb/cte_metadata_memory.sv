@@ -28,15 +28,15 @@ module cte_metadata_memory #(
 
   response_t responses [$];
   longint fetched [bit [34:0]];
-  longint last_due;
-  int reads;
-  int writes;
+  longint last_due = 0;
+  int reads = 0;
+  int writes = 0;
 
-  bit waiting;
-  bit held_write;
-  bit [35:0] held_addr;
-  bit [127:0] held_data;
-  bit [5:0] held_id;
+  bit waiting = 0;
+  bit held_write = 0;
+  bit [35:0] held_addr = '0;
+  bit [127:0] held_data = '0;
+  bit [5:0] held_id = '0;
 
   initial begin
     req_ready = 1'b0;
@@ -51,7 +51,7 @@ module cte_metadata_memory #(
   endfunction
 
   always @(posedge clk) begin
-    bit [30:0] key;
+    bit [30:0] key = '0;
     response_t response;
 
     // Response taken

@@ -98,28 +98,30 @@ package cte_ref_pkg;
     bit [255:0] hints [bit [33:0]];
 
     // Ring-visible state
-    bit fail_flag [8];
-    bit [39:0] fail_address [8];
-    int fail_count [8];
-    int border_count [8];
-    bit border_exact [8];
-    bit count_enable [8];
+    bit fail_flag [8] = '{default: 0};
+    bit [39:0] fail_address [8] = '{default: 0};
+    int fail_count [8] = '{default: 0};
+    int border_count [8] = '{default: 0};
+    bit border_exact [8] = '{default: 0};
+    bit count_enable [8] = '{default: 0};
 
     // What the last request did
     command_t out [$];
-    bit last_reject;
-    bit last_displaced;
-    bit last_wrap;
-    bit last_border;
+    bit last_reject = 0;
+    bit last_displaced = 0;
+    bit last_wrap = 0;
+    bit last_border = 0;
     bit [6:0] last_blockers [$];
 
+    bit verbose = 0;
+
     // Totals
-    int reads;
-    int writes;
-    int moves;
-    int displacements;
-    int rejects;
-    int wrapped;
+    int reads = 0;
+    int writes = 0;
+    int moves = 0;
+    int displacements = 0;
+    int rejects = 0;
+    int wrapped = 0;
 
     function new(cte_metadata_store memory);
       this.memory = memory;
@@ -243,6 +245,10 @@ package cte_ref_pkg;
           if (7'(m) != line && (window(start_of(slice, set, 7'(m)), length_of(slice, set, 7'(m))) & mask) != '0)
             blockers.push_back(7'(m));
         end
+        if (verbose)
+          $display("TRACE model line %0d candidate %0d at %0d+%0d has %0d blockers%s", line, k, start, new_length, blockers.size(),
+                   blockers.size() > 0 ? $sformatf(", first %0d at %0d+%0d", blockers[0], start_of(slice, set, blockers[0]),
+                                                   length_of(slice, set, blockers[0])) : "");
         if (blockers.size() > 2)
           continue;
 
@@ -264,6 +270,8 @@ package cte_ref_pkg;
           end
           if (!found)
             placed = 1'b0;
+          if (!found && verbose)
+            $display("TRACE model blocker %0d of %0d sectors finds no free candidate", blockers[b], length);
           if (!placed)
             break;
         end

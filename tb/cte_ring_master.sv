@@ -14,7 +14,7 @@ module cte_ring_master (
   localparam bit [1:0] RING_READ = 2'd1;
   localparam bit [1:0] RING_WRITE = 2'd2;
 
-  int frames;
+  int frames = 0;
 
   initial begin
     ring_in_valid = 1'b0;

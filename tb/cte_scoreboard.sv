@@ -6,8 +6,8 @@ package cte_bench_pkg;
   import cte_ref_pkg::*;
 
   // Run state
-  longint cycle;
-  int errors;
+  longint cycle = 0;
+  int errors = 0;
   int error_limit = 12;
   bit [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
 
@@ -21,18 +21,18 @@ package cte_bench_pkg;
   int stray_done_percent = 0;
 
   // Reset state seen by the port models; nothing is judged before the first reset has acted
-  bit monitoring;
-  bit verbose;
-  bit core_in_reset;
-  longint core_reset_cycles;
+  bit monitoring = 0;
+  bit verbose = 0;
+  bit core_in_reset = 0;
+  longint core_reset_cycles = 0;
   longint core_release_cycle = -1000;
-  bit epoch;
-  longint epoch_settled;
+  bit epoch = 0;
+  longint epoch_settled = 0;
 
   // Work still held by the port models
-  int subchannel_pending [8];
-  int memory_pending [2];
-  longint memory_last_request [2];
+  int subchannel_pending [8] = '{default: 0};
+  int memory_pending [2] = '{default: 0};
+  longint memory_last_request [2] = '{default: 0};
 
   function automatic void report_error(string text);
     errors++;
@@ -75,22 +75,22 @@ package cte_bench_pkg;
   endfunction
 
   class cte_request;
-    int serial;
-    bit [39:0] address;
-    bit [1:0] op;
-    bit [1:0] size;
-    bit [11:0] tag;
-    bit [2:0] slice;
-    bit [29:0] set;
-    bit [6:0] line;
-    bit [39:0] line_key;
-    longint accepted;
-    int version;
-    bit check_data;
-    bit isolated;
-    bit epoch_known;
-    bit expected_epoch;
-    int latency;
+    int serial = 0;
+    bit [39:0] address = '0;
+    bit [1:0] op = '0;
+    bit [1:0] size = '0;
+    bit [11:0] tag = '0;
+    bit [2:0] slice = '0;
+    bit [29:0] set = '0;
+    bit [6:0] line = '0;
+    bit [39:0] line_key = '0;
+    longint accepted = 0;
+    int version = 0;
+    bit check_data = 0;
+    bit isolated = 0;
+    bit epoch_known = 0;
+    bit expected_epoch = 0;
+    int latency = 0;
 
     function string text();
       return $sformatf("request #%0d %s A=%h tag %h slice %0d (set %h line %0d) accepted at cycle %0d",
@@ -122,23 +122,23 @@ package cte_bench_pkg;
     int line_version [bit [39:0]];
     bit poisoned [bit [32:0]];
     bit written_since_flush [bit [32:0]];
-    int pending_commands;
-    bit [39:0] last_reject_address [8];
-    int serial;
-    int write_serial;
+    int pending_commands = 0;
+    bit [39:0] last_reject_address [8] = '{default: 0};
+    int serial = 0;
+    int write_serial = 0;
 
     // Statistics
-    int accepted;
-    int commands;
-    int moves_seen;
-    int rejects_seen;
-    int lost_to_reset;
-    int latency_worst;
-    int latency_last;
-    int latency_isolated_worst;
-    int latency_isolated_count;
-    int reads_checked;
-    int sectors_checked;
+    int accepted = 0;
+    int commands = 0;
+    int moves_seen = 0;
+    int rejects_seen = 0;
+    int lost_to_reset = 0;
+    int latency_worst = 0;
+    int latency_last = 0;
+    int latency_isolated_worst = 0;
+    int latency_isolated_count = 0;
+    int reads_checked = 0;
+    int sectors_checked = 0;
 
     function new();
       memory = new();

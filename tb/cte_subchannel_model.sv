@@ -48,21 +48,21 @@ module cte_subchannel_model #(
   sector_t sectors [bit [37:0]];
   pending_t queue [$];
   pending_t on_wire;
-  bit on_wire_valid;
+  bit on_wire_valid = 0;
 
-  bit waiting;
-  longint start_cycle;
-  bit [1:0] held_op;
-  bit [37:0] held_addr;
-  bit [1:0] held_len;
-  bit [7:0] held_dst;
-  bit [11:0] held_tag;
-  bit [5:0] held_id;
+  bit waiting = 0;
+  longint start_cycle = 0;
+  bit [1:0] held_op = '0;
+  bit [37:0] held_addr = '0;
+  bit [1:0] held_len = '0;
+  bit [7:0] held_dst = '0;
+  bit [11:0] held_tag = '0;
+  bit [5:0] held_id = '0;
 
-  int reads_done;
-  int writes_done;
-  int moves_done;
-  int strays;
+  int reads_done = 0;
+  int writes_done = 0;
+  int moves_done = 0;
+  int strays = 0;
 
   initial begin
     cmd_ready = 1'b0;
@@ -131,10 +131,10 @@ module cte_subchannel_model #(
   always @(posedge clk) begin
     pending_t entry;
     cte_request request;
-    int read_pick;
-    int index;
-    bit blocked;
-    bit other_outstanding;
+    int read_pick = 0;
+    int index = 0;
+    bit blocked = 0;
+    bit other_outstanding = 0;
 
     // Command transfer
     if (cmd_valid && cmd_ready && monitoring) begin

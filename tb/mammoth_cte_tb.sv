@@ -179,9 +179,9 @@ module mammoth_cte_tb;
   } link_request_t;
 
   link_request_t link_queue [$];
-  bit [11:0] next_tag;
-  longint link_accepted;
-  longint last_accept_cycle;
+  bit [11:0] next_tag = '0;
+  longint link_accepted = 0;
+  longint last_accept_cycle = 0;
 
   always @(posedge core_clk) begin
     if (req_valid && req_ready && monitoring) begin
@@ -211,10 +211,10 @@ module mammoth_cte_tb;
 
   string test = "random";
   int seed = 1;
-  bit [22:0] fresh_count;
-  bit [22:0] fresh_base;
+  bit [22:0] fresh_count = '0;
+  bit [22:0] fresh_base = '0;
   bit [30:0] warm_page [8][32];
-  int warm_count;
+  int warm_count = 0;
 
   // A device set that no earlier step used, with the given cache index D[6:0]
   function automatic bit [29:0] fresh_set(bit [6:0] index);
@@ -488,8 +488,8 @@ module mammoth_cte_tb;
   endfunction
 
   // Traffic over a small pool of sets, so that sets fill and caches evict
-  bit [2:0] pool_slice [8];
-  bit [29:0] pool_set [8];
+  bit [2:0] pool_slice [8] = '{default: 0};
+  bit [29:0] pool_set [8] = '{default: 0};
   bit [6:0] pool_hot [8][24];
 
   task automatic make_pool();
@@ -1163,6 +1163,7 @@ module mammoth_cte_tb;
     void'(random_next());
     fresh_base = 23'(random_next());
     board = new();
+    board.model.verbose = verbose;
 
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
