@@ -30,14 +30,14 @@ const
   -- to reproduce its counterexample
   RULE_FLUSH_AT_PORT: 1;
   RULE_RESET_AFTER_COMMANDS: 1;
-  RULE_DRAIN: 1;
-  RULE_HEAD_ONLY: 1;
   RULE_PLANNED_RESET: 1;
   RULE_GATE_IN_DRAIN: 1;
 
   -- rules that the specification states; set one to 0 to see why
   SPEC_JOIN_QUEUED: 1;
   SPEC_MOVE_SOURCE: 1;
+  SPEC_DRAIN: 1;
+  SPEC_HEAD_ONLY: 1;
 
 type
   line_t: 0..NLINES-1;
@@ -757,11 +757,11 @@ begin
     end;
   end;
   if cache[kind][lru[kind]].state = VALID
-     & (RULE_HEAD_ONLY = 0 | !cache[kind][lru[kind]].pinned) then
+     & (SPEC_HEAD_ONLY = 0 | !cache[kind][lru[kind]].pinned) then
     return lru[kind];
   end;
   for w: cway_t do
-    if cache[kind][w].state = VALID & (RULE_HEAD_ONLY = 0 | !cache[kind][w].pinned) then
+    if cache[kind][w].state = VALID & (SPEC_HEAD_ONLY = 0 | !cache[kind][w].pinned) then
       return w;
     end;
   end;
@@ -788,7 +788,7 @@ end;
 ruleset index: 0..REPLAY_DEPTH-1; kind: kind_t do
 rule "fetch"
   clock_on & index < replay_count
-  & (RULE_HEAD_ONLY = 1 -> index = 0)
+  & (SPEC_HEAD_ONLY = 1 -> index = 0)
   & missing(replay[index], kind)
   & filling_count() < FILL_SLOTS
   & fetch_fits(kind, page_of(replay[index].line))
@@ -805,7 +805,7 @@ begin
   cache[kind][way].state := FILLING;
   cache[kind][way].key := key;
   cache[kind][way].dirty := false;
-  cache[kind][way].pinned := RULE_HEAD_ONLY = 1;
+  cache[kind][way].pinned := SPEC_HEAD_ONLY = 1;
   touch(kind, way);
 
   assert replay[index].fetches < (replay[index].write ? 2 : 1)
@@ -886,7 +886,7 @@ begin
   end;
   -- during the drain window a response may carry either epoch, and is
   -- dropped because nothing can have been fetched since the reset
-  if draining | (RULE_DRAIN = 0 & message.gen != gen & !find_way(message.kind, message.key, FILLING)) then
+  if draining | (SPEC_DRAIN = 0 & message.gen != gen & !find_way(message.kind, message.key, FILLING)) then
     assert message.gen != gen "fetch issued in the drain window";
   else
     assert message.gen = gen "response from before the reset after the drain window";
@@ -984,7 +984,7 @@ begin
     undefine table_entry;
   else
     assert completion.gen != gen "completion with no outstanding READ";
-    assert draining | RULE_DRAIN = 0 "completion from before the reset after the drain window";
+    assert draining | SPEC_DRAIN = 0 "completion from before the reset after the drain window";
   end;
 end;
 
@@ -1075,7 +1075,7 @@ begin
 end;
 
 rule "drain window ends"
-  draining & (RULE_DRAIN = 1 -> !old_traffic())
+  draining & (SPEC_DRAIN = 1 -> !old_traffic())
 ==>
 begin
   draining := false;

@@ -17,10 +17,10 @@ model-counterexamples:
 	$(MODEL_RUN) cex_join model/messages.m fail SPEC_JOIN_QUEUED=0
 	$(MODEL_RUN) cex_flush model/messages.m fail CONFIG=1 RULE_FLUSH_AT_PORT=0
 	$(MODEL_RUN) cex_command model/messages.m fail CONFIG=1 RULE_RESET_AFTER_COMMANDS=0
-	$(MODEL_RUN) cex_drain model/messages.m fail CONFIG=1 RULE_DRAIN=0
+	$(MODEL_RUN) cex_drain model/messages.m fail CONFIG=1 SPEC_DRAIN=0
 	$(MODEL_RUN) cex_unplanned model/messages.m fail CONFIG=1 RULE_PLANNED_RESET=0
 	$(MODEL_RUN) cex_gate model/messages.m fail CONFIG=1 RULE_PLANNED_RESET=0 RULE_GATE_IN_DRAIN=0
-	$(MODEL_RUN) cex_head model/messages.m fail CONFIG=2 RULE_HEAD_ONLY=0
+	$(MODEL_RUN) cex_head model/messages.m fail CONFIG=2 SPEC_HEAD_ONLY=0
 	$(MODEL_RUN) cex_refetch model/pipeline.m fail SPEC_REFETCH=0
 	$(MODEL_RUN) cex_merge model/pipeline.m fail SPEC_MERGE_ON_EVICT=0
 	$(MODEL_RUN) cex_victim model/pipeline.m fail RULE_IN_FLIGHT_NOT_VICTIM=0

@@ -1,8 +1,5 @@
 #!/bin/sh
-# run_model.sh NAME MODEL EXPECT [CONSTANT=VALUE ...]
-# Builds and runs one model with the given constants under build/model and
-# exits non-zero when the result is not EXPECT (pass or fail) or the run
-# exceeds MODEL_LIMIT seconds.
+# Run one protocol model: run_model.sh NAME MODEL pass|fail [CONSTANT=VALUE ...]
 set -eu
 
 name=$1
