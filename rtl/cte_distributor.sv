@@ -10,8 +10,8 @@ module cte_distributor (
   input  logic [55:0] head_request,
   output logic        head_take,
   input  logic [7:0]  slice_credit,
-  output logic [7:0]  bcast_valid,
-  output logic [55:0] bcast_request,
+  output logic [7:0]  broadcast_valid,
+  output logic [55:0] broadcast_request,
   output logic [7:0]  launch
 );
 
@@ -71,14 +71,14 @@ module cte_distributor (
   // broadcast register
   always_ff @(posedge clk) begin
     if (!rst_n)
-      bcast_valid <= 8'd0;
+      broadcast_valid <= 8'd0;
     else
-      bcast_valid <= launch;
+      broadcast_valid <= launch;
   end
 
   always_ff @(posedge clk) begin
     if (head_take)
-      bcast_request <= head_request;
+      broadcast_request <= head_request;
   end
 
 endmodule

@@ -3,7 +3,7 @@ module cte_gate_control (
   input  logic       clk,
   input  logic       rst_n,
   input  logic [7:0] launch,
-  input  logic [7:0] bcast_valid,
+  input  logic [7:0] broadcast_valid,
   input  logic [7:0] slice_busy,
   input  logic [7:0] ring_wake,
   input  logic       gate_reset,
@@ -32,9 +32,9 @@ module cte_gate_control (
       launch_history[1] <= 8'd0;
       keep_open <= 8'd0;
     end else begin
-      launch_history[0] <= bcast_valid;
+      launch_history[0] <= broadcast_valid;
       launch_history[1] <= launch_history[0];
-      keep_open <= launch | bcast_valid | launch_history[0] | launch_history[1] | wake;
+      keep_open <= launch | broadcast_valid | launch_history[0] | launch_history[1] | wake;
     end
   end
 

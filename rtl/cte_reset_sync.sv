@@ -7,11 +7,11 @@ module cte_reset_sync (
 
   // The kit's scan flops have no asynchronous reset, so the pin is sampled
   // like any other asynchronous input and the reset is asserted two edges late.
-  logic meta;
+  logic first_stage;
 
   always_ff @(posedge clk) begin
-    meta <= async_rst_n;
-    rst_n <= meta;
+    first_stage <= async_rst_n;
+    rst_n <= first_stage;
   end
 
 endmodule

@@ -5,11 +5,11 @@ module cte_sync (
   output logic q
 );
 
-  logic meta;
+  logic first_stage;
 
   always_ff @(posedge clk) begin
-    meta <= d;
-    q <= meta;
+    first_stage <= d;
+    q <= first_stage;
   end
 
 endmodule

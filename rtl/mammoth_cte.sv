@@ -162,13 +162,13 @@ module mammoth_cte (
   logic [55:0] head_request;
   logic        head_take;
   logic [7:0]  slice_credit;
-  logic [7:0]  bcast_valid;
-  logic [55:0] bcast_request;
+  logic [7:0]  broadcast_valid;
+  logic [55:0] broadcast_request;
   logic [7:0]  launch;
-  logic [39:0] bcast_addr;
-  logic [11:0] bcast_tag;
-  logic [1:0]  bcast_op;
-  logic [1:0]  bcast_size;
+  logic [39:0] broadcast_addr;
+  logic [11:0] broadcast_tag;
+  logic [1:0]  broadcast_op;
+  logic [1:0]  broadcast_size;
 
   cte_req_input u_input (
     .clk          (core_clk),
@@ -186,18 +186,18 @@ module mammoth_cte (
   );
 
   cte_distributor u_distributor (
-    .clk           (core_clk),
-    .rst_n         (top_core_rst_n),
-    .head_valid    (head_valid),
-    .head_request  (head_request),
-    .head_take     (head_take),
-    .slice_credit  (slice_credit),
-    .bcast_valid   (bcast_valid),
-    .bcast_request (bcast_request),
-    .launch        (launch)
+    .clk               (core_clk),
+    .rst_n             (top_core_rst_n),
+    .head_valid        (head_valid),
+    .head_request      (head_request),
+    .head_take         (head_take),
+    .slice_credit      (slice_credit),
+    .broadcast_valid   (broadcast_valid),
+    .broadcast_request (broadcast_request),
+    .launch            (launch)
   );
 
-  assign {bcast_addr, bcast_tag, bcast_op, bcast_size} = bcast_request;
+  assign {broadcast_addr, broadcast_tag, broadcast_op, broadcast_size} = broadcast_request;
 
   // root clock gates
   logic [7:0] slice_busy;
@@ -206,14 +206,14 @@ module mammoth_cte (
   logic [7:0] slice_clk;
 
   cte_gate_control u_gate_control (
-    .clk           (core_clk),
-    .rst_n         (top_core_rst_n),
-    .launch        (launch),
-    .bcast_valid   (bcast_valid),
-    .slice_busy    (slice_busy),
-    .ring_wake     (slice_ring_wake),
-    .gate_reset    (gate_reset),
-    .gate_enable   (gate_enable)
+    .clk             (core_clk),
+    .rst_n           (top_core_rst_n),
+    .launch          (launch),
+    .broadcast_valid (broadcast_valid),
+    .slice_busy      (slice_busy),
+    .ring_wake       (slice_ring_wake),
+    .gate_reset      (gate_reset),
+    .gate_enable     (gate_enable)
   );
 
   cte_clock_gate u_gate0 (
@@ -506,11 +506,11 @@ module mammoth_cte (
     .core_rst_n     (slice_core_rst_n[0]),
     .ring_clk       (ring_clk),
     .ring_rst_n     (slice_ring_rst_n[0]),
-    .req_valid      (bcast_valid[0]),
-    .req_addr       (bcast_addr),
-    .req_tag        (bcast_tag),
-    .req_op         (bcast_op),
-    .req_size       (bcast_size),
+    .req_valid      (broadcast_valid[0]),
+    .req_addr       (broadcast_addr),
+    .req_tag        (broadcast_tag),
+    .req_op         (broadcast_op),
+    .req_size       (broadcast_size),
     .req_credit     (slice_credit[0]),
     .cmd_valid      (slice_cmd_valid[0]),
     .cmd_op         (slice_cmd_op[0]),
@@ -548,11 +548,11 @@ module mammoth_cte (
     .core_rst_n     (slice_core_rst_n[1]),
     .ring_clk       (ring_clk),
     .ring_rst_n     (slice_ring_rst_n[1]),
-    .req_valid      (bcast_valid[1]),
-    .req_addr       (bcast_addr),
-    .req_tag        (bcast_tag),
-    .req_op         (bcast_op),
-    .req_size       (bcast_size),
+    .req_valid      (broadcast_valid[1]),
+    .req_addr       (broadcast_addr),
+    .req_tag        (broadcast_tag),
+    .req_op         (broadcast_op),
+    .req_size       (broadcast_size),
     .req_credit     (slice_credit[1]),
     .cmd_valid      (slice_cmd_valid[1]),
     .cmd_op         (slice_cmd_op[1]),
@@ -590,11 +590,11 @@ module mammoth_cte (
     .core_rst_n     (slice_core_rst_n[2]),
     .ring_clk       (ring_clk),
     .ring_rst_n     (slice_ring_rst_n[2]),
-    .req_valid      (bcast_valid[2]),
-    .req_addr       (bcast_addr),
-    .req_tag        (bcast_tag),
-    .req_op         (bcast_op),
-    .req_size       (bcast_size),
+    .req_valid      (broadcast_valid[2]),
+    .req_addr       (broadcast_addr),
+    .req_tag        (broadcast_tag),
+    .req_op         (broadcast_op),
+    .req_size       (broadcast_size),
     .req_credit     (slice_credit[2]),
     .cmd_valid      (slice_cmd_valid[2]),
     .cmd_op         (slice_cmd_op[2]),
@@ -632,11 +632,11 @@ module mammoth_cte (
     .core_rst_n     (slice_core_rst_n[3]),
     .ring_clk       (ring_clk),
     .ring_rst_n     (slice_ring_rst_n[3]),
-    .req_valid      (bcast_valid[3]),
-    .req_addr       (bcast_addr),
-    .req_tag        (bcast_tag),
-    .req_op         (bcast_op),
-    .req_size       (bcast_size),
+    .req_valid      (broadcast_valid[3]),
+    .req_addr       (broadcast_addr),
+    .req_tag        (broadcast_tag),
+    .req_op         (broadcast_op),
+    .req_size       (broadcast_size),
     .req_credit     (slice_credit[3]),
     .cmd_valid      (slice_cmd_valid[3]),
     .cmd_op         (slice_cmd_op[3]),
@@ -674,11 +674,11 @@ module mammoth_cte (
     .core_rst_n     (slice_core_rst_n[4]),
     .ring_clk       (ring_clk),
     .ring_rst_n     (slice_ring_rst_n[4]),
-    .req_valid      (bcast_valid[4]),
-    .req_addr       (bcast_addr),
-    .req_tag        (bcast_tag),
-    .req_op         (bcast_op),
-    .req_size       (bcast_size),
+    .req_valid      (broadcast_valid[4]),
+    .req_addr       (broadcast_addr),
+    .req_tag        (broadcast_tag),
+    .req_op         (broadcast_op),
+    .req_size       (broadcast_size),
     .req_credit     (slice_credit[4]),
     .cmd_valid      (slice_cmd_valid[4]),
     .cmd_op         (slice_cmd_op[4]),
@@ -716,11 +716,11 @@ module mammoth_cte (
     .core_rst_n     (slice_core_rst_n[5]),
     .ring_clk       (ring_clk),
     .ring_rst_n     (slice_ring_rst_n[5]),
-    .req_valid      (bcast_valid[5]),
-    .req_addr       (bcast_addr),
-    .req_tag        (bcast_tag),
-    .req_op         (bcast_op),
-    .req_size       (bcast_size),
+    .req_valid      (broadcast_valid[5]),
+    .req_addr       (broadcast_addr),
+    .req_tag        (broadcast_tag),
+    .req_op         (broadcast_op),
+    .req_size       (broadcast_size),
     .req_credit     (slice_credit[5]),
     .cmd_valid      (slice_cmd_valid[5]),
     .cmd_op         (slice_cmd_op[5]),
@@ -758,11 +758,11 @@ module mammoth_cte (
     .core_rst_n     (slice_core_rst_n[6]),
     .ring_clk       (ring_clk),
     .ring_rst_n     (slice_ring_rst_n[6]),
-    .req_valid      (bcast_valid[6]),
-    .req_addr       (bcast_addr),
-    .req_tag        (bcast_tag),
-    .req_op         (bcast_op),
-    .req_size       (bcast_size),
+    .req_valid      (broadcast_valid[6]),
+    .req_addr       (broadcast_addr),
+    .req_tag        (broadcast_tag),
+    .req_op         (broadcast_op),
+    .req_size       (broadcast_size),
     .req_credit     (slice_credit[6]),
     .cmd_valid      (slice_cmd_valid[6]),
     .cmd_op         (slice_cmd_op[6]),
@@ -800,11 +800,11 @@ module mammoth_cte (
     .core_rst_n     (slice_core_rst_n[7]),
     .ring_clk       (ring_clk),
     .ring_rst_n     (slice_ring_rst_n[7]),
-    .req_valid      (bcast_valid[7]),
-    .req_addr       (bcast_addr),
-    .req_tag        (bcast_tag),
-    .req_op         (bcast_op),
-    .req_size       (bcast_size),
+    .req_valid      (broadcast_valid[7]),
+    .req_addr       (broadcast_addr),
+    .req_tag        (broadcast_tag),
+    .req_op         (broadcast_op),
+    .req_size       (broadcast_size),
     .req_credit     (slice_credit[7]),
     .cmd_valid      (slice_cmd_valid[7]),
     .cmd_op         (slice_cmd_op[7]),
