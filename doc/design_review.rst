@@ -1,0 +1,280 @@
+=========================================
+Mammoth-CTE design review
+=========================================
+
+Before any design work the plan was reviewed against the statement of work
+by working concrete cases through it: area and pins against the floorplan,
+timing budgets across boundaries and corners, the clock and power plans, and
+the engine's own hazards. Each fault below was shown with a failing case,
+and the specification now carries the fix. Rows R1 cover ordinary
+operation, R2 limits, errors and mode changes, and R3 budgets. Rows A to G
+are further cases found by reading the plan while the specification was
+written.
+
+Severity is high for wrong data, a hang or a missed target, medium for lost
+performance or area that the plan could absorb, and low for a remark.
+Testbench runs are named as given to ``+test=``, and model runs as in the
+protocol models document. Flow runs are recorded in runs/, and a flow run
+marked "not yet run" has no record there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - row
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - covering test or run
+   * - R1.1
+     - Line 10 is written to two sectors and read one cycle later, and the
+       READ takes the old nibble from the macro and reads one sector. Writes
+       to lines 10 and 11, which share a hint word, each write back their
+       own copy, so the second undoes the first.
+     - high
+     - A hint word buffer of four 128-bit words in flip-flops. Every lookup
+       takes the newest copy, every write merges its nibble, and a word goes
+       back to its macro only on eviction.
+     - ``hazards`` (a READ one cycle after a write of its line, and
+       writes to lines 10 to 13 of one hint word)
+   * - R1.2
+     - Line R is written to 22-23 and then displaced by a write of line 10.
+       The MOVE passes the table check because WRITEs are not tracked, and
+       the copy engine copies the old R.
+     - high
+     - The command port contract keeps order between overlapping commands
+       except a MOVE ahead of an earlier READ, so only READs are tracked.
+     - ``hazards`` (MOVEs of lines just written and read), the
+       subchannel model of every run, and the message model run
+       ``messages_set``
+   * - R1.3
+     - A burst of hit READs ends, ``busy`` falls and the root gate closes.
+       The completions arrive 40 to 60 cycles later and are lost, and after
+       16 such READs the table is full and the link stalls.
+     - high
+     - ``busy`` covers outstanding table entries and metadata fetches.
+     - ``gaps`` (bursts of hit READs with idle gaps longer than the
+       completion latency). The bench has no assertion yet that no
+       completion or fill reaches a stopped slice.
+   * - R1.4
+     - A hit behind a hint miss in slice 5 waits about 100 cycles. Slice 5
+       runs out of credits after about 48, and the in-order link stops all
+       eight slices.
+     - medium
+     - Misses wait in a four-entry replay queue and later hits pass them.
+     - ``latency`` (a miss in slices 5 and 2, then hits to other pages,
+       held to 9 cycles). No ``workload`` run with a miss injected yet.
+   * - R1.5
+     - The kit's fakeram_256x128 model ORs each write into the word, so a
+       shrinking line keeps its old bits and a fill into a used way mixes
+       two entries. fakeram7_128x64 has no model.
+     - medium
+     - Plain models of both macros behind the SRAM wrappers.
+     - ``hazards`` (lines that grow and shrink, then refills of the ways
+       that held them)
+   * - R1 low
+     - Taking the previous pick as the next write's old window adds a mux
+       level inside the fit loop.
+     - low
+     - Counted in the loop's level budget.
+     - placed and routed fit-loop slack at SS (not yet run)
+   * - R1 low
+     - The throughput workload was not stated.
+     - low
+     - Stated as hint-hit READs spread over all slices.
+     - ``workload``
+   * - R1 low
+     - The in-flight table depth had no basis.
+     - low
+     - Sized from the completion latency, 16 entries for one READ in eight
+       per slice at 128 cycles.
+     - ``workload`` (hit rate with 16 entries), and the first synthesis
+       count (not yet run)
+   * - R2.1
+     - A core reset drops a grown line's dirty hint and vector, the next
+       READ fetches the old nibble and reads half the line, and late
+       completions and metadata responses match ids reused after the reset.
+     - high
+     - A core reset alone discards cached metadata by specification, and a
+       planned one follows a FLUSH. Ids carry an epoch bit that flips at
+       each core reset, and inputs without a ready are ignored in reset.
+     - ``core_reset`` (reset alone in mid-traffic with late returns,
+       FLUSH then reset, dropped dirty entries), and the message model
+       run ``messages_reset``
+   * - R2.2
+     - Completions lost behind a closed gate, as R1.3.
+     - high
+     - As R1.3.
+     - As R1.3.
+   * - R2.3
+     - With the toggle on the ring side and the core copy reset by
+       ``core_rst_n``, one write of the rule bit followed by a core reset
+       reloads the new rule, while two writes leave the old one.
+     - high
+     - The core copy, its synchronizer and its edge register are reset only
+       by the ring reset synchronized into ``core_clk``.
+     - ``ring_reset`` (one and two CTRL writes, then each reset alone
+       and both) and ``core_reset`` (a core reset swept over the
+       crossing of a CTRL write)
+   * - R2.4
+     - A write that cannot be placed produces no command, so the host's tag
+       is never released, and the line's window stays cleared in the fit
+       register.
+     - high
+     - REJECT with the tag. The line keeps its window, length and hint, the
+       vector is unchanged, and the failure is recorded on the ring.
+     - ``gaps`` (a nearly full set, with REJECT, the unchanged metadata,
+       STATUS, FAIL_ADDR and FAIL_COUNT)
+   * - R2.5
+     - A four-sector line at 254 holds 254, 255, 0 and 1, and a linear
+       compare misses its overlap with a MOVE to 0-1.
+     - high
+     - Sector numbers wrap modulo 256 within the set, at the port and in
+       every compare.
+     - ``hazards`` (displacements across the sector wrap) and the
+       message model's wrapping windows
+   * - R2 low
+     - A ring read could return a stale status snapshot.
+     - low
+     - The snapshot is at most 12 ``ring_clk`` cycles old, and reads are
+       timed after it.
+     - ``random``, ``gaps`` and ``ring_reset``, which read status only
+       after the snapshot age
+   * - R2 low
+     - Both metadata ports can answer one slice in the same cycle.
+     - low
+     - The response path has back-pressure.
+     - ``hazards`` (both ports answering at one fixed latency)
+   * - R2 low
+     - A slice's clock could stop before its reset pipeline has cleared it.
+     - low
+     - The root gates stay open during reset and for the reset pipeline's
+       length after it.
+     - ``core_reset`` and ``ring_reset`` (each reset alone and both, and
+       an access in the first cycle after a reset)
+   * - R3.1
+     - Side by side with facing pins, the tag macros need about 61 um where
+       the central region has 45.
+     - medium
+     - T0 stands over T1 in the middle of the central region, with side
+       channels of about 14 um.
+     - first slice floorplan and its global-route congestion map. The
+       floorplan is placed in runs ``slice_place_r1`` and ``slice_place_r2``,
+       and global routing has not yet been run.
+   * - R3.2
+     - The locked cell limits of 52,000 and 32,000 are twice the estimates.
+     - high as reported
+     - None. The locked figure is a ceiling, because synthesis settings alone
+       move the count by half. The size is held by the count at first
+       synthesis and the in-flight table depth, and the outline by the die
+       area goal set at RTL freeze.
+     - first synthesis cell count against the estimates, 58,000 cells for
+       the slice in run ``slice_place_r1`` against 26,000
+   * - R3.3
+     - At about 40 ps a level, 25 levels close the fit loop at zero slack,
+       and the change order adds about 80 ps inside it with the clock tree
+       frozen.
+     - high
+     - The base loop closes with at least 100 ps of slack at SS, with SLVT
+       from the first synthesis and the pick as a cone of its own.
+     - placed and routed fit-loop slack at SS (not yet run)
+   * - R3.4
+     - Slice registers are clocked about 100 ps after the top's, so the
+       broadcast and other spine-to-slice paths miss hold at FF and need
+       thousands of hold buffers.
+     - medium
+     - The top's registers are balanced to the slice registers' clock
+       arrival from the slice's timing view at each corner.
+     - flat timing at FF and the top's hold-buffer count (not yet run)
+   * - R3.5
+     - Writes to lines 0 to 31 of one page each read and write M0, so the
+       slice takes one write every two cycles, and a READ behind five writes
+       waits about 16 cycles.
+     - high
+     - The hint buffer of R1.1, so a run of writes to one page costs no
+       macro access beyond its first lookup.
+     - ``gaps`` (64 back-to-back writes to one page, accepted rate and
+       the latency of a hit READ behind them)
+   * - R3 low
+     - The register-to-register budget must use the SDFH clock-to-output of
+       69 ps.
+     - low
+     - Budget updated to 1,045 ps before derate.
+     - placed and routed fit-loop slack at SS (not yet run)
+   * - R3 low
+     - Each SRAM clock pin sits at the far end of its edge and loads 25 fF.
+     - low
+     - Each macro's clock pin gets a balanced leaf of its own.
+     - clock tree of the first slice run and its SRAM clock latency (not
+       yet run)
+   * - R3 low
+     - The SLVT share and the idle power ratio are not measured by the
+       sign-off command, and the top's power must include each slice.
+     - low
+     - The project's own scripts measure both, and the top counts each slice
+       with its own run's power, SRAM estimates included.
+     - the project's Vt-share and idle-power scripts on the routed
+       design and the ``workload`` activity (not yet run)
+   * - A
+     - The plan's slice hash folded ``P[33:3]``, so the two buddy pages of a
+       device set went to neighbouring slices and every set was half used.
+     - high
+     - The hash folds ``P[33:4]``, so buddies share a slice and a set.
+     - ``random`` with seeds 1 and 2 (both buddy pages of each set,
+       every command checked at its slice's port)
+   * - B
+     - A request close behind a write used a stale hint. With ``L`` at 20,
+       W1(L) moves it to 90-93, W2(M) places ``M`` at 20, and W3(L) cleared
+       20 instead of 90-93.
+     - high
+     - Every request between lookup and issue is compared with the hint
+       updates made after its lookup, and refetched from the input queue
+       when they meet.
+     - ``hazards`` (W1(L), W2(M), W3(L) back to back, with W1 from a
+       displacement), and the model counterexample run ``cex_refetch``
+   * - C
+     - A buffered hint word or the vector register outlived its cache entry
+       and was later written over the entry that replaced it.
+     - high
+     - Before a way is evicted, the buffered words and the vector register
+       are merged into its write-back and invalidated before the fill.
+     - ``hazards`` (a buffered hint word that outlives its cache entry),
+       and the model counterexample run ``cex_merge``
+   * - D
+     - Once the fill of an earlier request had returned, a later request to
+       the same line hit and passed it.
+     - high
+     - A request joins the replay queue behind any queued request to its
+       page or set, fill pending or not, and queued requests leave only when
+       their command is issued.
+     - ``hazards`` (a READ just after the fill of an earlier missing
+       WRITE to its line, swept over the fill's return), and the model
+       counterexample runs ``cex_join`` and ``cex_pipeline_join``
+   * - E
+     - The slice clock could stop during a FLUSH before its write-backs and
+       the status change had left the slice.
+     - high
+     - ``busy`` also covers a running FLUSH, metadata writes not yet
+       accepted, a command waiting at its port and a status change not yet
+       in the ring's snapshot.
+     - ``gaps`` (FLUSH of an idle slice with dirty entries while the
+       memory is not ready)
+   * - F
+     - After two core resets the epoch came back to its old value, so late
+       completions and responses, and old READs still in the subchannel,
+       were taken as new.
+     - high
+     - A drain window of 256 cycles with ``req_ready`` low follows every
+       core reset, so every late return arrives and is dropped before new
+       work starts. The epoch bit stays as a second guard.
+     - ``core_reset`` (two short core resets in a row with a fetch and
+       READs outstanding), and the model counterexample run
+       ``cex_drain``
+   * - G
+     - Misses that shared a cache index evicted each other's fills, so none
+       of them ever completed.
+     - high
+     - One miss handler serves the replay queue's head alone and pins its
+       filled ways until its command is issued.
+     - ``hazards`` (three misses that share a cache index, back to
+       back), and the model counterexample run ``cex_head``
