@@ -322,9 +322,13 @@ later requests pass it when they hit. These rules keep order and progress:
   pins the filled way until the head's command is issued. A pinned way is
   never a victim. The head needs at most one entry of any set, so a victim
   always exists, and no other miss can evict the head's entries.
+* The victim is an invalid way, else the least recently used way, else the
+  other way. A pinned way, and a way that a request between resolve and
+  issue is about to update, are never victims.
 * Before a way is evicted, its newest contents are assembled: buffered hint
   words and the vector register are merged into the write-back, and those
-  copies are invalidated before the fill is written.
+  copies are invalidated before the fill is written. A dirty victim's
+  write-back is issued before the fetch that replaces it.
 * The head is then replayed through the lookup stage ahead of new requests.
 * When the replay queue is full and another request must join, that request
   and the ones behind it are refetched from the input queue later.
@@ -530,8 +534,16 @@ because ASAP7 scan flops have no asynchronous reset.
      - everything
      -
 
-A core reset alone discards cached metadata, including dirty entries, so a
-planned core reset is preceded by the ring's FLUSH command. The core copy of
+A core reset alone discards cached metadata, including dirty entries. A
+planned core reset therefore follows this sequence: the host stops sending
+requests, firmware writes FLUSH to every slice, waits until every slice reads
+STATUS bits 1 (FLUSH) and 2 (busy) low, and waits until the metadata memory
+has taken every write from the two metadata ports; only then is
+``core_rst_n`` asserted. A hint entry and its set's vector are written back
+separately, possibly through different ports, so an unplanned core reset can
+leave the metadata memory with a hint that names sectors which the vector
+marks free. After an unplanned core reset, firmware restores the metadata
+memory before requests resume. The core copy of
 the configuration is reset by ``ring_rst_n`` synchronized into ``core_clk``,
 never by ``core_rst_n``, so the configuration in force after any sequence of
 writes and resets is the last one written since the last ring reset.
@@ -546,7 +558,10 @@ response held during the reset is taken as soon as it ends), and is dropped.
 So no old completion or response can meet an id reused after the reset, even
 after two resets in a row that bring the epoch back to its old value, and an
 outstanding READ from before the reset cannot be passed by a MOVE issued
-after it. The epoch bit in every id is kept as a second guard.
+after it. A completion or response that arrives in the drain window is
+dropped whatever its epoch, and the root gates stay open for the whole
+window, so a late response never meets a stopped slice. The epoch bit in
+every id is kept as a second guard.
 
 Ring
 ====
