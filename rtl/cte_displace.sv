@@ -362,7 +362,8 @@ module cte_displace #(
           end
         end
         BUILD: begin
-          trial <= (vector & ~old_mask & ~first_mask & ~(blocker_count == 2'd2 ? second_mask : 256'd0)) | target_mask;
+          trial <= (vector & ~old_mask & ~(blocker_count != 2'd0 ? first_mask : 256'd0) &
+                    ~(blocker_count == 2'd2 ? second_mask : 256'd0)) | target_mask;
           step <= 2'd0;
           blocker_way <= 2'd0;
           state <= blocker_count == 2'd0 ? CHECK : PLACE;
