@@ -15,6 +15,104 @@ synth = "build/flow/results/asap7/cte_slice/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/cte_slice/base/6_final.odb"
 gds = "build/flow/results/asap7/cte_slice/base/6_final.gds"
 
+# Port budgets of the slice, from the top's side of each port (doc/flow.rst)
+[[timing.port]]
+name = "req_*"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "cmd_*"
+modes = ["func"]
+input_ns = [0.0, 0.15]
+output_ns = [0.0, 0.15]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "md_*"
+modes = ["func"]
+input_ns = [0.0, 0.15]
+output_ns = [0.0, 0.15]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "busy"
+modes = ["func"]
+output_ns = [0.0, 0.3]
+load_ff = 10
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["func"]
+output_ns = [0.0, 5.0]
+load_ff = 10
+
+[[timing.port]]
+name = "ring_wake"
+modes = ["func"]
+output_ns = [0.0, 5.0]
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in[4]"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_out[4]"
+modes = ["func"]
+output_ns = [0.0, 5.0]
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.15]
+load_ff = 10
+
+[[timing.port]]
+name = "*_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "*_clk"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.v"]
