@@ -79,6 +79,8 @@ module cte_metadata_memory #(
           report_error($sformatf("md%0d write-back of %s, an entry not fetched since the last core reset", PORT, word_text(req_addr)));
         if (req_id[1:0] != 2'b00)
           report_error($sformatf("md%0d write-back of %s with id %h, expected {epoch, 2'b00}", PORT, word_text(req_addr), req_id));
+        if (verbose && !req_addr[32])
+          board.explain_vector(req_addr, req_data);
         board.memory.write(req_addr, req_data);
         writes++;
       end else begin

@@ -270,8 +270,17 @@ package cte_ref_pkg;
           end
           if (!found)
             placed = 1'b0;
-          if (!found && verbose)
+          if (!found && verbose) begin
             $display("TRACE model blocker %0d of %0d sectors finds no free candidate", blockers[b], length);
+            for (int j = 0; j < 4; j++) begin
+              bit [7:0] target = candidate(set, blockers[b], j);
+              for (int i = 0; i < length; i++)
+                if (trial[8'(target + i)])
+                  for (int m = 0; m < 128; m++)
+                    if (window(start_of(slice, set, 7'(m)), length_of(slice, set, 7'(m)))[8'(target + i)])
+                      $display("TRACE model   candidate %0d at %0d: sector %0d held by line %0d", j, target, 8'(target + i), m);
+            end
+          end
           if (!placed)
             break;
         end

@@ -113,6 +113,11 @@ package cte_bench_pkg;
     expect_t items [$];
   endclass
 
+  // Vectors that a set has held in the model since the last core reset, for the verbose trace
+  class cte_vector_history;
+    vector_t states [$];
+  endclass
+
   class cte_scoreboard;
     cte_metadata_store memory;
     cte_ref_model model;
@@ -122,6 +127,7 @@ package cte_bench_pkg;
     int line_version [bit [39:0]];
     bit poisoned [bit [32:0]];
     bit written_since_flush [bit [32:0]];
+    cte_vector_history history [bit [32:0]];
     int pending_commands = 0;
     bit [39:0] last_reject_address [8] = '{default: 0};
     int serial = 0;
@@ -174,7 +180,13 @@ package cte_bench_pkg;
       if (tag_owner.exists(tag))
         report_error($sformatf("bench reused tag %h of %s", tag, request_text(tag_owner[tag])));
 
+      if (verbose && request.op == OP_WRITE && !history.exists(set_key)) begin
+        history[set_key] = new();
+        history[set_key].states.push_back(model.get_vector(request.slice, request.set));
+      end
       model.process(address, op, size);
+      if (verbose && request.op == OP_WRITE)
+        history[set_key].states.push_back(model.get_vector(request.slice, request.set));
 
       if (request.op == OP_WRITE) begin
         write_serial++;
@@ -296,6 +308,7 @@ package cte_bench_pkg;
           poisoned[key] = 1'b1;
       end
       written_since_flush.delete();
+      history.delete();
       model.reset_core();
     endfunction
 
@@ -312,6 +325,20 @@ package cte_bench_pkg;
           done.push_back(key);
       foreach (done[k])
         written_since_flush.delete(done[k]);
+    endfunction
+
+    // A written-back vector half that no model state of its set explains
+    function void explain_vector(bit [35:0] address, bit [127:0] data);
+      bit [32:0] set_key = {address[35:33], address[30:1]};
+      if (!history.exists(set_key))
+        return;
+      foreach (history[set_key].states[k]) begin
+        vector_t state = history[set_key].states[k];
+        if ((address[0] ? state[255:128] : state[127:0]) == data)
+          return;
+      end
+      $display("TRACE cycle %0d occupancy half %0d of slice %0d set %h written back as %h, which no model state of the set since the reset holds",
+               cycle, address[0], address[35:33], address[30:1], data);
     endfunction
 
     function void dump_pending(int limit);

@@ -803,6 +803,12 @@ module mammoth_cte_tb;
     for (int s = 0; s < 8; s++)
       sync_border(s);
     random_traffic(2400, 55, 30);
+
+    // FLUSH with traffic: requests go wholly before or after the write-backs
+    wait_cycles(random_range(3000, 6000));
+    for (int s = 0; s < 8; s++)
+      if (pool_slices()[s])
+        slice_write(s, REG_CMD, 16'h0001);
     wait_quiet();
     for (int s = 0; s < 8; s++)
       if (pool_slices()[s])
@@ -1093,6 +1099,20 @@ module mammoth_cte_tb;
     u_ring.access(2'd1, 15, REG_ID, 16'h0000, value, returned, taken, header);
     if (!returned || header != {2'd1, 4'd6, 6'd0, 1'b0, 3'b000})
       report_error($sformatf("frame for hop 15 came back %s with header %h, expected 5800 untaken", returned ? "" : "never", header));
+    u_ring.access(2'd3, 2, REG_CTRL, 16'h1234, value, returned, taken, header);
+    if (!returned || header != {2'd3, 4'd9, 6'd1, 1'b0, 3'b000} || value != 16'h1234)
+      report_error($sformatf("frame of op 3 for hop 2 came back %s with header %h and data %h, expected e410 untaken and 1234",
+                             returned ? "" : "never", header, value));
+    expect_register(1, REG_CTRL, 16'hFFFF, 16'h0002, "CTRL after a frame of op 3");
+
+    // Read-only registers ignore writes
+    slice_write(6, REG_ID, 16'h0000);
+    slice_write(6, REG_STATUS, 16'h0007);
+    slice_write(6, REG_FAIL_COUNT, 16'h00FF);
+    expect_register(6, REG_ID, 16'hFFFF, 16'h534C, "ID after a write");
+    wait_ring(18);
+    expect_register(6, REG_STATUS, 16'h0007, 16'h0000, "STATUS after a write");
+    expect_register(6, REG_FAIL_COUNT, 16'hFFFF, 16'h0000, "FAIL_COUNT after a write");
     for (int s = 0; s < 8; s++)
       sync_border(s);
 
