@@ -111,11 +111,11 @@ module cte_displace #(
   logic [7:0]   other_start;
   logic         other_overlaps;
   logic [7:0]   target_start;
-  logic [255:0] old_mask;
-  logic [255:0] target_mask;
-  logic [255:0] first_mask;
-  logic [255:0] second_mask;
+  logic [7:0]   mask_start;
+  logic [1:0]   mask_length;
   logic [255:0] place_mask;
+  logic [3:0]   nibbles [128];
+  logic [127:0] words [4];
   logic [7:0]   place_start;
   logic         place_free;
   logic         ift_conflict;
@@ -157,44 +157,54 @@ module cte_displace #(
   );
 
   // Blocker scan
-  assign other_nibble = buffer_data[128*other_line[6:5] + 4*other_line[4:0] +: 4];
+  genvar n;
+  generate
+    for (n = 0; n < 128; n++) begin : g_nibble
+      assign nibbles[n] = buffer_data[4*n +: 4];
+    end
+    for (n = 0; n < 4; n++) begin : g_word
+      assign words[n] = buffer_data[128*n +: 128];
+    end
+  endgenerate
+
+  assign other_nibble = nibbles[other_line];
   assign other_start = other_candidates[8*other_nibble[1:0] +: 8];
   assign target_start = line_candidates[8*candidate +: 8];
   assign other_overlaps = scan_line != line && overlap(other_start, other_nibble[3:2], target_start, size);
 
-  // Window masks
-  cte_window_mask u_old_mask (
-    .start     (line_candidates[8*old_nibble[1:0] +: 8]),
-    .length_m1 (old_nibble[3:2]),
-    .mask      (old_mask)
-  );
+  // One window mask, shared by the trial build steps and the blocker placement
+  always_comb begin
+    mask_start = place_start;
+    mask_length = blocker_length[2*step[0] +: 2];
+    if (state == BUILD) begin
+      case (step)
+        2'd0: begin
+          mask_start = line_candidates[8*old_nibble[1:0] +: 8];
+          mask_length = old_nibble[3:2];
+        end
+        2'd1: begin
+          mask_start = blocker_start[7:0];
+          mask_length = blocker_length[1:0];
+        end
+        2'd2: begin
+          mask_start = blocker_start[15:8];
+          mask_length = blocker_length[3:2];
+        end
+        default: begin
+          mask_start = target_start;
+          mask_length = size;
+        end
+      endcase
+    end
+  end
 
-  cte_window_mask u_target_mask (
-    .start     (target_start),
-    .length_m1 (size),
-    .mask      (target_mask)
-  );
-
-  cte_window_mask u_first_mask (
-    .start     (blocker_start[7:0]),
-    .length_m1 (blocker_length[1:0]),
-    .mask      (first_mask)
-  );
-
-  cte_window_mask u_second_mask (
-    .start     (blocker_start[15:8]),
-    .length_m1 (blocker_length[3:2]),
-    .mask      (second_mask)
-  );
-
-  assign place_start = other_candidates[8*blocker_way +: 8];
-
-  cte_window_mask u_place_mask (
-    .start     (place_start),
-    .length_m1 (blocker_length[2*step[0] +: 2]),
+  cte_window_mask u_mask (
+    .start     (mask_start),
+    .length_m1 (mask_length),
     .mask      (place_mask)
   );
 
+  assign place_start = other_candidates[8*blocker_way +: 8];
   assign place_free = ~|(trial & place_mask);
 
   // Order behind outstanding READs
@@ -212,10 +222,11 @@ module cte_displace #(
   assign update_line = step == blocker_count ? line : blocker_line[7*step[0] +: 7];
   assign update_nibble = step == blocker_count ? {size, candidate} : {blocker_length[2*step[0] +: 2], moved_way[2*step[0] +: 2]};
 
-  always_comb begin
-    update_word = buffer_data[128*update_line[6:5] +: 128];
-    update_word[4*update_line[4:0] +: 4] = update_nibble;
-  end
+  generate
+    for (n = 0; n < 32; n++) begin : g_update
+      assign update_word[4*n +: 4] = update_line[4:0] == 5'(n) ? update_nibble : words[update_line[6:5]][4*n +: 4];
+    end
+  endgenerate
 
   // Outputs
   always_comb begin
@@ -225,7 +236,7 @@ module cte_displace #(
     mem_ce = 4'd0;
     mem_we = 4'd0;
     mem_addr = {4{1'b1, buffer_set[7*step +: 7]}};
-    mem_wdata = {4{buffer_data[128*step +: 128]}};
+    mem_wdata = {4{words[step]}};
     buffer_write = 1'b0;
     buffer_index = entry_index;
     buffer_write_set = entry_set;
@@ -359,14 +370,19 @@ module cte_displace #(
             end
           end else if (scan_line == 7'd127) begin
             state <= BUILD;
+            step <= 2'd0;
           end
         end
         BUILD: begin
-          trial <= (vector & ~old_mask & ~(blocker_count != 2'd0 ? first_mask : 256'd0) &
-                    ~(blocker_count == 2'd2 ? second_mask : 256'd0)) | target_mask;
-          step <= 2'd0;
+          case (step)
+            2'd0: trial <= vector & ~place_mask;
+            2'd1: if (blocker_count != 2'd0) trial <= trial & ~place_mask;
+            2'd2: if (blocker_count == 2'd2) trial <= trial & ~place_mask;
+            default: trial <= trial | place_mask;
+          endcase
+          step <= step + 2'd1;
           blocker_way <= 2'd0;
-          state <= blocker_count == 2'd0 ? CHECK : PLACE;
+          if (step == 2'd3) state <= blocker_count == 2'd0 ? CHECK : PLACE;
         end
         PLACE: begin
           if (place_free) begin

@@ -46,11 +46,21 @@ module cte_hint_buffer (
   logic [1:0]   victim;
   logic [3:0]   merge_match;
   logic         merge_hit;
-  logic [1:0]   merge_index;
   logic [127:0] merge_base;
   logic [127:0] merged;
+  logic [127:0] words [4];
+  logic [127:0] victim_word;
   logic         victim_dirty;
   logic         slot_load;
+  logic [3:0]   merge_write;
+  logic [3:0]   control_select;
+
+  genvar e;
+  generate
+    for (e = 0; e < 4; e++) begin : g_word
+      assign words[e] = entry_data[128*e +: 128];
+    end
+  endgenerate
 
   // Newest copy for lookup
   genvar w;
@@ -59,9 +69,9 @@ module cte_hint_buffer (
       logic [3:0] match;
       logic       slot_match;
 
-      for (genvar e = 0; e < 4; e++) begin : g_entry
-        assign match[e] = entry_valid[e] && entry_set[7*e +: 7] == lookup_set &&
-                          entry_half[e] == lookup_half && entry_way[e] == 1'(w);
+      for (genvar m = 0; m < 4; m++) begin : g_entry
+        assign match[m] = entry_valid[m] && entry_set[7*m +: 7] == lookup_set &&
+                          entry_half[m] == lookup_half && entry_way[m] == 1'(w);
       end
 
       assign slot_match = slot_valid && slot_set == lookup_set && slot_half == lookup_half && slot_way == 1'(w);
@@ -69,79 +79,87 @@ module cte_hint_buffer (
 
       always_comb begin
         lookup_data[128*w +: 128] = slot_data;
-        for (int e = 0; e < 4; e++) begin
-          if (match[e]) lookup_data[128*w +: 128] = entry_data[128*e +: 128];
+        for (int m = 0; m < 4; m++) begin
+          if (match[m]) lookup_data[128*w +: 128] = words[m];
         end
       end
     end
   endgenerate
 
-  // Merge target
-  genvar m;
+  // Merge target: the matching entry, else the next one in turn
   generate
-    for (m = 0; m < 4; m++) begin : g_merge
-      assign merge_match[m] = entry_valid[m] && entry_set[7*m +: 7] == merge_set &&
-                              entry_half[m] == merge_half && entry_way[m] == merge_way;
+    for (e = 0; e < 4; e++) begin : g_merge
+      assign merge_match[e] = entry_valid[e] && entry_set[7*e +: 7] == merge_set &&
+                              entry_half[e] == merge_half && entry_way[e] == merge_way;
     end
   endgenerate
 
   assign merge_hit = |merge_match;
+  assign victim_word = words[victim];
 
   always_comb begin
-    merge_index = victim;
-    for (int e = 0; e < 4; e++) begin
-      if (merge_match[e]) merge_index = 2'(e);
+    merge_base = merge_word;
+    for (int m = 0; m < 4; m++) begin
+      if (merge_match[m]) merge_base = words[m];
     end
   end
 
-  assign merge_base = merge_hit ? entry_data[128*merge_index +: 128] : merge_word;
-
-  always_comb begin
-    merged = merge_base;
-    merged[4*merge_line +: 4] = merge_nibble;
-  end
+  generate
+    for (genvar n = 0; n < 32; n++) begin : g_nibble
+      assign merged[4*n +: 4] = merge_line == 5'(n) ? merge_nibble : merge_base[4*n +: 4];
+    end
+  endgenerate
 
   assign victim_dirty = entry_valid[victim] && entry_modified[victim];
   assign merge_ready = merge_hit || !victim_dirty || !slot_valid || slot_done;
   assign slot_load = merge_en && !merge_hit && victim_dirty;
 
   // Entries
-  always_ff @(posedge clk) begin
-    if (control_write) begin
-      entry_data[128*control_index +: 128] <= control_data;
-      entry_set[7*control_index +: 7] <= control_set;
-      entry_way[control_index] <= control_way;
-      entry_half[control_index] <= control_half;
-    end else if (merge_en) begin
-      entry_data[128*merge_index +: 128] <= merged;
-      entry_set[7*merge_index +: 7] <= merge_set;
-      entry_way[merge_index] <= merge_way;
-      entry_half[merge_index] <= merge_half;
-    end
-  end
+  generate
+    for (e = 0; e < 4; e++) begin : g_entry
+      assign control_select[e] = control_write && control_index == 2'(e);
+      assign merge_write[e] = merge_en && !control_write && (merge_hit ? merge_match[e] : victim == 2'(e));
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      entry_valid <= 4'd0;
-      entry_modified <= 4'd0;
-      victim <= 2'd0;
-    end else begin
-      entry_valid <= entry_valid & ~control_drop;
-      if (control_write) begin
-        entry_valid[control_index] <= 1'b1;
-        entry_modified[control_index] <= control_modified;
-      end else if (merge_en) begin
-        entry_valid[merge_index] <= 1'b1;
-        entry_modified[merge_index] <= 1'b1;
-        if (!merge_hit) victim <= victim + 2'd1;
+      always_ff @(posedge clk) begin
+        if (control_select[e]) begin
+          entry_data[128*e +: 128] <= control_data;
+          entry_set[7*e +: 7] <= control_set;
+          entry_way[e] <= control_way;
+          entry_half[e] <= control_half;
+        end else if (merge_write[e]) begin
+          entry_data[128*e +: 128] <= merged;
+          entry_set[7*e +: 7] <= merge_set;
+          entry_way[e] <= merge_way;
+          entry_half[e] <= merge_half;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          entry_valid[e] <= 1'b0;
+          entry_modified[e] <= 1'b0;
+        end else if (control_select[e]) begin
+          entry_valid[e] <= 1'b1;
+          entry_modified[e] <= control_modified;
+        end else if (merge_write[e]) begin
+          entry_valid[e] <= 1'b1;
+          entry_modified[e] <= 1'b1;
+        end else if (control_drop[e]) begin
+          entry_valid[e] <= 1'b0;
+        end
       end
     end
+  endgenerate
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) victim <= 2'd0;
+    else if (merge_en && !control_write && !merge_hit) victim <= victim + 2'd1;
   end
 
   // Write-back slot
   always_ff @(posedge clk) begin
     if (slot_load) begin
-      slot_data <= entry_data[128*victim +: 128];
+      slot_data <= victim_word;
       slot_set <= entry_set[7*victim +: 7];
       slot_way <= entry_way[victim];
       slot_half <= entry_half[victim];

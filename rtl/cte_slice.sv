@@ -271,6 +271,7 @@ module cte_slice #(
   logic [255:0]  buffer_words;
   logic [127:0]  way_word [2];
   logic [127:0]  hint_word;
+  logic [3:0]    word_nibbles [32];
   logic [3:0]    nibble;
   logic [31:0]   candidates;
   logic [1023:0] windows;
@@ -284,7 +285,14 @@ module cte_slice #(
   assign way_word[0] = buffer_hit[0] ? buffer_words[127:0] : mem_rdata[128*{1'b0, s3_req[5]} +: 128];
   assign way_word[1] = buffer_hit[1] ? buffer_words[255:128] : mem_rdata[128*{1'b1, s3_req[5]} +: 128];
   assign hint_word = hint_match[1] ? way_word[1] : way_word[0];
-  assign nibble = hint_word[4*s3_req[4:0] +: 4];
+  genvar n;
+  generate
+    for (n = 0; n < 32; n++) begin : g_nibble
+      assign word_nibbles[n] = hint_word[4*n +: 4];
+    end
+  endgenerate
+
+  assign nibble = word_nibbles[s3_req[4:0]];
 
   cte_hash u_hash (
     .set_addr   (s3_req[39:10]),

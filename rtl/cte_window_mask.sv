@@ -5,9 +5,20 @@ module cte_window_mask (
   output logic [255:0] mask
 );
 
+  logic [15:0]  high;
+  logic [15:0]  low;
   logic [255:0] first;
 
-  assign first = 256'd1 << start;
+  // Start decode from two 4-bit predecodes
+  assign high = 16'd1 << start[7:4];
+  assign low = 16'd1 << start[3:0];
+
+  genvar i;
+  generate
+    for (i = 0; i < 256; i++) begin : g_sector
+      assign first[i] = high[i / 16] & low[i % 16];
+    end
+  endgenerate
 
   always_comb begin
     mask = first;
