@@ -905,12 +905,12 @@ cycle is served normally.
      - Everything in the engine returns to its reset state, as at power-up,
        with the epoch bit 0. The metadata memory keeps its contents.
 
-A planned core reset is done with traffic stopped. The master writes FLUSH
-to every slice, waits until STATUS bits 1 and 2 both read 0 on each of them,
-and then asserts ``core_rst_n``. STATUS bit 1 falls only after the top's
-metadata ports have taken every write-back of the slice, including those of
-evictions before the FLUSH, and bit 2 falls only once no command waits at
-the slice's port, so nothing is lost.
+A planned core reset follows the sequence in the specification, section
+Resets. The host stops sending requests, the master writes FLUSH to every
+slice and waits until STATUS bits 1 and 2 both read 0 on each of them, and
+the metadata memory must have taken every write offered at both metadata
+ports before ``core_rst_n`` is asserted. Bit 2 stays high while a command
+waits at the slice's port, so nothing is lost.
 
 Where requests meet
 ===================
@@ -992,7 +992,9 @@ belongs to one slice, because buddy pages share a slice.
        up. Each request is served either wholly before or wholly after the
        write-backs, and which one is free. A second FLUSH written while one
        runs may join it or run after it. When STATUS bit 1 reads 0, every
-       entry that was dirty before the write-backs started is in the memory.
+       entry that was dirty before the write-backs started has left the
+       slice, and it is in the memory once the metadata ports have taken
+       it.
    * - a READ that finds the in-flight table full
      - It waits for a completion. Requests to its page or set wait behind
        it, and whether requests to other pages and sets pass it is free.
