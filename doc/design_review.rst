@@ -14,8 +14,8 @@ written.
 Severity is high for wrong data, a hang or a missed target, medium for lost
 performance or area that the plan could absorb, and low for a remark.
 Testbench runs are named as given to ``+test=``, and model runs as in the
-protocol models document. Flow runs are recorded in runs/, and a flow run
-marked "not yet run" has no record there.
+protocol models document. Flow runs are named as in the project's run
+table, and a flow run marked "not yet run" has no entry there.
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +159,7 @@ marked "not yet run" has no record there.
      - T0 stands over T1 in the middle of the central region, with side
        channels of about 14 um.
      - first slice floorplan and its global-route congestion map. The
-       floorplan is placed in runs ``slice_place_r1`` and ``slice_place_r2``,
+       floorplan is placed in runs ``slice_place_r1`` to ``slice_place_r3``,
        and global routing has not yet been run.
    * - R3.2
      - The locked cell limits of 52,000 and 32,000 are twice the estimates.
@@ -258,7 +258,7 @@ marked "not yet run" has no record there.
        accepted, a command waiting at its port and a status change not yet
        in the ring's snapshot.
      - ``gaps`` (FLUSH of an idle slice with dirty entries while the
-       memory is not ready)
+       memory is not ready) and ``random`` (FLUSH written during traffic)
    * - F
      - After two core resets the epoch came back to its old value, so late
        completions and responses, and old READs still in the subchannel,
