@@ -760,14 +760,22 @@ has not left. The causes are:
      - refetched the next cycle
    * - WRITE at issue to the same line as the request in resolve
      - the younger request is refetched and then reads the updated hint
-   * - WRITE, or request bound for the replay queue, while a task holds the
-       pipeline
-     - refetched once the task ends
+   * - WRITE, or request bound for the replay queue, while a vector load,
+       eviction, displacement or FLUSH runs
+     - refetched once it ends
+   * - request in resolve while an eviction rewrites the tag of its set
+     - refetched, because its lookup may have hit the evicted way
    * - displacement started by the request ahead
      - the whole pipeline is refetched after the displacement
 
-Hit READs go on while a task holds the pipeline, so a miss delays only the
-requests dispatched during its eviction (a few cycles).
+Vector loads and evictions do not drain the pipeline. Each takes the macros
+for single cycles between request reads (a vector load writes the old vector
+and reads the new one, an eviction reads the victim's tag and words and later
+writes the new tag), and hit READs go on around them. Fill writes and hint
+write-backs take single cycles in the same way. A lookup that loses its
+macros, or its turn to the replay head, goes first in the next cycle, so no
+hit READ waits more than one cycle for them. Displacement and FLUSH wait for
+an empty pipeline.
 
 Hint word buffer
 ----------------
@@ -783,9 +791,9 @@ Misses and fills
 
 The miss handler has one fetch outstanding, for the replay head. The victim is
 an invalid way if there is one, else the LRU way unless it is pinned. The
-eviction holds the pipeline for a few cycles: it reads the victim's words,
-merges the buffered hint words or the vector register, drops those copies,
-writes the new tag and clears the valid bit. The write-back (only when the
+eviction reads the victim's words and merges the buffered hint words or the
+vector register into them, then writes the new tag, clears the valid bit and
+drops those copies. The write-back (only when the
 entry is dirty) and then the fetch go out through one request register. The
 fill slot in ``md_req_id`` is the entry kind (0 occupancy, 1 hint). Each
 response is taken into a register and written straight into its macro while
