@@ -2,9 +2,9 @@
 // Both reset pins are asynchronous, so each is synchronized into its own
 // clock and then registered once more per slice. The top's core logic takes
 // the synchronizer output itself, so that its port valids and readies fall
-// within three cycles of the pin. The root gates are held open during either
-// reset and for RESET_HOLD cycles after it, and req_ready is held low for
-// DRAIN_CYCLES after a core reset.
+// within three cycles of the pin. After a core reset req_ready is held low for
+// DRAIN_CYCLES. The root gates are held open during either reset, for
+// RESET_HOLD cycles after it and through the drain window.
 module cte_reset_ctrl (
   input  logic       core_clk,
   input  logic       ring_clk,
@@ -59,20 +59,6 @@ module cte_reset_ctrl (
     .q   (ring_rst_core_n)
   );
 
-  // gate hold after either reset
-  logic [3:0] hold_count;
-
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_sync_n || !ring_rst_core_n) begin
-      hold_count <= 4'(RESET_HOLD);
-      gate_reset <= 1'b1;
-    end else begin
-      if (hold_count != 4'd0)
-        hold_count <= hold_count - 4'd1;
-      gate_reset <= hold_count != 4'd0;
-    end
-  end
-
   // drain window after a core reset
   logic [7:0] drain_count;
 
@@ -84,6 +70,20 @@ module cte_reset_ctrl (
       if (drain_count != 8'd0)
         drain_count <= drain_count - 8'd1;
       draining <= drain_count != 8'd0;
+    end
+  end
+
+  // gate hold after either reset
+  logic [3:0] hold_count;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n || !ring_rst_core_n) begin
+      hold_count <= 4'(RESET_HOLD);
+      gate_reset <= 1'b1;
+    end else begin
+      if (hold_count != 4'd0)
+        hold_count <= hold_count - 4'd1;
+      gate_reset <= hold_count != 4'd0 || draining;
     end
   end
 
