@@ -2,9 +2,9 @@
 // lookup, resolve and issue from the input queue (or the replay queue head), with
 // hits issuing one per cycle. Anything that cannot issue is either queued for replay
 // or squashed together with the requests behind it and read again from the input
-// queue. Vector loads, evictions, displacement and FLUSH hold the pipeline and take
-// the macros once it is empty. Register banks use plain enables, which synthesis
-// turns into integrated clock gates.
+// queue. Vector loads and evictions take single macro cycles between lookups, while
+// displacement and FLUSH wait for an empty pipeline. Register banks use plain
+// enables, which synthesis turns into integrated clock gates.
 module cte_slice #(
   parameter int IFT_DEPTH = 16
 ) (
@@ -724,8 +724,8 @@ module cte_slice #(
   logic [13:0]  control_tag_addr;
   logic [127:0] control_tag_wdata;
 
-  // Displacement and FLUSH take the macros once the pipeline is empty; vector loads
-  // and evictions take single cycles between request reads
+  // Displacement and FLUSH take the macros once the pipeline is empty. Vector loads
+  // and evictions take single cycles between request reads.
   assign drained = !s3_valid && !s4_valid && !slot_valid;
   assign own = displace_active && drained;
   assign control_own = control_quiesce ? drained : !slot_valid && !yield;
