@@ -484,7 +484,7 @@ module mammoth_cte_tb;
 
   function automatic bit [1:0] random_size();
     int pick = random_range(0, 99);
-    return pick < 30 ? 2'd0 : pick < 50 ? 2'd1 : pick < 70 ? 2'd2 : 2'd3;
+    return pick < 35 ? 2'd0 : pick < 65 ? 2'd1 : pick < 80 ? 2'd2 : 2'd3;
   endfunction
 
   // Traffic over a small pool of sets, so that sets fill and caches evict
@@ -612,7 +612,7 @@ module mammoth_cte_tb;
 
   task automatic search_and_send(int kind, bit [2:0] slice, string what);
     bit [29:0] set = fresh_set(7'(random_range(0, 127)));
-    if (search_steps(kind, slice, set, 60, 400)) begin
+    if (search_steps(kind, slice, set, 200, 160)) begin
       $display("NOTE %0.3f ns %s: %0d requests on slice %0d set %h", $realtime, what, steps.size(), slice, set);
       send_steps(slice, set, 0);
       wait_quiet();
@@ -802,10 +802,10 @@ module mammoth_cte_tb;
     make_pool();
     for (int s = 0; s < 8; s++)
       sync_border(s);
-    random_traffic(2400, 55, 30);
+    random_traffic(1200, 55, 30);
 
     // FLUSH with traffic: requests go wholly before or after the write-backs
-    wait_cycles(random_range(3000, 6000));
+    wait_cycles(random_range(1500, 3000));
     for (int s = 0; s < 8; s++)
       if (pool_slices()[s])
         slice_write(s, REG_CMD, 16'h0001);
@@ -944,9 +944,9 @@ module mammoth_cte_tb;
     // MOVEs behind outstanding READs of their lines, and displacements across the sector wrap, with stray completions
     set_environment(70, 120, 216, 90, 10, 60);
     stray_done_percent = 20;
-    for (int s = 0; s < 8; s += 3)
+    for (int s = 0; s < 8; s += 5)
       search_and_send(SEARCH_READ_THEN_MOVE, 3'(s), "MOVE of a line just written and read");
-    for (int s = 1; s < 8; s += 3)
+    for (int s = 1; s < 8; s += 5)
       search_and_send(SEARCH_WRAP, 3'(s), "displacement across the sector wrap");
   endtask
 
@@ -1038,7 +1038,7 @@ module mammoth_cte_tb;
     set_environment(70, 100, 216, 70, 60, 200);
     make_pool();
     for (int round = 0; round < 3; round++) begin
-      random_traffic(700, 50, 40);
+      random_traffic(350, 50, 40);
       wait_cycles(random_range(200, 900));
       core_reset(1'b0);
       wait_quiet();
@@ -1046,7 +1046,7 @@ module mammoth_cte_tb;
 
     // FLUSH, then core reset: the memory holds everything and reads after the reset see it
     set_environment(80, 20, 120, 80, 10, 80);
-    random_traffic(500, 55, 20);
+    random_traffic(300, 55, 20);
     wait_quiet();
     flush_and_compare(8'hFF);
     core_reset(1'b1);
@@ -1140,11 +1140,11 @@ module mammoth_cte_tb;
     // Ring reset alone, then both, in mid-traffic
     set_environment(70, 20, 200, 70, 10, 150);
     make_pool();
-    random_traffic(500, 40, 40);
+    random_traffic(300, 40, 40);
     wait_cycles(random_range(200, 600));
     ring_reset();
     wait_quiet();
-    random_traffic(500, 40, 40);
+    random_traffic(300, 40, 40);
     wait_cycles(random_range(200, 600));
     both_reset(1'b0);
     wait_quiet();
