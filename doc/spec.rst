@@ -800,8 +800,8 @@ response is taken into a register and written straight into its macro while
 no task holds the pipeline. The valid bit is set with the second half, and the
 head is then replayed.
 
-FLUSH
------
+FLUSH sequence
+--------------
 
 FLUSH waits until the pipeline, the replay queue and the miss handler are
 empty, then visits the 512 ways of both caches in order and writes back every
@@ -809,8 +809,8 @@ valid dirty entry, merging the buffered hint words and the vector register.
 Those copies stay in place, so they are still written to their macros when
 they are replaced.
 
-Displacement
-------------
+Displacement sequence
+---------------------
 
 The controller looks up the buddy page's hint tag, writes modified buffer
 words back to their macros and loads the four hint words of the set into the
