@@ -3,6 +3,7 @@
 
 module cte_ring_master (
   input  logic        ring_clk,
+  input  logic        ring_rst_n,
   output logic        ring_in_valid,
   output logic [15:0] ring_in_data,
   input  logic        ring_out_valid,
@@ -15,6 +16,7 @@ module cte_ring_master (
   localparam bit [1:0] RING_WRITE = 2'd2;
 
   int frames = 0;
+  bit waiting = 0;
 
   initial begin
     ring_in_valid = 1'b0;
@@ -46,9 +48,11 @@ module cte_ring_master (
     ring_in_data = '0;
     frames++;
 
-    // A returning word with op none is not ours, for example a data word left behind by a reset
+    waiting = 1'b1;
     while (waited < 48 && !returned) begin
       @(negedge ring_clk);
+      if (ring_out_valid && ring_rst_n && (ring_out_data[15:14] != op || ring_out_data[9:4] != 6'(register)))
+        report_error($sformatf("ring word %h came back while frame %h was out", ring_out_data, header));
       if (ring_out_valid && ring_out_data[15:14] == op && ring_out_data[9:4] == 6'(register)) begin
         header_back = ring_out_data;
         @(negedge ring_clk);
@@ -62,7 +66,13 @@ module cte_ring_master (
       end
     end
     @(posedge ring_clk);
+    waiting = 1'b0;
   endtask
+
+  // Frames come back whole or not at all, so no word leaves the ring without a frame out
+  always @(negedge ring_clk)
+    if (monitoring && ring_rst_n && ring_out_valid && !waiting)
+      report_error($sformatf("ring word %h came back with no frame out", ring_out_data));
 
   task automatic read(input int hop, input int register, output bit [15:0] result);
     bit returned;

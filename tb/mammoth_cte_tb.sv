@@ -143,6 +143,7 @@ module mammoth_cte_tb;
 
   cte_ring_master u_ring (
     .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),
