@@ -10,7 +10,7 @@ SLICE_RESULTS := $(FLOW_BUILD)/results/asap7/cte_slice/base
 TOP_RESULTS := $(FLOW_BUILD)/results/asap7/mammoth_cte/base
 
 SLICE_RTL ?= $(shell $(PYTHON) flow/rtl_files.py cte_slice)
-TOP_RTL ?= $(shell $(PYTHON) flow/rtl_files.py mammoth_cte)
+TOP_RTL ?= $(shell $(PYTHON) flow/rtl_files.py mammoth_cte --without cte_slice)
 
 # DFFHQx4 has no scan twin, so it is kept out of synthesis. The list must
 # be given on make's command line, since the platform sets it.
@@ -89,7 +89,7 @@ $(FLOW_BUILD)/stamps/top_place.done: $(FLOW_BUILD)/stamps/top_floorplan.done $(F
 	touch $@
 
 .PHONY: slice-synth slice-floorplan slice-place top-synth top-floorplan top-place ci-flow \
-  check-floorplan check-floorplan-bad pictures FORCE
+  check-floorplan check-floorplan-bad pictures print-slice-placed print-top-early FORCE
 FORCE:
 
 slice-synth: $(FLOW_BUILD)/stamps/slice_synth.done
@@ -114,9 +114,16 @@ check-floorplan-bad:
 	grep -a "^FAIL\|passed," $(FLOW_BUILD)/check_floorplan_bad.txt
 	grep -aq "^FAIL pins: .*md_req_valid on W, plan S" $(FLOW_BUILD)/check_floorplan_bad.txt
 
-# CI: the slice through placement, its floorplan check and early sign-off
-ci-flow: slice-place check-floorplan check-floorplan-bad
-	signoff run signoff/cte_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out build/signoff_early_slice
+# CI: the slice through placement with its floorplan check, and the top's
+# synthesis for its early sign-off run
+ci-flow: slice-place check-floorplan check-floorplan-bad top-synth
+
+# What CI's early sign-off runs read: the placed slice and the top's netlist
+print-slice-placed:
+	@echo $(SLICE_RESULTS)/3_place.odb
+
+print-top-early:
+	@echo $(TOP_RESULTS)/1_2_yosys.v
 
 # Placement pictures for runs/ (written by flow/picture.py)
 pictures:

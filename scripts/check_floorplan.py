@@ -85,11 +85,21 @@ def read_config(path):
     return settings
 
 
+def read_odb(path):
+    # OpenROAD aborts on a missing or truncated file, so look first.
+    if not os.path.isfile(path) or os.path.getsize(path) == 0:
+        raise RuntimeError(f"cannot read {path}")
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    return db
+
+
 def load(args):
     if args.odb:
-        db = odb.dbDatabase.create()
-        odb.read_db(db, args.odb)
+        db = read_odb(args.odb)
     else:
+        if not os.path.isfile(args.def_file):
+            raise RuntimeError(f"cannot read {args.def_file}")
         tech = Tech()
         for lef in LEFS + (args.lef or []):
             tech.readLef(lef if os.path.isabs(lef) else os.path.join(KIT, lef))
@@ -473,8 +483,7 @@ def main():
                 folder = os.path.dirname(args.odb)
                 blocks = []
                 for name in ("2_1_floorplan.odb", "1_synth.odb"):
-                    start_db = odb.dbDatabase.create()
-                    odb.read_db(start_db, os.path.join(folder, name))
+                    start_db = read_odb(os.path.join(folder, name))
                     blocks.append((start_db, start_db.getChip().getBlock()))
                 (_, start_block), (_, synth_block) = blocks
             check_utilization(report, block, plan, start_block, synth_block)

@@ -7,13 +7,9 @@ export VERILOG_FILES = $(TOP_RTL)
 export SDC_FILE      = $(PROJECT)/constraints/mammoth_cte_func.sdc
 export PROJECT_SDC   = $(SDC_FILE)
 
-# Hardened slice, from the slice's own run. The SRAM views are read only so
-# that the slice's RTL, which the top's file list holds, elaborates as a
-# black box.
+# Hardened slice, from the slice's own run
 export ADDITIONAL_LEFS = $(SLICE_VIEWS)/cte_slice.lef
-export ADDITIONAL_LIBS = $(SLICE_VIEWS)/cte_slice_slow.lib \
-                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
-                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/cte_slice_slow.lib
 
 # Synthesis
 export CORNER              = WC
