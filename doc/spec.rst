@@ -789,6 +789,11 @@ lookups like a fifth entry.
 Misses and fills
 ----------------
 
+Replay queue entries go back through the lookup stage in order, one behind the
+other, starting with the head. When the head misses again and waits for a
+fill, the replay entries behind it that are already in the pipeline are
+dropped and replayed later.
+
 The miss handler has one fetch outstanding, for the replay head. The victim is
 an invalid way if there is one, else the LRU way unless it is pinned. The
 eviction reads the victim's words and merges the buffered hint words or the

@@ -1,11 +1,14 @@
-// Replay queue: requests that missed, or that must stay behind one that did, in order
+// Replay queue: requests that missed, or that must stay behind one that did, in order.
+// Entries are read for replay at an offset from the head, so they can follow each
+// other through the pipeline.
 module cte_replay_queue (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         push,
   input  logic [54:0]  push_req,
   input  logic         pop,
-  output logic [54:0]  head_req,
+  input  logic [1:0]   read_offset,
+  output logic [54:0]  read_req,
   output logic [2:0]   count,
   output logic [3:0]   entry_valid,
   output logic [119:0] entry_set
@@ -15,7 +18,7 @@ module cte_replay_queue (
   logic [1:0]  head;
   logic [1:0]  tail;
 
-  assign head_req = entries[head];
+  assign read_req = entries[head + read_offset];
 
   genvar e;
   generate

@@ -56,9 +56,6 @@ module cte_slice #(
   output logic         busy
 );
 
-  localparam logic [1:0] HEAD_READY = 2'd0;
-  localparam logic [1:0] HEAD_INFLIGHT = 2'd1;
-  localparam logic [1:0] HEAD_WAIT = 2'd2;
 
   assign scan_out = 5'd0;
 
@@ -139,11 +136,14 @@ module cte_slice #(
   logic         replay_push;
   logic [54:0]  replay_push_req;
   logic         replay_pop;
-  logic [54:0]  replay_head_req;
+  logic [54:0]  replay_req;
+  logic [1:0]   replay_offset;
+  logic [2:0]   replay_in_flight;
   logic [2:0]   replay_count;
   logic [3:0]   replay_valid;
   logic [119:0] replay_set;
-  logic [1:0]   head_state;
+  logic         head_wait;
+  logic         disp_replay;
 
   cte_replay_queue u_replay_queue (
     .clk         (core_clk),
@@ -151,7 +151,8 @@ module cte_slice #(
     .push        (replay_push),
     .push_req    (replay_push_req),
     .pop         (replay_pop),
-    .head_req    (replay_head_req),
+    .read_offset (replay_offset),
+    .read_req    (replay_req),
     .count       (replay_count),
     .entry_valid (replay_valid),
     .entry_set   (replay_set)
@@ -214,16 +215,20 @@ module cte_slice #(
   logic        squash_pipe;
   logic        hazard;
   logic        kill_resolve;
+  logic        replay_stop;
   logic        evict_kill;
   logic        control_state_kind;
   logic [6:0]  control_state_index;
   logic        flush_pending;
 
-  assign replay_ready = replay_count != 3'd0 && head_state == HEAD_READY;
+  // Replay entries follow each other in order, behind those already in the pipeline
+  assign replay_in_flight = 3'(s3_valid && s3_replay) + 3'(s4_valid && s4_replay) + 3'(displace_active && disp_replay);
+  assign replay_offset = replay_in_flight[1:0];
+  assign replay_ready = replay_count > replay_in_flight && !head_wait;
   assign input_want = iq_dispatch_valid && !flush_pending;
   assign source_replay = replay_ready && !(input_starved && input_want);
   assign source_valid = replay_ready || input_want;
-  assign source_req = source_replay ? replay_head_req : iq_req;
+  assign source_req = source_replay ? replay_req : iq_req;
   assign dispatch_mems = source_req[5] ? 4'b1010 : 4'b0101;
   assign in_flight = {1'b0, cmdq_count} + 4'(s3_valid) + 4'(s4_valid) + 4'(s5_valid);
   assign reads_in_flight = ift_count + 6'(s3_valid && !s3_req[54]) + 6'(s4_valid && !s4_req[54]);
@@ -231,7 +236,7 @@ module cte_slice #(
   // Each request in flight has a command queue place and each READ a table entry
   assign dispatch_want = source_valid && !displace_active && !control_quiesce && in_flight < 4'd5 &&
                          (source_req[54] || reads_in_flight < 6'(IFT_DEPTH));
-  assign dispatch = dispatch_want && !squash_pipe && !kill_resolve && !control_using &&
+  assign dispatch = dispatch_want && !squash_pipe && !kill_resolve && !control_using && !(replay_stop && source_replay) &&
                     !(|(write_mems & dispatch_mems));
   assign iq_take = dispatch && !source_replay;
 
@@ -311,7 +316,7 @@ module cte_slice #(
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) s4_valid <= 1'b0;
-    else s4_valid <= s3_valid && !squash_pipe && !kill_resolve;
+    else s4_valid <= s3_valid && !squash_pipe && !kill_resolve && !(replay_stop && s3_replay);
   end
 
   always_ff @(posedge core_clk) begin
@@ -394,6 +399,9 @@ module cte_slice #(
   assign evict_kill = control_using && |control_tag_we && s3_valid &&
                       (control_state_kind ? s3_req[15:9] == control_state_index : s3_req[16:10] == control_state_index);
   assign kill_resolve = hazard || evict_kill;
+
+  // A replay head that waits again drops the replay entries behind it, so they cannot pass
+  assign replay_stop = head_miss && s4_replay;
   assign squash_pipe = squash_x || disp_squash;
 
   assign read_start = s4_candidates[8*s4_nibble[1:0] +: 8];
@@ -437,7 +445,6 @@ module cte_slice #(
   logic        disp_done;
   logic        disp_buddy_miss;
   logic        disp_rejected;
-  logic        disp_replay;
   logic [54:0] disp_req;
   logic        disp_occ_way;
   logic        disp_evict;
@@ -463,21 +470,16 @@ module cte_slice #(
   assign iq_free = ((issue_read || issue_write || to_replay) && !s4_replay) || ((disp_release || disp_to_replay) && !disp_replay);
   assign iq_rewind = squash_pipe || kill_resolve;
 
-  // Replay head state
+  // Replay head waiting for its fill
   logic fill_done;
-  logic head_killed;
-
-  assign head_killed = (s3_valid && s3_replay && (squash_pipe || kill_resolve)) || (s4_valid && s4_replay && squash_pipe);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      head_state <= HEAD_READY;
+      head_wait <= 1'b0;
     end else begin
-      if (dispatch && source_replay) head_state <= HEAD_INFLIGHT;
-      if (head_killed) head_state <= HEAD_READY;
-      if (fill_done && head_state == HEAD_WAIT) head_state <= HEAD_READY;
-      if (head_miss || disp_evict) head_state <= HEAD_WAIT;
-      if (replay_pop) head_state <= HEAD_READY;
+      if (fill_done) head_wait <= 1'b0;
+      if (head_miss || disp_evict) head_wait <= 1'b1;
+      if (replay_pop) head_wait <= 1'b0;
     end
   end
 
