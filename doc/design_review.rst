@@ -148,8 +148,8 @@ table, and a flow run marked "not yet run" has no entry there.
    * - R2 low
      - A slice's clock could stop before its reset pipeline has cleared it.
      - low
-     - The root gates stay open during reset and for the reset pipeline's
-       length after it.
+     - The root gates stay open during reset, for the reset pipeline's
+       length after it and through the drain window.
      - ``core_reset`` and ``ring_reset`` (each reset alone and both, and
        an access in the first cycle after a reset)
    * - R3.1
@@ -159,7 +159,7 @@ table, and a flow run marked "not yet run" has no entry there.
      - T0 stands over T1 in the middle of the central region, with side
        channels of about 14 um.
      - first slice floorplan and its global-route congestion map. The
-       floorplan is placed in runs ``slice_place_r1`` to ``slice_place_r3``,
+       floorplan is placed in runs ``slice_place_r1`` to ``slice_place_r4``,
        and global routing has not yet been run.
    * - R3.2
      - The locked cell limits of 52,000 and 32,000 are twice the estimates.
@@ -168,8 +168,9 @@ table, and a flow run marked "not yet run" has no entry there.
        move the count by half. The size is held by the count at first
        synthesis and the in-flight table depth, and the outline by the die
        area goal set at RTL freeze.
-     - first synthesis cell count against the estimates, 58,000 cells for
-       the slice in run ``slice_place_r1`` against 26,000
+     - first synthesis cell count against the estimates. The slice had
+       58,000 cells after synthesis in run ``slice_place_r1`` and 54,643
+       placed in ``slice_place_r4``, against 26,000.
    * - R3.3
      - At about 40 ps a level, 25 levels close the fit loop at zero slack,
        and the change order adds about 80 ps inside it with the clock tree
@@ -177,7 +178,9 @@ table, and a flow run marked "not yet run" has no entry there.
      - high
      - The base loop closes with at least 100 ps of slack at SS, with SLVT
        from the first synthesis and the pick as a cone of its own.
-     - placed and routed fit-loop slack at SS (not yet run)
+     - placed and routed fit-loop slack at SS (not yet run). With ideal
+       clocks, the worst placed path of ``slice_place_r4`` ends at the old
+       window register with -1.4 ps.
    * - R3.4
      - Slice registers are clocked about 100 ps after the top's, so the
        broadcast and other spine-to-slice paths miss hold at FF and need
