@@ -19,7 +19,7 @@ serves DDR5 subchannel *i*. The design runs at 850 MHz (1.176 ns) on
 The statement of work gives the targets, and the plan gives names, the
 floorplan and the clocks. This page is the specification that the RTL, the
 reference model and the testbench follow. Where it departs from the plan, the
-departure and its reason are in the design review table (doc/design_review.rst).
+departure and its reason are in the design review table (Mammoth-CTE design review).
 
 .. contents::
    :local:
@@ -251,8 +251,11 @@ steps are:
 3. Otherwise build ``V''`` from ``V'`` by clearing the blockers' windows and
    setting ``L``'s window at ``c_k``. Take the blockers in increasing ``n``.
    For each, find its lowest-index candidate whose window (with the blocker's
-   own length) is free in ``V''``, and set it in ``V''``. If every blocker
-   finds one, ``k`` succeeds.
+   own length) is free in ``V''`` and does not overlap the current window of
+   a blocker not yet placed, and set it in ``V''``. If every blocker finds
+   one, ``k`` succeeds. The second condition keeps a MOVE from writing
+   sectors that a later MOVE still has to read: with blockers at 98-101 and
+   102-105, the first may not go to 104-107.
 4. On success the slice issues one MOVE per blocker, in increasing ``n``,
    then the WRITE of ``L`` at ``c_k``. The vector becomes ``V''`` and the
    hints of the blockers and of ``L`` are updated.
@@ -526,12 +529,12 @@ because ASAP7 scan flops have no asynchronous reset.
    * - ``ring_rst_n`` alone
      - 4 ``ring_clk`` cycles, with ``core_clk`` running
      - ring nodes, ring registers, the core copies of the configuration
-       with their synchronizers and edge registers, status and counters,
-       the epoch
-     - everything on ``core_clk`` else
+       with their synchronizers and edge registers, status and counters
+     - everything on ``core_clk`` else, the epoch too, so that READs and
+       fetches in flight complete normally
    * - both
      - both lengths
-     - everything
+     - everything, the epoch included
      -
 
 A core reset alone discards cached metadata, including dirty entries. A
@@ -722,7 +725,7 @@ The core clock runs from the west pin to the spine's midpoint and is balanced
 to the eight root gates and the top's registers; the top's registers are
 balanced to the slice registers' clock arrival, taken from the slice's timing
 view at each corner. SRAM clock pins hang on leaves of their own. The flow
-document (doc/flow.rst) gives the details.
+document (Physical flow) gives the details.
 
 Slice micro-architecture
 ========================
