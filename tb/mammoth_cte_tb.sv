@@ -344,7 +344,7 @@ module mammoth_cte_tb;
       expect_register(slice, REG_BORDER_COUNT, 16'hFFFF, 16'(board.model.border_count[slice]), "BORDER_COUNT");
   endtask
 
-  // Take the border counter as it stands, where displacements left the model's count open
+  // Take the border counter as it stands, after traffic whose count the model cannot follow
   task automatic sync_border(int slice);
     bit [15:0] value;
     wait_ring(18);
@@ -546,6 +546,12 @@ module mammoth_cte_tb;
   localparam int SEARCH_WRAP = 0;
   localparam int SEARCH_READ_THEN_MOVE = 1;
   localparam int SEARCH_REJECT = 2;
+  localparam int SEARCH_MOVE_INTO_READ = 3;
+
+  // Windows of the READs among the last steps of a search
+  bit [7:0] read_window_start [$];
+  int read_window_length [$];
+  int read_window_step [$];
 
   function automatic bit [1:0] large_size();
     int pick = random_range(0, 99);
@@ -556,6 +562,21 @@ module mammoth_cte_tb;
     case (kind)
       SEARCH_WRAP: return scratch.last_displaced && scratch.last_wrap;
       SEARCH_REJECT: return scratch.last_reject;
+      SEARCH_MOVE_INTO_READ: begin
+        if (!scratch.last_displaced)
+          return 1'b0;
+        foreach (scratch.out[c]) begin
+          if (scratch.out[c].op != OP_MOVE)
+            continue;
+          foreach (read_window_start[r]) begin
+            vector_t moved = window(scratch.out[c].dst, int'(scratch.out[c].len) + 1);
+            vector_t read = window(read_window_start[r], read_window_length[r]);
+            if (read_window_step[r] >= steps.size() - 3 && (moved & read) != '0)
+              return 1'b1;
+          end
+        end
+        return 1'b0;
+      end
       default: begin
         if (!scratch.last_displaced)
           return 1'b0;
@@ -585,10 +606,20 @@ module mammoth_cte_tb;
       cte_metadata_store store = new();
       cte_ref_model scratch = new(store);
       steps.delete();
+      read_window_start.delete();
+      read_window_length.delete();
+      read_window_step.delete();
       for (int i = 0; i < length; i++) begin
         bit [6:0] line = (kind == SEARCH_WRAP && random_percent(50)) ? near_wrap[random_range(0, near_wrap.size() - 1)]
                                                                     : 7'(random_range(0, 127));
         bit [1:0] size = large_size();
+        if (kind == SEARCH_MOVE_INTO_READ && random_percent(50)) begin
+          steps.push_back('{line, OP_READ, 2'd0});
+          scratch.process(line_address(slice, set, line), OP_READ, 2'd0);
+          read_window_start.push_back(scratch.out[0].addr[7:0]);
+          read_window_length.push_back(int'(scratch.out[0].len) + 1);
+          read_window_step.push_back(steps.size() - 1);
+        end
         steps.push_back('{line, OP_WRITE, size});
         scratch.process(line_address(slice, set, line), OP_WRITE, size);
         if (search_hit(kind, scratch))
@@ -949,6 +980,10 @@ module mammoth_cte_tb;
       search_and_send(SEARCH_READ_THEN_MOVE, 3'(s), "MOVE of a line just written and read");
     for (int s = 1; s < 8; s += 5)
       search_and_send(SEARCH_WRAP, 3'(s), "displacement across the sector wrap");
+    // The READ completes as late as allowed, so it is still out when the displacement reaches its MOVE
+    set_environment(70, 216, 216, 90, 10, 60);
+    for (int s = 2; s < 8; s += 5)
+      search_and_send(SEARCH_MOVE_INTO_READ, 3'(s), "MOVE into the window of a READ still outstanding");
   endtask
 
   task automatic test_gaps();
