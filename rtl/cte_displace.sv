@@ -205,7 +205,11 @@ module cte_displace #(
   );
 
   assign place_start = other_candidates[8*blocker_way +: 8];
-  assign place_free = ~|(trial & place_mask);
+  // A blocker may not move onto the window of a blocker still to be moved, whose
+  // MOVE must read those sectors first
+  assign place_free = ~|(trial & place_mask) &&
+                      !(step == 2'd0 && blocker_count == 2'd2 &&
+                        overlap(place_start, blocker_length[1:0], blocker_start[15:8], blocker_length[3:2]));
 
   // Order behind outstanding READs
   assign ift_index = ift_scan;

@@ -94,7 +94,8 @@ module cte_slice #(
     .status_pending      (status_pending)
   );
 
-  // Epoch, flipped once at the start of every core reset
+  // Epoch, flipped once at the start of every core reset. A ring reset alone keeps
+  // it, so READs and fetches in flight still complete.
   logic core_rst_q;
   logic epoch;
 
@@ -103,7 +104,7 @@ module cte_slice #(
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_ring_rst_n) epoch <= 1'b0;
+    if (!core_ring_rst_n && !core_rst_n) epoch <= 1'b0;
     else if (!core_rst_n && core_rst_q) epoch <= ~epoch;
   end
 
