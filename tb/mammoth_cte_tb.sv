@@ -547,6 +547,7 @@ module mammoth_cte_tb;
   localparam int SEARCH_READ_THEN_MOVE = 1;
   localparam int SEARCH_REJECT = 2;
   localparam int SEARCH_MOVE_INTO_READ = 3;
+  localparam int SEARCH_WRAP_READ = 4;
 
   // Windows of the READs among the last steps of a search
   bit [7:0] read_window_start [$];
@@ -562,16 +563,21 @@ module mammoth_cte_tb;
     case (kind)
       SEARCH_WRAP: return scratch.last_displaced && scratch.last_wrap;
       SEARCH_REJECT: return scratch.last_reject;
-      SEARCH_MOVE_INTO_READ: begin
+      SEARCH_MOVE_INTO_READ, SEARCH_WRAP_READ: begin
         if (!scratch.last_displaced)
           return 1'b0;
         foreach (scratch.out[c]) begin
+          int length = int'(scratch.out[c].len) + 1;
+          bit [7:0] source = scratch.out[c].addr[7:0];
           if (scratch.out[c].op != OP_MOVE)
             continue;
           foreach (read_window_start[r]) begin
-            vector_t moved = window(scratch.out[c].dst, int'(scratch.out[c].len) + 1);
+            vector_t moved = window(scratch.out[c].dst, length);
             vector_t read = window(read_window_start[r], read_window_length[r]);
-            if (read_window_step[r] >= steps.size() - 3 && (moved & read) != '0)
+            bit across = wraps(read_window_start[r], read_window_length[r]) || wraps(source, length) || wraps(scratch.out[c].dst, length);
+            if (kind == SEARCH_WRAP_READ)
+              moved |= window(source, length);
+            if (read_window_step[r] >= steps.size() - 3 && (moved & read) != '0 && (kind != SEARCH_WRAP_READ || across))
               return 1'b1;
           end
         end
@@ -610,10 +616,10 @@ module mammoth_cte_tb;
       read_window_length.delete();
       read_window_step.delete();
       for (int i = 0; i < length; i++) begin
-        bit [6:0] line = (kind == SEARCH_WRAP && random_percent(50)) ? near_wrap[random_range(0, near_wrap.size() - 1)]
-                                                                    : 7'(random_range(0, 127));
+        bit [6:0] line = ((kind == SEARCH_WRAP || kind == SEARCH_WRAP_READ) && random_percent(50))
+                         ? near_wrap[random_range(0, near_wrap.size() - 1)] : 7'(random_range(0, 127));
         bit [1:0] size = large_size();
-        if (kind == SEARCH_MOVE_INTO_READ && random_percent(50)) begin
+        if ((kind == SEARCH_MOVE_INTO_READ || kind == SEARCH_WRAP_READ) && random_percent(50)) begin
           steps.push_back('{line, OP_READ, 2'd0});
           scratch.process(line_address(slice, set, line), OP_READ, 2'd0);
           read_window_start.push_back(scratch.out[0].addr[7:0]);
@@ -984,6 +990,8 @@ module mammoth_cte_tb;
     set_environment(70, 216, 216, 90, 10, 60);
     for (int s = 2; s < 8; s += 5)
       search_and_send(SEARCH_MOVE_INTO_READ, 3'(s), "MOVE into the window of a READ still outstanding");
+    for (int s = 3; s < 8; s += 5)
+      search_and_send(SEARCH_WRAP_READ, 3'(s), "MOVE across the sector wrap against an outstanding READ");
   endtask
 
   task automatic test_gaps();
