@@ -138,7 +138,8 @@ module cte_control (
     assembled = {mem_rdata[256*task_way+128 +: 128], mem_rdata[256*task_way +: 128]};
     if (!task_kind && vector_match) assembled = vector;
     for (int b = 0; b < 4; b++) begin
-      if (buffer_match[b]) assembled[128*buffer_half[b] +: 128] = buffer_data[128*b +: 128];
+      if (buffer_match[b] && buffer_half[b]) assembled[255:128] = buffer_data[128*b +: 128];
+      if (buffer_match[b] && !buffer_half[b]) assembled[127:0] = buffer_data[128*b +: 128];
     end
   end
 
@@ -154,7 +155,12 @@ module cte_control (
     tag_we = 2'd0;
     tag_addr = {2{task_set}};
     tag_wdata = {2{victim_word}};
-    tag_wdata[64*task_kind + 32*task_way +: 32] = {8'd0, task_tag};
+    case ({task_kind, task_way})
+      2'd0: tag_wdata[31:0] = {8'd0, task_tag};
+      2'd1: tag_wdata[63:32] = {8'd0, task_tag};
+      2'd2: tag_wdata[95:64] = {8'd0, task_tag};
+      default: tag_wdata[127:96] = {8'd0, task_tag};
+    endcase
     vector_load = 1'b0;
     vector_load_data = {mem_rdata[256*task_way+128 +: 128], mem_rdata[256*task_way +: 128]};
     buffer_drop = 4'd0;
@@ -174,12 +180,12 @@ module cte_control (
       VL_STORE: begin
         mem_addr = {4{1'b0, vector_set}};
         if (own && vector_valid && vector_dirty) begin
-          mem_ce[2*vector_way +: 2] = 2'b11;
-          mem_we[2*vector_way +: 2] = 2'b11;
+          mem_ce = vector_way ? 4'b1100 : 4'b0011;
+          mem_we = vector_way ? 4'b1100 : 4'b0011;
         end
       end
       VL_READ: begin
-        if (own) mem_ce[2*task_way +: 2] = 2'b11;
+        if (own) mem_ce = task_way ? 4'b1100 : 4'b0011;
       end
       VL_LOAD: begin
         vector_load = 1'b1;

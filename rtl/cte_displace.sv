@@ -359,9 +359,15 @@ module cte_displace #(
         SCAN: begin
           scan_line <= scan_line + 7'd1;
           if (other_overlaps && blocker_count != 2'd2) begin
-            blocker_line[7*blocker_count[0] +: 7] <= scan_line;
-            blocker_start[8*blocker_count[0] +: 8] <= other_start;
-            blocker_length[2*blocker_count[0] +: 2] <= other_nibble[3:2];
+            if (blocker_count[0]) begin
+              blocker_line[13:7] <= scan_line;
+              blocker_start[15:8] <= other_start;
+              blocker_length[3:2] <= other_nibble[3:2];
+            end else begin
+              blocker_line[6:0] <= scan_line;
+              blocker_start[7:0] <= other_start;
+              blocker_length[1:0] <= other_nibble[3:2];
+            end
             blocker_count <= blocker_count + 2'd1;
           end
           if (other_overlaps && blocker_count == 2'd2) begin
@@ -391,8 +397,13 @@ module cte_displace #(
         PLACE: begin
           if (place_free) begin
             trial <= trial | place_mask;
-            moved_start[8*step[0] +: 8] <= place_start;
-            moved_way[2*step[0] +: 2] <= blocker_way;
+            if (step[0]) begin
+              moved_start[15:8] <= place_start;
+              moved_way[3:2] <= blocker_way;
+            end else begin
+              moved_start[7:0] <= place_start;
+              moved_way[1:0] <= blocker_way;
+            end
             blocker_way <= 2'd0;
             step <= step + 2'd1;
             ift_scan <= 5'd0;
