@@ -259,9 +259,13 @@ package cte_ref_pkg;
         foreach (blockers[b]) begin
           int length = length_of(slice, set, blockers[b]);
           bit found = 1'b0;
+          vector_t unplaced = '0;
+          // A MOVE may not write sectors that a later MOVE of this displacement still has to read
+          for (int later = b + 1; later < blockers.size(); later++)
+            unplaced |= window(start_of(slice, set, blockers[later]), length_of(slice, set, blockers[later]));
           for (int j = 0; j < 4 && !found; j++) begin
             bit [7:0] target = candidate(set, blockers[b], j);
-            if ((trial & window(target, length)) == '0) begin
+            if (((trial | unplaced) & window(target, length)) == '0) begin
               trial |= window(target, length);
               moved_to.push_back(target);
               moved_way.push_back(2'(j));

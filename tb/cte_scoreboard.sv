@@ -91,6 +91,7 @@ package cte_bench_pkg;
     bit epoch_known = 0;
     bit expected_epoch = 0;
     int latency = 0;
+    int commands_seen = 0;
 
     function string text();
       return $sformatf("request #%0d %s A=%h tag %h slice %0d (set %h line %0d) accepted at cycle %0d",
@@ -121,12 +122,15 @@ package cte_bench_pkg;
   class cte_scoreboard;
     cte_metadata_store memory;
     cte_ref_model model;
+    // The metadata as the issued commands left it, which firmware restores after an unplanned core reset
+    cte_metadata_store issued_store;
+    cte_ref_model issued;
     cte_expect_queue sets [bit [32:0]];
     cte_request requests [int];
     int tag_owner [bit [11:0]];
     int line_version [bit [39:0]];
+    int issued_version [bit [39:0]];
     bit poisoned [bit [32:0]];
-    bit written_since_flush [bit [32:0]];
     cte_vector_history history [bit [32:0]];
     int pending_commands = 0;
     bit [39:0] last_reject_address [8] = '{default: 0};
@@ -149,6 +153,8 @@ package cte_bench_pkg;
     function new();
       memory = new();
       model = new(memory);
+      issued_store = new();
+      issued = new(issued_store);
     endfunction
 
     function string request_text(int serial);
@@ -193,7 +199,6 @@ package cte_bench_pkg;
         request.version = write_serial;
         if (!model.last_reject)
           line_version[request.line_key] = request.version;
-        written_since_flush[set_key] = 1'b1;
       end else begin
         request.version = line_version.exists(request.line_key) ? line_version[request.line_key] : 0;
       end
@@ -257,6 +262,7 @@ package cte_bench_pkg;
       if (!requests.exists(head.serial))
         return null;
       request = requests[head.serial];
+      request.commands_seen++;
 
       if (op == OP_MOVE)
         moves_seen++;
@@ -287,6 +293,9 @@ package cte_bench_pkg;
       end
 
       if (head.last) begin
+        issued.process(request.address, request.op, request.size);
+        if (head.op == OP_WRITE)
+          issued_version[request.line_key] = request.version;
         requests.delete(head.serial);
         if (tag_owner.exists(request.tag) && tag_owner[request.tag] == head.serial)
           tag_owner.delete(request.tag);
@@ -294,20 +303,62 @@ package cte_bench_pkg;
       return request;
     endfunction
 
-    // The core reset has ended: work in flight is gone and the cached metadata with it
+    function bit [127:0] issued_word(bit [35:0] address);
+      bit [255:0] entry;
+      if (address[32])
+        entry = issued.get_hint(address[35:33], address[31:1]);
+      else
+        entry = issued.get_vector(address[35:33], address[30:1]);
+      return address[0] ? entry[255:128] : entry[127:0];
+    endfunction
+
+    // Firmware brings the metadata memory back to the state of the issued commands
+    function void restore_memory();
+      bit [35:0] addresses [$];
+      foreach (memory.words[address])
+        addresses.push_back(address);
+      foreach (issued.vectors[key])
+        for (int half = 0; half < 2; half++)
+          addresses.push_back(vector_word(key[32:30], key[29:0], 1'(half)));
+      foreach (issued.hints[key])
+        for (int half = 0; half < 2; half++)
+          addresses.push_back(hint_word(key[33:31], key[30:0], 1'(half)));
+      foreach (addresses[k])
+        memory.words[addresses[k]] = issued_word(addresses[k]);
+    endfunction
+
+    // Firmware puts a set back to its initial state, so the slices must not keep what they had cached
+    function void initialise_set(bit [2:0] slice, bit [29:0] set);
+      for (int half = 0; half < 2; half++) begin
+        memory.words.delete(vector_word(slice, set, 1'(half)));
+        memory.words.delete(hint_word(slice, {set, 1'b0}, 1'(half)));
+        memory.words.delete(hint_word(slice, {set, 1'b1}, 1'(half)));
+      end
+      issued.vectors.delete({slice, set});
+      issued.hints.delete({slice, set, 1'b0});
+      issued.hints.delete({slice, set, 1'b1});
+      model.vectors.delete({slice, set});
+      model.hints.delete({slice, set, 1'b0});
+      model.hints.delete({slice, set, 1'b1});
+      poisoned[{slice, set}] = 1'b1;
+    endfunction
+
+    // The core reset has ended: work in flight is gone and the cached metadata with it.
+    // A displacement cut after some of its MOVEs leaves its set's sector data unknown.
     function void core_reset(bit flushed);
       foreach (sets[key]) begin
         lost_to_reset += sets[key].items.size();
       end
+      foreach (requests[k])
+        if (requests[k].commands_seen > 0)
+          poisoned[{requests[k].slice, requests[k].set}] = 1'b1;
+      if (!flushed)
+        restore_memory();
+      line_version = issued_version;
       sets.delete();
       requests.delete();
       tag_owner.delete();
       pending_commands = 0;
-      if (!flushed) begin
-        foreach (written_since_flush[key])
-          poisoned[key] = 1'b1;
-      end
-      written_since_flush.delete();
       history.delete();
       model.reset_core();
     endfunction
@@ -316,15 +367,6 @@ package cte_bench_pkg;
     function void forget_epoch();
       foreach (requests[k])
         requests[k].epoch_known = 1'b0;
-    endfunction
-
-    function void flushed(bit [7:0] slices);
-      bit [32:0] done [$];
-      foreach (written_since_flush[key])
-        if (slices[key[32:30]])
-          done.push_back(key);
-      foreach (done[k])
-        written_since_flush.delete(done[k]);
     endfunction
 
     // A written-back vector half that no model state of its set explains

@@ -412,7 +412,6 @@ module mammoth_cte_tb;
         end
       end
     end
-    board.flushed(slices);
     $display("NOTE %0.3f ns FLUSH of slices %b checked %0d vectors and %0d hint entries, %0d differ", $realtime, slices,
              board.model.vectors.size(), board.model.hints.size(), mismatches);
   endtask
@@ -435,14 +434,10 @@ module mammoth_cte_tb;
   task automatic ring_reset(int length = RING_RESET_CYCLES);
     #(random_range(1, 9) * 1.0);
     ring_rst_n = 1'b0;
-    epoch = 1'b0;
-    epoch_settled = 64'h7FFF_FFFF_FFFF_FFFF;
-    board.forget_epoch();
     repeat (length) @(posedge ring_clk);
     #(random_range(1, 9) * 1.0);
     ring_rst_n = 1'b1;
     board.model.reset_ring();
-    epoch_settled = cycle + 64;
     $display("NOTE %0.3f ns ring reset of %0d ring cycles ended", $realtime, length);
   endtask
 
@@ -1060,7 +1055,8 @@ module mammoth_cte_tb;
   task automatic test_core_reset();
     bit [29:0] dropped [8];
 
-    // Dirty hints and vectors dropped by a core reset: later requests see the memory's placement
+    // Dirty hints and vectors dropped by a core reset: firmware puts the sets back to their initial
+    // state, and later requests must see that, not what the slices had cached
     set_environment(100, 10, 40, 100, 4, 20);
     for (int s = 0; s < 8; s++) begin
       dropped[s] = fresh_set(7'(random_range(0, 127)));
@@ -1070,6 +1066,8 @@ module mammoth_cte_tb;
     end
     wait_quiet();
     core_reset(1'b0);
+    for (int s = 0; s < 8; s++)
+      board.initialise_set(3'(s), dropped[s]);
     for (int s = 0; s < 8; s++) begin
       request(line_address(3'(s), dropped[s], 7'd5), OP_READ, 2'd0);
       request(line_address(3'(s), dropped[s], 7'd70), OP_READ, 2'd0);
@@ -1078,7 +1076,8 @@ module mammoth_cte_tb;
     end
     wait_quiet();
 
-    // Core reset alone in mid-traffic, with completions and responses still due
+    // Core reset alone in mid-traffic, with completions and responses still due. After each one
+    // firmware restores the metadata memory to the state that the issued commands left.
     set_environment(70, 100, 216, 70, 60, 200);
     make_pool();
     for (int round = 0; round < 3; round++) begin
