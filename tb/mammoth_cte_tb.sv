@@ -1180,7 +1180,9 @@ module mammoth_cte_tb;
     wait_cycles(24);
     check_enable(2, 1'b0, "after a write of 0");
 
-    // Ring reset alone, then both, in mid-traffic
+    // Ring reset alone, then both, in mid-traffic. The core reset first sets the epoch to 1, which a ring
+    // reset alone must keep.
+    core_reset(1'b0);
     set_environment(70, 20, 200, 70, 10, 150);
     make_pool();
     random_traffic(300, 40, 40);
