@@ -18,10 +18,12 @@ starting utilization, counting the macros:
    s = \sqrt{(A_\mathrm{cells} + A_\mathrm{macros}) / 0.52}
 
 The macros take 6,340 um2 (four 16.72 x 84 um and two 16.72 x 21.6 um). The
-plan's estimate of 3,800 um2 of cells gave a side of about 140 um. The first
-synthesis of the real RTL gave 58,000 cells and 6,650 um2 of cells (12,990 um2
-with the macros), so the core is 158.8 um on a side and the die 161.1 um,
-with a 1.08 um margin (four rows) all round.
+plan's estimate of 3,800 um2 of cells gave a side of about 140 um. The RTL
+as last synthesized gave 54,800 cells and 6,370 um2 of cells (12,710 um2 with
+the macros), so the core is 157.3 um on a side and the die 159.4 um, with a
+1.08 um margin (four rows) all round. For example, 12,710 / 0.52 = 24,440 um2,
+whose root is 156.3 um, and floorplan rounding to whole rows and sites adds
+the rest.
 
 The four 256x128 macros stand in an 84 um band along the north edge, and the
 logic band below them takes the rest (about 75 um). A fakeram has all its
@@ -39,8 +41,8 @@ u_tag1    fakeram7_128x64  MY      centre, under u_tag0, pins to u_mem2
 ========  ===============  ======  ============================================
 
 The central region is as wide as the core less the four big macros and the
-two outer channels (158.8 - 4 x 16.72 - 2 x 14 = 63.9 um), so the side
-channels beside the tag macros are 23.7 um wide, against 14 um in the plan at
+two outer channels (157.3 - 4 x 16.72 - 2 x 14 = 62.4 um), so the side
+channels beside the tag macros are 22.8 um wide, against 14 um in the plan at
 a 140 um side. Standard-cell rows keep 2 um off every macro
 (``MACRO_ROWS_HALO_X`` and ``_Y``).
 
@@ -128,7 +130,10 @@ slices 0 to 7.
 
 Before clock tree synthesis the SRAM clock pins are taken off the net. After
 it, each SRAM gets a leaf of its own, a copy of the nearest leaf buffer fed
-from that buffer's input, and the SDC is read again for repair.
+from that buffer's input, and the SDC is read again for repair. The slice's
+timing views for the top are written from this database, one session a
+corner. A view of the placed slice would carry its unbuffered clock net as
+about 1 ns of clock latency.
 
 Top floorplan
 -------------
@@ -137,13 +142,17 @@ The top's outline is derived from the slice's abstract: four slices a row
 with 12 um channels and 10 um at the west and east edges, two rows about a
 40 um spine, and an 8 um strip along the north and south edges for the
 command port buffers. With 140 um slices this is the plan's 616 x 336 um. The
-161.1 um slices give 700.5 x 378.2 um. Slices 0 to 3 are placed R0 in the north
+159.4 um slices give 693.6 x 374.8 um. Slices 0 to 3 are placed R0 in the north
 row and 4 to 7 MX in the south row, west to east, so every slice's pins face
 the spine. Request link, ring, clocks, resets and scan pins are on the west
 edge, command port i above (0 to 3) or below (4 to 7) its own slice, and both
 metadata ports on the east edge. The top routes signals up to M7. Its grid
-has M5 and M6 straps over the rows, and M8 and M9 straps over the whole die,
-which drop onto every slice's M5 pins.
+has M5 straps over the rows, and M8 and M9 straps (1.6 um) over the whole
+die, which drop onto every slice's M5 pins. One M8 pair runs along the middle
+of each 8 um edge strip. M6 straps were left out, because the slices cut
+them into pieces that the grid generator could not join across the 12 um
+channels. The vias from M5 to M8 and from M8 to M9 use a wider cut pitch
+(0.078 and 0.114 um), since the stock via arrays break the spacing rules.
 
 Checks
 ------

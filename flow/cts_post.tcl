@@ -34,15 +34,17 @@ if {[info exists ::sram_clock_pins] && [dict size $::sram_clock_pins] > 0} {
     lassign [$pin getAvgXY] found pin_x pin_y
     set best ""
     foreach leaf $leaves {
-      if {[[[$leaf findITerm A] getNet] getName] eq ""} {
-        continue
-      }
       lassign [$leaf getLocation] x y
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
       if {$best eq "" || $distance < $best_distance} {
         set best $leaf
         set best_distance $distance
       }
+    }
+    if {$best eq ""} {
+      utl::warn FLW 131 "CTS: no leaf buffer found for $name; its clock pin goes back on $net_name."
+      $pin connect [$block findNet $net_name]
+      continue
     }
     set parent [[$best findITerm A] getNet]
     set buffer [odb::dbInst_create $block [$best getMaster] "${name}_clock_leaf"]

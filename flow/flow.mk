@@ -1,6 +1,7 @@
 # Physical flow of both levels on OpenROAD-flow-scripts, through placement
 # Each stage reruns when the content of its inputs changes: a stamp holds
-# their checksums and is rewritten only when one differs.
+# their checksums and is rewritten only when one differs. ORFS is called on
+# its do- targets after synthesis, so that its own file dates rebuild nothing.
 
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
@@ -46,6 +47,7 @@ $(FLOW_BUILD)/stamps/%.sha: FORCE
 $(FLOW_BUILD)/stamps/slice_synth.sha: STAMP_INPUTS = $(SLICE_SYNTH_IN)
 $(FLOW_BUILD)/stamps/slice_floorplan.sha: STAMP_INPUTS = $(SLICE_FLOORPLAN_IN)
 $(FLOW_BUILD)/stamps/slice_place.sha: STAMP_INPUTS = $(SLICE_PLACE_IN)
+$(FLOW_BUILD)/stamps/slice_cts.sha: STAMP_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl
 $(FLOW_BUILD)/stamps/top_synth.sha: STAMP_INPUTS = $(TOP_SYNTH_IN)
 $(FLOW_BUILD)/stamps/top_floorplan.sha: STAMP_INPUTS = $(TOP_FLOORPLAN_IN)
 $(FLOW_BUILD)/stamps/top_place.sha: STAMP_INPUTS = $(TOP_PLACE_IN)
@@ -58,18 +60,25 @@ $(FLOW_BUILD)/stamps/slice_synth.done: $(FLOW_BUILD)/stamps/slice_synth.sha
 
 $(FLOW_BUILD)/stamps/slice_floorplan.done: $(FLOW_BUILD)/stamps/slice_synth.done $(FLOW_BUILD)/stamps/slice_floorplan.sha
 	$(SLICE_ORFS) clean_floorplan
-	$(SLICE_ORFS) floorplan
+	$(SLICE_ORFS) do-floorplan
 	touch $@
 
 $(FLOW_BUILD)/stamps/slice_place.done: $(FLOW_BUILD)/stamps/slice_floorplan.done $(FLOW_BUILD)/stamps/slice_place.sha
 	$(SLICE_ORFS) clean_place
-	$(SLICE_ORFS) place
+	$(SLICE_ORFS) do-place
 	touch $@
 
-# Slice views for the top, from the placed slice, one session a corner
-$(FLOW_BUILD)/stamps/slice_views.done: $(FLOW_BUILD)/stamps/slice_place.done
-	$(SLICE_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
-	$(SLICE_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
+$(FLOW_BUILD)/stamps/slice_cts.done: $(FLOW_BUILD)/stamps/slice_place.done $(FLOW_BUILD)/stamps/slice_cts.sha
+	$(SLICE_ORFS) clean_cts
+	$(SLICE_ORFS) do-cts
+	touch $@
+
+# Slice views for the top, one session a corner. They come from the clock
+# tree: a view of the placed slice carries its unbuffered clock net as a
+# clock latency of about 1 ns.
+$(FLOW_BUILD)/stamps/slice_views.done: $(FLOW_BUILD)/stamps/slice_cts.done
+	$(SLICE_ORFS) do-generate_abstract ABSTRACT_SOURCE=4_cts CORNERS=slow
+	$(SLICE_ORFS) do-generate_abstract ABSTRACT_SOURCE=4_cts CORNERS=fast
 	touch $@
 
 # Top
@@ -78,23 +87,25 @@ $(FLOW_BUILD)/stamps/top_synth.done: $(FLOW_BUILD)/stamps/slice_views.done $(FLO
 	$(TOP_ORFS) synth
 	touch $@
 
-$(FLOW_BUILD)/stamps/top_floorplan.done: $(FLOW_BUILD)/stamps/top_synth.done $(FLOW_BUILD)/stamps/top_floorplan.sha
+$(FLOW_BUILD)/stamps/top_floorplan.done: $(FLOW_BUILD)/stamps/top_synth.done $(FLOW_BUILD)/stamps/slice_views.done \
+  $(FLOW_BUILD)/stamps/top_floorplan.sha
 	$(TOP_ORFS) clean_floorplan
-	$(TOP_ORFS) floorplan
+	$(TOP_ORFS) do-floorplan
 	touch $@
 
 $(FLOW_BUILD)/stamps/top_place.done: $(FLOW_BUILD)/stamps/top_floorplan.done $(FLOW_BUILD)/stamps/top_place.sha
 	$(TOP_ORFS) clean_place
-	$(TOP_ORFS) place
+	$(TOP_ORFS) do-place
 	touch $@
 
-.PHONY: slice-synth slice-floorplan slice-place top-synth top-floorplan top-place ci-flow \
+.PHONY: slice-synth slice-floorplan slice-place slice-cts top-synth top-floorplan top-place ci-flow \
   check-floorplan check-floorplan-bad pictures print-slice-placed print-top-early FORCE
 FORCE:
 
 slice-synth: $(FLOW_BUILD)/stamps/slice_synth.done
 slice-floorplan: $(FLOW_BUILD)/stamps/slice_floorplan.done
 slice-place: $(FLOW_BUILD)/stamps/slice_place.done
+slice-cts: $(FLOW_BUILD)/stamps/slice_cts.done
 top-synth: $(FLOW_BUILD)/stamps/top_synth.done
 top-floorplan: $(FLOW_BUILD)/stamps/top_floorplan.done
 top-place: $(FLOW_BUILD)/stamps/top_place.done

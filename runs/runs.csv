@@ -2,3 +2,6 @@ run,date,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell a
 slice_place_r1,2026-12-22,cte_slice,placed,-4198,-27654500,-6.1,1.51,,7582,62409,55.2%,scan_en launched on ring_clk into core flops; worst reg-to-reg -180 ps; no setup repair at placement
 slice_place_r2,2026-12-22,cte_slice,placed,-3869,-3870,-5.5,1.54,,7411,59968,54.5%,ring_rst_n budget of 5 ns counted into the core synchronizer's 1176 ps bound; worst reg-to-reg -0.7 ps after setup repair at placement
 slice_place_r3,2026-12-22,cte_slice,placed,-0.3,-0.3,-0.9,1.50,,7474,58036,54.8%,ideal clocks at SS; worst path u_displace.state to u_displace.blocker_count; SLVT 0.7% of cells; early sign-off PARTIAL with lock sdc constrained exceptions and taps passing
+slice_place_r4,2026-12-22,cte_slice,placed,-1.4,-2.4,0.8,1.41,,7125,54643,,newer RTL (fewer cells); ideal clocks at SS; worst path into s4_old_window[214]; SLVT 1.0% of cells
+slice_place_r5,2026-12-22,cte_slice,placed,-45.6,-7112,,1.47,,,,,latest RTL at 21:36; ideal clocks at SS; within the placement target of -59 ps
+top_place_r1,2026-12-22,mammoth_cte,placed,-1481,-913697,-921.7,,,,,,slice views from the placed slice carry a 1024 ps clock latency; top outline 693.6 x 374.8 um; floorplan check 23 of 24 (channel compared without tolerance)

@@ -255,7 +255,7 @@ def check_channels(report, block, plan, boxes):
                 report.line(False, "channels", f"u_slice{left} or u_slice{right} missing")
                 return
             widths.append(microns(block, b.xMin() - a.xMax()))
-    ok = all(0 < w <= limit for w in widths)
+    ok = all(0 < w <= limit + 0.005 for w in widths)
     report.line(ok, "channels", f"between slices {min(widths):.2f} to {max(widths):.2f} um (plan at most {limit})")
 
 

@@ -17,6 +17,11 @@ foreach index {0 1 2 3 4 5 6 7} {
     utl::error FLW 121 "Macro placement: u_slice$index not found."
   }
   set inst [$block findInst u_slice$index]
+  # The floorplan hook places the slices first, since the command pins
+  # follow them; the macro placement step then finds them fixed.
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    continue
+  }
   set master [$inst getMaster]
   set width [expr {[$master getWidth] / double($dbu)}]
   set height [expr {[$master getHeight] / double($dbu)}]
