@@ -64,5 +64,10 @@ if {[info exists ::sram_clock_pins] && [dict size $::sram_clock_pins] > 0} {
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 estimate_parasitics -placement
-repair_timing_helper
-detailed_placement
+
+# SKIP_POST_CTS_REPAIR=1 leaves out the repair, for a quick database from
+# which only the slice's views are written.
+if {![info exists ::env(SKIP_POST_CTS_REPAIR)] || !$::env(SKIP_POST_CTS_REPAIR)} {
+  repair_timing_helper
+  detailed_placement
+}
