@@ -58,6 +58,9 @@ set_input_delay {*}$core_outside -max 588 [get_ports {scan_en scan_in[0] scan_in
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_output_delay {*}$core_outside -max 588 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+# A chain's last flop sits in slice 7, 650 um from the west pins, and
+# scan_out is read only while shifting, which the shift mode times at 10 ns.
+set_false_path -setup -to [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 
 # Asynchronous resets
 # Both reset pins go straight into two-flop synchronizers in the spine's west

@@ -6,3 +6,4 @@ slice_place_r4,2026-12-22,cte_slice,placed,-1.4,-2.4,0.8,1.41,,7125,54643,,newer
 slice_place_r5,2026-12-22,cte_slice,placed,-45.6,-7112,,1.47,,,,,latest RTL at 21:36; ideal clocks at SS; within the placement target of -59 ps
 top_place_r1,2026-12-22,mammoth_cte,placed,-1481,-913697,-921.7,,,,,,slice views from the placed slice carry a 1024 ps clock latency; top outline 693.6 x 374.8 um; floorplan check 23 of 24 (channel compared without tolerance)
 slice_cts_r1,2026-12-22,cte_slice,clock tree (repair stopped),-57,-5896,,,,,,,propagated clocks at SS after 590 repair iterations of 1464 failing endpoints; first worst endpoint the clock gate enable _99534_/ENA at -222 ps; stopped for time
+top_place_r2,2026-12-22,mammoth_cte,placed,-942,-563118,-59.8,0.96,,3306,32625,79.8%,slice views from the clock tree (latency 349 to 480 ps); all failing paths are scan paths timed at the functional period; -511 ps once scan_out is cut for setup in func
