@@ -58,9 +58,6 @@ set_input_delay {*}$core_outside -max 588 [get_ports {scan_en scan_in[0] scan_in
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_output_delay {*}$core_outside -max 588 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-# A chain's last flop sits in slice 7, 650 um from the west pins, and
-# scan_out is read only while shifting, which the shift mode times at 10 ns.
-set_false_path -setup -to [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 
 # Asynchronous resets
 # Both reset pins go straight into two-flop synchronizers in the spine's west
@@ -69,13 +66,10 @@ set_max_delay 1176 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n
 # Hold to an asynchronous pin has no meaning; the bound above stays.
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
-# Crossings between core_clk and ring_clk
-# ring_wake, the ring reset and the configuration words cross through
-# synchronizers with held data, so each direction is bounded by one core_clk period.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
-# Ring to core is bounded the same way.
+# Crossing from ring_clk to core_clk
+# ring_wake and the ring reset cross into core_clk synchronizers, so the path
+# is bounded by one core_clk period. Nothing at the top crosses the other way;
+# the slices' own crossings lie inside their views.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # Hold between unrelated clocks has no meaning, while the bound above stays.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
-# Same for ring to core.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

@@ -48,13 +48,10 @@ set_max_delay 5000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n
 # Hold to an asynchronous pin has no meaning; the bound above stays.
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
-# Crossings between core_clk and ring_clk
+# Crossing from ring_clk to core_clk
 # The clocks stay unrelated in shift, and every chain keeps to one clock, so
-# the synchronized crossings are bounded by one period here.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
-# Ring to core is bounded the same way.
+# the synchronized crossings are bounded by one period here. Nothing at the
+# top crosses the other way.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # Hold between unrelated clocks has no meaning, while the bound above stays.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
-# Same for ring to core.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

@@ -79,6 +79,7 @@ $(FLOW_BUILD)/stamps/slice_cts.done: $(FLOW_BUILD)/stamps/slice_place.done $(FLO
 $(FLOW_BUILD)/stamps/slice_views.done: $(FLOW_BUILD)/stamps/slice_cts.done
 	$(SLICE_ORFS) do-generate_abstract ABSTRACT_SOURCE=4_cts CORNERS=slow
 	$(SLICE_ORFS) do-generate_abstract ABSTRACT_SOURCE=4_cts CORNERS=fast
+	$(SLICE_ORFS) do-generate_abstract ABSTRACT_SOURCE=4_cts CORNERS=typical
 	touch $@
 
 # Top

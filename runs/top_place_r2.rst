@@ -18,15 +18,23 @@ A chain ends in slice 7, 650 um from the west pins, and runs from slice 3 in
 the north-east to slice 4 in the south-west. scan_en reaches each slice 588
 ps after the edge and must be at its pin 481 ps after it.
 
-Fix so far
-----------
+Not fixed yet
+-------------
 
-The functional SDC cuts setup to scan_out[3:0] (its chains are read only
-while shifting, and the shift mode times them at 10 ns). With that, the worst
-slack of this placement is -511 ps, all on scan_en and on the scan hops
-between slices. Not yet done and not yet run: a multicycle path for scan_en
-and the SI hops in the functional mode (scan_en changes only with the clocks
-stopped), or a pipelined scan_en at the top, and a top placement with it.
+A setup cut to scan_out[3:0] in the functional mode brought this placement
+to -511 ps (all on scan_en and on the scan hops between slices), but early
+sign-off rejected it on the synthesized netlist, where the chains are not
+stitched and the cut matches no path. It was taken out again, and so were the
+top's core-to-ring bounds, which matched nothing either, since the slices'
+crossings lie inside their views. Not yet done and not yet run: a timing
+exception for scan_en and the SI hops in the functional mode that early
+sign-off can accept, or a pipelined scan_en at the top, and a top placement
+with it.
+
+Early sign-off of the top's netlist then passes lock, sdc and exceptions and
+fails only constrained, on eight register inputs that no mode times::
+
+    fail endpoints/func: 8 endpoints are unconstrained: u_cmd0.spare_command[4]$_DFFE_PP_/D, ...
 The top's clock tree, which must balance the top's registers to the slices'
 400 ps or so of latency, was not run.
 

@@ -20,7 +20,7 @@ gds = "build/flow/results/asap7/mammoth_cte/base/6_final.gds"
 name = "cte_slice"
 lef = "build/flow/results/asap7/cte_slice/base/cte_slice.lef"
 gds = "build/flow/results/asap7/cte_slice/base/6_final.gds"
-lib = { slow = "build/flow/results/asap7/cte_slice/base/cte_slice_slow.lib", fast = "build/flow/results/asap7/cte_slice/base/cte_slice_fast.lib" }
+lib = { slow = "build/flow/results/asap7/cte_slice/base/cte_slice_slow.lib", typical = "build/flow/results/asap7/cte_slice/base/cte_slice_typical.lib", fast = "build/flow/results/asap7/cte_slice/base/cte_slice_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
