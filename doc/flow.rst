@@ -154,6 +154,19 @@ them into pieces that the grid generator could not join across the 12 um
 channels. The vias from M5 to M8 and from M8 to M9 use a wider cut pitch
 (0.078 and 0.114 um), since the stock via arrays break the spacing rules.
 
+Running the flow
+----------------
+
+``make slice-place`` builds the slice through detailed placement (with a
+setup repair at the end, against ideal clocks), ``make slice-cts`` adds the
+clock tree, and ``make top-place`` builds the slice's views from the tree and
+then the top through placement. Every stage reruns only when the content of
+its inputs changes. CI calls ``make ci-flow``, which builds the slice through
+placement, runs the floorplan check on it and on the bad case, and
+synthesizes the top for its early sign-off run. With six threads the slice
+takes about 20 minutes from synthesis to placement, and the top's synthesis a
+few minutes more.
+
 Checks
 ------
 

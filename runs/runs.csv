@@ -3,7 +3,7 @@ slice_place_r1,2026-12-22,cte_slice,placed,-4198,-27654500,-6.1,1.51,,7582,62409
 slice_place_r2,2026-12-22,cte_slice,placed,-3869,-3870,-5.5,1.54,,7411,59968,54.5%,ring_rst_n budget of 5 ns counted into the core synchronizer's 1176 ps bound; worst reg-to-reg -0.7 ps after setup repair at placement
 slice_place_r3,2026-12-22,cte_slice,placed,-0.3,-0.3,-0.9,1.50,,7474,58036,54.8%,ideal clocks at SS; worst path u_displace.state to u_displace.blocker_count; SLVT 0.7% of cells; early sign-off PARTIAL with lock sdc constrained exceptions and taps passing
 slice_place_r4,2026-12-22,cte_slice,placed,-1.4,-2.4,0.8,1.41,,7125,54643,,newer RTL (fewer cells); ideal clocks at SS; worst path into s4_old_window[214]; SLVT 1.0% of cells
-slice_place_r5,2026-12-22,cte_slice,placed,-45.6,-7112,,1.47,,,,,latest RTL at 21:36; ideal clocks at SS; within the placement target of -59 ps
+slice_place_r5,2026-12-22,cte_slice,placed,-45.6,-7112,-8.8,1.47,,7258,55483,,RTL as of 21:36; ideal clocks at SS; within the placement target of -59 ps; worst path u_tag1.u_ram/rd_out through the tag compare and way select into s4_old_window[138]; SLVT 3.0% of cells
 top_place_r1,2026-12-22,mammoth_cte,placed,-1481,-913697,-921.7,,,,,,slice views from the placed slice carry a 1024 ps clock latency; top outline 693.6 x 374.8 um; floorplan check 23 of 24 (channel compared without tolerance)
 slice_cts_r1,2026-12-22,cte_slice,clock tree (repair stopped),-57,-5896,,,,,,,propagated clocks at SS after 590 repair iterations of 1464 failing endpoints; first worst endpoint the clock gate enable _99534_/ENA at -222 ps; stopped for time
 top_place_r2,2026-12-22,mammoth_cte,placed,-942,-563118,-59.8,0.96,,3306,32625,79.8%,slice views from the clock tree (latency 349 to 480 ps); all failing paths are scan paths timed at the functional period; -511 ps once scan_out is cut for setup in func
