@@ -643,8 +643,8 @@ module mammoth_cte_tb;
     end
   endtask
 
-  task automatic search_and_send(int kind, bit [2:0] slice, string what);
-    bit [29:0] set = fresh_set(7'(random_range(0, 127)));
+  task automatic search_and_send(int kind, bit [2:0] slice, string what, bit [29:0] set_bits = '0);
+    bit [29:0] set = fresh_set(7'(random_range(0, 127))) | set_bits;
     if (search_steps(kind, slice, set, 200, 160)) begin
       $display("NOTE %0.3f ns %s: %0d requests on slice %0d set %h", $realtime, what, steps.size(), slice, set);
       send_steps(slice, set, 0);
@@ -1044,6 +1044,44 @@ module mammoth_cte_tb;
     board.model.border_count[4] = 0;
     check_status(4, 1'b1);
 
+    // REJECT with A[39:36] high, which only the top word of FAIL_ADDR shows
+    sync_border(2);
+    search_and_send(SEARCH_REJECT, 3'd2, "nearly full set at A[39:36] = 0xF", 30'h3C00_0000);
+    wait_quiet();
+    check_status(2, 1'b1);
+
+    // Home windows at sectors 240 to 254, where three sectors overlap the next line
+    begin
+      bit [29:0] set = fresh_set(7'd120);
+      for (int n = 120; n < 128; n++)
+        request(line_address(3'd5, set, 7'(n)), OP_WRITE, n % 2 ? 2'd1 : 2'd2);
+      for (int n = 120; n < 128; n++)
+        request(line_address(3'd5, set, 7'(n)), OP_READ, 2'd0);
+      wait_quiet();
+    end
+
+    // Three pages on one hint index and one vector index per slice, so the third evicts the
+    // second: its write-back and the first page's entry must both survive
+    for (int s = 0; s < 8; s++) begin
+      bit [6:0] index = 7'(random_range(0, 127));
+      bit [6:0] line = 7'(random_range(0, 127));
+      bit [29:0] sets [3];
+      foreach (sets[k])
+        sets[k] = fresh_set(index);
+      request(line_address(3'(s), sets[0], line), OP_WRITE, 2'd0);
+      wait_quiet();
+      request(line_address(3'(s), sets[1], line), OP_WRITE, 2'd0);
+      wait_quiet();
+      request(line_address(3'(s), sets[0], line), OP_READ, 2'd0);
+      wait_quiet();
+      request(line_address(3'(s), sets[2], line), OP_WRITE, 2'd0);
+      wait_quiet();
+      foreach (sets[k])
+        request(line_address(3'(s), sets[k], line), OP_READ, 2'd0);
+      wait_quiet();
+    end
+    flush_and_compare(8'hFF);
+
     // FLUSH of an idle slice with dirty entries, held in STATUS while the memory is not ready
     for (int n = 0; n < 24; n++)
       request(line_address(3'd6, fresh_set(7'(n * 5)), 7'(n)), OP_WRITE, 2'd2);
@@ -1054,6 +1092,7 @@ module mammoth_cte_tb;
 
   task automatic test_core_reset();
     bit [29:0] dropped [8];
+    bit [6:0] dropped_line [8];
 
     // Dirty hints and vectors dropped by a core reset: firmware puts the sets back to their initial
     // state, and later requests must see that, not what the slices had cached
@@ -1073,6 +1112,43 @@ module mammoth_cte_tb;
       request(line_address(3'(s), dropped[s], 7'd70), OP_READ, 2'd0);
       request(line_address(3'(s), dropped[s], 7'd6), OP_WRITE, 2'd1);
       request(line_address(3'(s), dropped[s], 7'd4), OP_WRITE, 2'd1);
+    end
+    wait_quiet();
+
+    // A vector changed just before the reset: the next WRITE must place against the initial
+    // vector, so each set is one where the dropped vector would give other commands
+    for (int s = 0; s < 8; s++) begin
+      bit found = 1'b0;
+      for (int attempt = 0; attempt < 400 && !found; attempt++) begin
+        cte_metadata_store fresh_store = new();
+        cte_metadata_store stale_store = new();
+        cte_ref_model fresh = new(fresh_store);
+        cte_ref_model stale = new(stale_store);
+        bit [6:0] line = 7'(random_range(1, 127));
+        dropped[s] = fresh_set(7'(random_range(0, 127)));
+        stale.process(line_address(3'(s), dropped[s], line), OP_WRITE, 2'd3);
+        stale.process(line_address(3'(s), dropped[s], line - 1), OP_WRITE, 2'd2);
+        fresh.process(line_address(3'(s), dropped[s], line - 1), OP_WRITE, 2'd2);
+        found = fresh.out.size() != stale.out.size();
+        foreach (fresh.out[c])
+          if (!found && (fresh.out[c].op != stale.out[c].op || fresh.out[c].addr != stale.out[c].addr ||
+                         fresh.out[c].dst != stale.out[c].dst))
+            found = 1'b1;
+        if (found)
+          dropped_line[s] = line;
+      end
+      if (!found)
+        report_error($sformatf("bench: no set found on slice %0d for the dropped vector case", s));
+      request(line_address(3'(s), dropped[s], dropped_line[s]), OP_WRITE, 2'd3);
+    end
+    wait_quiet();
+    core_reset(1'b0);
+    for (int s = 0; s < 8; s++)
+      board.initialise_set(3'(s), dropped[s]);
+    for (int s = 0; s < 8; s++) begin
+      request(line_address(3'(s), dropped[s], dropped_line[s] - 1), OP_WRITE, 2'd2);
+      request(line_address(3'(s), dropped[s], dropped_line[s] - 1), OP_READ, 2'd0);
+      request(line_address(3'(s), dropped[s], dropped_line[s]), OP_READ, 2'd0);
     end
     wait_quiet();
 
@@ -1115,6 +1191,26 @@ module mammoth_cte_tb;
     set_environment(100, 10, 30, 100, 4, 12);
     sync_border(0);
     sweep_crossing(0, 0, 14, 40, 1);
+
+    // FLUSH cut short by a core reset: STATUS drops it and the next FLUSH runs to the end
+    set_environment(100, 10, 40, 100, 4, 20);
+    for (int n = 0; n < 12; n++) begin
+      request(line_address(3'd0, fresh_set(7'(n * 7)), 7'(n)), OP_WRITE, 2'd2);
+      request(line_address(3'd7, fresh_set(7'(n * 7)), 7'(n)), OP_WRITE, 2'd2);
+    end
+    wait_quiet();
+    md_ready_percent = 0;
+    slice_write(0, REG_CMD, 16'h0001);
+    slice_write(7, REG_CMD, 16'h0001);
+    wait_ring(20);
+    expect_register(0, REG_STATUS, 16'h0002, 16'h0002, "STATUS while FLUSH is held");
+    expect_register(7, REG_STATUS, 16'h0002, 16'h0002, "STATUS while FLUSH is held");
+    core_reset(1'b0);
+    md_ready_percent = 100;
+    wait_ring(18);
+    expect_register(0, REG_STATUS, 16'h0002, 16'h0000, "STATUS FLUSH bit after a core reset");
+    expect_register(7, REG_STATUS, 16'h0002, 16'h0000, "STATUS FLUSH bit after a core reset");
+    flush_and_compare(8'h81);
   endtask
 
   task automatic test_ring_reset();
