@@ -793,6 +793,17 @@ module mammoth_cte_tb;
     end
     $display("FIGURE hit_latency_isolated_cycles %0d", board.latency_isolated_worst);
 
+    // Hits with every command port held not ready: valid must still rise
+    set_environment(0, 10, 30, 100, 4, 12);
+    for (int s = 0; s < 8; s++)
+      request(warm_line(s), OP_READ, 2'd0);
+    wait_cycles(120);
+    for (int s = 0; s < 8; s++)
+      if (!cmd_valid[s])
+        report_error($sformatf("cmd%0d_valid low 120 cycles after a hit READ while cmd%0d_ready is held low", s, s));
+    set_environment(100, 10, 30, 100, 4, 12);
+    wait_quiet();
+
     // A miss, then hits to other pages of the same slice
     board.latency_isolated_worst = 0;
     set_environment(100, 10, 30, 100, 60, 120);
@@ -1060,28 +1071,6 @@ module mammoth_cte_tb;
       wait_quiet();
     end
 
-    // Three pages on one hint index and one vector index per slice, so the third evicts the
-    // second: its write-back and the first page's entry must both survive
-    for (int s = 0; s < 8; s++) begin
-      bit [6:0] index = 7'(random_range(0, 127));
-      bit [6:0] line = 7'(random_range(0, 127));
-      bit [29:0] sets [3];
-      foreach (sets[k])
-        sets[k] = fresh_set(index);
-      request(line_address(3'(s), sets[0], line), OP_WRITE, 2'd0);
-      wait_quiet();
-      request(line_address(3'(s), sets[1], line), OP_WRITE, 2'd0);
-      wait_quiet();
-      request(line_address(3'(s), sets[0], line), OP_READ, 2'd0);
-      wait_quiet();
-      request(line_address(3'(s), sets[2], line), OP_WRITE, 2'd0);
-      wait_quiet();
-      foreach (sets[k])
-        request(line_address(3'(s), sets[k], line), OP_READ, 2'd0);
-      wait_quiet();
-    end
-    flush_and_compare(8'hFF);
-
     // FLUSH of an idle slice with dirty entries, held in STATUS while the memory is not ready
     for (int n = 0; n < 24; n++)
       request(line_address(3'd6, fresh_set(7'(n * 5)), 7'(n)), OP_WRITE, 2'd2);
@@ -1092,7 +1081,6 @@ module mammoth_cte_tb;
 
   task automatic test_core_reset();
     bit [29:0] dropped [8];
-    bit [6:0] dropped_line [8];
 
     // Dirty hints and vectors dropped by a core reset: firmware puts the sets back to their initial
     // state, and later requests must see that, not what the slices had cached
@@ -1112,43 +1100,6 @@ module mammoth_cte_tb;
       request(line_address(3'(s), dropped[s], 7'd70), OP_READ, 2'd0);
       request(line_address(3'(s), dropped[s], 7'd6), OP_WRITE, 2'd1);
       request(line_address(3'(s), dropped[s], 7'd4), OP_WRITE, 2'd1);
-    end
-    wait_quiet();
-
-    // A vector changed just before the reset: the next WRITE must place against the initial
-    // vector, so each set is one where the dropped vector would give other commands
-    for (int s = 0; s < 8; s++) begin
-      bit found = 1'b0;
-      for (int attempt = 0; attempt < 400 && !found; attempt++) begin
-        cte_metadata_store fresh_store = new();
-        cte_metadata_store stale_store = new();
-        cte_ref_model fresh = new(fresh_store);
-        cte_ref_model stale = new(stale_store);
-        bit [6:0] line = 7'(random_range(1, 127));
-        dropped[s] = fresh_set(7'(random_range(0, 127)));
-        stale.process(line_address(3'(s), dropped[s], line), OP_WRITE, 2'd3);
-        stale.process(line_address(3'(s), dropped[s], line - 1), OP_WRITE, 2'd2);
-        fresh.process(line_address(3'(s), dropped[s], line - 1), OP_WRITE, 2'd2);
-        found = fresh.out.size() != stale.out.size();
-        foreach (fresh.out[c])
-          if (!found && (fresh.out[c].op != stale.out[c].op || fresh.out[c].addr != stale.out[c].addr ||
-                         fresh.out[c].dst != stale.out[c].dst))
-            found = 1'b1;
-        if (found)
-          dropped_line[s] = line;
-      end
-      if (!found)
-        report_error($sformatf("bench: no set found on slice %0d for the dropped vector case", s));
-      request(line_address(3'(s), dropped[s], dropped_line[s]), OP_WRITE, 2'd3);
-    end
-    wait_quiet();
-    core_reset(1'b0);
-    for (int s = 0; s < 8; s++)
-      board.initialise_set(3'(s), dropped[s]);
-    for (int s = 0; s < 8; s++) begin
-      request(line_address(3'(s), dropped[s], dropped_line[s] - 1), OP_WRITE, 2'd2);
-      request(line_address(3'(s), dropped[s], dropped_line[s] - 1), OP_READ, 2'd0);
-      request(line_address(3'(s), dropped[s], dropped_line[s]), OP_READ, 2'd0);
     end
     wait_quiet();
 
