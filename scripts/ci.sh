@@ -5,7 +5,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 export TMPDIR=/tmp
-cores=${CI_CORES:-8}
+cores=${CI_CORES:-12}
 passed=0
 failed=0
 failures=()
@@ -39,7 +39,7 @@ mkdir -p build/ci
 step slice_function signoff_step build/ci/slice_function.log signoff/cte_slice.toml \
   --only lock,design,bench --out build/ci/slice_function
 step top_function signoff_step build/ci/top_function.log signoff/mammoth_cte.toml \
-  --only ${CI_TOP_CHECKS:-lock,design,bench} --out build/ci/top_function
+  --only ${CI_TOP_CHECKS:-lock,design,bench,mutants} --out build/ci/top_function
 step slice_flow make ci-flow
 step slice_early signoff_step build/ci/slice_early.log signoff/cte_slice.toml \
   --early "$(make -s print-slice-placed)" --out build/ci/slice_early

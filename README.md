@@ -1,0 +1,115 @@
+# Mammoth-CTE
+
+Mammoth-CTE is the compressed-memory translation engine of a CXL memory
+expander. It takes host line requests from the CXL.mem transaction layer,
+finds where each compressed line lives in its 4 KiB device set, and issues
+sector commands on eight DDR5 subchannels, fetching and writing back its
+placement metadata over two metadata ports. The top level `mammoth_cte`
+places eight copies of one hardened partition, `cte_slice`, with six SRAM
+macros each (48 in all), in ASAP7 at 850 MHz.
+
+![mammoth_cte after placement](runs/mammoth_cte_place.png)
+
+*mammoth_cte after placement (run top_place_r2): eight copies of cte_slice,
+north row R0 and south row MX, with the top's own logic in the spine and the
+12 um channels. The slice alone after placement is in
+runs/cte_slice_place.png.*
+
+**Status: not signed off.** The RTL, testbench, protocol models, constraints
+and the flow through placement exist at full size for both levels. No level
+has been routed yet, so no full `signoff run` has been made. The table below
+says which figure comes from which run.
+
+## Targets and results
+
+Each figure names the run that made it; runs/runs.csv gives the commit of every flow run, and the bench figures come from the sign-off command on commit eea3625.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock, SS 0.63 V 100 C | 850 MHz (1.176 ns) | slice placed WNS -45.6 ps, top placed WNS -942 ps (scan paths only), both with ideal clocks | slice_place_r5, top_place_r2 |
+| placement target of this phase | WNS no worse than -59 ps | slice met, top not met | as above |
+| slice after the clock tree | WNS >= 0 | -57 ps after 590 repair passes (stopped for time) | slice_cts_r1 |
+| fit-loop reserve for the change order | >= 100 ps at SS | not measured separately yet | |
+| hit throughput | 1,000 translations per 1,000 cycles | 1,000 | bench run `workload` |
+| hit READ latency | <= 9 cycles | 8 isolated, 9 behind a miss | bench run `latency` |
+| slice cells | about 26,000 (lock 52,000, size check 1.5 times that) | 55,483 placed | slice_place_r5 |
+| top's own cells | about 16,000 | 14,077 after synthesis | top_place_r1 |
+| SLVT share | <= 35% of cells | 3.0% | slice_place_r5 |
+| mutants | 85% of 30 and 70% of 20 | 23 of 30 and 12 of 20 before the last bench additions | signoff mutants run on commit b21fd59 |
+| IR drop | 1% slice, 2% top | not run | |
+| idle power | <= 15% of full load | not run | |
+| DRC, LVS, antennas, routing | clean | not run | |
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| rtl/ | SystemVerilog RTL, one module per file; rtl/models/ holds plain models of the two fakeram macros (simulation only) |
+| tb/ | the self-checking top-level testbench with its reference model, subchannel, metadata memory and ring models |
+| model/ | Murphi models of the ordering, replay and reset protocol (`make model`) |
+| constraints/ | SDC by level and mode (func, shift) |
+| flow/ | OpenROAD-flow-scripts configuration and the project's own floorplan, pin, grid, scan and clock hooks |
+| designs/, signoff/ | what the sign-off command reads: design descriptions, configurations and the locked limits |
+| doc/ | specification, interface, design review, protocol models, physical flow |
+| runs/ | the run table, run records and layout pictures |
+| scripts/ | CI script and the floorplan check |
+
+## Tools
+
+The project needs the machine's `signoff` command (version 1.6d), which is
+the project's sign-off: only `SIGNOFF PASS` is signed off. It also needs
+OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD,
+Yosys with read_slang, Verilator 5, Icarus Verilog, KLayout and Python 3.
+`make model` needs Rumur (Debian package `rumur`).
+
+## Commands
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: what CI runs through `.ci/run` (function checks at both levels, the slice through global placement with the floorplan check, early constraint checks) |
+| `make bench` | the top-level bench through signoff |
+| `tb/run_bench.sh [RUN]` | the bench under Verilator alone, for debugging |
+| `make slice-place`, `make top-place` | the flow of each level through placement |
+| `make model` | the protocol models (outside CI) |
+
+## Closed and open
+
+Closed: the specification with its review table, interface and protocol
+models; the full RTL of both levels; the testbench with eight runs, all
+passing; constraints by mode; floorplans, pins, grids and scan stitching of
+both levels through placement.
+
+Open:
+
+- Routing, GDS and every sign-off check after placement, at both levels:
+  nothing past placement has been run, except a first clock tree of the
+  slice.
+- The top misses the placement target by 942 ps, all on scan paths (scan_en
+  and the chain hops between slices timed at the functional period); they
+  need a pipelined scan_en or a scan exception that holds up in sign-off.
+- The slice has 55,483 cells, 2.1 times the plan's estimate. The in-flight
+  table depth that the sizing rule picks (8) saves 1.8% and breaks the
+  9-cycle limit under load, so it stays 16 (runs/ift_depth_trial.rst).
+  The size comes from the window-mask decode, the cache state bits, the fit
+  loop and the displacement controller.
+- The fit loop's 100 ps reserve for the change order has not been measured;
+  the slice's worst placed path runs from the tag macro through the tag
+  compare into the old-window register.
+- Mutants: the benches catch too few in the general draw (see
+  signoff/pending). Survivors without a port-level test so far: eviction of
+  the wrong way, the vector-match condition, the in-flight read-valid
+  check, the command queue's free flag, the LRU reset value, the column 3
+  response handshake, the arbiter's turn, the replay stop, a root gate held
+  open and an inverted acknowledge synchronizer.
+- Each slice drives cmd_id[4] from a constant (16 table entries), so eight
+  endpoints of the top have no timed path (an early sign-off item in
+  signoff/pending).
+- The credit loop from a slice back to the distributor is 7 cycles, against
+  the specification's "under six": one slice alone takes 6 requests in 7
+  cycles (bench figure write_burst_per_kcycle 863). The hit throughput over
+  all slices is not affected.
+- Coverage, gate-level simulation, equivalence, crossings, power, IR drop
+  and the idle-power ratio: not run.
+- The bench has no assertion that no completion or fill reaches a stopped
+  slice, since it cannot look inside the design; only the effect (a stalled
+  link) is checked.
