@@ -40,7 +40,10 @@ step slice_function signoff_step build/ci/slice_function.log signoff/cte_slice.t
   --only lock,design,bench --out build/ci/slice_function
 step top_function signoff_step build/ci/top_function.log signoff/mammoth_cte.toml \
   --only ${CI_TOP_CHECKS:-lock,design,bench,mutants} --out build/ci/top_function
-step slice_flow make ci-flow
+# The top's early run needs only the slice's timing views, so the slice's
+# clock tree is built here without its timing repair, which takes longer
+# than CI's budget.
+step slice_flow env SKIP_POST_CTS_REPAIR=1 make ci-flow
 step slice_early signoff_step build/ci/slice_early.log signoff/cte_slice.toml \
   --early "$(make -s print-slice-placed)" --out build/ci/slice_early
 step top_early signoff_step build/ci/top_early.log signoff/mammoth_cte.toml \
