@@ -643,15 +643,18 @@ module mammoth_cte_tb;
     end
   endtask
 
+  // A search can miss in one set by chance, so up to eight fresh sets are tried.
   task automatic search_and_send(int kind, bit [2:0] slice, string what, bit [29:0] set_bits = '0);
-    bit [29:0] set = fresh_set(7'(random_range(0, 127))) | set_bits;
-    if (search_steps(kind, slice, set, 200, 160)) begin
-      $display("NOTE %0.3f ns %s: %0d requests on slice %0d set %h", $realtime, what, steps.size(), slice, set);
-      send_steps(slice, set, 0);
-      wait_quiet();
-    end else begin
-      report_error($sformatf("bench: no request sequence found for %s", what));
+    for (int round = 0; round < 8; round++) begin
+      bit [29:0] set = fresh_set(7'(random_range(0, 127))) | set_bits;
+      if (search_steps(kind, slice, set, 200, 160)) begin
+        $display("NOTE %0.3f ns %s: %0d requests on slice %0d set %h", $realtime, what, steps.size(), slice, set);
+        send_steps(slice, set, 0);
+        wait_quiet();
+        return;
+      end
     end
+    report_error($sformatf("bench: no request sequence found for %s", what));
   endtask
 
   // W1(L) moves L off its home, W2(L-1) grows over L's old sector, W3(L) must clear L's new window.
