@@ -22,7 +22,7 @@ says which figure comes from which run.
 
 ## Targets and results
 
-Each figure names the run that made it; runs/runs.csv gives the commit of every flow run, and the bench figures come from the sign-off command on commit eea3625.
+Each figure names the run that made it; runs/runs.csv gives the commit of every flow run, and the bench figures come from the sign-off command on commit 6038336.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -35,7 +35,7 @@ Each figure names the run that made it; runs/runs.csv gives the commit of every 
 | slice cells | about 26,000 (lock 52,000, size check 1.5 times that) | 55,483 placed | slice_place_r5 |
 | top's own cells | about 16,000 | 14,077 after synthesis | top_place_r1 |
 | SLVT share | <= 35% of cells | 3.0% | slice_place_r5 |
-| mutants | 85% of 30 and 70% of 20 | 23 of 30 and 12 of 20 before the last bench additions | signoff mutants run on commit b21fd59 |
+| mutants | 85% of 30 and 70% of 20 | 26 of 30 (86.7%) and 15 of 20 (75%) | signoff mutants run on commit 6038336 (runs/mutants_r1.rst) |
 | IR drop | 1% slice, 2% top | not run | |
 | idle power | <= 15% of full load | not run | |
 | DRC, LVS, antennas, routing | clean | not run | |
@@ -95,12 +95,11 @@ Open:
 - The fit loop's 100 ps reserve for the change order has not been measured;
   the slice's worst placed path runs from the tag macro through the tag
   compare into the old-window register.
-- Mutants: the benches catch too few in the general draw (see
-  signoff/pending). Survivors without a port-level test so far: eviction of
-  the wrong way, the vector-match condition, the in-flight read-valid
-  check, the command queue's free flag, the LRU reset value, the column 3
-  response handshake, the arbiter's turn, the replay stop, a root gate held
-  open and an inverted acknowledge synchronizer.
+- Mutants pass their bars, but nine survivors have no port-level test yet:
+  eviction of the wrong way, the vector-match condition, the command
+  queue's free flag, the occupancy valid and LRU reset values, the replay
+  stop, the arbiter's turn, a root gate held open and an inverted
+  acknowledge synchronizer. Coverage has not been run.
 - Each slice drives cmd_id[4] from a constant (16 table entries), so eight
   endpoints of the top have no timed path (an early sign-off item in
   signoff/pending).
