@@ -50,4 +50,11 @@ The baseline stopped again, this time in the bench: the hazards run's random
 search for a wrap MOVE against an outstanding READ found no sequence in its
 set on the RTL as Yosys reads it, whose traffic differs in timing. The search
 now tries up to eight fresh sets (commit 6038336), and the baseline's
-hazards run passes. The figures of the run on that commit are in the README.
+hazards run passes.
+
+Result on commit 6038336::
+
+    all pass 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent, 1 set aside)
+    control pass 75 % (at least 70), 15 of 20 caught (2 others proved equivalent)
+
+Nine survivors remain without a port-level test; the README lists them.
