@@ -53,10 +53,17 @@ set_output_delay {*}$ring_outside -max 5000 [get_ports {ring_out_valid ring_out_
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_data[*] scan_out[4]}]
 
 # Scan
-# The tester drives scan pins with half a period of margin, also in this mode.
-set_input_delay {*}$core_outside -max 588 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_output_delay {*}$core_outside -max 588 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+# Scan pins are only used in shift, and sign-off holds scan_en at 0 in this
+# mode. The flow leaves scan_en free, so shift paths are still timed here at
+# the functional period: scan_in with half a period of margin, and scan_en
+# and scan_out with 100 ps, so that the scan_en tree reaches every slice
+# within the slice's own 350 ps budget and the last slice's chain reaches
+# the west edge within the period.
+set_input_delay {*}$core_outside -max 588 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay {*}$core_outside -max 100 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_output_delay {*}$core_outside -max 100 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 
 # Asynchronous resets

@@ -125,15 +125,31 @@ per chain: four on core_clk and one on ring_clk in each slice. A chain climbs
 the west half of its stripe and comes back down the east half, so both of its
 ends lie near the scan pins on the south edge. A chain never ends on a
 synchronizer's first stage. SDFH has only QN, so the chains invert at every
-stage. At the top each chain runs through the top's own flops and then through
-slices 0 to 7.
+stage. At the top the flops are cut into horizontal bands instead, since the
+scan pins are on the west edge: each chain runs east along the north half of
+its band and back along the south half, and then through the slices in
+placement order (0 to 3 along the north row, 7 to 4 back along the south
+row), so that every hop spans one channel or the spine.
+
+scan_en is static in functional operation, and sign-off holds it at 0 there.
+The flow leaves it free, so its tree and the chains get hold repair, and the
+functional SDC times it with 100 ps at the top's pin. The tree then has to
+reach every slice within the slice's 350 ps input budget. With half a period
+at the pin (top_place_r2) no tree could: the slice's budget was already
+passed at the pin.
 
 Before clock tree synthesis the SRAM clock pins are taken off the net. After
 it, each SRAM gets a leaf of its own, a copy of the nearest leaf buffer fed
 from that buffer's input, and the SDC is read again for repair. The slice's
-timing views for the top are written from this database, one session a
-corner. A view of the placed slice would carry its unbuffered clock net as
-about 1 ns of clock latency.
+timing views for the top (LEF and Liberty at SS, TT and FF) are written from
+the routed slice with its extracted parasitics, one session a corner, from
+the final SDC without its ``set_driving_cell`` commands
+(``flow/views_sdc.py``). With several corners loaded, the fast view would
+get the slow corner's clock-to-output and hide hold misses at the top, and a
+driving cell on the clock port would be counted into every arc. CI, which
+does not route the slice, writes the views from the clock tree instead
+(``SLICE_VIEW_STAGE=cts``). A view of the placed slice would carry its
+unbuffered clock net as about 1 ns of clock latency.
 
 Top floorplan
 -------------

@@ -675,11 +675,21 @@ Scan
 ====
 
 Each slice has four ``core_clk`` chains and one ``ring_clk`` chain. At the
-top each chain runs through the top's own segment and then slices 0 to 7, at
-``scan_in[4:0]`` and ``scan_out[4:0]``, with index 4 for the ring domain.
-Flops are swapped to SDFH and stitched by location after placement. Clock
-gates are ICGx1 with SE on ``scan_en``. No chain ends on a synchronizer's
-first stage.
+top each chain runs through the top's own segment and then through all eight
+slices, at ``scan_in[4:0]`` and ``scan_out[4:0]``, with index 4 for the ring
+domain. The top's segment of chain k runs east along its band of the spine
+and back, and the slices follow in placement order: 0, 1, 2 and 3 along the
+north row, then 7, 6, 5 and 4 back along the south row. No hop between
+slices is then longer than one slice pitch, and the chain ends at slice 4,
+next to the west edge where the scan pins are. Flops are swapped to SDFH and
+stitched by location after placement. Clock gates are ICGx1 with SE on
+``scan_en``. No chain ends on a synchronizer's first stage.
+
+Shift runs at 100 MHz and capture is taken at the shift clock, so
+``scan_en`` changes only between shift and capture cycles. It is static in
+functional operation and is held at 0 there for sign-off. ASAP7's SDFH has
+only QN, so every flop inverts and a chain's output is the input inverted
+once per flop.
 
 Sizes and margins
 =================

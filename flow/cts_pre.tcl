@@ -3,6 +3,10 @@
 # well before the registers, so their clock pins are taken off the net here
 # and hung on the register tree afterwards.
 
+if {[info exists ::env(ICG_MAX_SINKS)]} {
+  source $::env(PROJECT)/flow/icg_split.tcl
+}
+
 set block [ord::get_db_block]
 set ::sram_clock_pins {}
 foreach inst [$block getInsts] {

@@ -47,10 +47,11 @@ $(FLOW_BUILD)/stamps/%.sha: FORCE
 $(FLOW_BUILD)/stamps/slice_synth.sha: STAMP_INPUTS = $(SLICE_SYNTH_IN)
 $(FLOW_BUILD)/stamps/slice_floorplan.sha: STAMP_INPUTS = $(SLICE_FLOORPLAN_IN)
 $(FLOW_BUILD)/stamps/slice_place.sha: STAMP_INPUTS = $(SLICE_PLACE_IN)
-$(FLOW_BUILD)/stamps/slice_cts.sha: STAMP_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl
+$(FLOW_BUILD)/stamps/slice_cts.sha: STAMP_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/icg_split.tcl
 $(FLOW_BUILD)/stamps/top_synth.sha: STAMP_INPUTS = $(TOP_SYNTH_IN)
 $(FLOW_BUILD)/stamps/top_floorplan.sha: STAMP_INPUTS = $(TOP_FLOORPLAN_IN)
 $(FLOW_BUILD)/stamps/top_place.sha: STAMP_INPUTS = $(TOP_PLACE_IN)
+$(FLOW_BUILD)/stamps/top_cts.sha: STAMP_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/icg_split.tcl
 
 # Slice
 $(FLOW_BUILD)/stamps/slice_synth.done: $(FLOW_BUILD)/stamps/slice_synth.sha
@@ -73,22 +74,53 @@ $(FLOW_BUILD)/stamps/slice_cts.done: $(FLOW_BUILD)/stamps/slice_place.done $(FLO
 	$(SLICE_ORFS) do-cts
 	touch $@
 
-# Slice views for the top, one session a corner. They come from the clock
-# tree: a view of the placed slice carries its unbuffered clock net as a
-# clock latency of about 1 ns.
-$(FLOW_BUILD)/stamps/slice_views.done: $(FLOW_BUILD)/stamps/slice_cts.done
-	$(SLICE_ORFS) do-generate_abstract ABSTRACT_SOURCE=4_cts CORNERS=slow
-	$(SLICE_ORFS) do-generate_abstract ABSTRACT_SOURCE=4_cts CORNERS=fast
-	$(SLICE_ORFS) do-generate_abstract ABSTRACT_SOURCE=4_cts CORNERS=typical
+$(FLOW_BUILD)/stamps/slice_route.done: $(FLOW_BUILD)/stamps/slice_cts.done
+	$(SLICE_ORFS) clean_route
+	$(SLICE_ORFS) do-route
 	touch $@
 
+$(FLOW_BUILD)/stamps/slice_final.done: $(FLOW_BUILD)/stamps/slice_route.done
+	$(SLICE_ORFS) clean_finish
+	$(SLICE_ORFS) do-finish
+	$(SLICE_ORFS) do-gds GDS_ALLOW_EMPTY='fakeram.*'
+	touch $@
+
+# The fakeram macros have a LEF and no layout, so their cells stay empty in
+# the GDS (GDS_ALLOW_EMPTY on the command line, since the slice's
+# config.mk is an input of its synthesis stamp).
+
+# Slice views for the top: LEF and Liberty, one session a corner, from the
+# final SDC without its set_driving_cell commands (flow/views_sdc.py). With
+# several corners loaded, the fast view would get the slow clock-to-output.
+# SLICE_VIEW_STAGE=cts writes them from the clock tree instead, for CI,
+# which does not route the slice; a view of the placed slice would carry its
+# unbuffered clock net as a latency of about 1 ns.
+SLICE_VIEW_STAGE ?= final
+SLICE_VIEW_STEM_final := 6_final
+SLICE_VIEW_STEM_cts := 4_cts
+SLICE_VIEW_STEM := $(SLICE_VIEW_STEM_$(SLICE_VIEW_STAGE))
+SLICE_VIEW_COPY := $(subst final,views,$(subst cts,views,$(SLICE_VIEW_STEM)))
+
+$(FLOW_BUILD)/stamps/slice_views_$(SLICE_VIEW_STAGE).done: $(FLOW_BUILD)/stamps/slice_$(SLICE_VIEW_STAGE).done flow/views_sdc.py
+	$(PYTHON) flow/views_sdc.py $(SLICE_RESULTS)/$(SLICE_VIEW_STEM).sdc $(SLICE_RESULTS)/$(SLICE_VIEW_COPY).sdc
+	cp $(SLICE_RESULTS)/$(SLICE_VIEW_STEM).odb $(SLICE_RESULTS)/$(SLICE_VIEW_COPY).odb
+	if [ -f $(SLICE_RESULTS)/$(SLICE_VIEW_STEM).spef ]; then \
+	  cp $(SLICE_RESULTS)/$(SLICE_VIEW_STEM).spef $(SLICE_RESULTS)/$(SLICE_VIEW_COPY).spef; fi
+	$(SLICE_ORFS) do-generate_abstract ABSTRACT_SOURCE=$(SLICE_VIEW_COPY) CORNERS=slow
+	$(SLICE_ORFS) do-generate_abstract ABSTRACT_SOURCE=$(SLICE_VIEW_COPY) CORNERS=fast
+	$(SLICE_ORFS) do-generate_abstract ABSTRACT_SOURCE=$(SLICE_VIEW_COPY) CORNERS=typical
+	rm -f $(FLOW_BUILD)/stamps/slice_views_*.done
+	touch $@
+
+SLICE_VIEWS_DONE := $(FLOW_BUILD)/stamps/slice_views_$(SLICE_VIEW_STAGE).done
+
 # Top
-$(FLOW_BUILD)/stamps/top_synth.done: $(FLOW_BUILD)/stamps/slice_views.done $(FLOW_BUILD)/stamps/top_synth.sha
+$(FLOW_BUILD)/stamps/top_synth.done: $(SLICE_VIEWS_DONE) $(FLOW_BUILD)/stamps/top_synth.sha
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) synth
 	touch $@
 
-$(FLOW_BUILD)/stamps/top_floorplan.done: $(FLOW_BUILD)/stamps/top_synth.done $(FLOW_BUILD)/stamps/slice_views.done \
+$(FLOW_BUILD)/stamps/top_floorplan.done: $(FLOW_BUILD)/stamps/top_synth.done $(SLICE_VIEWS_DONE) \
   $(FLOW_BUILD)/stamps/top_floorplan.sha
 	$(TOP_ORFS) clean_floorplan
 	$(TOP_ORFS) do-floorplan
@@ -99,7 +131,23 @@ $(FLOW_BUILD)/stamps/top_place.done: $(FLOW_BUILD)/stamps/top_floorplan.done $(F
 	$(TOP_ORFS) do-place
 	touch $@
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts top-synth top-floorplan top-place ci-flow \
+$(FLOW_BUILD)/stamps/top_cts.done: $(FLOW_BUILD)/stamps/top_place.done $(FLOW_BUILD)/stamps/top_cts.sha
+	$(TOP_ORFS) clean_cts
+	$(TOP_ORFS) do-cts
+	touch $@
+
+$(FLOW_BUILD)/stamps/top_route.done: $(FLOW_BUILD)/stamps/top_cts.done
+	$(TOP_ORFS) clean_route
+	$(TOP_ORFS) do-route
+	touch $@
+
+$(FLOW_BUILD)/stamps/top_final.done: $(FLOW_BUILD)/stamps/top_route.done flow/mammoth_cte/final_rc.tcl
+	$(TOP_ORFS) clean_finish
+	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-gds
+	touch $@
+
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-views top-synth top-floorplan top-place top-cts top-route top-final ci-flow \
   check-floorplan check-floorplan-bad pictures print-slice-placed print-top-early FORCE
 FORCE:
 
@@ -107,9 +155,15 @@ slice-synth: $(FLOW_BUILD)/stamps/slice_synth.done
 slice-floorplan: $(FLOW_BUILD)/stamps/slice_floorplan.done
 slice-place: $(FLOW_BUILD)/stamps/slice_place.done
 slice-cts: $(FLOW_BUILD)/stamps/slice_cts.done
+slice-route: $(FLOW_BUILD)/stamps/slice_route.done
+slice-final: $(FLOW_BUILD)/stamps/slice_final.done
+slice-views: $(SLICE_VIEWS_DONE)
 top-synth: $(FLOW_BUILD)/stamps/top_synth.done
 top-floorplan: $(FLOW_BUILD)/stamps/top_floorplan.done
 top-place: $(FLOW_BUILD)/stamps/top_place.done
+top-cts: $(FLOW_BUILD)/stamps/top_cts.done
+top-route: $(FLOW_BUILD)/stamps/top_route.done
+top-final: $(FLOW_BUILD)/stamps/top_final.done
 
 # Floorplan and scan targets on the placed slice
 check-floorplan: slice-place

@@ -1,8 +1,10 @@
 # Scan stitch by location, run after global placement (POST_GLOBAL_PLACE_TCL)
 # Each clock gets SCAN_CHAINS chains ("core_clk:4 ring_clk:1" gives chains
 # 0 to 3 on core_clk and 4 on ring_clk). A chain runs from scan_in[k] through
-# the level's own flops, then through every hardened block in name order
-# (u_slice0 to u_slice7 at the top), to scan_out[k].
+# the level's own flops, then through every hardened block in the order of
+# SCAN_BLOCK_ORDER (name order if unset), to scan_out[k]. SCAN_ORDER picks
+# how the level's own flops are cut: "columns" for a block whose scan pins lie
+# on its south edge, "rows" for the top, whose scan pins lie on the west edge.
 
 set block [ord::get_db_block]
 
@@ -69,21 +71,35 @@ proc scan_sources {iterm domains depth} {
   return [lsort -unique $found]
 }
 
-proc scan_order {flops count} {
-  # Cut the flops into count vertical stripes. Each chain climbs the west
-  # half of its stripe and comes back down the east half, so that both of
-  # its ends lie near the south edge, where the scan pins are.
-  set sorted [lsort -real -index 1 $flops]
+proc scan_order {flops count style} {
+  # columns: cut the flops into count vertical stripes; each chain climbs
+  # the west half of its stripe and comes back down the east half, so that
+  # both ends lie near the south edge. rows: cut them into horizontal bands;
+  # each chain runs east along the north half of its band and back west
+  # along the south half, so that both ends lie near the west edge.
+  if {$style eq "rows"} {
+    set across 2
+    set along 1
+  } else {
+    set across 1
+    set along 2
+  }
+  set sorted [lsort -real -index $across $flops]
   set total [llength $sorted]
   set chains {}
   for {set chain 0} {$chain < $count} {incr chain} {
     set first [expr {$chain * $total / $count}]
     set last [expr {($chain + 1) * $total / $count - 1}]
-    set stripe [lsort -real -index 1 [lrange $sorted $first $last]]
+    set stripe [lsort -real -index $across [lrange $sorted $first $last]]
     set half [expr {[llength $stripe] / 2}]
-    set up [lsort -real -increasing -index 2 [lrange $stripe 0 [expr {$half - 1}]]]
-    set down [lsort -real -decreasing -index 2 [lrange $stripe $half end]]
-    lappend chains [concat $up $down]
+    if {$style eq "rows"} {
+      set out [lsort -real -increasing -index $along [lrange $stripe $half end]]
+      set back [lsort -real -decreasing -index $along [lrange $stripe 0 [expr {$half - 1}]]]
+    } else {
+      set out [lsort -real -increasing -index $along [lrange $stripe 0 [expr {$half - 1}]]]
+      set back [lsort -real -decreasing -index $along [lrange $stripe $half end]]
+    }
+    lappend chains [concat $out $back]
   }
   return $chains
 }
@@ -136,7 +152,7 @@ dict for {name clock} $domains {
   }
 }
 
-# Hardened blocks, in name order
+# Hardened blocks, in the given order
 set blocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [[$inst getMaster] findMTerm {scan_in[0]}] ne "NULL"} {
@@ -144,6 +160,16 @@ foreach inst [$block getInsts] {
   }
 }
 set blocks [lsort -dictionary $blocks]
+if {[info exists ::env(SCAN_BLOCK_ORDER)] && $::env(SCAN_BLOCK_ORDER) ne ""} {
+  if {[lsort $::env(SCAN_BLOCK_ORDER)] ne [lsort $blocks]} {
+    utl::error FLW 113 "Scan stitch: SCAN_BLOCK_ORDER ($::env(SCAN_BLOCK_ORDER)) does not name the blocks $blocks."
+  }
+  set blocks $::env(SCAN_BLOCK_ORDER)
+}
+set style columns
+if {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) ne ""} {
+  set style $::env(SCAN_ORDER)
+}
 
 # Stitch
 set chain_index 0
@@ -152,7 +178,7 @@ foreach entry $::env(SCAN_CHAINS) {
   if {![dict exists $flops $clock]} {
     utl::error FLW 111 "Scan stitch: no scan flops on $clock."
   }
-  foreach chain [scan_order [dict get $flops $clock] $count] {
+  foreach chain [scan_order [dict get $flops $clock] $count $style] {
     set names [lmap flop $chain {lindex $flop 0}]
     set tail [expr {[llength $names] - 1}]
     for {set index $tail} {$index > 0 && [dict exists $first_stages [lindex $names $index]]} {incr index -1} {}

@@ -277,7 +277,8 @@ module cte_slice #(
   logic [255:0]  buffer_words;
   logic [127:0]  way_word [2];
   logic [127:0]  hint_word;
-  logic [3:0]    word_nibbles [32];
+  logic [3:0]    way_nibbles [2][32];
+  logic [3:0]    way_nibble [2];
   logic [3:0]    nibble;
   logic [31:0]   candidates;
   logic [1023:0] windows;
@@ -291,14 +292,21 @@ module cte_slice #(
   assign way_word[0] = buffer_hit[0] ? buffer_words[127:0] : mem_rdata[128*{1'b0, s3_req[5]} +: 128];
   assign way_word[1] = buffer_hit[1] ? buffer_words[255:128] : mem_rdata[128*{1'b1, s3_req[5]} +: 128];
   assign hint_word = hint_match[1] ? way_word[1] : way_word[0];
+
+  // The line's nibble is taken from both ways while the tags are compared,
+  // so that only a 4-bit select follows the compare on the way to the old window.
+  genvar w;
   genvar n;
   generate
-    for (n = 0; n < 32; n++) begin : g_nibble
-      assign word_nibbles[n] = hint_word[4*n +: 4];
+    for (w = 0; w < 2; w++) begin : g_way
+      for (n = 0; n < 32; n++) begin : g_nibble
+        assign way_nibbles[w][n] = way_word[w][4*n +: 4];
+      end
+      assign way_nibble[w] = way_nibbles[w][s3_req[4:0]];
     end
   endgenerate
 
-  assign nibble = word_nibbles[s3_req[4:0]];
+  assign nibble = hint_match[1] ? way_nibble[1] : way_nibble[0];
 
   cte_hash u_hash (
     .set_addr   (s3_req[39:10]),

@@ -43,7 +43,7 @@ step top_function signoff_step build/ci/top_function.log signoff/mammoth_cte.tom
 # The top's early run needs only the slice's timing views, so the slice's
 # clock tree is built here without its timing repair, which takes longer
 # than CI's budget.
-step slice_flow env SKIP_POST_CTS_REPAIR=1 make ci-flow
+step slice_flow env SKIP_POST_CTS_REPAIR=1 SLICE_VIEW_STAGE=cts make ci-flow
 step slice_early signoff_step build/ci/slice_early.log signoff/cte_slice.toml \
   --early "$(make -s print-slice-placed)" --out build/ci/slice_early
 step top_early signoff_step build/ci/top_early.log signoff/mammoth_cte.toml \

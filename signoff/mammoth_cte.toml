@@ -34,7 +34,7 @@ model = ["rtl/models/fakeram7_128x64.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's flops become SDFH after floorplan; each chain runs through the top's segment and then slices 0 to 7"
+reason = "the top's flops become SDFH after floorplan; each chain runs through the top's segment and then the eight slices in placement order"
 
 [[crossing]]
 scheme = "reset"

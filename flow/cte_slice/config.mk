@@ -60,7 +60,13 @@ export IO_PLACER_V           = M5
 export PRE_CTS_TCL            = $(PROJECT)/flow/cts_pre.tcl
 export POST_CTS_TCL           = $(PROJECT)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export ICG_MAX_SINKS          = 32
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export HOLD_SLACK_MARGIN      = 20
 export SETUP_SLACK_MARGIN     = 0
-export TNS_END_PERCENT        = 100
+# Repair works on the worst fifth of the failing endpoints in each round;
+# at 100 the first tree's repair ran 590 rounds in ten minutes (slice_cts_r1).
+export TNS_END_PERCENT        = 20
+
+# Routing and finishing
+export SKIP_REPORT_METRICS    = 1
