@@ -26,14 +26,18 @@ CHECK_LIBS_TT := $(call check_libs,TT)
 CHECK_LEFS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef
 
-# Simulation models of the standard cells, from their Liberty functions
-# (Yosys leaves out the clock gate, whose model is in tests/xcheck)
+# Simulation models of the standard cells, from their Liberty functions,
+# and empty modules for the cells without signal pins. Yosys leaves out the
+# clock gate, whose model is in tests/xcheck.
 CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
 SIM_MODELS := $(CELL_MODELS) tests/xcheck/icg_model.v rtl/models/fakeram_256x128.v rtl/models/fakeram7_128x64.v
+PHYSICAL_CELLS := $(foreach vt,L R SL,TAPCELL_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+  $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
 
 $(CELL_MODELS):
 	@mkdir -p $(dir $@)
-	TMPDIR=/tmp yosys -q -p "$(foreach lib,$(filter %_TT_nldm_2%,$(CHECK_LIBS_TT)),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.new"
+	TMPDIR=/tmp yosys -q -p "$(foreach lib,$(filter-out $(ASAP7_NLDM)/fakeram%,$(CHECK_LIBS_TT)),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.new"
+	for cell in $(PHYSICAL_CELLS); do echo "module $$cell; endmodule" >> $@.new; done
 	mv $@.new $@
 
 .PHONY: scan-shift scan-shift-top scan-shift-bad xcheck xcheck-bad flat-timing slvt-share \
@@ -108,3 +112,15 @@ clock-report:
 	  --libs-ss $(CHECK_LIBS_SS) --libs-ff $(CHECK_LIBS_FF) --out $(CHECKS)/clock_report --threads 2
 
 checks: scan-shift scan-shift-bad xcheck xcheck-bad slvt-share clock-report
+
+# Flat timing of the top with every slice placement's netlist and parasitics
+FLAT_TOP_NETLIST ?= $(CHECK_TOP)/6_final.v
+FLAT_TOP_SPEF ?= $(CHECK_TOP)/6_final.spef
+FLAT_SLICE_NETLIST ?= $(CHECK_SLICE)/6_final.v
+FLAT_SLICE_SPEF ?= $(CHECK_SLICE)/6_final.spef
+
+flat-timing:
+	$(PYTHON) scripts/flat_timing.py --netlist $(FLAT_TOP_NETLIST) --block-netlist $(FLAT_SLICE_NETLIST) \
+	  --instances $(foreach i,0 1 2 3 4 5 6 7,u_slice$(i)) --spef $(FLAT_TOP_SPEF) --block-spef $(FLAT_SLICE_SPEF) \
+	  --sdc constraints/mammoth_cte_func.sdc constraints/scan_en_func.sdc \
+	  --libs-ss $(CHECK_LIBS_SS) --libs-ff $(CHECK_LIBS_FF) --out $(CHECKS)/flat_timing --threads 2
