@@ -8,6 +8,14 @@ export TMPDIR := /tmp
 
 .PHONY: all ci bench signoff
 
+# Every level to GDS, with its hand-off views
+all: handoff
+
+# Full sign-off: both levels rebuilt to GDS, then the sign-off command on the
+# slice and the top, then the project's own checks (scripts/signoff.sh)
+signoff: handoff
+	bash scripts/signoff.sh
+
 # Landing checks, as CI runs them
 ci:
 	bash scripts/ci.sh

@@ -67,7 +67,9 @@ estimate_parasitics -placement
 
 # SKIP_POST_CTS_REPAIR=1 leaves out the repair, for a quick database from
 # which only the slice's views are written.
+# Repair is bounded to 600 rounds: with no bound it ran 1,300 rounds on the
+# slice with the worst slack stalled (slice_cts_r2).
 if {![info exists ::env(SKIP_POST_CTS_REPAIR)] || !$::env(SKIP_POST_CTS_REPAIR)} {
-  repair_timing_helper
+  repair_timing_helper -max_iterations 600
   detailed_placement
 }

@@ -76,7 +76,7 @@ $(FLOW_BUILD)/stamps/slice_cts.done: $(FLOW_BUILD)/stamps/slice_place.done $(FLO
 
 $(FLOW_BUILD)/stamps/slice_route.done: $(FLOW_BUILD)/stamps/slice_cts.done
 	$(SLICE_ORFS) clean_route
-	$(SLICE_ORFS) do-route
+	$(SLICE_ORFS) do-route PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_pre.tcl
 	touch $@
 
 $(FLOW_BUILD)/stamps/slice_final.done: $(FLOW_BUILD)/stamps/slice_route.done
@@ -84,6 +84,9 @@ $(FLOW_BUILD)/stamps/slice_final.done: $(FLOW_BUILD)/stamps/slice_route.done
 	$(SLICE_ORFS) do-finish
 	$(SLICE_ORFS) do-gds GDS_ALLOW_EMPTY='fakeram.*'
 	touch $@
+
+# Routing settings are given with the stage on make's command line, since
+# each level's config.mk is an input of its synthesis stamp.
 
 # The fakeram macros have a LEF and no layout, so their cells stay empty in
 # the GDS (GDS_ALLOW_EMPTY on the command line, since the slice's
@@ -101,14 +104,18 @@ SLICE_VIEW_STEM_cts := 4_cts
 SLICE_VIEW_STEM := $(SLICE_VIEW_STEM_$(SLICE_VIEW_STAGE))
 SLICE_VIEW_COPY := $(subst final,views,$(subst cts,views,$(SLICE_VIEW_STEM)))
 
+# $(1) ORFS call, $(2) results folder, $(3) source stem, $(4) copy's stem
+define write_views
+	$(PYTHON) flow/views_sdc.py $(2)/$(3).sdc $(2)/$(4).sdc
+	cp $(2)/$(3).odb $(2)/$(4).odb
+	if [ -f $(2)/$(3).spef ]; then cp $(2)/$(3).spef $(2)/$(4).spef; fi
+	$(1) do-generate_abstract ABSTRACT_SOURCE=$(4) CORNERS=slow
+	$(1) do-generate_abstract ABSTRACT_SOURCE=$(4) CORNERS=fast
+	$(1) do-generate_abstract ABSTRACT_SOURCE=$(4) CORNERS=typical
+endef
+
 $(FLOW_BUILD)/stamps/slice_views_$(SLICE_VIEW_STAGE).done: $(FLOW_BUILD)/stamps/slice_$(SLICE_VIEW_STAGE).done flow/views_sdc.py
-	$(PYTHON) flow/views_sdc.py $(SLICE_RESULTS)/$(SLICE_VIEW_STEM).sdc $(SLICE_RESULTS)/$(SLICE_VIEW_COPY).sdc
-	cp $(SLICE_RESULTS)/$(SLICE_VIEW_STEM).odb $(SLICE_RESULTS)/$(SLICE_VIEW_COPY).odb
-	if [ -f $(SLICE_RESULTS)/$(SLICE_VIEW_STEM).spef ]; then \
-	  cp $(SLICE_RESULTS)/$(SLICE_VIEW_STEM).spef $(SLICE_RESULTS)/$(SLICE_VIEW_COPY).spef; fi
-	$(SLICE_ORFS) do-generate_abstract ABSTRACT_SOURCE=$(SLICE_VIEW_COPY) CORNERS=slow
-	$(SLICE_ORFS) do-generate_abstract ABSTRACT_SOURCE=$(SLICE_VIEW_COPY) CORNERS=fast
-	$(SLICE_ORFS) do-generate_abstract ABSTRACT_SOURCE=$(SLICE_VIEW_COPY) CORNERS=typical
+	$(call write_views,$(SLICE_ORFS),$(SLICE_RESULTS),$(SLICE_VIEW_STEM),$(SLICE_VIEW_COPY))
 	rm -f $(FLOW_BUILD)/stamps/slice_views_*.done
 	touch $@
 
@@ -138,7 +145,7 @@ $(FLOW_BUILD)/stamps/top_cts.done: $(FLOW_BUILD)/stamps/top_place.done $(FLOW_BU
 
 $(FLOW_BUILD)/stamps/top_route.done: $(FLOW_BUILD)/stamps/top_cts.done
 	$(TOP_ORFS) clean_route
-	$(TOP_ORFS) do-route
+	$(TOP_ORFS) do-route PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_pre.tcl
 	touch $@
 
 $(FLOW_BUILD)/stamps/top_final.done: $(FLOW_BUILD)/stamps/top_route.done flow/mammoth_cte/final_rc.tcl
@@ -147,7 +154,26 @@ $(FLOW_BUILD)/stamps/top_final.done: $(FLOW_BUILD)/stamps/top_route.done flow/ma
 	$(TOP_ORFS) do-gds
 	touch $@
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-views top-synth top-floorplan top-place top-cts top-route top-final ci-flow \
+# The top's own views for chip integration, likewise from its final SDC
+$(FLOW_BUILD)/stamps/top_views.done: $(FLOW_BUILD)/stamps/top_final.done flow/views_sdc.py
+	$(call write_views,$(TOP_ORFS),$(TOP_RESULTS),6_final,6_views)
+	touch $@
+
+# Hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF, SDC
+HANDOFF := build/handoff
+handoff: $(FLOW_BUILD)/stamps/top_views.done $(SLICE_VIEWS_DONE)
+	mkdir -p $(HANDOFF)/cte_slice $(HANDOFF)/mammoth_cte
+	for level in cte_slice mammoth_cte; do \
+	  results=$(FLOW_BUILD)/results/asap7/$$level/base; \
+	  cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
+	  cp $$results/6_final.sdc $(HANDOFF)/$$level/$$level.sdc; \
+	  cp $$results/$$level.lef $$results/$${level}_slow.lib $$results/$${level}_typical.lib \
+	    $$results/$${level}_fast.lib $(HANDOFF)/$$level/; \
+	done
+
+.PHONY: handoff slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-views top-synth top-floorplan top-place top-cts top-route top-final ci-flow \
   check-floorplan check-floorplan-bad pictures print-slice-placed print-top-early FORCE
 FORCE:
 

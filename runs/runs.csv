@@ -8,3 +8,5 @@ top_place_r1,2026-12-22,mammoth_cte,placed,-1481,-913697,-921.7,,,,,,slice views
 slice_cts_r1,2026-12-22,cte_slice,clock tree (repair stopped),-57,-5896,,,,,,,propagated clocks at SS after 590 repair iterations of 1464 failing endpoints; first worst endpoint the clock gate enable _99534_/ENA at -222 ps; stopped for time
 top_place_r2,2026-12-22,mammoth_cte,placed,-942,-563118,-59.8,0.96,,3306,32625,79.8%,slice views from the clock tree (latency 349 to 480 ps); all failing paths are scan paths timed at the functional period; -511 ps once scan_out is cut for setup in func
 ift_depth_trial,2026-12-22,cte_slice,bench,,,,,,,,,IFT_DEPTH 8 saves 1.1k of 61k generic cells but the latency run misses 9 cycles; depth stays 16
+slice_place_r6,2026-12-23,cte_slice,placed,-26.7,-940,,,,,,54%,RTL of commit 4b8d57e; ideal clocks at SS; worst path into s4_old_window[10]
+slice_cts_r2,2026-12-23,cte_slice,clock tree (repair stopped),-54.5,-3835,,,,,,,repair stalled after 1300 rounds on the enable of a 257-register clock gate and on s4_old_window; stopped
