@@ -29,11 +29,12 @@ TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mammoth_cte/config.mk \
 SLICE_SYNTH_IN := $(SLICE_RTL) flow/synth.tcl flow/cte_slice/config.mk constraints/cte_slice_func.sdc
 SLICE_FLOORPLAN_IN := flow/scan_swap.tcl flow/cte_slice/floorplan.tcl flow/cte_slice/macros.tcl \
   flow/cte_slice/pins.tcl flow/cte_slice/pdn.tcl
-SLICE_PLACE_IN := flow/scan_stitch.tcl flow/place_repair.tcl
-TOP_SYNTH_IN := $(TOP_RTL) flow/synth.tcl flow/mammoth_cte/config.mk constraints/mammoth_cte_func.sdc
+SLICE_PLACE_IN := flow/cte_slice/physical.mk flow/scan_stitch.tcl flow/place_repair.tcl
+TOP_SYNTH_IN := $(TOP_RTL) flow/synth.tcl flow/mammoth_cte/config.mk constraints/mammoth_cte_func.sdc \
+  constraints/mammoth_cte_flow.sdc
 TOP_FLOORPLAN_IN := flow/scan_swap.tcl flow/mammoth_cte/floorplan.tcl flow/mammoth_cte/macros.tcl \
   flow/mammoth_cte/pins.tcl flow/mammoth_cte/pdn.tcl
-TOP_PLACE_IN := flow/scan_stitch.tcl flow/place_repair.tcl
+TOP_PLACE_IN := flow/mammoth_cte/physical.mk flow/scan_stitch.tcl flow/place_repair.tcl
 
 define stamp
 	@mkdir -p $(dir $@)
@@ -76,21 +77,14 @@ $(FLOW_BUILD)/stamps/slice_cts.done: $(FLOW_BUILD)/stamps/slice_place.done $(FLO
 
 $(FLOW_BUILD)/stamps/slice_route.done: $(FLOW_BUILD)/stamps/slice_cts.done
 	$(SLICE_ORFS) clean_route
-	$(SLICE_ORFS) do-route PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_pre.tcl
+	$(SLICE_ORFS) do-route
 	touch $@
 
 $(FLOW_BUILD)/stamps/slice_final.done: $(FLOW_BUILD)/stamps/slice_route.done
 	$(SLICE_ORFS) clean_finish
 	$(SLICE_ORFS) do-finish
-	$(SLICE_ORFS) do-gds GDS_ALLOW_EMPTY='fakeram.*'
+	$(SLICE_ORFS) do-gds
 	touch $@
-
-# Routing settings are given with the stage on make's command line, since
-# each level's config.mk is an input of its synthesis stamp.
-
-# The fakeram macros have a LEF and no layout, so their cells stay empty in
-# the GDS (GDS_ALLOW_EMPTY on the command line, since the slice's
-# config.mk is an input of its synthesis stamp).
 
 # Slice views for the top: LEF and Liberty, one session a corner, from the
 # final SDC without its set_driving_cell commands (flow/views_sdc.py). With
@@ -145,7 +139,7 @@ $(FLOW_BUILD)/stamps/top_cts.done: $(FLOW_BUILD)/stamps/top_place.done $(FLOW_BU
 
 $(FLOW_BUILD)/stamps/top_route.done: $(FLOW_BUILD)/stamps/top_cts.done
 	$(TOP_ORFS) clean_route
-	$(TOP_ORFS) do-route PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_pre.tcl
+	$(TOP_ORFS) do-route
 	touch $@
 
 $(FLOW_BUILD)/stamps/top_final.done: $(FLOW_BUILD)/stamps/top_route.done flow/mammoth_cte/final_rc.tcl

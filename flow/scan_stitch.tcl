@@ -104,6 +104,36 @@ proc scan_order {flops count style} {
   return $chains
 }
 
+proc scan_group {chain} {
+  # Keep each clock net's flops together, in the chain's own order, and order
+  # the nets by their flops' mean place in it. Neighbours then share a clock
+  # leaf or gate, so a hop rarely spans the skew between a gated and a free
+  # branch, which is what hold repair on SI pins costs (slice_route_r1).
+  set block [ord::get_db_block]
+  set groups {}
+  set position 0
+  foreach flop $chain {
+    set net [[[$block findInst [lindex $flop 0]] findITerm CLK] getNet]
+    dict lappend groups [$net getName] [list $position $flop]
+    incr position
+  }
+  set keyed {}
+  dict for {net members} $groups {
+    set sum 0
+    foreach member $members {
+      incr sum [lindex $member 0]
+    }
+    lappend keyed [list [expr {double($sum) / [llength $members]}] $members]
+  }
+  set ordered {}
+  foreach entry [lsort -real -index 0 $keyed] {
+    foreach member [lindex $entry 1] {
+      lappend ordered [lindex $member 1]
+    }
+  }
+  return $ordered
+}
+
 proc scan_port_net {port_name} {
   # The net that a chain starts on: the scan_in port's net, or the output
   # of its port buffer.
@@ -179,7 +209,7 @@ foreach entry $::env(SCAN_CHAINS) {
     utl::error FLW 111 "Scan stitch: no scan flops on $clock."
   }
   foreach chain [scan_order [dict get $flops $clock] $count $style] {
-    set names [lmap flop $chain {lindex $flop 0}]
+    set names [lmap flop [scan_group $chain] {lindex $flop 0}]
     set tail [expr {[llength $names] - 1}]
     for {set index $tail} {$index > 0 && [dict exists $first_stages [lindex $names $index]]} {incr index -1} {}
     if {$index != $tail} {

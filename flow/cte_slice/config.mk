@@ -43,12 +43,6 @@ export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/cte_slice/macros.tcl
 export PDN_TCL             = $(PROJECT)/flow/cte_slice/pdn.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT)/flow/cte_slice/pins.tcl
 
-# Placement
-export PLACE_DENSITY          = 0.62
-export POST_GLOBAL_PLACE_TCL  = $(PROJECT)/flow/scan_stitch.tcl
-export SCAN_CHAINS            = core_clk:4 ring_clk:1
-export POST_DETAIL_PLACE_TCL  = $(PROJECT)/flow/place_repair.tcl
-
 # Routing layers
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M5
@@ -56,17 +50,6 @@ export MIN_CLK_ROUTING_LAYER = M3
 export IO_PLACER_H           = M4
 export IO_PLACER_V           = M5
 
-# Clock tree and repair
-export PRE_CTS_TCL            = $(PROJECT)/flow/cts_pre.tcl
-export POST_CTS_TCL           = $(PROJECT)/flow/cts_post.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export ICG_MAX_SINKS          = 32
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export HOLD_SLACK_MARGIN      = 20
-export SETUP_SLACK_MARGIN     = 0
-# Repair works on the worst fifth of the failing endpoints in each round;
-# at 100 the first tree's repair ran 590 rounds in ten minutes (slice_cts_r1).
-export TNS_END_PERCENT        = 20
-
-# Routing and finishing
-export SKIP_REPORT_METRICS    = 1
+# Placement, clock tree and routing settings are kept apart, so that a
+# change there does not rerun synthesis.
+include $(PROJECT)/flow/cte_slice/physical.mk

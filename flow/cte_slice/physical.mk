@@ -1,0 +1,24 @@
+# cte_slice: placement, clock tree and routing
+# Placement
+export PLACE_DENSITY          = 0.62
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT)/flow/scan_stitch.tcl
+export SCAN_CHAINS            = core_clk:4 ring_clk:1
+export POST_DETAIL_PLACE_TCL  = $(PROJECT)/flow/place_repair.tcl
+
+# Clock tree and repair
+export PRE_CTS_TCL            = $(PROJECT)/flow/cts_pre.tcl
+export POST_CTS_TCL           = $(PROJECT)/flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export ICG_MAX_SINKS          = 32
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
+# Repair works on the worst fifth of the failing endpoints in each round;
+# at 100 the first tree's repair ran 590 rounds in ten minutes (slice_cts_r1).
+export TNS_END_PERCENT        = 20
+
+# Routing and finishing
+export SKIP_REPORT_METRICS    = 1
+export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT)/flow/grt_pre.tcl
+# The fakeram macros have a LEF and no layout, so their cells stay empty.
+export GDS_ALLOW_EMPTY        = fakeram.*

@@ -1,0 +1,27 @@
+# mammoth_cte: placement, clock tree and routing
+# Placement
+export PLACE_DENSITY         = 0.55
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scan_stitch.tcl
+export SCAN_CHAINS           = core_clk:4 ring_clk:1
+# The chains snake through the slices, north row west to east and south row
+# back, so that no hop between slices is longer than a slice pitch.
+export SCAN_ORDER            = rows
+export SCAN_BLOCK_ORDER      = u_slice0 u_slice1 u_slice2 u_slice3 u_slice7 u_slice6 u_slice5 u_slice4
+export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/place_repair.tcl
+
+# Clock tree and repair
+export PRE_CTS_TCL            = $(PROJECT)/flow/cts_pre.tcl
+export POST_CTS_TCL           = $(PROJECT)/flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export ICG_MAX_SINKS          = 32
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
+export TNS_END_PERCENT        = 20
+
+# Routing and finishing
+export SKIP_REPORT_METRICS  = 1
+export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/mammoth_cte/final_rc.tcl
+export ADDITIONAL_GDS       = $(SLICE_VIEWS)/6_final.gds
+export GDS_ALLOW_EMPTY      = fakeram.*
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/grt_pre.tcl
