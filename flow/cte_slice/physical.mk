@@ -1,6 +1,11 @@
 # cte_slice: placement, clock tree and routing
 # Placement
-export PLACE_DENSITY          = 0.62
+# The macro band is kept free of cells, so the logic band below it holds
+# about 61% of its area in cells before the tree.
+export PLACE_DENSITY          = 0.70
+# Cells that global placement leaves in the band's keep-out move up to a
+# hundred rows down to the logic band.
+export DETAIL_PLACEMENT_ARGS  = -max_displacement {3000 600}
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT)/flow/scan_stitch.tcl
 export SCAN_CHAINS            = core_clk:4 ring_clk:1
 export POST_DETAIL_PLACE_TCL  = $(PROJECT)/flow/place_repair.tcl
