@@ -10,3 +10,6 @@ top_place_r2,2026-12-22,mammoth_cte,placed,-942,-563118,-59.8,0.96,,3306,32625,7
 ift_depth_trial,2026-12-22,cte_slice,bench,,,,,,,,,IFT_DEPTH 8 saves 1.1k of 61k generic cells but the latency run misses 9 cycles; depth stays 16
 slice_place_r6,2026-12-23,cte_slice,placed,-26.7,-940,,,,,,54%,RTL of commit 4b8d57e; ideal clocks at SS; worst path into s4_old_window[10]
 slice_cts_r2,2026-12-23,cte_slice,clock tree (repair stopped),-54.5,-3835,,,,,,,repair stalled after 1300 rounds on the enable of a 257-register clock gate and on s4_old_window; stopped
+slice_place_r7,2026-12-23,cte_slice,placed,-1.2,-1,,,,,,54%,commit 2aa4406: nibble from both ways; ideal clocks at SS
+slice_cts_r3,2026-12-23,cte_slice,clock tree,-29.2,-428,-55.3,,,,,,clock gates split to 32 registers; 5842 hold buffers (4947 on scan SI pins); hold WNS with 20 ps margin
+slice_route_r1,2026-12-23,cte_slice,global route (stopped),,,,43883,,,,,18830 overflowing gcells after 10 of 30 extra iterations; overflow over the macros; stopped
