@@ -390,17 +390,41 @@ def bench_connections(netlist):
     return ",\n".join(lines)
 
 
+def netlist_of(path, out):
+    """A database's netlist, written by OpenROAD into the work folder"""
+    if not path.endswith(".odb"):
+        return path
+    if not os.path.isfile(path) or os.path.getsize(path) == 0:
+        raise Failure(f"cannot read {path}")
+    os.makedirs(out, exist_ok=True)
+    netlist = os.path.join(out, os.path.basename(path)[:-4] + ".v")
+    script = os.path.join(out, "write_netlist.tcl")
+    with open(script, "w") as handle:
+        handle.write(f"read_db {os.path.abspath(path)}\nwrite_verilog {os.path.abspath(netlist)}\n")
+    log = os.path.join(out, "write_netlist.log")
+    with open(log, "w") as handle:
+        status = subprocess.run(["openroad", "-exit", "-no_init", "-threads", "1", script],
+                                stdout=handle, stderr=subprocess.STDOUT).returncode
+    if status != 0 or not os.path.isfile(netlist):
+        raise Failure(f"no netlist written from {path} (see {log})")
+    return netlist
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", required=True, help="the level's netlist")
+    parser.add_argument("--netlist", required=True, help="the level's netlist or database")
     parser.add_argument("--top", required=True, help="the level's module")
-    parser.add_argument("--block", action="append", default=[], help="a hardened block's netlist")
+    parser.add_argument("--block", action="append", default=[], help="a hardened block's netlist or database")
     parser.add_argument("--models", nargs="+", required=True, help="cell, clock gate and SRAM models")
     parser.add_argument("--out", required=True, help="work folder")
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
 
     try:
+        args.netlist = netlist_of(args.netlist, os.path.join(args.out, "level"))
+        args.block = [netlist_of(path, os.path.join(args.out, f"block{index}"))
+                      for index, path in enumerate(args.block)]
+
         # Trace
         directions = port_directions(args.models)
         netlists = {}

@@ -11,13 +11,14 @@ sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "scripts"
 import scan_shift  # noqa: E402
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--netlist", required=True)
+parser.add_argument("--netlist", required=True, help="netlist or database")
 parser.add_argument("--top", required=True)
 parser.add_argument("--chain", type=int, default=2)
 parser.add_argument("--fault", choices=("cut", "tie"), required=True)
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
+args.netlist = scan_shift.netlist_of(args.netlist, os.path.dirname(os.path.abspath(args.out)))
 netlist = scan_shift.parse_netlist(args.netlist)[args.top]
 
 # First flop: its SI is on scan_in[k] or on the output of that port's buffer
