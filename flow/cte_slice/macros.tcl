@@ -53,11 +53,3 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Macro band keep-out
-# The channels and the central region carry the macros' pin wires down to
-# the logic band. Cells placed there pulled wires across the macros, where
-# only M5 is free, and global routing overflowed over M1, M2 and the tag
-# macros (slice_route_r1). The whole band is a hard placement blockage.
-set core_ly [expr {[$core yMin] / double($dbu)}]
-odb::dbBlockage_create $block [$core xMin] [expr {int($band_y * $dbu)}] [$core xMax] [$core yMax]
-utl::info FLW 122 "Macro band from [format %.1f $band_y] um kept free of cells; logic band [format %.1f [expr {$band_y - $core_ly}]] um."

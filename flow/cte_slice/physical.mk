@@ -1,5 +1,6 @@
 # cte_slice: placement, clock tree and routing
 # Placement
+export POST_MACRO_PLACE_TCL   = $(PROJECT)/flow/cte_slice/keepout.tcl
 # The macro band is kept free of cells, so the logic band below it holds
 # about 61% of its area in cells before the tree.
 export PLACE_DENSITY          = 0.70
