@@ -40,7 +40,7 @@ $(CELL_MODELS):
 	for cell in $(PHYSICAL_CELLS); do echo "module $$cell; endmodule" >> $@.new; done
 	mv $@.new $@
 
-.PHONY: scan-shift scan-shift-top scan-shift-bad xcheck xcheck-bad flat-timing slvt-share \
+.PHONY: scan-shift scan-shift-top scan-shift-bad xcheck xcheck-bad xcheck-slice flat-timing slvt-share \
   idle-power clock-report checks
 
 # Scan shift
@@ -91,6 +91,14 @@ xcheck-bad:
 	grep "^FAIL" $(CHECKS)/xcheck_bad.txt
 	grep -q "first unknown at .*ring_out_valid" $(CHECKS)/xcheck_bad.txt
 
+# The same check on the slice's synthesized netlist, which Icarus runs in
+# seconds
+XCHECK_SLICE_NETLIST ?= $(CHECK_SLICE)/1_2_yosys.v
+
+xcheck-slice: $(CELL_MODELS)
+	$(PYTHON) scripts/xcheck.py --bench tests/xcheck/cte_slice_xcheck.sv --top cte_slice_xcheck \
+	  --out $(CHECKS)/xcheck_slice $(XCHECK_SLICE_NETLIST) $(SIM_MODELS)
+
 # SLVT share of the slice and of the whole design (the top's own cells and
 # eight slices)
 SLVT_SLICE_ODB ?= $(CHECK_SLICE)/6_final.odb
@@ -111,7 +119,7 @@ clock-report:
 	  $(if $(CLOCK_SPEF),--spef-ss $(CLOCK_SPEF) --spef-ff $(CLOCK_SPEF)) \
 	  --libs-ss $(CHECK_LIBS_SS) --libs-ff $(CHECK_LIBS_FF) --out $(CHECKS)/clock_report --threads 2
 
-checks: scan-shift scan-shift-bad xcheck xcheck-bad slvt-share clock-report
+
 
 # Flat timing of the top with every slice placement's netlist and parasitics
 FLAT_TOP_NETLIST ?= $(CHECK_TOP)/6_final.v
@@ -124,3 +132,15 @@ flat-timing:
 	  --instances $(foreach i,0 1 2 3 4 5 6 7,u_slice$(i)) --spef $(FLAT_TOP_SPEF) --block-spef $(FLAT_SLICE_SPEF) \
 	  --sdc constraints/mammoth_cte_func.sdc constraints/scan_en_func.sdc \
 	  --libs-ss $(CHECK_LIBS_SS) --libs-ff $(CHECK_LIBS_FF) --out $(CHECKS)/flat_timing --threads 2
+
+# Idle against full-load power of slice 0's netlist on the bench's workload,
+# at the typical corner
+POWER_NETLIST ?= $(CHECK_SLICE)/6_final.v
+POWER_SPEF ?= $(CHECK_SLICE)/6_final.spef
+
+idle-power: $(CELL_MODELS)
+	$(PYTHON) scripts/idle_power.py --netlist $(POWER_NETLIST) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
+	  --rtl $(shell $(PYTHON) flow/rtl_files.py mammoth_cte) rtl/models/fakeram_256x128.v \
+	  rtl/models/fakeram7_128x64.v tests/xcheck/icg_model.v \
+	  --models $(SIM_MODELS) --libs $(CHECK_LIBS_TT) --out $(CHECKS)/idle_power --threads $(CHECK_THREADS)
+checks: scan-shift scan-shift-top scan-shift-bad xcheck xcheck-bad xcheck-slice flat-timing slvt-share idle-power clock-report
