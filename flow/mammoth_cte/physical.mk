@@ -15,6 +15,13 @@ export POST_CTS_TCL           = $(PROJECT)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export ICG_MAX_SINKS          = 32
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# The tree builder balances the top's registers to the slices' clock pins
+# plus the views' clock tree path, and put them about 640 ps after the pins
+# where the slices' registers sit 320 to 440 ps after them (top_cts_r1).
+# With 0.6 of its delay buffers the top's registers land near the slices'
+# mean. CTS_ARGS replaces the stock arguments, so they are repeated here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} -delay_buffer_derate 0.6
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 export TNS_END_PERCENT        = 20
