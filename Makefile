@@ -5,6 +5,7 @@ export TMPDIR := /tmp
 
 -include flow/flow.mk
 -include model/model.mk
+-include scripts/checks.mk
 
 .PHONY: all ci bench signoff
 

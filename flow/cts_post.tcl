@@ -6,10 +6,41 @@ set block [ord::get_db_block]
 # Each SRAM gets a leaf of its own: a copy of the nearest leaf buffer, fed
 # from that buffer's input, so that the macro is clocked with the registers
 # around it. The pin sits at the far end of the 84 um edge and loads 25 fF.
+proc clock_gated {inst} {
+  # Whether a clock gate stands between this buffer and the clock port
+  set iterm [$inst findITerm A]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      return 0
+    }
+    set iterm [$driver findITerm A]
+  }
+  return 0
+}
+
 proc leaf_buffers {block} {
+  # Leaf buffers of the free-running tree; a leaf below a clock gate would
+  # gate the SRAM's clock with that gate's enable.
   set leaves {}
   foreach inst [$block getInsts] {
-    if {![string match *BUF* [[$inst getMaster] getName]]} {
+    if {![string match *BUF* [[$inst getMaster] getName]] || [clock_gated $inst]} {
       continue
     }
     set output [$inst findITerm Y]
