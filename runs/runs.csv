@@ -13,3 +13,5 @@ slice_cts_r2,2026-12-23,cte_slice,clock tree (repair stopped),-54.5,-3835,,,,,,,
 slice_place_r7,2026-12-23,cte_slice,placed,-1.2,-1,,,,,,54%,commit 2aa4406: nibble from both ways; ideal clocks at SS
 slice_cts_r3,2026-12-23,cte_slice,clock tree,-29.2,-428,-55.3,,,,,,clock gates split to 32 registers; 5842 hold buffers (4947 on scan SI pins); hold WNS with 20 ps margin
 slice_route_r1,2026-12-23,cte_slice,global route (stopped),,,,43883,,,,,18830 overflowing gcells after 10 of 30 extra iterations; overflow over the macros; stopped
+top_place_r3,2026-12-23,mammoth_cte,placed,0.3,0,,,,,,,commit 2937480 flow; slice views from slice_cts_r3; scan chains snake through the slices
+top_cts_r1,2026-12-23,mammoth_cte,global route,-895,-3804,-133.6,0,,,23714,,after global-route repair; top registers balanced about 640 ps after the slice pins (27 delay buffers); worst setup scan_en to a slice's ring_clk flops
