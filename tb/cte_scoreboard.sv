@@ -133,6 +133,7 @@ package cte_bench_pkg;
     bit poisoned [bit [32:0]];
     cte_vector_history history [bit [32:0]];
     int pending_commands = 0;
+    int slice_pending [8] = '{default: 0};
     bit [39:0] last_reject_address [8] = '{default: 0};
     int serial = 0;
     int write_serial = 0;
@@ -209,6 +210,7 @@ package cte_bench_pkg;
         sets[set_key].items.push_back('{model.out[k].op, model.out[k].addr, model.out[k].len, model.out[k].dst,
                                         tag, request.serial, k == model.out.size() - 1});
         pending_commands++;
+        slice_pending[request.slice]++;
       end
       requests[request.serial] = request;
       tag_owner[tag] = request.serial;
@@ -259,6 +261,7 @@ package cte_bench_pkg;
       head = queue.items[found];
       queue.items.delete(found);
       pending_commands--;
+      slice_pending[port]--;
       if (!requests.exists(head.serial))
         return null;
       request = requests[head.serial];
@@ -359,6 +362,7 @@ package cte_bench_pkg;
       requests.delete();
       tag_owner.delete();
       pending_commands = 0;
+      slice_pending = '{default: 0};
       history.delete();
       model.reset_core();
     endfunction

@@ -208,6 +208,29 @@ module mammoth_cte_tb;
     end
   end
 
+  // Share of metadata port 1. While the bench watches, a slice with two or more commands still due
+  // must get one of every SHARE_LIMIT word requests at the port; its fair share is one in eight.
+  localparam int SHARE_LIMIT = 24;
+  bit share_watch = 1'b0;
+  int share_gap [8] = '{default: 0};
+  int share_worst = 0;
+
+  always @(posedge core_clk) begin
+    if (share_watch && md_req_valid[1] && md_req_ready[1]) begin
+      for (int s = 0; s < 8; s++) begin
+        if (md_req_addr[1][35:33] == 3'(s) || board.slice_pending[s] < 2)
+          share_gap[s] = 0;
+        else
+          share_gap[s]++;
+        if (share_gap[s] > share_worst)
+          share_worst = share_gap[s];
+        if (share_gap[s] == SHARE_LIMIT + 1)
+          report_error($sformatf("slice %0d with %0d commands due got none of the last %0d word requests at md1", s,
+                                 board.slice_pending[s], SHARE_LIMIT + 1));
+      end
+    end
+  end
+
   // Helpers
 
   string test = "random";
@@ -735,6 +758,104 @@ module mammoth_cte_tb;
     end
   endtask
 
+  // A short pass over the slice's units after the measured windows of the workload, which is the slice
+  // level's only run: writes and their fit, evictions of either way, displacement, REJECT, the ring
+  // registers, FLUSH, a stalled command port and a core reset
+  task automatic workload_tour();
+    bit [29:0] first [8];
+    bit [29:0] second [8];
+    bit [29:0] third [8];
+    bit [29:0] crowded [8];
+
+    // Three sets per slice on one cache index. The read of the first set makes the second set's way
+    // the least recently used, so the third evicts it while the first set's entries are dirty.
+    set_environment(100, 10, 40, 100, 4, 20);
+    for (int s = 0; s < 8; s++) begin
+      first[s] = fresh_set(7'(random_range(32, 63)));
+      second[s] = fresh_set(first[s][6:0]);
+      third[s] = fresh_set(first[s][6:0]);
+      request(line_address(3'(s), first[s], 7'd5), OP_WRITE, 2'd1);
+      request(line_address(3'(s), second[s], 7'd9), OP_WRITE, 2'd1);
+    end
+    wait_quiet();
+    for (int s = 0; s < 8; s++)
+      request(line_address(3'(s), first[s], 7'd6), OP_READ, 2'd0);
+    wait_quiet();
+    for (int s = 0; s < 8; s++)
+      request(line_address(3'(s), third[s], 7'd3), OP_READ, 2'd0);
+    wait_quiet();
+    for (int s = 0; s < 8; s++) begin
+      request(line_address(3'(s), first[s], 7'd5), OP_READ, 2'd0);
+      request(line_address(3'(s), second[s], 7'd9), OP_READ, 2'd0);
+      request(line_address(3'(s), third[s], 7'd70), OP_WRITE, 2'd2);
+    end
+    wait_quiet();
+
+    // Lines that grow over their neighbours' home sectors, so the fit takes later candidates and displaces
+    for (int s = 0; s < 8; s++) begin
+      crowded[s] = fresh_set(7'(random_range(0, 127)));
+      for (int i = 0; i < 12; i++)
+        request(line_address(3'(s), crowded[s], 7'(random_range(0, 127))), OP_WRITE, large_size());
+      for (int i = 0; i < 4; i++)
+        request(line_address(3'(s), crowded[s], 7'(random_range(0, 127))), OP_READ, 2'd0);
+    end
+    wait_quiet();
+
+    // A nearly full set that ends in REJECT
+    search_and_send(SEARCH_REJECT, 3'd1, "nearly full set");
+
+    // Every register of that slice, COUNT_EN off and on again, then a clear
+    check_status(1, 1'b1);
+    expect_register(1, REG_ID, 16'hFFFF, 16'h534C, "ID");
+    expect_register(1, 9, 16'hFFFF, 16'h0000, "unlisted register 9");
+    slice_write(1, REG_CTRL, 16'h0000);
+    wait_cycles(24);
+    check_enable(1, 1'b0, "after a write of 0");
+    slice_write(1, REG_CTRL, 16'h0002);
+    wait_cycles(24);
+    check_enable(1, 1'b1, "after a write of 2");
+    slice_write(1, REG_CMD, 16'h0002);
+    board.model.fail_flag[1] = 1'b0;
+    board.model.fail_count[1] = 0;
+    board.model.border_count[1] = 0;
+    check_status(1, 1'b1);
+
+    // Every command port held not ready while hits queue up behind it: valid rises, and every command
+    // leaves in order once the port takes them
+    set_environment(0, 10, 40, 100, 4, 20);
+    for (int i = 0; i < 10; i++)
+      for (int s = 0; s < 8; s++)
+        request(warm_line(s), OP_READ, 2'd0);
+    wait_cycles(150);
+    for (int s = 0; s < 8; s++)
+      if (!cmd_valid[s])
+        report_error($sformatf("cmd%0d_valid low 150 cycles after hit READs while cmd%0d_ready is held low", s, s));
+    set_environment(100, 10, 40, 100, 4, 20);
+    wait_quiet();
+
+    // FLUSH of every slice while each is idle and holds dirty entries
+    flush_and_compare(8'hFF);
+
+    // Core reset: the epoch flips and cached metadata is discarded. Firmware then puts the three sets
+    // back to their initial state. The second and third sets' vectors were written to the slice's
+    // macros before the reset, so a write that a stale copy would place elsewhere shows a cache that
+    // kept them.
+    core_reset(1'b0);
+    for (int s = 0; s < 8; s++) begin
+      board.initialise_set(3'(s), first[s]);
+      board.initialise_set(3'(s), second[s]);
+      board.initialise_set(3'(s), third[s]);
+    end
+    for (int s = 0; s < 8; s++) begin
+      request(line_address(3'(s), second[s], 7'd9), OP_WRITE, 2'd1);
+      request(line_address(3'(s), third[s], 7'd70), OP_WRITE, 2'd1);
+      request(line_address(3'(s), first[s], 7'd5), OP_WRITE, 2'd1);
+      request(line_address(3'(s), second[s], 7'd9), OP_READ, 2'd0);
+      request(warm_line(s), OP_READ, 2'd0);
+    end
+    wait_quiet();
+  endtask
+
   // Runs
 
   task automatic test_workload();
@@ -783,6 +904,8 @@ module mammoth_cte_tb;
     $display("FIGURE load_end_ns %0d", load_end_ns);
     $display("FIGURE idle_start_ns %0d", idle_start_ns);
     $display("FIGURE idle_end_ns %0d", idle_end_ns);
+
+    workload_tour();
   endtask
 
   task automatic test_latency();
@@ -837,6 +960,27 @@ module mammoth_cte_tb;
     end
     wait_quiet();
     $display("FIGURE read_latency_loaded_worst_cycles %0d", board.latency_worst);
+  endtask
+
+  // Hits to other pages every two cycles, at both phases, while the replay head of the same slice is
+  // filled and replayed: first one WRITE that misses both of its entries, then two
+  task automatic test_replay_latency();
+    set_environment(100, 10, 30, 100, 4, 12);
+    warm_up(8);
+    set_environment(100, 10, 10, 100, 16, 16);
+    for (int misses = 1; misses <= 2; misses++) begin
+      for (int s = 0; s < 8; s++) begin
+        for (int phase = 0; phase < 2; phase++) begin
+          for (int k = 0; k < misses; k++)
+            request(line_address(3'(s), fresh_set({random_range(0, 1) == 1, 6'(random_range(32, 63))}), 7'(random_range(0, 63))),
+                    OP_WRITE, 2'd1);
+          for (int i = 0; i < 28; i++)
+            request(warm_line(s), OP_READ, 2'd0, 20 + phase + 2 * i, 1'b1);
+          wait_quiet();
+        end
+      end
+      $display("NOTE %0.3f ns %0d WRITE misses ahead: worst hit latency %0d cycles", $realtime, misses, board.latency_isolated_worst);
+    end
   endtask
 
   task automatic test_random();
@@ -1009,6 +1153,16 @@ module mammoth_cte_tb;
     longint accepted_before;
     int rate;
 
+    // Misses of every slice on metadata port 1, which takes one word in ten
+    set_environment(100, 10, 30, 10, 4, 4);
+    share_watch = 1'b1;
+    for (int i = 0; i < 8; i++)
+      for (int s = 0; s < 8; s++)
+        request(page_line(s, {fresh_set(7'(random_range(0, 127))), 1'b1}, 6'(random_range(0, 63))), OP_READ, 2'd0);
+    wait_quiet();
+    share_watch = 1'b0;
+    $display("NOTE %0.3f ns misses on md1: a slice with commands due waited at most %0d word requests", $realtime, share_worst);
+
     // Bursts of hit reads, with idle gaps longer than the completion latency
     set_environment(100, 40, 60, 100, 4, 20);
     warm_up(4);
@@ -1144,7 +1298,7 @@ module mammoth_cte_tb;
     // Core reset swept over the crossing of a CTRL write
     set_environment(100, 10, 30, 100, 4, 12);
     sync_border(0);
-    sweep_crossing(0, 0, 14, 40, 1);
+    sweep_crossing(0, 0, 14, 40, 2);
 
     // FLUSH cut short by a core reset: STATUS drops it and the next FLUSH runs to the end
     set_environment(100, 10, 40, 100, 4, 20);
@@ -1307,6 +1461,7 @@ module mammoth_cte_tb;
     case (test)
       "workload": test_workload();
       "latency": test_latency();
+      "replay_latency": test_replay_latency();
       "random": test_random();
       "hazards": test_hazards();
       "gaps": test_gaps();

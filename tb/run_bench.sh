@@ -3,11 +3,12 @@
 #   tb/run_bench.sh              build, then every run
 #   tb/run_bench.sh hazards      build, then +test=hazards
 #   tb/run_bench.sh -n latency   run again without building
+# BENCH_OUT names another build folder (default build/bench).
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-out=build/bench
+out=${BENCH_OUT:-build/bench}
 mkdir -p "$out"
 
 build=1
@@ -25,6 +26,7 @@ runs=(
   "+test=gaps"
   "+test=core_reset"
   "+test=ring_reset"
+  "+test=replay_latency"
 )
 
 bench_files=(
