@@ -53,6 +53,8 @@ $(FLOW_BUILD)/stamps/top_synth.sha: STAMP_INPUTS = $(TOP_SYNTH_IN)
 $(FLOW_BUILD)/stamps/top_floorplan.sha: STAMP_INPUTS = $(TOP_FLOORPLAN_IN)
 $(FLOW_BUILD)/stamps/top_place.sha: STAMP_INPUTS = $(TOP_PLACE_IN)
 $(FLOW_BUILD)/stamps/top_cts.sha: STAMP_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/icg_split.tcl
+$(FLOW_BUILD)/stamps/slice_route.sha: STAMP_INPUTS = flow/cte_slice/route.mk flow/grt_pre.tcl
+$(FLOW_BUILD)/stamps/top_route.sha: STAMP_INPUTS = flow/mammoth_cte/route.mk flow/grt_pre.tcl flow/mammoth_cte/final_rc.tcl
 
 # Slice
 $(FLOW_BUILD)/stamps/slice_synth.done: $(FLOW_BUILD)/stamps/slice_synth.sha
@@ -75,7 +77,7 @@ $(FLOW_BUILD)/stamps/slice_cts.done: $(FLOW_BUILD)/stamps/slice_place.done $(FLO
 	$(SLICE_ORFS) do-cts
 	touch $@
 
-$(FLOW_BUILD)/stamps/slice_route.done: $(FLOW_BUILD)/stamps/slice_cts.done
+$(FLOW_BUILD)/stamps/slice_route.done: $(FLOW_BUILD)/stamps/slice_cts.done $(FLOW_BUILD)/stamps/slice_route.sha
 	$(SLICE_ORFS) clean_route
 	$(SLICE_ORFS) do-route
 	touch $@
@@ -137,12 +139,12 @@ $(FLOW_BUILD)/stamps/top_cts.done: $(FLOW_BUILD)/stamps/top_place.done $(FLOW_BU
 	$(TOP_ORFS) do-cts
 	touch $@
 
-$(FLOW_BUILD)/stamps/top_route.done: $(FLOW_BUILD)/stamps/top_cts.done
+$(FLOW_BUILD)/stamps/top_route.done: $(FLOW_BUILD)/stamps/top_cts.done $(FLOW_BUILD)/stamps/top_route.sha
 	$(TOP_ORFS) clean_route
 	$(TOP_ORFS) do-route
 	touch $@
 
-$(FLOW_BUILD)/stamps/top_final.done: $(FLOW_BUILD)/stamps/top_route.done flow/mammoth_cte/final_rc.tcl
+$(FLOW_BUILD)/stamps/top_final.done: $(FLOW_BUILD)/stamps/top_route.done
 	$(TOP_ORFS) clean_finish
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) do-gds

@@ -6,3 +6,10 @@ rename repair_timing_helper stock_repair_timing_helper
 proc repair_timing_helper {args} {
   stock_repair_timing_helper -max_iterations 600 {*}$args
 }
+
+# Layer adjustments of a level, "M2 0.2 M3 0.1 ..." (GRT_LAYER_ADJUSTMENTS)
+if {[info exists ::env(GRT_LAYER_ADJUSTMENTS)]} {
+  foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}

@@ -50,6 +50,7 @@ export MIN_CLK_ROUTING_LAYER = M3
 export IO_PLACER_H           = M4
 export IO_PLACER_V           = M5
 
-# Placement, clock tree and routing settings are kept apart, so that a
-# change there does not rerun synthesis.
+# Placement and clock tree settings, and routing settings, are kept apart,
+# so that a change there reruns only the stages that read it.
 include $(PROJECT)/flow/cte_slice/physical.mk
+include $(PROJECT)/flow/cte_slice/route.mk

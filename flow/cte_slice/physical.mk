@@ -22,9 +22,3 @@ export SETUP_SLACK_MARGIN     = 0
 # Repair works on the worst fifth of the failing endpoints in each round;
 # at 100 the first tree's repair ran 590 rounds in ten minutes (slice_cts_r1).
 export TNS_END_PERCENT        = 20
-
-# Routing and finishing
-export SKIP_REPORT_METRICS    = 1
-export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT)/flow/grt_pre.tcl
-# The fakeram macros have a LEF and no layout, so their cells stay empty.
-export GDS_ALLOW_EMPTY        = fakeram.*

@@ -46,6 +46,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 export IO_PLACER_H           = M6
 export IO_PLACER_V           = M5
 
-# Placement, clock tree and routing settings are kept apart, so that a
-# change there does not rerun synthesis.
+# Placement and clock tree settings, and routing settings, are kept apart,
+# so that a change there reruns only the stages that read it.
 include $(PROJECT)/flow/mammoth_cte/physical.mk
+include $(PROJECT)/flow/mammoth_cte/route.mk
