@@ -4,8 +4,11 @@ export SKIP_REPORT_METRICS    = 1
 export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT)/flow/grt_pre.tcl
 # The platform takes a quarter of every layer's tracks off for the router.
 # With the macro band kept out, the logic band still overflowed by 28,000
-# after five extra iterations (slice_route_r2), all of it in the band. M2
-# keeps most of its reserve for pin access; M3 to M5 keep a tenth.
-export GRT_LAYER_ADJUSTMENTS  = M2 0.20 M3 0.10 M4 0.10 M5 0.10
+# after five extra iterations (slice_route_r2); with 0.2 on M2 and 0.1 above
+# it fell to 6,776 after ten and kept falling slowly, at the south pins and
+# under the fit unit. M2 keeps a reserve for pin access, and the detailed
+# router is left to settle what global routing leaves over.
+export GRT_LAYER_ADJUSTMENTS  = M2 0.15 M3 0.05 M4 0.05 M5 0.05
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 # The fakeram macros have a LEF and no layout, so their cells stay empty.
 export GDS_ALLOW_EMPTY        = fakeram.*
