@@ -160,3 +160,9 @@ scheme = "other"
 from = ["ring_rst_n"]
 modes = ["shift"]
 reason = "in shift the reset synchronizer is part of a core_clk chain and only shifts"
+
+# Power over the measured full-load window of the workload run; the run goes
+# on with an idle window and a pass over the slice's units for coverage.
+[power]
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"

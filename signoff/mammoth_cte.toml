@@ -57,3 +57,9 @@ reason = "ring reset into core_clk for the root gate hold"
 scheme = "synchroniser"
 from = ["slice_ring_wake*"]
 reason = "each slice's ring_wake into the core_clk synchronizer of its root gate"
+
+# Power over the measured full-load window of the workload run; the run goes
+# on with an idle window and a pass over the slice's units for coverage.
+[power]
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
