@@ -15,29 +15,30 @@ north row R0 and south row MX, with the top's own logic in the spine and the
 12 um channels. The slice alone after placement is in
 runs/cte_slice_place.png.*
 
-**Status: not signed off.** The RTL, testbench, protocol models, constraints
-and the flow through placement exist at full size for both levels. No level
-has been routed yet, so no full `signoff run` has been made. The table below
-says which figure comes from which run.
+**Status: not signed off.** Both levels are placed within the phase's
+target at 850 MHz, and the slice's clock tree closes setup at SS. Routing,
+GDS and the first full `signoff` runs are under way; the table below names
+the run of each figure, and runs/runs.csv gives every run with the commit of
+its flow.
 
 ## Targets and results
 
-Each figure names the run that made it; runs/runs.csv gives the commit of every flow run, and the bench figures come from the sign-off command on commit 6038336.
-
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 850 MHz (1.176 ns) | slice placed WNS -45.6 ps, top placed WNS -942 ps (scan paths only), both with ideal clocks | slice_place_r5, top_place_r2 |
-| placement target of this phase | WNS no worse than -59 ps | slice met, top not met | as above |
-| slice after the clock tree | WNS >= 0 | -57 ps after 590 repair passes (stopped for time) | slice_cts_r1 |
-| fit-loop reserve for the change order | >= 100 ps at SS | not measured separately yet | |
+| core clock, SS 0.63 V 100 C | 850 MHz (1.176 ns) | slice placed WNS +1.8 ps, top placed WNS +0.4 ps, ideal clocks | slice_place_r8, top_place_r4 (runs/slice_route_r2.rst, runs/top_cts_r1.rst) |
+| placement target of this phase | WNS no worse than -59 ps | met at both levels | as above |
+| slice after the clock tree | WNS >= 0 at SS | +1.1 ps setup; hold -32 ps on one scan SI pin against a 10 ps margin; 1,140 hold buffers | slice_cts_r4 (runs/slice_route_r2.rst) |
+| top after the clock tree | WNS >= 0 | -314 ps on scan_en into the slices, a path only the flow times (sign-off holds scan_en); hold -95 ps on scan SI pins before routing repair | top_cts_r2 |
+| fit-loop reserve for the change order | >= 100 ps at SS | 121.2 ps (propagated clocks, placement parasitics) | scripts/fit_loop.tcl on slice_cts_r4 |
 | hit throughput | 1,000 translations per 1,000 cycles | 1,000 | bench run `workload` |
-| hit READ latency | <= 9 cycles | 8 isolated, 9 behind a miss | bench run `latency` |
-| slice cells | about 26,000 (lock 52,000, size check 1.5 times that) | 55,483 placed | slice_place_r5 |
-| top's own cells | about 16,000 | 14,077 after synthesis | top_place_r1 |
-| SLVT share | <= 35% of cells | 3.0% | slice_place_r5 |
-| mutants | 85% of 30 and 70% of 20 | 26 of 30 (86.7%) and 15 of 20 (75%) | signoff mutants run on commit 6038336 (runs/mutants_r1.rst) |
+| hit READ latency | <= 9 cycles | 8 isolated, 9 behind a miss with hits four cycles apart; up to 18 with hits two cycles apart behind a replayed WRITE (a listed miss) | bench runs `latency`, `replay_latency` |
+| slice cells | about 26,000 (lock 52,000, size check 1.5 times that) | about 55,500 placed | slice_place_r8 |
+| top's own cells | about 16,000 | 17,336 placed | top_place_r4 |
+| SLVT share | <= 35% of cells | 2.1% (slice), 2.9% (whole chip) | scripts/slvt_share.py on slice_cts_r3 and top_place_r2 |
+| coverage | 90% of lines and branches | slice 99.4% / 96.4%, top 99.7% / 97.6% | signoff coverage on commit d46bf3d (runs/coverage_r1.rst) |
+| mutants | 85% of 30 and 70% of 20 | 26 of 30 and 15 of 20 on commit 6038336; not yet run on the present bench | runs/mutants_r1.rst |
+| idle power | <= 15% of full load | 2.2% (slice netlist without parasitics) | scripts/idle_power.py on slice_place_r7 |
 | IR drop | 1% slice, 2% top | not run | |
-| idle power | <= 15% of full load | not run | |
 | DRC, LVS, antennas, routing | clean | not run | |
 
 ## Layout of the repository
@@ -52,7 +53,8 @@ Each figure names the run that made it; runs/runs.csv gives the commit of every 
 | designs/, signoff/ | what the sign-off command reads: design descriptions, configurations and the locked limits |
 | doc/ | specification, interface, design review, protocol models, physical flow |
 | runs/ | the run table, run records and layout pictures |
-| scripts/ | CI script and the floorplan check |
+| scripts/ | CI and sign-off scripts, and the project's own checks (floorplan, scan shift, reset X check, flat timing, SLVT share, idle power, clock report, fit-loop reserve) |
+| tests/ | failing cases of the project's own checks, and the benches of the X check and the power replay |
 
 ## Tools
 
@@ -69,7 +71,10 @@ Yosys with read_slang, Verilator 5, Icarus Verilog, KLayout and Python 3.
 | `make ci` | the test command: what CI runs through `.ci/run` (function checks at both levels, the slice through global placement with the floorplan check, early constraint checks) |
 | `make bench` | the top-level bench through signoff |
 | `tb/run_bench.sh [RUN]` | the bench under Verilator alone, for debugging |
-| `make slice-place`, `make top-place` | the flow of each level through placement |
+| `make` | both levels to GDS with their hand-off views (GDS, LEF, Liberty by corner, netlist, SPEF, SDC) in build/handoff |
+| `make signoff` | the same, then `signoff run` on the slice and the top, then `make checks` (scripts/signoff.sh) |
+| `make checks` | the project's own checks on the final files (scripts/checks.mk) |
+| `make slice-place`, `make top-place`, `make slice-final`, `make top-final` | the flow of each level to a stage |
 | `make model` | the protocol models (outside CI) |
 
 ## Closed and open
