@@ -17,5 +17,5 @@ top_place_r3,2026-12-23,mammoth_cte,placed,0.3,0,,,,,,,commit 2937480 flow; slic
 top_cts_r1,2026-12-23,mammoth_cte,global route,-895,-3804,-133.6,0,,,23714,,after global-route repair; top registers balanced about 640 ps after the slice pins (27 delay buffers); worst setup scan_en to a slice's ring_clk flops
 slice_place_r8,2026-12-23,cte_slice,placed,1.8,0,,,,,,52.0%,commit b21c6de flow: macro band kept out; chains grouped by clock net; ideal clocks at SS
 slice_cts_r4,2026-12-23,cte_slice,clock tree,1.1,0,-32.0,,,,,,commit 8ce093e: SRAM leaves from the free tree; 1140 hold buffers; hold WNS against a 10 ps margin; fit loop 121.2 ps
-top_place_r4,2026-12-23,mammoth_cte,placed,0.4,0,,,,,17336,,commit ae7dd3f flow; slice views from slice_cts_r4's first tree
+top_place_r4,2026-12-23,mammoth_cte,placed,0.4,0,,,,,17336,,commit ae7dd3f flow; slice views from slice_cts_r4
 top_cts_r2,2026-12-23,mammoth_cte,clock tree,-313.5,-1767,-94.6,,,,,,delay buffer derate 0.6; worst setup scan_en into the slices (flow-only path); hold on scan SI pins
