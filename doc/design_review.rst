@@ -159,8 +159,11 @@ table, and a flow run marked "not yet run" has no entry there.
      - T0 stands over T1 in the middle of the central region, with side
        channels of about 14 um.
      - first slice floorplan and its global-route congestion map. The
-       floorplan is placed in runs ``slice_place_r1`` to ``slice_place_r4``,
-       and global routing has not yet been run.
+       floorplan check holds the tag stack and both side channels (23.3 um
+       each). Global routing in ``slice_route_r1`` overflowed over the tag
+       macros and the big macros while cells stood in the band; with the
+       band kept free of cells (``slice_route_r2``) the overflow left the
+       band and the tag channels, and what remains lies in the logic band.
    * - R3.2
      - The locked cell limits of 52,000 and 32,000 are twice the estimates.
      - high as reported
@@ -178,9 +181,9 @@ table, and a flow run marked "not yet run" has no entry there.
      - high
      - The base loop closes with at least 100 ps of slack at SS, with SLVT
        from the first synthesis and the pick as a cone of its own.
-     - placed and routed fit-loop slack at SS (not yet run). With ideal
-       clocks, the worst placed path of ``slice_place_r4`` ends at the old
-       window register with -1.4 ps.
+     - fit-loop slack at SS by ``scripts/fit_loop.tcl``: 121.2 ps after the
+       clock tree of ``slice_cts_r4`` (propagated clocks, placement
+       parasitics). The routed figure is not yet measured.
    * - R3.4
      - Slice registers are clocked about 100 ps after the top's, so the
        broadcast and other spine-to-slice paths miss hold at FF and need
@@ -188,7 +191,12 @@ table, and a flow run marked "not yet run" has no entry there.
      - medium
      - The top's registers are balanced to the slice registers' clock
        arrival from the slice's timing view at each corner.
-     - flat timing at FF and the top's hold-buffer count (not yet run)
+     - flat timing at FF and the top's hold-buffer count. The stock tree
+       put the top's registers about 640 ps after the slice pins, 250 ps
+       after the slices' own registers (``top_cts_r1``); the tree builder now
+       inserts 0.6 of its balancing delay (``top_cts_r2``, 3,897 hold buffers
+       after the tree, most of them on scan SI pins). Flat timing at FF
+       has not yet been run on routed views.
    * - R3.5
      - Writes to lines 0 to 31 of one page each read and write M0, so the
        slice takes one write every two cycles, and a READ behind five writes
