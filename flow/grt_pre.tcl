@@ -13,3 +13,17 @@ if {[info exists ::env(GRT_LAYER_ADJUSTMENTS)]} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 }
+
+# Clock nets without their spacing rule (GRT_DROP_CLOCK_NDR). With the rule
+# kept, the router that was left overflow took the rules off one clock net
+# at a time and began its iterations again after each.
+if {[info exists ::env(GRT_DROP_CLOCK_NDR)] && $::env(GRT_DROP_CLOCK_NDR)} {
+  set dropped 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr dropped
+    }
+  }
+  utl::info FLW 150 "Spacing rules taken off $dropped clock nets."
+}

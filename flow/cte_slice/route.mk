@@ -10,12 +10,13 @@ export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT)/flow/grt_pre.tcl
 # router is left to settle what global routing leaves over.
 export GRT_LAYER_ADJUSTMENTS  = M2 0.15 M3 0.05 M4 0.05 M5 0.05
 # After its thirty extra iterations the router stalled near 500 overflow
-# and started over with the clock nets' spacing rules taken off, so it is
-# given ten.
+# and started over with one clock net's spacing rule taken off, and again
+# after every ten more. It is given ten, on clock nets without the rule.
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 # The tree closed setup with 1 ps to spare and repaired hold; repair after
 # global routing, each pass followed by a congested incremental route, is
 # left out of this pass.
 export SKIP_INCREMENTAL_REPAIR = 1
+export GRT_DROP_CLOCK_NDR     = 1
 # The fakeram macros have a LEF and no layout, so their cells stay empty.
 export GDS_ALLOW_EMPTY        = fakeram.*
