@@ -27,3 +27,16 @@ if {[info exists ::env(GRT_DROP_CLOCK_NDR)] && $::env(GRT_DROP_CLOCK_NDR)} {
   }
   utl::info FLW 150 "Spacing rules taken off $dropped clock nets."
 }
+
+# The incremental routes after repair and power recovery are given
+# -allow_congestion too when the main route was, or they stop on the
+# overflow that the main route left for the detailed router (GRT-0116).
+if {[info exists ::env(GLOBAL_ROUTE_ARGS)] && "-allow_congestion" in $::env(GLOBAL_ROUTE_ARGS)} {
+  rename global_route stock_global_route
+  proc global_route {args} {
+    if {"-end_incremental" in $args && !("-allow_congestion" in $args)} {
+      lappend args -allow_congestion
+    }
+    stock_global_route {*}$args
+  }
+}
