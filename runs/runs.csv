@@ -19,3 +19,4 @@ slice_place_r8,2026-12-23,cte_slice,placed,1.8,0,,,,,,52.0%,commit b21c6de flow:
 slice_cts_r4,2026-12-23,cte_slice,clock tree,1.1,0,-32.0,,,,,,commit 8ce093e: SRAM leaves from the free tree; 1140 hold buffers; hold WNS against a 10 ps margin; fit loop 121.2 ps
 top_place_r4,2026-12-23,mammoth_cte,placed,0.4,0,,,,,17336,,commit ae7dd3f flow; slice views from slice_cts_r4
 top_cts_r2,2026-12-23,mammoth_cte,clock tree,-313.5,-1767,-94.6,,,,,,delay buffer derate 0.6; worst setup scan_en into the slices (flow-only path); hold on scan SI pins
+slice_route_r2,2026-12-23,cte_slice,global route (failed),,,,524,,,,,flow of commits e27865a and b601eee; layer adjustments 0.15/0.05; clock NDRs off; incremental route stopped (GRT-0116 then EST-0005); not detailed-routed

@@ -32,12 +32,39 @@ layer adjustments               iteration 5  iteration 10  end
 ==============================  ===========  ============  ============
 0.25 on all (platform)          28,277       stopped       
 0.2 on M2, 0.1 on M3 to M5      9,351        6,776         stopped
-0.15 on M2, 0.05 on M3 to M5    1,811        668           see below
+0.15 on M2, 0.05 on M3 to M5    1,811        668           508 at 25
 ==============================  ===========  ============  ============
 
 All of it lies in the logic band, under the fit unit and at the south-edge
-pins. The last setting also lets global routing end with what it cannot
-settle, for the detailed router.
+pins. With the last setting and ``-allow_congestion`` the router did not
+stop after its thirty iterations: it took the spacing rule off one clock net
+and began again, once a clock net::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0__053214__split1
+
+With the rules taken off all 481 clock nets beforehand and ten iterations,
+global routing ended at 524 overflow (M4 317, M2 184, max 11 horizontal and 7
+vertical on one edge)::
+
+    M2              589933        300334           50.91%             5 /  0 / 184
+    M4              634987        316366           49.82%             4 /  0 / 317
+    Total          2679202       1317756           49.18%            11 /  7 / 524
+
+The incremental route after power recovery then stopped on the same
+overflow (GRT-0116), since ORFS gives it no ``-allow_congestion``; with the
+flag added by ``flow/grt_pre.tcl`` the next stage found no routes to
+estimate from (EST-0005). The slice was not detailed-routed in this run.
+
+What follows
+------------
+
+The logic band holds about 66% of its area in cells once the tree and its
+hold buffers are in, on four routing layers. The overflow sits under the fit
+unit (1,024 window bits and the 256-bit vector register) and along the
+south-edge pins. Next: spread the pins over the whole south edge and the
+band, route the incremental stages with the overflow allowed through a
+supported path (or none, with SKIP_INCREMENTAL_REPAIR and power recovery
+off), and judge at global route before detailed routing.
 
 Fit-loop reserve
 ----------------
