@@ -61,10 +61,11 @@ What follows
 The logic band holds about 66% of its area in cells once the tree and its
 hold buffers are in, on four routing layers. The overflow sits under the fit
 unit (1,024 window bits and the 256-bit vector register) and along the
-south-edge pins. Next: spread the pins over the whole south edge and the
-band, route the incremental stages with the overflow allowed through a
-supported path (or none, with SKIP_INCREMENTAL_REPAIR and power recovery
-off), and judge at global route before detailed routing.
+south-edge pins. Not yet tried: a congestion-driven placement of the band
+(a lower target density is not possible while the band holds the cells
+alone), the incremental stages without power recovery, and a look at the
+pin spread along the south edge. Each should be judged at global route
+before detailed routing.
 
 Fit-loop reserve
 ----------------
