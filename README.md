@@ -16,10 +16,12 @@ north row R0 and south row MX, with the top's own logic in the spine and the
 runs/cte_slice_place.png.*
 
 **Status: not signed off.** Both levels are placed within the phase's
-target at 850 MHz, and the slice's clock tree closes setup at SS. Routing,
-GDS and the first full `signoff` runs are under way; the table below names
-the run of each figure, and runs/runs.csv gives every run with the commit of
-its flow.
+target at 850 MHz, and the slice's clock tree closes setup at SS. Neither
+level has a routed database yet: the slice's global route ends with 524
+overflow in its logic band, and the top's first detailed route did not
+finish. No full `signoff` run has been made. The table below names the run
+of each figure, and runs/runs.csv gives every run with the commit of its
+flow.
 
 ## Targets and results
 
@@ -80,40 +82,45 @@ Yosys with read_slang, Verilator 5, Icarus Verilog, KLayout and Python 3.
 ## Closed and open
 
 Closed: the specification with its review table, interface and protocol
-models; the full RTL of both levels; the testbench with eight runs, all
-passing; constraints by mode; floorplans, pins, grids and scan stitching of
-both levels through placement.
+models; the full RTL of both levels; the testbench (eight sign-off runs, all
+passing, and a ninth that fails, below); line and branch coverage at both
+levels; constraints by mode; floorplans, pins, grids and scan stitching of
+both levels; placement within the phase's target at both levels; the fit
+loop's 100 ps reserve after the slice's clock tree; the project's own checks
+(scan shift, reset X check, flat timing, SLVT share, idle power, clock
+report, fit loop), each seen to fail on a bad input.
 
 Open:
 
-- Routing, GDS and every sign-off check after placement, at both levels:
-  nothing past placement has been run, except a first clock tree of the
-  slice.
-- The top misses the placement target by 942 ps, all on scan paths (scan_en
-  and the chain hops between slices timed at the functional period); they
-  need a pipelined scan_en or a scan exception that holds up in sign-off.
-- The slice has 55,483 cells, 2.1 times the plan's estimate. The in-flight
-  table depth that the sizing rule picks (8) saves 1.8% and breaks the
-  9-cycle limit under load, so it stays 16 (runs/ift_depth_trial.rst).
-  The size comes from the window-mask decode, the cache state bits, the fit
-  loop and the displacement controller.
-- The fit loop's 100 ps reserve for the change order has not been measured;
-  the slice's worst placed path runs from the tag macro through the tag
-  compare into the old-window register.
-- Mutants pass their bars, but nine survivors have no port-level test yet:
-  eviction of the wrong way, the vector-match condition, the command
-  queue's free flag, the occupancy valid and LRU reset values, the replay
-  stop, the arbiter's turn, a root gate held open and an inverted
-  acknowledge synchronizer. Coverage has not been run.
+- Routing, GDS, hand-off views and every sign-off check after placement.
+  The slice's logic band (the band below the macros, which holds every cell)
+  overflows global routing by 524 on four layers (runs/slice_route_r2.rst);
+  the top's global route had no overflow, but its detailed route was not
+  finished (runs/top_cts_r1.rst). `make` and `make signoff` are written but
+  have not yet run to their end.
+- Hit READs behind a replayed WRITE miss take up to 18 cycles, against 9,
+  when hits come two cycles apart (bench run `replay_latency`, kept out of
+  the sign-off run list and listed in signoff/pending). With hits four
+  cycles apart the limit holds.
+- The top's flow times scan_en into the slices at the functional period and
+  misses by 314 ps after the tree (top_cts_r2); sign-off holds scan_en in
+  both modes, so the path is the flow's alone, and scan shift runs at
+  100 MHz.
+- The slice has about 55,500 cells, 2.1 times the plan's estimate. The
+  in-flight table depth that the sizing rule picks (8) saves 1.8% and breaks
+  the 9-cycle limit under load, so it stays 16 (runs/ift_depth_trial.rst).
+- Mutants were last judged on commit 6038336 (26 of 30, 15 of 20); the
+  present bench has not been through a full mutant run. Five of the nine
+  survivors now have port tests that catch them (checked by hand on edited
+  copies); the root gate held open, the inverted acknowledge synchronizer
+  and the LRU reset value change no port, and the replay stop waits on the
+  latency miss above (runs/coverage_r1.rst).
 - Each slice drives cmd_id[4] from a constant (16 table entries), so eight
   endpoints of the top have no timed path (an early sign-off item in
   signoff/pending).
 - The credit loop from a slice back to the distributor is 7 cycles, against
-  the specification's "under six": one slice alone takes 6 requests in 7
-  cycles (bench figure write_burst_per_kcycle 863). The hit throughput over
-  all slices is not affected.
-- Coverage, gate-level simulation, equivalence, crossings, power, IR drop
-  and the idle-power ratio: not run.
-- The bench has no assertion that no completion or fill reaches a stopped
-  slice, since it cannot look inside the design; only the effect (a stalled
-  link) is checked.
+  the specification's "under six" (bench figure write_burst_per_kcycle 863).
+- Equivalence, crossings, gate-level simulation, power, IR drop, DRC and LVS
+  have not been run; the own checks have run only on placed or clock-tree
+  databases.
+- RTL freeze has not been declared.
