@@ -10,10 +10,10 @@ macros each (48 in all), in ASAP7 at 850 MHz.
 
 ![mammoth_cte after placement](runs/mammoth_cte_place.png)
 
-*mammoth_cte after placement (run top_place_r2): eight copies of cte_slice,
+*mammoth_cte after placement (run top_place_r4): eight copies of cte_slice,
 north row R0 and south row MX, with the top's own logic in the spine and the
-12 um channels. The slice alone after placement is in
-runs/cte_slice_place.png.*
+12 um channels. The slice after its clock tree (slice_cts_r4), with every
+cell in the logic band below the macros, is in runs/cte_slice_place.png.*
 
 **Status: not signed off.** Both levels are placed within the phase's
 target at 850 MHz, and the slice's clock tree closes setup at SS. Neither
@@ -88,7 +88,8 @@ levels; constraints by mode; floorplans, pins, grids and scan stitching of
 both levels; placement within the phase's target at both levels; the fit
 loop's 100 ps reserve after the slice's clock tree; the project's own checks
 (scan shift, reset X check, flat timing, SLVT share, idle power, clock
-report, fit loop), each seen to fail on a bad input.
+report, fit loop); scan shift and the reset X check are seen to fail on
+their bad inputs, and the fit-loop check failed on an early placement.
 
 Open:
 
