@@ -27,7 +27,14 @@ the rest.
 
 The four 256x128 macros stand in an 84 um band along the north edge, and the
 logic band below them takes the rest (about 75 um). A fakeram has all its
-pins on its west edge at R0, so MY turns them east.
+pins on its west edge at R0, so MY turns them east. After macro placement the
+band's rows are removed and the band becomes a hard placement blockage
+(``flow/cte_slice/keepout.tcl``), so every cell stands in the logic band and
+the channels carry only the macros' wires. Cells in the channels and around
+the tag macros had pulled wires across the macros, where only M5 is free,
+and global routing overflowed there (runs slice_route_r1 and r2). The logic
+band then holds about 61% of its area in cells before the tree, and the
+placement density is 0.70.
 
 ========  ===============  ======  ============================================
 Instance  Macro            Orient  Place
@@ -170,13 +177,52 @@ them into pieces that the grid generator could not join across the 12 um
 channels. The vias from M5 to M8 and from M8 to M9 use a wider cut pitch
 (0.078 and 0.114 um), since the stock via arrays break the spacing rules.
 
+Clock tree
+----------
+
+Before the tree, every clock gate with more than 32 registers is cloned and
+its registers are cut by location into groups of at most 32, each with a
+gate at its centre (``flow/icg_split.tcl``). With one gate for a whole bank
+the tree builder clocked the gate near the root, and the enable had to come
+earlier by the gated subtree's delay. The SRAM clock pins are taken off
+before the tree and each hangs afterwards on a copy of the nearest leaf
+buffer of the free-running tree; a leaf below a clock gate would gate the
+SRAM with that gate's enable. The tree is built on M5 wire estimates with
+BUFx12, BUFx8 and BUFx4. Repair after the tree is bounded to 600 rounds,
+with a 10 ps hold margin.
+
+At the top the tree builder balances the top's registers to the slice pins
+plus each slice's clock tree path from its view. Left alone it placed them
+about 640 ps after the pins, some 250 ps after the slices' own registers
+(top_cts_r1), so it is given ``-delay_buffer_derate 0.6``. Scan chains keep
+each clock net's flops together, so that a hop seldom spans the skew between
+a gated and a free branch.
+
+Routing
+-------
+
+The slice routes on M2 to M5. The platform's layer adjustment of 0.25 left
+the logic band with 28,000 overflow after five congestion iterations; with
+0.15 on M2 and 0.05 on M3 to M5, and the clock nets' spacing rules taken off
+beforehand, global routing ends at about 500, which is left to the detailed
+router (``-allow_congestion``), without repair after global routing. The top
+routes on M2 to M7 with the platform's adjustments and had no overflow.
+Routing settings live in each level's ``route.mk``, placement and tree
+settings in ``physical.mk``, so that a change reruns only the stages that
+read it.
+
+The top's flow reads ``constraints/mammoth_cte_flow.sdc``, which sources the
+functional SDC and cuts scan_en's path into the slices' ring_clk flops. That
+path exists only while scan_en is free; sign-off holds scan_en in both modes.
+
 Running the flow
 ----------------
 
 ``make slice-place`` builds the slice through detailed placement (with a
 setup repair at the end, against ideal clocks), ``make slice-cts`` adds the
-clock tree, and ``make top-place`` builds the slice's views from the tree and
-then the top through placement. Every stage reruns only when the content of
+clock tree, ``make slice-final`` routes it and writes its GDS, and ``make
+top-final`` writes the slice's views and builds the top to its GDS.
+``make`` adds the hand-off views of both levels. Every stage reruns only when the content of
 its inputs changes. CI calls ``make ci-flow``, which builds the slice through
 placement, runs the floorplan check on it and on the bad case, and
 synthesizes the top for its early sign-off run. With six threads the slice
