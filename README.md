@@ -41,7 +41,8 @@ flow.
 | mutants | 85% of 30 and 70% of 20 | 26 of 30 and 15 of 20 on commit 6038336; not yet run on the present bench | runs/mutants_r1.rst |
 | idle power | <= 15% of full load | 2.2% (slice netlist without parasitics) | scripts/idle_power.py on slice_place_r7 |
 | IR drop | 1% slice, 2% top | not run | |
-| DRC, LVS, antennas, routing | clean | not run | |
+| global routing | no overflow | slice 524 (logic band, M2 and M4); top 0 | slice_route_r2, top_route_r1 |
+| DRC, LVS, antennas, detailed routing | clean | top: 1,049 router violations after three iterations, unfinished; slice not detailed-routed; DRC and LVS not run | top_route_r1 |
 
 ## Layout of the repository
 
