@@ -38,7 +38,7 @@ flow.
 | top's own cells | about 16,000 | 17,336 placed | top_place_r4 |
 | SLVT share | <= 35% of cells | 2.1% (slice), 2.9% (whole chip) | scripts/slvt_share.py on slice_cts_r3 and top_place_r2 |
 | coverage | 90% of lines and branches | slice 99.4% / 96.4%, top 99.7% / 97.6% | signoff coverage on commit d46bf3d (runs/coverage_r1.rst) |
-| mutants | 85% of 30 and 70% of 20 | 26 of 30 and 15 of 20 on commit 6038336; not yet run on the present bench | runs/mutants_r1.rst |
+| mutants | 85% of 30 and 70% of 20 | 26 of 30 (86.7%) and 17 of 20 (85%) | signoff mutants run in a clean checkout of commit b601eee (CI's top_function step) |
 | idle power | <= 15% of full load | 2.2% (slice netlist without parasitics) | scripts/idle_power.py on slice_place_r7 |
 | IR drop | 1% slice, 2% top | not run | |
 | global routing | no overflow | slice 524 (logic band, M2 and M4); top 0 | slice_route_r2, top_route_r1 |
@@ -111,12 +111,14 @@ Open:
 - The slice has about 55,500 cells, 2.1 times the plan's estimate. The
   in-flight table depth that the sizing rule picks (8) saves 1.8% and breaks
   the 9-cycle limit under load, so it stays 16 (runs/ift_depth_trial.rst).
-- Mutants were last judged on commit 6038336 (26 of 30, 15 of 20); the
-  present bench has not been through a full mutant run. Five of the nine
-  survivors now have port tests that catch them (checked by hand on edited
-  copies); the root gate held open, the inverted acknowledge synchronizer
-  and the LRU reset value change no port, and the replay stop waits on the
-  latency miss above (runs/coverage_r1.rst).
+- Mutants pass their bars (26 of 30, 17 of 20, on commit b601eee), with
+  seven survivors: eviction of the wrong way (7), the arbiter's turn (17),
+  an inverted acknowledge synchronizer (21), a root gate held open (26), the
+  occupancy valid reset (101), the LRU reset value (107) and the replay stop
+  (111). Port tests written for 7, 17 and 101 catch hand-made copies of
+  those changes (runs/coverage_r1.rst) but not the sign-off command's own
+  mutants, so those copies were not the same change. 21, 26 and 107 change
+  no port; 111 waits on the latency miss above.
 - Each slice drives cmd_id[4] from a constant (16 table entries), so eight
   endpoints of the top have no timed path (an early sign-off item in
   signoff/pending).
