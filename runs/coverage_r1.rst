@@ -170,3 +170,13 @@ was started on commit d46bf3d and stopped after its baseline bench had
 passed (12 of 12 items), before any mutant had been judged. The bars of the
 new bench are therefore not measured; the results above come from the hand
 copies only.
+
+Mutant run on the new bench
+---------------------------
+
+CI's top_function step, run in a clean checkout of commit b601eee
+(``signoff run signoff/mammoth_cte.toml --only lock,design,bench,mutants``),
+caught 26 of 30 and 17 of 20 and still lists 7, 17, 21 and 26 over all
+modules and 101, 107 and 111 in control logic as survivors. The hand-made
+copies above for 7, 17 and 101 were therefore not the command's own
+mutants, and those three still need a better test.
