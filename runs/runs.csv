@@ -20,4 +20,4 @@ slice_cts_r4,2026-12-23,cte_slice,clock tree,1.1,0,-32.0,,,,,,commit 8ce093e: SR
 top_place_r4,2026-12-23,mammoth_cte,placed,0.4,0,,,,,17336,,commit ae7dd3f flow; slice views from slice_cts_r4
 top_cts_r2,2026-12-23,mammoth_cte,clock tree,-313.5,-1767,-94.6,,,,,,delay buffer derate 0.6; worst setup scan_en into the slices (flow-only path); hold on scan SI pins
 slice_route_r2,2026-12-23,cte_slice,global route (failed),,,,524,,,,,flow of commits e27865a and b601eee; layer adjustments 0.15/0.05; clock NDRs off; incremental route stopped (GRT-0116 then EST-0005); not detailed-routed
-top_route_r1,2026-12-23,mammoth_cte,detailed route (unfinished),-373.7,-2791,-79.4,0,1049,,,,flow of commit ae7dd3f; global route without overflow; 3691 hold buffers at global route; 1049 violations after detailed-route iteration 2
+top_route_r1,2026-12-23,mammoth_cte,routed (no GDS),-373.7,-2791,-79.4,0,0,256028,223361,,flow of commit ae7dd3f; WNS/TNS/hold from global-route repair; 3691 hold buffers; detailed route 9347 to 0 violations; 0 antenna violations; area and instances include slices and fill

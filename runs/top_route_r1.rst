@@ -24,10 +24,24 @@ Detailed routing converged slowly::
     [INFO DRT-0199]   Number of violations = 1584.   (iteration 1)
     [INFO DRT-0199]   Number of violations = 1049.   (iteration 2)
 
-Each iteration took 10 to 25 minutes on six threads while the slice's runs
-shared the machine. An earlier attempt of the same route was stopped by hand
-in its first iteration. The run had not finished when this record was
-written, so there is no routed top database, GDS or sign-off run yet.
+The router then cleared the rest::
 
-Not run: the final report, GDS (which also needs the routed slice), flat
-timing and the sign-off command.
+    [INFO DRT-0199]   Number of violations = 33.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 07:20:33, elapsed time = 01:21:52, memory = 9725.34 (MB), peak = 11584.03 (MB)
+    [INFO ANT-0002] Found 0 net violations.
+
+Each iteration took 10 to 25 minutes on six threads while the slice's runs
+shared the machine; an earlier attempt of the same route was stopped by hand
+in its first iteration. Fill and the final report wrote 6_final.odb, its
+netlist and SPEF (223,361 instances with the eight slices, 181,539 of them
+fill). runs/mammoth_cte_route.png is the flow's own final routing picture
+(final_routing.webp.png of the final report), scaled down with ImageMagick's
+convert.
+
+Not run: the top's GDS, which needs the slice's routed GDS; flat timing;
+the full sign-off run. A sign-off run of the layout and timing checks alone
+was started on this database (build/signoff_top_layout) and had not ended
+when this record was written. Its timing uses the slice's clock-tree views,
+not routed ones.

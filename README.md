@@ -16,10 +16,11 @@ north row R0 and south row MX, with the top's own logic in the spine and the
 cell in the logic band below the macros, is in runs/cte_slice_place.png.*
 
 **Status: not signed off.** Both levels are placed within the phase's
-target at 850 MHz, and the slice's clock tree closes setup at SS. Neither
-level has a routed database yet: the slice's global route ends with 524
-overflow in its logic band, and the top's first detailed route did not
-finish. No full `signoff` run has been made. The table below names the run
+target at 850 MHz, and the slice's clock tree closes setup at SS. The top is
+routed with no router or antenna violations, on the slice's clock-tree
+views; the slice is not routed, since its global route ends with 524
+overflow in its logic band, so neither level has a GDS. No full `signoff`
+run has been made. The table below names the run
 of each figure, and runs/runs.csv gives every run with the commit of its
 flow.
 
@@ -42,7 +43,7 @@ flow.
 | idle power | <= 15% of full load | 2.2% (slice netlist without parasitics) | scripts/idle_power.py on slice_place_r7 |
 | IR drop | 1% slice, 2% top | not run | |
 | global routing | no overflow | slice 524 (logic band, M2 and M4); top 0 | slice_route_r2, top_route_r1 |
-| DRC, LVS, antennas, detailed routing | clean | top: 1,049 router violations after three iterations, unfinished; slice not detailed-routed; DRC and LVS not run | top_route_r1 |
+| DRC, LVS, antennas, detailed routing | clean | top: 0 router and 0 antenna violations (flow's own checks); slice not detailed-routed; DRC and LVS not run | top_route_r1 |
 
 ## Layout of the repository
 
@@ -97,8 +98,8 @@ Open:
 - Routing, GDS, hand-off views and every sign-off check after placement.
   The slice's logic band (the band below the macros, which holds every cell)
   overflows global routing by 524 on four layers (runs/slice_route_r2.rst);
-  the top's global route had no overflow, but its detailed route was not
-  finished (runs/top_cts_r1.rst). `make` and `make signoff` are written but
+  the top routed clean in the router's own count (runs/top_route_r1.rst,
+  picture runs/mammoth_cte_route.png), but has no GDS without the slice's. `make` and `make signoff` are written but
   have not yet run to their end.
 - Hit READs behind a replayed WRITE miss take up to 18 cycles, against 9,
   when hits come two cycles apart (bench run `replay_latency`, kept out of
