@@ -50,8 +50,8 @@ register (424 of 11,359 endpoints). Hold misses 51 to 59 ps on scan SI pins,
 at hops between gated branches of the metadata crossbar and the command
 ports, the endpoints that hold repair left in top_route_r1. The clock slew
 misses sit on the leaves of the command port registers, the port skew on the
-same registers, and the data slew on scan_en's SE pins behind split clock
-gates. The scan_out ports have no output buffer, since the stitch drives
+same registers. Data slew misses at SS on 163 pins (worst _18732_/A) and at
+TT and FF on the SE pins of split clock gates, which scan_en drives. The scan_out ports have no output buffer, since the stitch drives
 them straight from the last slice.
 
 The routing check was still running when this record was written.
