@@ -32,6 +32,7 @@ flow.
 | placement target of this phase | WNS no worse than -59 ps | met at both levels | as above |
 | slice after the clock tree | WNS >= 0 at SS | +1.1 ps setup; hold -32 ps on one scan SI pin against a 10 ps margin; 1,140 hold buffers | slice_cts_r4 (runs/slice_route_r2.rst) |
 | top after the clock tree | WNS >= 0 | -314 ps on scan_en into the slices, a path only the flow times (sign-off holds scan_en); hold -95 ps on scan SI pins before routing repair | top_cts_r2 |
+| top routed, sign-off timing | setup and hold >= 0 in every mode and corner | setup -121 ps at SS (424 of 11,359 endpoints); hold -51 to -59 ps on scan SI pins; clock slew and port skew on command-port registers (slice's clock-tree views) | signoff layout and timing checks on top_route_r1 (runs/signoff_top_r0.rst) |
 | fit-loop reserve for the change order | >= 100 ps at SS | 121.2 ps (propagated clocks, placement parasitics) | scripts/fit_loop.tcl on slice_cts_r4 |
 | hit throughput | 1,000 translations per 1,000 cycles | 1,000 | bench run `workload` |
 | hit READ latency | <= 9 cycles | 8 isolated, 9 behind a miss with hits four cycles apart; up to 18 with hits two cycles apart behind a replayed WRITE (a listed miss) | bench runs `latency`, `replay_latency` |
