@@ -31,9 +31,18 @@ if {[info exists ::env(GRT_DROP_CLOCK_NDR)] && $::env(GRT_DROP_CLOCK_NDR)} {
 # The incremental routes after repair and power recovery are given
 # -allow_congestion too when the main route was, or they stop on the
 # overflow that the main route left for the detailed router (GRT-0116).
+# With neither repair nor power recovery, nothing changes between the main
+# route and the incremental pair around power recovery, and the pair is
+# skipped: on the slice's congested route it left no routes for the
+# parasitic estimate that follows (EST-0005, slice_route_r2).
 if {[info exists ::env(GLOBAL_ROUTE_ARGS)] && "-allow_congestion" in $::env(GLOBAL_ROUTE_ARGS)} {
   rename global_route stock_global_route
   proc global_route {args} {
+    set idle [expr {$::env(SKIP_INCREMENTAL_REPAIR) && $::env(RECOVER_POWER) == 0}]
+    if {$idle && ("-start_incremental" in $args || "-end_incremental" in $args)} {
+      utl::info FLW 151 "Incremental global route skipped: no cell changed since the main route."
+      return
+    }
     if {"-end_incremental" in $args && !("-allow_congestion" in $args)} {
       lappend args -allow_congestion
     }

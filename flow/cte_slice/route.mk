@@ -20,3 +20,16 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export GRT_DROP_CLOCK_NDR     = 1
 # The fakeram macros have a LEF and no layout, so their cells stay empty.
 export GDS_ALLOW_EMPTY        = fakeram.*
+# The platform has no antenna cell (GRT-0246), so antenna repair after
+# global routing can insert nothing. On the slice's congested route the step
+# left no routes behind it, and the parasitic estimate that follows stopped
+# (EST-0005, slice_route_r3).
+export SKIP_ANTENNA_REPAIR    = 1
+# The logic band does not route on M2 to M5 at its present density: the
+# detailed router began at 203,214 violations and stood at 190,356 after its
+# second iteration (slice_route_r3). This pass bounds it at four iterations,
+# so that the routed database, GDS and views of the congested slice exist
+# for sign-off, and leaves out the antenna repair after it, which has no
+# antenna cell to insert on this platform.
+export DETAILED_ROUTE_END_ITERATION = 4
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
