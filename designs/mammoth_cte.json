@@ -89,7 +89,8 @@
       "+test=hazards",
       "+test=gaps",
       "+test=core_reset",
-      "+test=ring_reset"
+      "+test=ring_reset",
+      "+test=replay_latency"
     ]
   },
   "macros": [

@@ -758,7 +758,8 @@ every request already in flight, so issue never waits.
 
 Issue never stalls. A request that cannot go on is squashed together with the
 requests behind it, and the input queue is rewound to its oldest entry that
-has not left. The causes are:
+has not left. A replay entry is squashed with the replay entries behind it
+only (see Misses and fills). The causes are:
 
 .. list-table::
    :header-rows: 1
@@ -776,6 +777,9 @@ has not left. The causes are:
    * - WRITE, or request bound for the replay queue, while a vector load,
        eviction, displacement or FLUSH runs
      - refetched once it ends
+   * - WRITE from the input queue whose set is not in the vector register
+       while the register is reserved for the replay head
+     - refetched without a vector load
    * - request in resolve while an eviction rewrites the tag of its set
      - refetched, because its lookup may have hit the evicted way
    * - displacement started by the request ahead
@@ -803,9 +807,17 @@ Misses and fills
 ----------------
 
 Replay queue entries go back through the lookup stage in order, one behind the
-other, starting with the head. When the head misses again and waits for a
-fill, the replay entries behind it that are already in the pipeline are
-dropped and replayed later.
+other, starting with the head. They are not read while a vector load,
+eviction, displacement or FLUSH runs. When the head misses again and waits for
+a fill, or a replay entry is squashed at issue, the replay entries behind it
+that are already in the pipeline are dropped and replayed later. Requests from
+the input queue behind it go on, because one to the same page or set joins the
+queue behind it.
+
+A vector load started by the replay head reserves the vector register for the
+head until the head issues or waits for a fill. Without the reservation a
+WRITE from the input queue to another set could pass the head and load its own
+set first, and the two could take the register from each other forever.
 
 The miss handler has one fetch outstanding, for the replay head. The victim is
 an invalid way if there is one, else the LRU way unless it is pinned. The

@@ -222,10 +222,11 @@ module cte_slice #(
   logic [6:0]  control_state_index;
   logic        flush_pending;
 
-  // Replay entries follow each other in order, behind those already in the pipeline
+  // Replay entries follow each other in order, behind those already in the pipeline.
+  // They wait while a task holds the pipeline, because issue would only squash them.
   assign replay_in_flight = 3'(s3_valid && s3_replay) + 3'(s4_valid && s4_replay) + 3'(displace_active && disp_replay);
   assign replay_offset = replay_in_flight[1:0];
-  assign replay_ready = replay_count > replay_in_flight && !head_wait;
+  assign replay_ready = replay_count > replay_in_flight && !head_wait && !hold;
   assign input_want = iq_dispatch_valid && !flush_pending;
   assign source_replay = replay_ready && !(input_starved && input_want);
   assign source_valid = replay_ready || input_want;
@@ -249,7 +250,7 @@ module cte_slice #(
       input_starved <= 1'b0;
     end else begin
       starved <= dispatch_want && !squash_pipe && !kill_resolve && !dispatch;
-      input_starved <= input_want && dispatch && source_replay;
+      input_starved <= input_want && !squash_pipe && !kill_resolve && (source_replay ? dispatch : dispatch_want && !dispatch);
     end
   end
 
@@ -370,6 +371,7 @@ module cte_slice #(
   logic        issue_write;
   logic        disp_start;
   logic        vload_req;
+  logic        vector_reserved;
   logic [4:0]  ift_alloc_index;
   logic [7:0]  read_start;
 
@@ -399,7 +401,8 @@ module cte_slice #(
   assign fit_try = x_valid && !x_conflict && !need_replay && x_write && vector_match && merge_ready;
   assign issue_write = fit_try && fit_found;
   assign disp_start = fit_try && !fit_found;
-  assign vload_req = x_valid && !x_conflict && !need_replay && x_write && !vector_match;
+  assign vload_req = x_valid && !x_conflict && !need_replay && x_write && !vector_match &&
+                     !(vector_reserved && !s4_replay);
 
   // A write squashes a lookup of its own line that resolved before its hint update
   assign hazard = s4_valid && x_write && s3_valid && s3_req[39:0] == s4_req[39:0];
@@ -409,9 +412,11 @@ module cte_slice #(
                       (control_state_kind ? s3_req[15:9] == control_state_index : s3_req[16:10] == control_state_index);
   assign kill_resolve = hazard || evict_kill;
 
-  // A replay head that waits again drops the replay entries behind it, so they cannot pass
-  assign replay_stop = head_miss && s4_replay;
-  assign squash_pipe = squash_x || disp_squash;
+  // A replay entry that misses again or is squashed drops only the replay entries behind
+  // it, so they cannot pass. Requests from the input queue go on, since one to the same
+  // page or set joins the queue behind it.
+  assign replay_stop = s4_replay && (head_miss || squash_x);
+  assign squash_pipe = (squash_x && !s4_replay) || disp_squash;
 
   assign read_start = s4_candidates[8*s4_nibble[1:0] +: 8];
 
@@ -490,6 +495,14 @@ module cte_slice #(
       if (head_miss || disp_evict) head_wait <= 1'b1;
       if (replay_pop) head_wait <= 1'b0;
     end
+  end
+
+  // A vector load for the replay head keeps the register for it until it issues or waits
+  // for a fill. Input-queue WRITEs to other sets are squashed without a load meanwhile,
+  // because they pass the head and would otherwise take the register back first.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n || replay_pop || head_miss || disp_evict) vector_reserved <= 1'b0;
+    else if (vload_req && s4_replay) vector_reserved <= 1'b1;
   end
 
   // Miss request for the head
