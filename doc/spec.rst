@@ -862,3 +862,10 @@ Other choices
   the slice takes at most one response every two cycles.
 * Register banks have plain enables, which synthesis turns into integrated
   clock gates.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 7b8f0e0, the RTL of the first full pass to GDS
+at both levels. A later change to ``rtl/`` needs a reason from a sign-off
+report, a review finding or a failing test, given in its commit.

@@ -41,7 +41,7 @@ $(CELL_MODELS):
 	mv $@.new $@
 
 .PHONY: scan-shift scan-shift-top scan-shift-bad xcheck xcheck-bad xcheck-slice flat-timing slvt-share \
-  idle-power clock-report checks
+  idle-power clock-report clock-report-top floorplan-final checks
 
 # Scan shift
 SCAN_SLICE_NETLIST ?= $(CHECK_SLICE)/6_final.v
@@ -120,6 +120,13 @@ clock-report:
 	  --libs-ss $(CHECK_LIBS_SS) --libs-ff $(CHECK_LIBS_FF) --out $(CHECKS)/clock_report --threads 2
 
 
+# The top's own tree, with the slices' clock pins as macros from their views
+clock-report-top:
+	$(PYTHON) scripts/clock_report.py --odb $(CHECK_TOP)/6_final.odb \
+	  --sdc constraints/mammoth_cte_func.sdc constraints/scan_en_func.sdc \
+	  --spef-ss $(CHECK_TOP)/6_final.spef --spef-ff $(CHECK_TOP)/6_final.spef \
+	  --libs-ss $(CHECK_LIBS_SS) $(CHECK_SLICE)/cte_slice_slow.lib \
+	  --libs-ff $(CHECK_LIBS_FF) $(CHECK_SLICE)/cte_slice_fast.lib --out $(CHECKS)/clock_report_top --threads 2
 
 # Flat timing of the top with every slice placement's netlist and parasitics
 FLAT_TOP_NETLIST ?= $(CHECK_TOP)/6_final.v
@@ -143,4 +150,12 @@ idle-power: $(CELL_MODELS)
 	  --rtl $(shell $(PYTHON) flow/rtl_files.py mammoth_cte) rtl/models/fakeram_256x128.v \
 	  rtl/models/fakeram7_128x64.v tests/xcheck/icg_model.v \
 	  --models $(SIM_MODELS) --libs $(CHECK_LIBS_TT) --out $(CHECKS)/idle_power --threads $(CHECK_THREADS)
-checks: scan-shift scan-shift-top scan-shift-bad xcheck xcheck-bad xcheck-slice flat-timing slvt-share idle-power clock-report
+# Floorplan targets on the final databases of both levels: outline, utilization,
+# macros, channels, pins on the spine edge, chains and routing layers
+floorplan-final:
+	openroad -exit -no_init -python scripts/check_floorplan.py --level cte_slice \
+	  --odb $(CHECK_SLICE)/6_final.odb --config flow/cte_slice/config.mk
+	openroad -exit -no_init -python scripts/check_floorplan.py --level mammoth_cte \
+	  --odb $(CHECK_TOP)/6_final.odb --config flow/mammoth_cte/config.mk
+
+checks: floorplan-final scan-shift scan-shift-top scan-shift-bad xcheck xcheck-bad xcheck-slice flat-timing slvt-share idle-power clock-report clock-report-top

@@ -23,7 +23,7 @@ run() {
 
 run cte_slice signoff run signoff/cte_slice.toml -j "$jobs"
 run mammoth_cte signoff run signoff/mammoth_cte.toml -j "$jobs"
-run checks make checks
+run checks make -k checks
 
 echo "failed: ${failed[*]:-none}"
 [ "${#failed[@]}" -eq 0 ]

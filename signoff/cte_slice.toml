@@ -166,3 +166,8 @@ reason = "in shift the reset synchronizer is part of a core_clk chain and only s
 [power]
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+
+# Outline at RTL freeze (commit 7b8f0e0): 159.7 um square
+[[goal]]
+figure = "die_area_um2"
+max = 25600

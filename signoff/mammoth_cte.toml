@@ -63,3 +63,8 @@ reason = "each slice's ring_wake into the core_clk synchronizer of its root gate
 [power]
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+
+# Outline at RTL freeze (commit 7b8f0e0): 694.9 by 375.5 um
+[[goal]]
+figure = "die_area_um2"
+max = 261000
