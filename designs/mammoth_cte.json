@@ -90,7 +90,8 @@
       "+test=gaps",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=replay_latency"
+      "+test=replay_latency",
+      "+test=displace_small"
     ]
   },
   "macros": [

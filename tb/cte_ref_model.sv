@@ -122,6 +122,8 @@ package cte_ref_pkg;
     int displacements = 0;
     int rejects = 0;
     int wrapped = 0;
+    // Places n[4:0] in a hint word whose nibble a displacement rewrote with one or two sectors, by slice
+    bit [31:0] small_nibbles [8] = '{default: 0};
 
     function new(cte_metadata_store memory);
       this.memory = memory;
@@ -299,6 +301,8 @@ package cte_ref_pkg;
           set_nibble(slice, set, blockers[b], {2'(length - 1), moved_way[b]});
           last_blockers.push_back(blockers[b]);
           moves++;
+          if (length <= 2)
+            small_nibbles[slice][blockers[b][4:0]] = 1'b1;
         end
         out.push_back('{OP_WRITE, {set, start}, 2'(new_length - 1), 8'd0});
         last_wrap |= wraps(start, new_length);
@@ -306,6 +310,8 @@ package cte_ref_pkg;
         set_nibble(slice, set, line, {2'(new_length - 1), 2'(k)});
         last_displaced = 1'b1;
         displacements++;
+        if (new_length <= 2)
+          small_nibbles[slice][line[4:0]] = 1'b1;
         // Only placements of the fit unit count as bordering
         if (last_wrap)
           wrapped++;

@@ -566,6 +566,11 @@ module mammoth_cte_tb;
   localparam int SEARCH_REJECT = 2;
   localparam int SEARCH_MOVE_INTO_READ = 3;
   localparam int SEARCH_WRAP_READ = 4;
+  localparam int SEARCH_SMALL_MOVE = 5;
+  localparam int SEARCH_SMALL_PLACE = 6;
+
+  // Length - 1 of the moved or placed line that the two searches above look for
+  bit [1:0] search_size = 2'd0;
 
   // Windows of the READs among the last steps of a search
   bit [7:0] read_window_start [$];
@@ -581,6 +586,15 @@ module mammoth_cte_tb;
     case (kind)
       SEARCH_WRAP: return scratch.last_displaced && scratch.last_wrap;
       SEARCH_REJECT: return scratch.last_reject;
+      SEARCH_SMALL_MOVE: begin
+        if (!scratch.last_displaced)
+          return 1'b0;
+        foreach (scratch.out[c])
+          if (scratch.out[c].op == OP_MOVE && scratch.out[c].len == search_size)
+            return 1'b1;
+        return 1'b0;
+      end
+      SEARCH_SMALL_PLACE: return scratch.last_displaced && steps[steps.size() - 1].size == search_size;
       SEARCH_MOVE_INTO_READ, SEARCH_WRAP_READ: begin
         if (!scratch.last_displaced)
           return 1'b0;
@@ -666,18 +680,26 @@ module mammoth_cte_tb;
     end
   endtask
 
+  bit [29:0] searched_set;
+
   // A search can miss in one set by chance, so up to eight fresh sets are tried.
   task automatic search_and_send(int kind, bit [2:0] slice, string what, bit [29:0] set_bits = '0);
     for (int round = 0; round < 8; round++) begin
       bit [29:0] set = fresh_set(7'(random_range(0, 127))) | set_bits;
       if (search_steps(kind, slice, set, 200, 160)) begin
         $display("NOTE %0.3f ns %s: %0d requests on slice %0d set %h", $realtime, what, steps.size(), slice, set);
+        searched_set = set;
         send_steps(slice, set, 0);
         wait_quiet();
         return;
       end
     end
     report_error($sformatf("bench: no request sequence found for %s", what));
+  endtask
+
+  task automatic read_set(bit [2:0] slice, bit [29:0] set);
+    for (int n = 0; n < 128; n++)
+      request(line_address(slice, set, 7'(n)), OP_READ, 2'd0);
   endtask
 
   // W1(L) moves L off its home, W2(L-1) grows over L's old sector, W3(L) must clear L's new window.
@@ -1147,6 +1169,59 @@ module mammoth_cte_tb;
       search_and_send(SEARCH_WRAP_READ, 3'(s), "MOVE across the sector wrap against an outstanding READ");
   endtask
 
+  // Displacements that move lines of one and two sectors, and that place a line of two sectors, in
+  // every slice, with every line of each set read back and the hint entries compared after a FLUSH.
+  // A write of one sector always fits at the start of its own old window, so it never displaces.
+  task automatic test_displace_small();
+    bit [29:0] spread [8];
+    bit [7:0] open_slices;
+
+    set_environment(100, 10, 40, 100, 4, 20);
+    for (int s = 0; s < 8; s++)
+      board.model.small_nibbles[s] = '0;
+
+    // Four-sector writes over the home sector of the next line, which moves it. Rounds go on until
+    // each slice has rewritten a short line's nibble at all 32 places of a hint word.
+    for (int round = 0; round < 8; round++) begin
+      for (int s = 0; s < 8; s++)
+        open_slices[s] = board.model.small_nibbles[s] != '1;
+      if (open_slices == '0)
+        break;
+
+      for (int s = 0; s < 8; s++) begin
+        if (open_slices[s]) begin
+          spread[s] = fresh_set(7'(random_range(0, 127)));
+          for (int n = round % 4; n < 127; n += 4)
+            request(line_address(3'(s), spread[s], 7'(n)), OP_WRITE, 2'd3);
+        end
+      end
+      wait_quiet();
+
+      for (int s = 0; s < 8; s++)
+        if (open_slices[s])
+          read_set(3'(s), spread[s]);
+      wait_quiet();
+    end
+
+    // Crowded sets in which a line of two sectors is moved, or must displace to be placed
+    search_size = 2'd1;
+    for (int s = 0; s < 8; s++) begin
+      search_and_send(SEARCH_SMALL_MOVE, 3'(s), "MOVE of a line of two sectors");
+      read_set(3'(s), searched_set);
+      search_and_send(SEARCH_SMALL_PLACE, 3'(s), "displacement placing a line of two sectors");
+      read_set(3'(s), searched_set);
+    end
+    wait_quiet();
+
+    flush_and_compare(8'hFF);
+
+    for (int s = 0; s < 8; s++) begin
+      $display("NOTE slice %0d: nibble places rewritten with a short line %h", s, board.model.small_nibbles[s]);
+      if (board.model.small_nibbles[s] != '1)
+        report_error($sformatf("bench: slice %0d rewrote short lines at nibble places %h only", s, board.model.small_nibbles[s]));
+    end
+  endtask
+
   task automatic test_gaps();
     longint first_accept;
     longint last_accept;
@@ -1465,6 +1540,7 @@ module mammoth_cte_tb;
       "random": test_random();
       "hazards": test_hazards();
       "gaps": test_gaps();
+      "displace_small": test_displace_small();
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       default: report_error($sformatf("unknown test %s", test));

@@ -27,6 +27,7 @@ runs=(
   "+test=core_reset"
   "+test=ring_reset"
   "+test=replay_latency"
+  "+test=displace_small"
 )
 
 bench_files=(
