@@ -25,11 +25,12 @@ export GDS_ALLOW_EMPTY        = fakeram.*
 # left no routes behind it, and the parasitic estimate that follows stopped
 # (EST-0005, slice_route_r3).
 export SKIP_ANTENNA_REPAIR    = 1
-# The logic band does not route on M2 to M5 at its present density: the
-# detailed router began at 203,214 violations and stood at 190,356 after its
-# second iteration (slice_route_r3). This pass bounds it at four iterations,
-# so that the routed database, GDS and views of the congested slice exist
-# for sign-off, and leaves out the antenna repair after it, which has no
-# antenna cell to insert on this platform.
-export DETAILED_ROUTE_END_ITERATION = 4
+# The logic band does not route on M2 to M5 at its present density: on the
+# frozen RTL the detailed router stood at 255,516, 241,330 and 244,945
+# violations after its first three iterations (slice_route_r4). This pass
+# stops after iteration 1 (the router counts from 0 and runs the end
+# iteration too), so that the routed database, GDS and views of the
+# congested slice exist for sign-off, and leaves out the antenna repair
+# after it, which has no antenna cell to insert on this platform.
+export DETAILED_ROUTE_END_ITERATION = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
