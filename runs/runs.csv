@@ -21,3 +21,6 @@ top_place_r4,2026-12-23,mammoth_cte,placed,0.4,0,,,,,17336,,commit ae7dd3f flow;
 top_cts_r2,2026-12-23,mammoth_cte,clock tree,-313.5,-1767,-94.6,,,,,,delay buffer derate 0.6; worst setup scan_en into the slices (flow-only path); hold on scan SI pins
 slice_route_r2,2026-12-23,cte_slice,global route (failed),,,,524,,,,,flow of commits e27865a and b601eee; layer adjustments 0.15/0.05; clock NDRs off; incremental route stopped (GRT-0116 then EST-0005); not detailed-routed
 top_route_r1,2026-12-23,mammoth_cte,routed (no GDS),-373.7,-2791,-79.4,0,0,256028,223361,,flow of commit ae7dd3f; WNS/TNS/hold from global-route repair; 3691 hold buffers; detailed route 9347 to 0 violations; 0 antenna violations; area and instances include slices and fill
+slice_route_r4,2026-12-23,cte_slice,routed with GDS (detailed route stopped after iteration 1),-712,,-44,12365,241842,7682,58670,,RTL freeze 7b8f0e0 from an empty build; placed WNS -0.4 ps; tree WNS -1.4 ps and 1240 hold buffers; WNS/hold from signoff_r1 at SS; DRC count is the router's
+top_route_r2,2026-12-23,mammoth_cte,routed with GDS,-307,,-108,0,0,65279,496636,,routed on the slice's clock-tree views and finished with GDS after the slice's; detailed route 7712 to 0 violations; 4136 hold buffers at the tree and 424 after global route; WNS/hold from signoff_r1 at SS; area and cells include eight slices
+signoff_r1,2026-12-23,both,full sign-off run,,,,,,,,,slice SIGNOFF FAIL with 19 checks passed; the top's run was killed by the kernel for memory before its verdict (runs/signoff_r1.rst)
