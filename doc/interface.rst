@@ -481,7 +481,7 @@ index, with the top's registers between them (see Latency).
      - out
      - ``core_clk``
      - 0 or 1, never unknown
-     - the slice needs its clock
+     - the slice needs its clock, one cycle after the state that it reports
    * - ``scan_en``, ``scan_in[4:0]``, ``scan_out[4:0]``
      - 11
      -

@@ -482,6 +482,28 @@ table or a fetch is outstanding, while a FLUSH runs, while a metadata write
 waits to be accepted, while a command waits at its port, and while a status
 change has not yet been taken by the ring snapshot. So a completion or fill
 never reaches a stopped slice, and a FLUSH or status update always finishes.
+
+``busy`` is driven from a register beside the slice's pin, so it rises and
+falls one cycle after the state that it reports. The later fall only keeps
+the gate open for one more edge. The later rise is safe because nothing can
+make an idle slice busy without the gate already being open:
+
+* A request enters the input queue at edge 2 of the pipeline, and ``busy``
+  is high from edge 3. The gate is held open for the launch cycle and the
+  three after it, that is up to edge 5.
+* A completion is taken only for an outstanding READ, and a metadata
+  response only for an outstanding fetch, and ``busy`` is already high for
+  both.
+* A CTRL or CMD write raises ``ring_wake``, which stays high until the core
+  side's acknowledgement has crossed back through two ``ring_clk``
+  registers. A FLUSH or clear then raises ``busy`` two edges after the core
+  side has taken the write, long before the gate's enable can fall.
+* During a reset of either domain, for 15 cycles after it and through the
+  drain window the gate is open whatever ``busy`` says.
+
+STATUS bit 2 reads the slice's state itself, not the registered ``busy``
+(which also covers a status change on its way to the ring), so the
+registered copy changes nothing in the planned reset sequence.
 With no requests every root gate closes once its ``busy`` falls, and register
 banks inside the slices have their own clock gates. Idle power is then the
 top's free-running registers, the clock trunk and leakage, which must be at

@@ -1079,6 +1079,11 @@ module cte_slice #(
   assign status_busy = !iq_empty || s3_valid || s4_valid || s5_valid || replay_count != 3'd0 || hold ||
                        disp_squash || ift_count != 6'd0 || fetch_busy || !md_idle || md_response_pending ||
                        flush_pending || cmd_valid || slot_valid || done_valid_q;
-  assign busy = status_busy || status_pending;
+
+  // busy leaves from a register, so the root gate's enable starts beside the pin. Its rise is
+  // one cycle late, which the gate's hold after a launch and ring_wake cover.
+  always_ff @(posedge core_clk) begin
+    busy <= status_busy || status_pending;
+  end
 
 endmodule
