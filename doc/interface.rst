@@ -364,7 +364,8 @@ index, with the top's registers between them (see Latency).
      - in
      - ``core_clk``
      -
-     - core reset, synchronous
+     - core reset, synchronous; registered once more inside the slice, so
+       its logic follows one cycle late, while the epoch flips at the pin
    * - ``ring_rst_n``
      - 1
      - in
@@ -855,7 +856,9 @@ Resets at the ports
 ===================
 
 Both resets assert and release through two-stage synchronizers and the
-top's reset pipeline, so a pin edge reaches the logic a few cycles later.
+reset pipeline (the top's register for each slice and, for the core reset,
+the slice's register for each region), so a pin edge reaches the logic a few
+cycles later.
 The core logic leaves reset no more than 8 ``core_clk`` cycles after
 ``core_rst_n`` rises, and every ring node leaves reset on the same
 ``ring_clk`` edge, no more than 4 cycles after ``ring_rst_n`` rises. A frame

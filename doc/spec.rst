@@ -536,6 +536,19 @@ Resets
 synchronized at the top and reaches the slices as a synchronous reset,
 because ASAP7 scan flops have no asynchronous reset.
 
+The core reset reaches a slice's logic through four ``core_clk`` registers:
+the top's two-stage synchronizer, the top's register for that slice, and
+inside the slice one register for each region of its logic (see Reset
+regions). The last stage gives each region a reset net that starts beside
+it, in place of one tree from the pin. The slice's logic therefore enters
+and leaves reset two cycles after the top's own logic, and the epoch, which
+takes the slice's pin itself, flips one cycle before the rest of the slice
+enters reset. A slice whose gate was closed gets its first edge in the same
+cycle as its region registers first see the reset, so a pin reset of the
+minimum length holds every slice register in reset for at least 15 edges,
+and the slice's logic leaves reset no more than 6 cycles after the pin
+rises.
+
 .. list-table::
    :header-rows: 1
 
@@ -586,7 +599,10 @@ outstanding READ from before the reset cannot be passed by a MOVE issued
 after it. A completion or response that arrives in the drain window is
 dropped whatever its epoch, and the root gates stay open for the whole
 window, so a late response never meets a stopped slice. The epoch bit in
-every id is kept as a second guard.
+every id is kept as a second guard. The window is counted from the top's own
+logic leaving reset. The top's ports enter reset before any slice does, so
+no transfer is made after that, and the slices' logic leaves reset two
+cycles into the window, well before the first request can reach it.
 
 Ring
 ====
@@ -873,10 +889,46 @@ cycle before each MOVE. No READ is issued while it runs. ``BORDER_COUNT``
 counts placements made by the fit unit. The MOVEs and the WRITE of a
 displacement are not counted.
 
+Reset regions
+-------------
+
+The core reset is registered once for each region below, beside the logic
+that it serves. The copies carry a keep attribute, because synthesis would
+otherwise merge the equal registers into one. The vector register, the
+hashes and the data registers of the queues and stages have no reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - region
+   * - ``input_rst_n``
+     - input queue
+   * - ``lookup_rst_n``
+     - dispatch, lookup and resolve stage valids
+   * - ``occ_rst_n``
+     - occupancy cache state (valid, dirty and LRU bits)
+   * - ``hint_rst_n``
+     - hint cache state
+   * - ``buffer_rst_n``
+     - hint word buffer and its write-back slot
+   * - ``issue_rst_n``
+     - issue stage, replay queue, in-flight table, completion register and
+       command queue
+   * - ``displace_rst_n``
+     - displacement controller
+   * - ``md_rst_n``
+     - metadata request and response registers
+   * - ``control_rst_n``
+     - miss handler, vector register tag and FLUSH
+
 Other choices
 -------------
 
-* The epoch flips in the first cycle of a core reset. In-flight table entries
+* The epoch flips in the first cycle of a core reset at the slice's pin, a
+  cycle before the region registers put the rest of the slice in reset. The
+  top's ports are in reset by then, so no id of the new epoch leaves the
+  slice in that cycle. In-flight table entries
   do not store it, because the table is emptied by the same reset, and a
   completion is matched on its id's epoch bit.
 * A clear write also sets ``FAIL_ADDR`` to zero.
