@@ -482,6 +482,10 @@ table or a fetch is outstanding, while a FLUSH runs, while a metadata write
 waits to be accepted, while a command waits at its port, and while a status
 change has not yet been taken by the ring snapshot. So a completion or fill
 never reaches a stopped slice, and a FLUSH or status update always finishes.
+With no requests every root gate closes once its ``busy`` falls, and register
+banks inside the slices have their own clock gates. Idle power is then the
+top's free-running registers, the clock trunk and leakage, which must be at
+most 15% of the full-load standard-cell power.
 
 ``busy`` is driven from a register beside the slice's pin, so it rises and
 falls one cycle after the state that it reports. The later fall only keeps
@@ -504,10 +508,6 @@ make an idle slice busy without the gate already being open:
 STATUS bit 2 reads the slice's state itself, not the registered ``busy``
 (which also covers a status change on its way to the ring), so the
 registered copy changes nothing in the planned reset sequence.
-With no requests every root gate closes once its ``busy`` falls, and register
-banks inside the slices have their own clock gates. Idle power is then the
-top's free-running registers, the clock trunk and leakage, which must be at
-most 15% of the full-load standard-cell power.
 
 Clocks, resets and modes
 ========================
