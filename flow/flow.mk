@@ -26,7 +26,8 @@ TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mammoth_cte/config.mk \
   TOP_RTL="$(addprefix $(CURDIR)/,$(TOP_RTL))" SLICE_VIEWS=$(CURDIR)/$(SLICE_RESULTS)
 
 # Stage inputs
-SLICE_SYNTH_IN := $(SLICE_RTL) flow/synth.tcl flow/cte_slice/config.mk constraints/cte_slice_func.sdc
+SLICE_SYNTH_IN := $(SLICE_RTL) flow/synth.tcl flow/cte_slice/config.mk constraints/cte_slice_func.sdc \
+  constraints/cte_slice_flow.sdc
 SLICE_FLOORPLAN_IN := flow/scan_swap.tcl flow/cte_slice/floorplan.tcl flow/cte_slice/macros.tcl \
   flow/cte_slice/pins.tcl flow/cte_slice/pdn.tcl flow/cte_slice/keepout.tcl
 SLICE_PLACE_IN := flow/cte_slice/physical.mk flow/scan_stitch.tcl flow/place_repair.tcl

@@ -30,14 +30,18 @@ LEFS = [
 PLANS = {
     "cte_slice": {
         "utilization": 52.0,
-        "aspect": (0.95, 1.05),
+        # Two stacked 256x128 macros fix the height at 170.64 um; the die-area
+        # goal of 25,600 um2 caps the width at 150.0 um and the 52% start
+        # needs at least about 146 um, so width over height lies in 0.85 to 0.88.
+        "aspect": (0.85, 0.88),
+        "die_area": 25600.0,
         "macros": {
             "u_mem0": ("fakeram_256x128", "MY", "west"),
-            "u_mem1": ("fakeram_256x128", "MY", None),
-            "u_mem2": ("fakeram_256x128", "R0", None),
+            "u_mem2": ("fakeram_256x128", "MY", "west"),
+            "u_mem1": ("fakeram_256x128", "R0", "east"),
             "u_mem3": ("fakeram_256x128", "R0", "east"),
-            "u_tag0": ("fakeram7_128x64", "R0", None),
-            "u_tag1": ("fakeram7_128x64", "MY", None),
+            "u_tag0": ("fakeram7_128x64", "R0", "north"),
+            "u_tag1": ("fakeram7_128x64", "MY", "north"),
         },
         "pins": [("*", "S")],
         "signal_layer": "M5",
@@ -133,6 +137,9 @@ def check_outline(report, block, plan):
         ratio = width / height
         report.line(low <= ratio <= high, "outline",
                     f"{width:.2f} x {height:.2f} um, aspect {ratio:.3f} (plan {low} to {high})")
+    if "die_area" in plan:
+        area = width * height
+        report.line(area <= plan["die_area"], "die area", f"{area:.0f} um2 (goal at most {plan['die_area']:.0f})")
     if "size" in plan:
         # Four slices and three channels plus the edges across, two slices
         # plus the spine and strips down: 616 x 336 um for 140 um slices.
@@ -238,13 +245,22 @@ def check_channels(report, block, plan, boxes):
         if any(name not in boxes for name in needed):
             report.line(False, "channels", "macros missing")
             return
-        gap = lambda a, b: microns(block, boxes[b].xMin() - boxes[a].xMax())
-        outer = (gap("u_mem0", "u_mem1"), gap("u_mem2", "u_mem3"))
-        inner = (gap("u_mem1", "u_tag0"), gap("u_tag0", "u_mem2"))
-        ok = all(13.5 <= g <= 14.5 for g in outer) and all(g >= 12.0 for g in inner)
-        ok = ok and boxes["u_tag0"].yMin() >= boxes["u_tag1"].yMax()
-        report.line(ok, "channels", f"outer {outer[0]:.2f} and {outer[1]:.2f} um (plan 14), "
-                    f"beside the tags {inner[0]:.2f} and {inner[1]:.2f} um (plan 12 or more), T0 over T1")
+        # Stacked columns: the upper macro starts on the first row above the lower one
+        row = 0.27
+        stack = (microns(block, boxes["u_mem2"].yMin() - boxes["u_mem0"].yMax()),
+                 microns(block, boxes["u_mem3"].yMin() - boxes["u_mem1"].yMax()))
+        tags = microns(block, boxes["u_tag1"].xMin() - boxes["u_tag0"].xMax())
+        core = block.getCoreArea()
+        flush = all(abs(microns(block, core.yMax() - boxes[name].yMax())) <= row for name in ("u_tag0", "u_tag1"))
+        ok = all(0 <= g < row for g in stack) and abs(tags) < 0.01 and flush
+        report.line(ok, "channels", f"column gaps {stack[0]:.2f} and {stack[1]:.2f} um (plan below one row), "
+                    f"tags {tags:.2f} um apart (plan back to back), tags at the north core edge {flush}")
+        stretch = (boxes["u_mem0"].xMax(), boxes["u_mem1"].xMin())
+        outside = [b.getName() for b in block.getBTerms()
+                   if b.getSigType() not in ("POWER", "GROUND") and b.getBPins()
+                   and not (stretch[0] <= b.getBBox().xMin() and b.getBBox().xMax() <= stretch[1])]
+        report.line(not outside, "pin stretch", f"{len(outside)} pins outside the stretch between the columns "
+                    f"({microns(block, stretch[0]):.2f} to {microns(block, stretch[1]):.2f} um) {outside[:3]}")
         return
     limit = plan["channel"]
     widths = []

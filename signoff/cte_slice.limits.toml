@@ -30,3 +30,9 @@ top_layer = "M5"
 
 [power]
 macro_mw = { fakeram_256x128 = 3.0, fakeram7_128x64 = 1.5 }
+
+# Outline at RTL freeze: 52% starting utilization of the frozen netlist's
+# cells and macros (about 12,990 um2), near-square
+[[goal]]
+figure = "die_area_um2"
+max = 25600

@@ -89,3 +89,9 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_hit_translations_per_kcycle"
 min = 1000
+
+# Outline at RTL freeze: two rows of four slices about the spine, channels of
+# at most 12 um, edge strips for the port buffers
+[[goal]]
+figure = "die_area_um2"
+max = 262000

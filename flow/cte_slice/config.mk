@@ -4,7 +4,7 @@ export DESIGN_NICKNAME = cte_slice
 export PLATFORM        = asap7
 
 export VERILOG_FILES = $(SLICE_RTL)
-export SDC_FILE      = $(PROJECT)/constraints/cte_slice_func.sdc
+export SDC_FILE      = $(PROJECT)/constraints/cte_slice_flow.sdc
 export PROJECT_SDC   = $(SDC_FILE)
 
 # Macros
@@ -37,10 +37,11 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
-# The core side comes from the synthesized area at 52% (see doc/flow.rst).
-export CORE_UTILIZATION    = 52
-export CORE_ASPECT_RATIO   = 1
-export CORE_MARGIN         = 1.08
+# The core holds two 256x128 macros stacked on the row grid (624 rows) and
+# is 2,728 sites wide, which puts the synthesized area at 52% and the die
+# inside 25,600 um2 (see doc/flow.rst).
+export DIE_AREA            = 0 0 149.472 170.64
+export CORE_AREA           = 1.08 1.08 148.392 169.56
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
 export POST_FLOORPLAN_TCL  = $(PROJECT)/flow/cte_slice/floorplan.tcl
@@ -53,7 +54,7 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M5
 export MIN_CLK_ROUTING_LAYER = M3
 export IO_PLACER_H           = M4
-export IO_PLACER_V           = M5
+export IO_PLACER_V           = M3 M5
 
 # Placement and clock tree settings, and routing settings, are kept apart,
 # so that a change there reruns only the stages that read it.

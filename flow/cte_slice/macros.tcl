@@ -1,16 +1,21 @@
 # Slice macro placement (MACRO_PLACEMENT_TCL)
-# The four 256x128 macros stand in an 84 um band along the north edge. Their
-# pins are on the west edge at R0, so MY turns them east. M0 (MY) and M3 (R0)
-# sit at the core's west and east edges, each facing a 14 um channel; M1 (MY)
-# and M2 (R0) face the central region, where T0 (R0, pins towards M1) stands
-# over T1 (MY, pins towards M2).
+# The four 256x128 macros stand in two columns along the west and east core
+# edges, stacked without a channel, each with its pin edge facing the logic
+# between the columns. Their pins are on the west edge at R0, so the west
+# column (half 0: u_mem0 and u_mem2) is MY and the east column (half 1:
+# u_mem1 and u_mem3) is R0. The tag macros stand back to back at the middle
+# of the north edge, T0 (R0) with its pins facing west, T1 (MY) facing east.
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
 set core_lx [expr {[$core xMin] / double($dbu)}]
+set core_ly [expr {[$core yMin] / double($dbu)}]
 set core_ux [expr {[$core xMax] / double($dbu)}]
 set core_uy [expr {[$core yMax] / double($dbu)}]
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set site_width [expr {[$site getWidth] / double($dbu)}]
 
 proc macro_find {pattern master} {
   set found {}
@@ -27,29 +32,36 @@ proc macro_find {pattern master} {
 
 proc macro_put {inst x y orient} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
-  [ord::get_db_block] findInst [$inst getName]
 }
 
-set memory_width 16.72
-set memory_height 84.0
-set tag_height 21.6
-set channel 14.0
-set band_y [expr {$core_uy - $memory_height}]
+proc macro_size {inst} {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
 
-macro_put [macro_find u_mem0* fakeram_256x128] $core_lx $band_y MY
-macro_put [macro_find u_mem1* fakeram_256x128] [expr {$core_lx + $memory_width + $channel}] $band_y MY
-macro_put [macro_find u_mem2* fakeram_256x128] [expr {$core_ux - 2 * $memory_width - $channel}] $band_y R0
-macro_put [macro_find u_mem3* fakeram_256x128] [expr {$core_ux - $memory_width}] $band_y R0
+# Occupancy and hint macros
+# The upper macro of each column starts on the first row above the lower one.
+set mem0 [macro_find u_mem0* fakeram_256x128]
+lassign [macro_size $mem0] memory_width memory_height
+set upper_y [expr {$core_ly + ceil($memory_height / $row_height - 1e-6) * $row_height}]
+set east_x [expr {$core_ux - $memory_width}]
 
-# Tag macros in the middle of the central region and of the band
-set tag_x [expr {($core_lx + $core_ux - $memory_width) / 2}]
-set tag_y [expr {$band_y + $memory_height / 2}]
-macro_put [macro_find u_tag0* fakeram7_128x64] $tag_x $tag_y R0
-macro_put [macro_find u_tag1* fakeram7_128x64] $tag_x [expr {$tag_y - $tag_height}] MY
+macro_put $mem0 $core_lx $core_ly MY
+macro_put [macro_find u_mem2* fakeram_256x128] $core_lx $upper_y MY
+macro_put [macro_find u_mem1* fakeram_256x128] $east_x $core_ly R0
+macro_put [macro_find u_mem3* fakeram_256x128] $east_x $upper_y R0
+
+# Tag macros
+set tag0 [macro_find u_tag0* fakeram7_128x64]
+lassign [macro_size $tag0] tag_width tag_height
+set middle [expr {$core_lx + round(($core_ux - $core_lx) / 2 / $site_width) * $site_width}]
+set tag_y [expr {$core_ly + floor(($core_uy - $core_ly - $tag_height) / $row_height + 1e-6) * $row_height}]
+macro_put $tag0 [expr {$middle - $tag_width}] $tag_y R0
+macro_put [macro_find u_tag1* fakeram7_128x64] $middle $tag_y MY
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM
   }
 }
-

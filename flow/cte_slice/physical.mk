@@ -1,15 +1,10 @@
 # cte_slice: placement, clock tree and routing
 # Placement
 export POST_MACRO_PLACE_TCL   = $(PROJECT)/flow/cte_slice/keepout.tcl
-# The macro band is kept free of cells but for the window below the tags.
-# At 0.70 the logic band held 66% of its area in cells after the tree and
-# overflowed in its centre (slice_route_r4); with the ABC buffers gone and
-# the window open, the cells take about 55% of the free rows, and a target
-# a little above that spreads them evenly.
-export PLACE_DENSITY          = 0.62
-# Cells that global placement leaves in the band's keep-out move up to a
-# hundred rows down to the logic band.
-export DETAIL_PLACEMENT_ARGS  = -max_displacement {3000 600}
+# The cells take about 40% of the region between the macro columns at the
+# start and about 45% after the tree and repair; a target a little above
+# that spreads them evenly (zero global-route overflow in slice_grt_r7).
+export PLACE_DENSITY          = 0.50
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT)/flow/scan_stitch.tcl
 export SCAN_CHAINS            = core_clk:4 ring_clk:1
 export POST_DETAIL_PLACE_TCL  = $(PROJECT)/flow/place_repair.tcl
