@@ -50,7 +50,8 @@ PLANS = {
     },
     "mammoth_cte": {
         "utilization": None,
-        "size": (616.0, 336.0),
+        "size": (615.64, 336.0),
+        "die_area": 262000.0,
         "macros": dict(
             [(f"u_slice{i}", ("cte_slice", "R0", "north")) for i in range(4)]
             + [(f"u_slice{i}", ("cte_slice", "MX", "south")) for i in range(4, 8)]
@@ -142,7 +143,7 @@ def check_outline(report, block, plan):
         report.line(area <= plan["die_area"], "die area", f"{area:.0f} um2 (goal at most {plan['die_area']:.0f})")
     if "size" in plan:
         # Four slices and three channels plus the edges across, two slices
-        # plus the spine and strips down: 616 x 336 um for 140 um slices.
+        # plus the spine and strips down: 615.64 x 336 um for 140 um slices.
         plan_w, plan_h = plan["size"]
         slices = [inst for inst in block.getInsts() if inst.getMaster().getName() == "cte_slice"]
         if not slices:

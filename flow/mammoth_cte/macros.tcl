@@ -1,6 +1,6 @@
 # Top macro placement (MACRO_PLACEMENT_TCL)
 # Slices 0 to 3 form the north row and 4 to 7 the south row, west to east,
-# 12 um apart, about a 40 um spine. North copies are placed R0 and south
+# 11.88 um apart, about a 40 um spine. North copies are placed R0 and south
 # copies MX, so that every slice's pins face the spine.
 
 set block [ord::get_db_block]
@@ -8,7 +8,7 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_height [expr {[$die dy] / double($dbu)}]
 set edge 10.0
-set channel 12.0
+set channel 11.88
 set strip 8.0
 
 foreach index {0 1 2 3 4 5 6 7} {
