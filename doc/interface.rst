@@ -446,7 +446,8 @@ index, with the top's registers between them (see Latency).
      - out
      - ``core_clk``
      - 0
-     - the slice takes the response
+     - the slice takes the response; set a cycle ahead, so the slice takes
+       up to two responses in three cycles
    * - ``md_rsp_data[127:0]``
      - 128
      - in
@@ -490,8 +491,12 @@ index, with the top's registers between them (see Latency).
      - as top
      - the slice's four core chains (bits 3 to 0) and its ring chain (bit 4)
 
-Every slice output is driven from a register. ``ring_wake`` comes from a
-``ring_clk`` register, so the top can synchronize it into the gate enable.
+Every slice output is driven from a register. ``md_rsp_valid``,
+``md_rsp_data``, ``md_rsp_id`` and ``cmd_done_id`` go straight into
+registers, and ``cmd_done_valid`` into one through the reset alone.
+``cmd_ready`` reaches the command queue in its own cycle. ``ring_wake``
+comes from a ``ring_clk`` register, so the top can synchronize it into the
+gate enable.
 
 Handshakes
 ==========
@@ -559,7 +564,8 @@ specification, section Slice pipeline. Between a slice's pins and the top's
 pins, a request passes two top registers (the input register and the
 broadcast register), and a command and a completion pass one each. Metadata
 transfers pass the crossbar's registered hops, more of them for the western
-columns.
+columns, and a response passes one more register at the slice's pins before
+its fill.
 
 Field encodings
 ===============

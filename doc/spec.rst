@@ -479,7 +479,8 @@ Top
 A slice's ``busy`` is high while anything is in its input queue, pipeline,
 replay queue, miss handler or displacement controller, while its in-flight
 table or a fetch is outstanding, while a FLUSH runs, while a metadata write
-waits to be accepted, while a command waits at its port, and while a status
+waits to be accepted, while a metadata response waits at its pins or in its
+buffer, while a command waits at its port, and while a status
 change has not yet been taken by the ring snapshot. So a completion or fill
 never reaches a stopped slice, and a FLUSH or status update always finishes.
 With no requests every root gate closes once its ``busy`` falls, and register
@@ -864,8 +865,10 @@ vector register into them, then writes the new tag, clears the valid bit and
 drops those copies. The write-back (only when the
 entry is dirty) and then the fetch go out through one request register. The
 fill slot in ``md_req_id`` is the entry kind (0 occupancy, 1 hint). Each
-response is taken into a register and written straight into its macro while
-no task holds the pipeline. The valid bit is set with the second half, and the
+response is registered at the slice's pins and then waits in a two-entry
+buffer, whose head is written straight into its macro while no task holds
+the pipeline. The pin register adds one cycle to every fill, which the
+replay queue absorbs. The valid bit is set with the second half, and the
 head is then replayed.
 
 FLUSH sequence
@@ -932,8 +935,18 @@ Other choices
   do not store it, because the table is emptied by the same reset, and a
   completion is matched on its id's epoch bit.
 * A clear write also sets ``FAIL_ADDR`` to zero.
-* ``md_rsp_ready`` is low while the response register holds a response, so
-  the slice takes at most one response every two cycles.
+* ``md_rsp_valid``, ``md_rsp_data`` and ``md_rsp_id`` are registered at the
+  slice's pins in every cycle, and a transfer is judged a cycle later from
+  the ``md_rsp_ready`` that was driven with it. A response then waits in a
+  two-entry buffer, the response register and a spare behind it.
+  ``md_rsp_ready`` comes from a register and is set a cycle ahead from the
+  buffer's count and its own value, assuming that the transfer it allows
+  takes place and that no fill leaves meanwhile. So the buffer never
+  overflows, and the slice takes up to two responses in three cycles.
+* ``cmd_done_id`` is registered in every cycle, so that ``cmd_done_valid``
+  reaches only the completion register. ``cmd_ready`` still reaches the
+  command queue's enables in its own cycle. Registering it at the pin would
+  need a change to the handshake with the top's command port registers.
 * Register banks have plain enables, which synthesis turns into integrated
   clock gates.
 

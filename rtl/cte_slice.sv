@@ -919,8 +919,9 @@ module cte_slice #(
     else done_valid_q <= cmd_done_valid;
   end
 
+  // The id is loaded in every cycle, so that cmd_done_valid drives no clock gate enable
   always_ff @(posedge core_clk) begin
-    if (cmd_done_valid) done_id_q <= cmd_done_id;
+    done_id_q <= cmd_done_id;
   end
 
   cte_inflight_table #(
