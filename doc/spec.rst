@@ -223,12 +223,53 @@ sets the new window and writes the vector register back. A candidate window
 borders an occupied sector when sector ``c - 1`` or sector ``c + len`` (modulo
 256) is set after the old window is cleared.
 
-The base rule picks the lowest-index free candidate. Every placement whose
-chosen window borders an occupied sector increments ``BORDER_COUNT`` on the
-ring, for the customer's fragmentation study. The change order will pick,
-under a new ring bit, the lowest-index free candidate that borders an occupied
-sector, falling back to the base rule. The pick is a cone of its own
-(``cte_fit_pick``) so that the change order replaces only that cone.
+CTRL bit 0 (``FIT_RULE``) selects the rule by which the fit unit picks among
+the free candidates. The bit comes with the change order's revision of the
+slice. In the base revision it is reserved and the base rule always applies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FIT_RULE``
+     - rule
+     - pick
+   * - 0 (reset value)
+     - base
+     - the lowest-index free candidate
+   * - 1
+     - bordering
+     - the lowest-index free candidate that borders an occupied sector, or
+       the lowest-index free candidate when no free candidate borders
+
+Both flags are taken on the vector with the old window cleared, so a line's
+own old sectors never make a candidate border. Among several bordering free
+candidates the lowest index wins. Both rules place a write whenever some
+candidate is free, so the rule never decides whether the displacement
+controller takes over, and the controller's own order (Displacement) is the
+same under both. Border sectors wrap like every sector number: a two-sector
+window at 254 holds 254 and 255 and borders through 253 or 0, and a window at
+0 borders through 255 on its low side. For example, with ``c0`` at 40 (free,
+with 39 and 41 free), ``c1`` at 97 (occupied), ``c2`` at 13 (free, with 12
+set) and ``c3`` at 200 (free, with 201 set), the base rule takes ``c0`` and
+the bordering rule ``c2``.
+
+Every placement whose chosen window borders an occupied sector increments
+``BORDER_COUNT`` on the ring under either rule, for the customer's
+fragmentation study.
+
+``FIT_RULE`` is configuration. ``ring_rst_n`` clears it to the base rule, and
+a core reset alone keeps it (Resets). A CTRL write reaches the fit unit
+through the configuration's toggle synchronizer (Crossings), and each WRITE
+is placed wholly under the rule in force in the cycle in which it passes the
+fit loop. WRITEs already accepted when CTRL is written can therefore be
+placed under either rule, but once one WRITE of a slice has been placed
+under the new rule, every later WRITE of that slice is too. Every WRITE
+accepted at the request port 24 ``core_clk`` cycles or more after the frame
+of the CTRL write has returned to the ring master is placed under the new
+rule.
+
+The pick is a cone of its own (``cte_fit_pick``) so that the change order
+replaces only that cone.
 
 Back-to-back writes to one set use the vector register directly. The fit
 loop (vector register, clear, extract, pick, set, vector register) is the
@@ -655,9 +696,10 @@ Slice registers
    * - 1
      - CTRL
      - read/write
-     - bit 0 is reserved for the change order's fit rule (reads 0 in the
-       base); bit 1 COUNT_EN enables ``BORDER_COUNT`` (reset value 1);
-       other bits reserved, read 0
+     - bit 0 FIT_RULE selects the fit rule, 0 the base rule and 1 the
+       bordering rule (reset value 0; reserved and read 0 in the base
+       revision, see Fit rule and border flags); bit 1 COUNT_EN enables
+       ``BORDER_COUNT`` (reset value 1); other bits reserved, read 0
    * - 2
      - CMD
      - write
