@@ -13,9 +13,8 @@ export GRT_LAYER_ADJUSTMENTS  = M2 0.15 M3 0.05 M4 0.05 M5 0.05
 # and started over with one clock net's spacing rule taken off, and again
 # after every ten more. It is given ten, on clock nets without the rule.
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
-# The tree closed setup with 1 ps to spare and repaired hold; repair after
-# global routing, each pass followed by a congested incremental route, is
-# left out of this pass.
+# The tree closes setup and repairs hold; repair after global routing, each
+# pass followed by an incremental route, is left out.
 export SKIP_INCREMENTAL_REPAIR = 1
 export GRT_DROP_CLOCK_NDR     = 1
 # The fakeram macros have a LEF and no layout, so their cells stay empty.
@@ -25,12 +24,6 @@ export GDS_ALLOW_EMPTY        = fakeram.*
 # left no routes behind it, and the parasitic estimate that follows stopped
 # (EST-0005, slice_route_r3).
 export SKIP_ANTENNA_REPAIR    = 1
-# The logic band does not route on M2 to M5 at its present density: on the
-# frozen RTL the detailed router stood at 255,516, 241,330 and 244,945
-# violations after its first three iterations (slice_route_r4). This pass
-# stops after iteration 1 (the router counts from 0 and runs the end
-# iteration too), so that the routed database, GDS and views of the
-# congested slice exist for sign-off, and leaves out the antenna repair
-# after it, which has no antenna cell to insert on this platform.
-export DETAILED_ROUTE_END_ITERATION = 1
+# The platform has no antenna cell, so the antenna repair after detailed
+# routing has nothing to insert either.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
