@@ -10,76 +10,69 @@ so they follow the RTL as it changes. The flow is driven by ``flow/flow.mk``.
 Slice floorplan
 ---------------
 
-The slice is square. Its core side comes from the first synthesis at 52%
-starting utilization, counting the macros:
+The four 256x128 macros stand in two columns along the west and east core
+edges, and the logic fills the region between them. A fakeram has all its
+pins on its west edge at R0, so the west column (u_mem0 and u_mem2, half 0
+of both ways) is placed MY and the east column (u_mem1 and u_mem3, half 1)
+R0, and every macro pin faces the logic. No macro faces another macro or a
+channel. The tag macros stand back to back at the middle of the north edge,
+T0 with its pins facing west and T1 facing east, so that the tag compare is
+equally far from both columns.
 
-.. math::
+==========  ===============  ======  =======================================
+Instance    Macro            Orient  Place
+==========  ===============  ======  =======================================
+u_mem0      fakeram_256x128  MY      west edge, lower
+u_mem2      fakeram_256x128  MY      west edge, upper, first row above u_mem0
+u_mem1      fakeram_256x128  R0      east edge, lower
+u_mem3      fakeram_256x128  R0      east edge, upper, first row above u_mem1
+u_tag0      fakeram7_128x64  R0      north edge, west of the middle
+u_tag1      fakeram7_128x64  MY      north edge, east of the middle
+==========  ===============  ======  =======================================
 
-   s = \sqrt{(A_\mathrm{cells} + A_\mathrm{macros}) / 0.52}
+The outline follows from the column. A macro is 84.0 um tall, which is 311.1
+rows of 0.27 um, so the upper macro starts 312 rows (84.24 um) above the
+lower one and ends 168.24 um above the core's lower edge. The core must be a
+whole number of rows, so it is 624 rows (168.48 um) tall, and with the
+1.08 um margins the die is 170.64 um tall. The die-area goal of 25,600 um2
+then allows a width of at most 150.0 um. The first synthesis of the frozen
+netlist gave 12,993 um2 of cells and macros once ABC's buffers are removed,
+so 52% starting utilization asks for a core of 24,990 um2, or 148.3 um at
+this height. We take 2,728 sites (147.31 um) for the core, which gives a die
+of 149.47 by 170.64 um (25,506 um2) at 52.4% starting utilization. The
+floorplan check holds the aspect ratio (width over height) between 0.85 and
+0.88, the range that these two limits leave.
 
-The macros take 6,340 um2 (four 16.72 x 84 um and two 16.72 x 21.6 um). The
-plan's estimate of 3,800 um2 of cells gave a side of about 140 um. The RTL
-as last synthesized gave 54,800 cells and 6,370 um2 of cells (12,710 um2 with
-the macros), so the core is 157.3 um on a side and the die 159.4 um, with a
-1.08 um margin (four rows) all round. For example, 12,710 / 0.52 = 24,440 um2,
-whose root is 156.3 um, and floorplan rounding to whole rows and sites adds
-the rest.
+The region between the columns is 113.9 um wide less the 2 um halos, and
+the cells take about 40% of it at the start. Standard-cell rows keep 2 um off
+every macro (``MACRO_ROWS_HALO_X`` and ``_Y``), and nothing else is kept out:
+a strip of 4 um kept free along each pin edge gained nothing at global route
+and cost 906 hold buffers (runs/slice_grt_r7.rst). The placement density is
+0.50. ABC's buffers (6,250 in slice_route_r5) are removed at the floorplan
+(``REMOVE_ABC_BUFFERS``), after the core has been sized, and placement
+buffers again where load and slew call for it.
 
-The four 256x128 macros stand in an 84 um band along the north edge, and the
-logic band below them takes the rest (about 75 um). A fakeram has all its
-pins on its west edge at R0, so MY turns them east. After macro placement the
-band's rows are removed and the band becomes a hard placement blockage
-(``flow/cte_slice/keepout.tcl``), so that the channels carry only the macros'
-wires. Cells in the channels and around the tag macros had pulled wires
-across the macros, where only M5 is free, and global routing overflowed
-there (runs slice_route_r1 and r2). With the whole band kept free, the logic
-band held 66% of its area in cells and overflowed by 12,365
-(slice_route_r4). One window of the band is now open to cells: the central
-region below the tag macros, between the halos of u_mem1 and u_mem2, from
-the logic band up to the tags' halo (1,080 um2, no macro pin in it). ABC's
-buffers (6,250 in slice_route_r5) are removed at the floorplan
-(``REMOVE_ABC_BUFFERS``), after the core has been sized from the synthesized
-area, and placement buffers again where load and slew call for it. The
-placement density is 0.62.
-
-In slice_route_r5 the window drew some cells that drive the pins of u_mem3
-and u_mem0 (write-data buffers), whose wires must cross a macro, and the
-logic that reads all four macros' data for the metadata port sits under
-u_mem2 and u_mem3, near the metadata pins; together they leave 3,600 of the
-5,157 overflow over u_mem2 (runs/slice_route_r5.rst).
-
-========  ===============  ======  ============================================
-Instance  Macro            Orient  Place
-========  ===============  ======  ============================================
-u_mem0    fakeram_256x128  MY      west edge, pins east into a 14 um channel
-u_mem1    fakeram_256x128  MY      14 um east of u_mem0, pins into the centre
-u_mem2    fakeram_256x128  R0      14 um west of u_mem3, pins into the centre
-u_mem3    fakeram_256x128  R0      east edge, pins west into a 14 um channel
-u_tag0    fakeram7_128x64  R0      centre, upper half of the band, pins to u_mem1
-u_tag1    fakeram7_128x64  MY      centre, under u_tag0, pins to u_mem2
-========  ===============  ======  ============================================
-
-The central region is as wide as the core less the four big macros and the
-two outer channels (157.3 - 4 x 16.72 - 2 x 14 = 62.4 um), so the side
-channels beside the tag macros are 22.8 um wide, against 14 um in the plan at
-a 140 um side. Standard-cell rows keep 2 um off every macro
-(``MACRO_ROWS_HALO_X`` and ``_Y``).
+The one-cycle fit loop must keep 100 ps of setup slack at SS for the change
+order. The flow's SDC (``constraints/cte_slice_flow.sdc``) times the loop
+100 ps short of the period, so that placement and repair work for that
+reserve; sign-off times it at the full period.
 
 Slice pins
 ----------
 
-Every pin is on the south edge, which faces the spine, on M5 (vertical) and
-M4. The interfaces take fixed stretches of the edge, west to east, in the order
-in which the top brings them in:
+Every pin is on the south edge, which faces the spine, between the two
+macro columns, on M5 and M3 (vertical) with M4 available. The interfaces take
+fixed shares of that stretch, west to east, in the order in which the top
+brings them in, each about its share of the pins:
 
-=========================================  ==========  =====================================
-Interface                                  Edge share  Reason
-=========================================  ==========  =====================================
-clocks, resets, scan, ring (50 pins)       1 to 11%    they enter the top on its west edge
-request and credit (58)                    12 to 26%   broadcast bus from the west end
-command port and busy (78)                 27 to 45%   under the fit and issue logic
-metadata port (300)                        46 to 99%   towards the metadata ports in the east
-=========================================  ==========  =====================================
+=========================================  ===========  =====================================
+Interface                                  Stretch      Reason
+=========================================  ===========  =====================================
+clocks, resets, scan, ring (50 pins)       0 to 10%     they enter the top on its west edge
+request and credit (58)                    11 to 23%    broadcast bus from the west end
+command port and busy (78)                 24 to 40%    under the in-flight table and command queue
+metadata port (300)                        41 to 100%   towards the metadata ports in the east
+=========================================  ===========  =====================================
 
 Within its stretch the pin placer orders an interface's pins by the logic
 behind them. The mirrored south-row copies keep the same west-to-east order,
@@ -174,10 +167,12 @@ Top floorplan
 -------------
 
 The top's outline is derived from the slice's abstract: four slices a row
-with 12 um channels and 10 um at the west and east edges, two rows about a
-40 um spine, and an 8 um strip along the north and south edges for the
-command port buffers. With 140 um slices this is the plan's 616 x 336 um. The
-159.4 um slices give 693.6 x 374.8 um. Slices 0 to 3 are placed R0 in the north
+with 11.88 um channels and 10 um at the west and east edges, two rows about
+a 40 um spine, and an 8 um strip along the north and south edges for the
+command port buffers. Channels drawn at 12 um measured 11.96 to 12.01 um
+(top_route_r5), so they are drawn at a grid value below the limit. The
+149.47 by 170.64 um slices give 653.5 by 397.3 um (259,634 um2, against a
+goal of 262,000 um2). Slices 0 to 3 are placed R0 in the north
 row and 4 to 7 MX in the south row, west to east, so every slice's pins face
 the spine. Request link, ring, clocks, resets and scan pins are on the west
 edge, command port i above (0 to 3) or below (4 to 7) its own slice, and both
