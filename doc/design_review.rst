@@ -7,7 +7,8 @@ by working concrete cases through it: area and pins against the floorplan,
 timing budgets across boundaries and corners, the clock and power plans, and
 the engine's own hazards. Each fault below was shown with a failing case,
 and the specification now carries the fix. Rows R1 cover ordinary
-operation, R2 limits, errors and mode changes, and R3 budgets. Rows A to G
+operation, R2 limits, errors and mode changes, and R3 budgets. Rows R4
+cover the plan's changes after the first full pass. Rows A to G
 are further cases found by reading the plan while the specification was
 written.
 
@@ -250,6 +251,53 @@ table, and a flow run marked "not yet run" has no entry there.
        with its own run's power, SRAM estimates included.
      - the project's Vt-share and idle-power scripts on the routed
        design and the ``workload`` activity (not yet run)
+   * - R4.1
+     - With half 0 of the vector register on the west and half 1 on the
+       east, every extract tree takes bits from both halves, and the
+       one-cycle fit loop crosses the fit unit twice (about 100 um). It
+       missed its 100 ps reserve after routing (-79.2 ps in
+       slice_route_r4, -238.0 ps in r5).
+     - high
+     - The macro-column floorplan keeps the whole register and the fit unit
+       between the columns, and the flow SDC asks the loop for its
+       reserve. If the loop is still short, the candidate windows come from
+       the registered vector and a back-to-back write is corrected against
+       the previous pick's window.
+     - scripts/fit_loop.tcl at global route (112.2 ps in slice_grt_r7)
+       and after routing (slice_route_r6)
+   * - R4.2
+     - One reset register behind the slice's pin launches at the same time
+       as the top's reset register, which is already balanced to the
+       slice's registers: 500 to 630 ps plus 69 ps against a required
+       584 ps, a slack of +15 to -115 ps.
+     - high
+     - One reset register per region inside the slice, fed from the pin
+       and kept apart through synthesis; the reset's minimum length and
+       the drain window count the stage.
+     - the reset paths at placement and sign-off (slice_route_r6),
+       flat timing at SS (not yet run on the new slice), ``core_reset``
+       and ``ring_reset`` at the minimum length
+   * - R4.3
+     - md_rsp_valid into the slices (-22.0 to -43.8 ps), the command
+       port inputs (about -24 ps) and port skew (96.0 ps against 58.8 ps)
+       were not answered, and the taller slice lengthens the command wires
+       and the fill path.
+     - high
+     - md_rsp_* registered at the slice's pin with ``busy`` covering the
+       stage; cmd_done_id loads every cycle so that cmd_done_valid drives
+       no clock-gate enable; the top's port registers balanced to their
+       mean.
+     - the top's sign-off timing and clocks checks (not yet run on the
+       new slice), ``fill_rate``
+   * - R4.4
+     - A drawn outline of 172 by 149 um is 25,628 um2 against the
+       25,600 um2 goal, and two macros snapped to the rows take 168.24 um.
+     - medium
+     - The sides are derived from the snapped macro positions: a core of
+       624 rows and 2,728 sites, a die of 149.47 by 170.64 um
+       (25,506 um2).
+     - the die-area goals at both levels and scripts/check_floorplan.py
+       (slice_grt_r7)
    * - A
      - The plan's slice hash folded ``P[33:3]``, so the two buddy pages of a
        device set went to neighbouring slices and every set was half used.
