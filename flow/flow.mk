@@ -228,6 +228,7 @@ print-top-early:
 # Placement pictures for runs/ (written by flow/picture.py)
 pictures:
 	openroad -exit -no_init -python flow/picture.py $(SLICE_RESULTS)/3_place.odb runs/cte_slice_place.png 640
+	openroad -exit -no_init -python flow/usage_picture.py $(SLICE_RESULTS)/5_1_grt.odb runs/cte_slice_usage.png
 	openroad -exit -no_init -python flow/picture.py $(TOP_RESULTS)/3_place.odb runs/mammoth_cte_place.png 800
 	openroad -exit -no_init -python flow/picture.py $(SLICE_RESULTS)/6_final.odb runs/cte_slice_route.png 640 \
 	  $(FLOW_BUILD)/reports/asap7/cte_slice/base/5_route_drc.rpt

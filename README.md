@@ -16,26 +16,34 @@ in the spine. The routed slice of slice_route_r5, with the router's markers
 in magenta over the centre of its logic band, is in runs/cte_slice_route.png;
 both pictures are written by flow/picture.py (`make pictures`).*
 
-**Status: not signed off.** The first full pass has run on the RTL frozen at
-commit 7b8f0e0. The slice of record is slice_route_r5 (flow of commit
-279b157, rebuilt from an empty build folder); the top was rebuilt on its
-views as top_route_r5 (flow of commit 6900740). Both levels have a routed
-database, GDS and hand-off views. The slice is still routed dirty: its
-global routing overflow is 5,157 and the router's count after iteration 1
-144,560, and the logic band does not route on M2 to M5; opening the macro
-band to cells made it worse (runs/slice_band_r6.rst). The slice's full
-`signoff` run ends SIGNOFF OPEN with 22 checks passing (signoff_r3). The
-top's full run and its lvs check need more memory than the machine's 47 GB,
-so the top was judged a group of checks at a time (runs/signoff_r4.rst):
-its routing is clean, and its setup miss fell from 337 to 121 ps at SS and
-its hold miss from 93 to 13 ps. Every miss stands in signoff/pending. The
-figures below come from the runs named in each row, with the sign-off
-configuration of commit a30118f. The flow has changed since in two ways
-that no run below has used: the slice's clock tree stage now repairs slew
-before timing and lets hold repair use the HB delay cells (the slice of
-record predates both; the top used them), and the top grid's slice halo is
-0.2 um (commit e09218c), which only top_route_r6 has used, judged for IR
-drop alone.
+**Status: not signed off.** The first full pass ran on the RTL frozen at
+commit 7b8f0e0: the slice of record is slice_route_r5 (flow of commit
+279b157) and the top top_route_r5 (flow of commit 6900740), both routed
+with GDS and hand-off views, the slice dirty. The slice's full `signoff`
+run ends SIGNOFF OPEN with 22 checks passing (signoff_r3); the top was
+judged a group of checks at a time (runs/signoff_r4.rst), since its full
+run and its lvs check need more memory than the machine's 47 GB.
+
+Since then the plan has changed after its review (doc/design_review.rst,
+rows R4), and the work stands between the two passes:
+
+- The slice has a new floorplan (commit 213e430): the four 256x128 macros
+  in two stacked columns along the west and east edges with their pins
+  facing the logic, the tags back to back at the north edge, and the pins
+  between the columns. On the frozen netlist it routes globally with no
+  overflow (5,157 in slice_route_r5), and the fit loop reads 112.2 ps at SS
+  after the tree once the flow SDC asks for its reserve (runs/slice_grt_r7.rst).
+- Three RTL changes answer signoff_r4's boundary misses (commits 6a009f2,
+  3419559 and a68b7b8): `busy` leaves the slice from a register, the core
+  reset is registered once per region inside the slice, and the metadata
+  responses are registered at the slice's pins. The bench passes all its
+  runs on them. They end the RTL freeze of 7b8f0e0.
+- The top's outline follows the new slice with channels drawn at 11.88 um
+  (commit 790b265).
+
+No slice or top has yet been built on these: the figures below still come
+from the runs named in each row, with the sign-off configuration of commit
+a30118f, and every miss stands in signoff/pending.
 
 ## Targets and results
 
@@ -44,18 +52,18 @@ drop alone.
 | core clock, SS 0.63 V 100 C | 850 MHz (1.176 ns) | slice routed: setup -500 ps at SS (3,927 of 14,490 endpoints), -240 ps at TT, -130 ps at FF; top: -120.6 ps at SS (101 of 11,373 endpoints: slices' busy into the root gates' enables, the reset into the slices, md_rsp_valid), met at TT (+98.9 ps) and FF (+161.7 ps); flat across the hierarchy -675.5 ps at SS | slice signoff_r3; top signoff_r4, flat timing |
 | hold, every mode and corner | >= 0 | slice -13 ps at SS to -44 ps at FF on scan SI pins; top +1.6 ps at SS, -1.6 ps at TT, -13.1 ps at FF (22 endpoints inside the crossbar); flat -86.8 ps at FF | slice signoff_r3; top signoff_r4, flat timing |
 | placement target of this phase | WNS no worse than -59 ps | slice placed +0.2 ps, tree +0.7 ps (ideal then propagated clocks) | slice_route_r5 |
-| fit-loop reserve for the change order | >= 100 ps at SS | -238.0 ps on the routed slice (121.2 ps after the tree of slice_cts_r4, earlier RTL) | scripts/fit_loop.tcl, signoff_r3 |
+| fit-loop reserve for the change order | >= 100 ps at SS | -238.0 ps on the routed slice of record; 112.2 ps after the tree on the macro-column floorplan (frozen netlist, placement parasitics) | scripts/fit_loop.tcl, signoff_r3, slice_grt_r7 |
 | hit throughput | 1,000 translations per 1,000 cycles | 1,000 | bench run `workload` (signoff_r3, signoff_r4) |
 | hit READ latency | <= 9 cycles | 8 isolated, at most 9 behind a replayed WRITE | bench runs `latency`, `replay_latency` |
 | slice cells | about 26,000 (lock 52,000, size check 1.5 times that) | 55,687 synthesized, 59,126 routed | signoff_r3 |
-| die area | goals set at RTL freeze | slice 25,516 um2 (goal 25,600); top 260,932 um2 (goal 261,000) | signoff_r3, signoff_r4 |
+| die area | slice at most 25,600 um2, top at most 262,000 um2 (locked goals) | slice 25,516 um2, and 25,506 um2 on the new floorplan; top 260,932 um2, and 259,634 um2 from the new slice's outline (not built) | signoff_r3, signoff_r4, slice_grt_r7, flow/mammoth_cte/outline.py |
 | SLVT share | <= 35% of cells | 1.7% (slice), 1.8% (whole chip) | scripts/slvt_share.py on the final databases |
 | idle power | <= 15% of full load | 2.3% (slice standard cells, 0.1395 of 5.9645 mW) | scripts/idle_power.py, signoff_r3 |
 | coverage | 90% of lines and branches | slice 99.7% / 97.5%; the top passes | signoff_r3 |
 | mutants | 85% of 30 and 70% of 20 | slice 27 of 30 and 16 of 20 (full run); top 26 of 30 and 16 of 20 (every bench run, commit a96abff) | signoff_r3, top mutants run alone |
 | power | | slice 35.4 mW (29.5 mW of it in the macros); top 289.9 mW, its power check passes | signoff_r3, signoff_r4 |
 | IR drop | 1% slice, 2% top | slice 0.50%; top 15.95% on VDD (the spine's first-row rail, fed at 11 points), 2.82% on VSS; with the grid halo fixed, 2.75% on VDD (IR alone) | signoff_r3, signoff_r4, top_route_r6 |
-| global routing | no overflow | slice 5,157 (over u_mem2 and in the logic band); top 0 | slice_route_r5, top_route_r5 |
+| global routing | no overflow | slice 5,157 (over u_mem2 and in the logic band), 0 on the new floorplan; top 0 | slice_route_r5, slice_grt_r7, top_route_r5 |
 | DRC, LVS, detailed routing | clean | slice: 76,195 markers of the routing check, 9 DRC rule groups, LVS 867 shorts; top: routing check passes (0 router violations), DRC 11 rule groups, most markers inside the slices near their spine edges (the slices' dirty route), LVS without a verdict (killed for memory, three times) | signoff_r3, signoff_r4 |
 | scan | every chain flushes | slice and top final netlists pass (chains of 1,666 and 14,487 flops) | scripts/scan_shift.py, signoff_r3, signoff_r4 |
 | floorplan | near-square slice, channels at most 12 um, ports on the spine edge | slice 23 of 23; top 23 of 24, channels 11.96 to 12.01 um | scripts/check_floorplan.py on the final databases |
@@ -116,24 +124,17 @@ markers.
 
 Open (each with its figure in signoff/pending):
 
-- The slice does not route. ABC's buffers removed, a window of the macro
-  band open below the tags and a lower placement density cut global
-  routing overflow from 12,365 to 5,157 and the router's count from 241,330
-  to 144,560 (runs/slice_route_r5.rst), but routing, DRC, LVS, slack, slew
-  and clock skew still fail in the slice's run. About 3,600 of the overflow
-  lies over u_mem2, from window cells that serve pins beyond a macro and
-  from the metadata write-back selection at the east end of the band.
-  Opening the whole band to cells raised the overflow to 28,466, 25,137 of
-  it over the macros, since cells in the band connect across them; fences
-  for the outer macros' cells stopped global placement; M1 has no routing
-  tracks (runs/slice_band_r6.rst). Closing the slice needs fences sized to
-  each macro's cells, less logic, or a floorplan whose macro pins face the
-  logic band, which is a change of the plan and goes through the design
-  review. The fit loop misses its reserve after routing (-238.0 ps), with
-  the router's markers over the fit unit. The split clock gates' SE pins
-  reach 1.57 ns of slew (signoff_r3); slew repair now runs after the tree
-  and hold repair may use the HB delay cells, which the slice of record has
-  not been rebuilt with.
+- The slice of record does not route: its band of macros left 5,157
+  global-route overflow and 144,560 router violations after iteration 1
+  (runs/slice_route_r5.rst), and routing, DRC, LVS, slack, slew and clock
+  skew fail in its run (signoff_r3). Opening the band made it worse
+  (runs/slice_band_r6.rst). The macro-column floorplan that replaces it
+  routes globally with no overflow on the frozen netlist
+  (runs/slice_grt_r7.rst), but it has not been detailed-routed or signed
+  off, nor built on the changed RTL. A build of it on the changed RTL was
+  started and stopped for want of memory beside the function checks. The
+  fit loop's reserve after routing is open (-238.0 ps on the slice of
+  record; 112.2 ps at the tree on the new floorplan).
 - The top (signoff_r4, on top_route_r5): setup -120.6 ps at SS, from each
   slice's busy output into its root clock gate's enable (the gate is
   clocked ahead of the slice, and busy leaves the slice about 1.08 ns after
