@@ -6,6 +6,7 @@ export TMPDIR := /tmp
 -include flow/flow.mk
 -include model/model.mk
 -include scripts/checks.mk
+include eco/eco.mk
 
 .PHONY: all ci bench signoff
 

@@ -1,0 +1,111 @@
+# Change order on the slice: the bordering fit rule as a functional ECO
+# The frozen RTL and flow build the base revision. The change order's RTL
+# and bench changes are eco/change_order.patch, applied to a copy of rtl/
+# and tb/; the routed base slice gets the new cells by eco/slice_eco.tcl.
+
+ECO_BUILD ?= build/eco
+ECO_HANDOFF ?= $(HANDOFF)/eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_FLOW := $(ECO_BUILD)/flow
+ECO_VARIANT := eco
+ECO_SLICE_RESULTS := $(ECO_FLOW)/results/asap7/cte_slice/$(ECO_VARIANT)
+ECO_TOP_RESULTS := $(ECO_FLOW)/results/asap7/mammoth_cte/$(ECO_VARIANT)
+# The routed base slice and top that the change order starts from, and the
+# stages that build them (empty when the bases are given as they stand)
+ECO_BASE_SLICE ?= $(SLICE_RESULTS)
+ECO_BASE_TOP ?= $(TOP_RESULTS)
+ECO_BASE_SLICE_DONE ?= $(FLOW_BUILD)/stamps/slice_final.done
+ECO_BASE_TOP_DONE ?= $(FLOW_BUILD)/stamps/top_final.done
+
+ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  PROJECT=$(CURDIR) WORK_HOME=$(CURDIR)/$(ECO_FLOW) NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=$(ECO_VARIANT)
+ECO_SLICE_ORFS = $(ECO_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/cte_slice/config.mk \
+  SLICE_RTL="$(addprefix $(CURDIR)/$(ECO_SRC)/,$(SLICE_RTL))"
+ECO_TOP_ORFS = $(ECO_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mammoth_cte/config.mk \
+  TOP_RTL="$(addprefix $(CURDIR)/$(ECO_SRC)/,$(TOP_RTL))" SLICE_VIEWS=$(CURDIR)/$(ECO_SLICE_RESULTS)
+
+.PHONY: eco eco-src eco-bench eco-count eco-synth eco-slice eco-views eco-top eco-handoff eco-signoff
+
+# Patched copy of rtl/ and tb/, and the design descriptions that name it.
+# designs/*_eco.json name the copy under build/eco; another ECO_BUILD gets
+# its own copies of them.
+$(ECO_SRC)/.done: eco/change_order.patch designs/cte_slice_eco.json designs/mammoth_cte_eco.json \
+  $(wildcard rtl/*.sv rtl/models/*.v tb/*)
+	rm -rf $(ECO_SRC) $(ECO_BUILD)/designs
+	mkdir -p $(ECO_SRC) $(ECO_BUILD)/designs
+	cp -r rtl tb $(ECO_SRC)/
+	patch -p1 --batch --no-backup-if-mismatch -d $(ECO_SRC) < eco/change_order.patch
+	for name in cte_slice mammoth_cte; do \
+	  sed 's#"build/eco/#"$(ECO_BUILD)/#' designs/$${name}_eco.json > $(ECO_BUILD)/designs/$${name}_eco.json; \
+	done
+	touch $@
+
+eco-src: $(ECO_SRC)/.done
+
+# Every bench run on the patched copy, the directed runs of the fit rule among them
+eco-bench: $(ECO_SRC)/.done
+	BENCH_OUT=$(CURDIR)/$(ECO_BUILD)/bench bash $(ECO_SRC)/tb/run_bench.sh
+
+# Gates of the changed cones in both revisions
+eco-count: $(ECO_SRC)/.done
+	bash eco/gate_count.sh rtl $(ECO_SRC)/rtl $(ECO_BUILD)/count | tee $(ECO_BUILD)/gate_count.txt
+
+# The patched RTL synthesized on its own: the netlist that the ECO layout is proved equal to
+$(ECO_SLICE_RESULTS)/1_2_yosys.v: $(ECO_SRC)/.done flow/synth.tcl flow/cte_slice/config.mk
+	$(ECO_SLICE_ORFS) clean_synth
+	$(ECO_SLICE_ORFS) synth
+
+eco-synth: $(ECO_SLICE_RESULTS)/1_2_yosys.v
+
+# ECO stage on the routed base slice, then the final report and GDS
+$(ECO_SLICE_RESULTS)/6_final.gds: $(ECO_BASE_SLICE_DONE) eco/slice_eco.tcl eco/fit_cut.py
+	mkdir -p $(ECO_SLICE_RESULTS)
+	cp $(ECO_BASE_SLICE)/6_final.odb $(ECO_SLICE_RESULTS)/6_base.odb
+	cp $(ECO_BASE_SLICE)/6_final.sdc $(ECO_SLICE_RESULTS)/6_base.sdc
+	$(ECO_SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/slice_eco.tcl RUN_LOG_NAME_STEM=6_eco
+	cp $(ECO_SLICE_RESULTS)/6_1_fill.sdc $(ECO_SLICE_RESULTS)/6_final.sdc
+	$(ECO_SLICE_ORFS) do-6_report
+	$(ECO_SLICE_ORFS) do-gds
+
+eco-slice: $(ECO_SLICE_RESULTS)/6_final.gds
+
+$(ECO_FLOW)/stamps/slice_views.done: $(ECO_SLICE_RESULTS)/6_final.gds flow/views_sdc.py
+	$(call write_views,$(ECO_SLICE_ORFS),$(ECO_SLICE_RESULTS),6_final,6_views)
+	mkdir -p $(dir $@)
+	touch $@
+
+eco-views: $(ECO_FLOW)/stamps/slice_views.done
+
+# The top is unchanged but for its slices: its GDS is merged again with the ECO slice's
+$(ECO_TOP_RESULTS)/6_final.gds: $(ECO_FLOW)/stamps/slice_views.done $(ECO_BASE_TOP_DONE)
+	mkdir -p $(ECO_TOP_RESULTS) $(ECO_FLOW)/logs/asap7/mammoth_cte/$(ECO_VARIANT)
+	for file in 1_2_yosys.v 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef; do \
+	  cp $(ECO_BASE_TOP)/$$file $(ECO_TOP_RESULTS)/$$file; \
+	done
+	$(ECO_TOP_ORFS) do-gds
+
+eco-top: $(ECO_TOP_RESULTS)/6_final.gds
+
+# Hand-off views of the ECO revision: the slice's GDS, LEF, Liberty by
+# corner, netlist, SPEF and SDC, and the top's GDS and netlist
+eco-handoff: $(ECO_TOP_RESULTS)/6_final.gds
+	mkdir -p $(ECO_HANDOFF)/cte_slice $(ECO_HANDOFF)/mammoth_cte
+	cp $(ECO_SLICE_RESULTS)/6_final.gds $(ECO_HANDOFF)/cte_slice/cte_slice.gds
+	cp $(ECO_SLICE_RESULTS)/6_final.v $(ECO_HANDOFF)/cte_slice/cte_slice.v
+	cp $(ECO_SLICE_RESULTS)/6_final.spef $(ECO_HANDOFF)/cte_slice/cte_slice.spef
+	cp $(ECO_SLICE_RESULTS)/6_final.sdc $(ECO_HANDOFF)/cte_slice/cte_slice.sdc
+	cp $(ECO_SLICE_RESULTS)/cte_slice.lef $(ECO_SLICE_RESULTS)/cte_slice_slow.lib \
+	  $(ECO_SLICE_RESULTS)/cte_slice_typical.lib $(ECO_SLICE_RESULTS)/cte_slice_fast.lib $(ECO_HANDOFF)/cte_slice/
+	cp $(ECO_TOP_RESULTS)/6_final.gds $(ECO_HANDOFF)/mammoth_cte/mammoth_cte.gds
+	cp $(ECO_TOP_RESULTS)/6_final.v $(ECO_HANDOFF)/mammoth_cte/mammoth_cte.v
+
+eco: eco-handoff eco-synth eco-src
+
+# Sign-off of the ECO revision: the slice, then the top with eight ECO slices
+eco-signoff: eco
+	signoff run signoff/cte_slice_eco.toml -D eco=$(ECO_BUILD) --out $(ECO_BUILD)/signoff/cte_slice_eco
+	signoff run signoff/mammoth_cte_eco.toml -D eco=$(ECO_BUILD) --out $(ECO_BUILD)/signoff/mammoth_cte_eco
+
+all: eco
+signoff: eco-signoff
