@@ -33,11 +33,13 @@ rows R4), and the work stands between the two passes:
   between the columns. On the frozen netlist it routes globally with no
   overflow (5,157 in slice_route_r5), and the fit loop reads 112.2 ps at SS
   after the tree once the flow SDC asks for its reserve (runs/slice_grt_r7.rst).
-- Three RTL changes answer signoff_r4's boundary misses (commits 6a009f2,
-  3419559 and a68b7b8): `busy` leaves the slice from a register, the core
-  reset is registered once per region inside the slice, and the metadata
-  responses are registered at the slice's pins. The bench passes all its
-  runs on them. They end the RTL freeze of 7b8f0e0.
+- Three RTL changes answer signoff_r4's boundary misses: `busy` from a
+  register, the core reset registered once per region inside the slice,
+  and the metadata responses registered at the slice's pins (commits
+  6a009f2, 3419559 and a68b7b8). The bench passed all its runs on them,
+  but the top's mutation check fell below its bars (24 of 30 against 26),
+  so they were reverted (commit fd574b2) until the directed runs for the
+  new survivors are ready. The RTL in the tree is still that of 7b8f0e0.
 - The top's outline follows the new slice with channels drawn at 11.88 um
   (commit 790b265).
 
@@ -131,8 +133,8 @@ Open (each with its figure in signoff/pending):
   (runs/slice_band_r6.rst). The macro-column floorplan that replaces it
   routes globally with no overflow on the frozen netlist
   (runs/slice_grt_r7.rst), but it has not been detailed-routed or signed
-  off, nor built on the changed RTL. A build of it on the changed RTL was
-  started and stopped for want of memory beside the function checks. The
+  off. A build of it on the changed RTL (slice_route_r6) placed with a
+  fit-loop slack of 202 ps at SS with ideal clocks before it was stopped. The
   fit loop's reserve after routing is open (-238.0 ps on the slice of
   record; 112.2 ps at the tree on the new floorplan).
 - The top (signoff_r4, on top_route_r5): setup -120.6 ps at SS, from each
