@@ -36,4 +36,4 @@ top_route_r5,2026-12-24,mammoth_cte,routed with GDS,-120.6,,-13.1,0,0,3824,25602
 signoff_r4,2026-12-24,mammoth_cte,sign-off in groups,-120.6,,-13.1,,,,,,top of top_route_r5 judged a group at a time: routing passes; slack clocks electrical ir levels open; IR 15.95% VDD (first-row rail fed at 11 points) and 2.82% VSS; DRC 11 rule groups as in signoff_r3, inside the slices (runs/signoff_r4.rst)
 top_route_r6,2026-12-24,mammoth_cte,routed with GDS,,,,0,0,,,,flow of commit e09218c (slices' grid halo 0.2 um) on the views of slice_route_r5; judged for IR only: VDD 2.75% (15.95% in signoff_r4) and VSS 2.82%, both at slice centres; other checks not run
 slice_grt_r7,2026-12-24,cte_slice,global route,,,,0,,,,,macro-column floorplan on the frozen netlist (flow of commit 213e430): runs F (density 0.50; fit loop 47.4 ps) G (pin-edge strips; not kept) H (flow SDC asks the loop for 100 ps; fit loop 112.2 ps at SS); wirelength 789309 um against 884855 in slice_route_r5 (runs/slice_grt_r7.rst)
-slice_route_r6,2026-12-24,cte_slice,global placement (stopped),,,,,,,55770,,first build on the changed RTL (commits 6a009f2 3419559 a68b7b8) with the macro-column floorplan: synthesis 55770 cells (6675 ABC buffers removed at the floorplan); killed by the kernel for memory in placement beside the function checks and mutant runs, restarted, then stopped at global placement to leave the machine to the landing checks; no figures
+slice_route_r6,2026-12-24,cte_slice,placed (stopped in the clock tree),0.1,0,,,,,55770,,first build on the changed RTL (commits 6a009f2 3419559 a68b7b8; reverted afterwards in fd574b2) with the macro-column floorplan: synthesis 55770 cells (6675 ABC buffers removed at the floorplan); killed once by the kernel for memory in placement beside mutant runs and restarted; placed WNS +0.1 ps and fit loop 202.0 ps at SS with ideal clocks; stopped in the clock tree by the end of the session
