@@ -208,6 +208,11 @@ every border flag is the OR of four quarter trees.
        in chain 0 and in the ring_clk chain)
    * - ``placement``, ``structure``, ``crossings``, ``frozen``, ``goals``
      - pass (``eco_moved_pct`` = 0)
+   * - ``gatesim``
+     - passes, 24 of 24: every bench run, ``fit_rule`` among them, on the
+       ECO netlist and on the patched RTL's synthesis, from three random
+       starts and from all ones (the frozen RTL with the patch, as the
+       slice of record was built from it)
    * - ``equiv``
      - fails, and cannot judge the ECO: the unchanged slice_route_r5
        against a fresh synthesis of its own RTL fails the same way
@@ -216,7 +221,8 @@ every border flag is the OR of four quarter trees.
        ``u_displace.ift_index[1]`` in slice_route_r5), and those find no
        partner between two syntheses
 
-The fit loop gains about five gates (inverter, AND, OR4, NAND and the
+So the ECO netlist was checked by simulation, not by proof. The fit loop
+gains about five gates (inverter, AND, OR4, NAND and the
 eligible gate) ahead of the old pick cone. Its slack was not measured on
 the trial, whose changed nets have no detailed routes.
 
