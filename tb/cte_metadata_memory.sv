@@ -24,6 +24,8 @@ module cte_metadata_memory #(
     bit [127:0] data;
     bit [5:0]   id;
     longint     due;
+    longint     requested;
+    bit         offered;
   } response_t;
 
   response_t responses [$];
@@ -89,6 +91,8 @@ module cte_metadata_memory #(
         fetched[req_addr[35:1]] = cycle;
         response.data = board.memory.read(req_addr);
         response.id = req_id;
+        response.requested = cycle;
+        response.offered = 1'b0;
         response.due = cycle + random_range(md_latency_min, md_latency_max);
         if (response.due <= last_due)
           response.due = last_due + 1;
@@ -114,6 +118,13 @@ module cte_metadata_memory #(
 
     // Responses in order, each held until taken
     if (responses.size() > 0 && responses[0].due <= cycle) begin
+      if (!responses[0].offered) begin
+        if (responses[0].requested == cycle)
+          memory_earliest[PORT]++;
+        else
+          memory_later[PORT]++;
+        responses[0].offered = 1'b1;
+      end
       rsp_valid <= 1'b1;
       rsp_data <= responses[0].data;
       rsp_id <= responses[0].id;

@@ -29,10 +29,17 @@ package cte_bench_pkg;
   bit epoch = 0;
   longint epoch_settled = 0;
 
+  // Root gates: set by the gate monitor where the build binds it
+  bit gate_monitor_bound = 0;
+  longint gate_stopped_edges [8] = '{default: 0};
+  longint stray_done_cycle [8] = '{default: -1000};
+
   // Work still held by the port models
   int subchannel_pending [8] = '{default: 0};
   int memory_pending [2] = '{default: 0};
   longint memory_last_request [2] = '{default: 0};
+  int memory_earliest [2] = '{default: 0};
+  int memory_later [2] = '{default: 0};
 
   function automatic void report_error(string text);
     errors++;

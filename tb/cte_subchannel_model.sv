@@ -247,6 +247,7 @@ module cte_subchannel_model #(
       if (!other_outstanding) begin
         done_valid <= 1'b1;
         done_id <= {~epoch, 5'(random_range(0, 31))};
+        stray_done_cycle[PORT] = cycle;
         strays++;
       end
     end

@@ -27,9 +27,13 @@ module mammoth_cte_tb;
   localparam int REG_FAIL_COUNT = 7;
   localparam int REG_BORDER_COUNT = 8;
 
+  // Minimum reset lengths and the drain window. Shorter resets are outside the specification, which
+  // gives them no behaviour, so no run applies one.
   localparam int CORE_RESET_CYCLES = 16;
   localparam int RING_RESET_CYCLES = 4;
   localparam int DRAIN_CYCLES = 256;
+  // Cycles that a reset pin edge may take to reach the core logic
+  localparam int RESET_ACTS_CYCLES = 8;
 
   // Clocks and resets
   logic core_clk;
@@ -208,25 +212,26 @@ module mammoth_cte_tb;
     end
   end
 
-  // Share of metadata port 1. While the bench watches, a slice with two or more commands still due
+  // Share of one metadata port. While the bench watches, a slice with two or more commands still due
   // must get one of every SHARE_LIMIT word requests at the port; its fair share is one in eight.
   localparam int SHARE_LIMIT = 24;
   bit share_watch = 1'b0;
+  int share_port = 1;
   int share_gap [8] = '{default: 0};
   int share_worst = 0;
 
   always @(posedge core_clk) begin
-    if (share_watch && md_req_valid[1] && md_req_ready[1]) begin
+    if (share_watch && md_req_valid[share_port] && md_req_ready[share_port]) begin
       for (int s = 0; s < 8; s++) begin
-        if (md_req_addr[1][35:33] == 3'(s) || board.slice_pending[s] < 2)
+        if (md_req_addr[share_port][35:33] == 3'(s) || board.slice_pending[s] < 2)
           share_gap[s] = 0;
         else
           share_gap[s]++;
         if (share_gap[s] > share_worst)
           share_worst = share_gap[s];
         if (share_gap[s] == SHARE_LIMIT + 1)
-          report_error($sformatf("slice %0d with %0d commands due got none of the last %0d word requests at md1", s,
-                                 board.slice_pending[s], SHARE_LIMIT + 1));
+          report_error($sformatf("slice %0d with %0d commands due got none of the last %0d word requests at md%0d", s,
+                                 board.slice_pending[s], SHARE_LIMIT + 1, share_port));
       end
     end
   end
@@ -376,6 +381,23 @@ module mammoth_cte_tb;
     board.model.border_exact[slice] = 1'b1;
   endtask
 
+  // STATUS polled until FLUSH has ended in every given slice
+  task automatic wait_flush(bit [7:0] slices);
+    bit [15:0] status;
+    for (int s = 0; s < 8; s++) begin
+      if (slices[s]) begin
+        int polls = 0;
+        do begin
+          wait_ring(18);
+          slice_read(s, REG_STATUS, status);
+          polls++;
+        end while (status[1] && polls < 80);
+        if (status[1])
+          report_error($sformatf("slice %0d FLUSH still running after %0d status reads", s, polls));
+      end
+    end
+  endtask
+
   // FLUSH the slices, wait for STATUS to show the end, then compare the metadata memory with the model
   task automatic flush_and_compare(bit [7:0] slices, bit hold_memory = 1'b0);
     bit [15:0] status;
@@ -464,6 +486,7 @@ module mammoth_cte_tb;
     $display("NOTE %0.3f ns ring reset of %0d ring cycles ended", $realtime, length);
   endtask
 
+  // Both resets asserted together and released together once each has had its minimum
   task automatic both_reset(bit flushed);
     #(period_ns * random_range(5, 95) / 100.0);
     core_rst_n = 1'b0;
@@ -483,6 +506,67 @@ module mammoth_cte_tb;
     epoch = 1'b0;
     epoch_settled = cycle + 8;
     $display("NOTE %0.3f ns reset of both domains ended", $realtime);
+  endtask
+
+  // Both resets, each held for exactly its own minimum and released on its own, one asserted lead ns
+  // after the other
+  task automatic both_reset_exact(bit flushed, bit ring_first, real lead);
+    #(period_ns * random_range(5, 95) / 100.0);
+    epoch_settled = 64'h7FFF_FFFF_FFFF_FFFF;
+    board.forget_epoch();
+    fork
+      begin
+        if (ring_first)
+          #(lead);
+        core_rst_n = 1'b0;
+        repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+        #(period_ns * random_range(5, 95) / 100.0);
+        core_rst_n = 1'b1;
+        core_release_cycle = cycle;
+      end
+      begin
+        if (!ring_first)
+          #(lead);
+        ring_rst_n = 1'b0;
+        repeat (RING_RESET_CYCLES) @(posedge ring_clk);
+        #(random_range(1, 9) * 1.0);
+        ring_rst_n = 1'b1;
+      end
+    join
+    board.core_reset(flushed);
+    board.model.reset_ring();
+    epoch = 1'b0;
+    epoch_settled = cycle + 8;
+    $display("NOTE %0.3f ns reset of both domains at their minimum lengths ended, %s asserted first by %0.1f ns", $realtime,
+             ring_first ? "ring" : "core", lead);
+  endtask
+
+  // A request offered in the first cycle after a core reset, held through the drain window
+  task automatic access_after_reset(int slice);
+    request(line_address(3'(slice), fresh_set(7'(random_range(0, 127))), 7'(random_range(0, 127))),
+            random_percent(50) ? OP_WRITE : OP_READ, random_size());
+  endtask
+
+  // A SCRATCH write in the first ring cycle after a ring reset: taken whole, or lost whole
+  task automatic frame_after_ring_reset();
+    bit [15:0] value;
+    bit [15:0] header;
+    bit [15:0] written = 16'(random_next());
+    bit returned;
+    bit taken;
+    u_ring.access(2'd2, 0, 1, written, value, returned, taken, header);
+    u_ring.read(0, 1, value);
+    if (returned && taken && value != written)
+      report_error($sformatf("top node SCRATCH reads %h after a write taken in the first ring cycle, expected %h", value, written));
+    if (!(returned && taken) && value != 16'h0000)
+      report_error($sformatf("top node SCRATCH reads %h after a lost write in the first ring cycle, expected its reset value 0", value));
+  endtask
+
+  // A miss in every slice, so that the epoch of its fetch ids and of its READ id is judged
+  task automatic epoch_probe();
+    for (int s = 0; s < 8; s++)
+      request(line_address(3'(s), fresh_set(7'(random_range(0, 127))), 7'(random_range(0, 127))), OP_READ, 2'd0);
+    wait_quiet();
   endtask
 
   // Hint caches of every slice warmed with pages of distinct cache indices
@@ -752,7 +836,7 @@ module mammoth_cte_tb;
     border_probe(slice);
   endtask
 
-  // Reset of kind 0 (core), 1 (ring) or 2 (both) swept over the crossing of a CTRL write
+  // Reset of kind 0 (core), 1 (ring), 2 (both) or 3 (both, each at its minimum) swept over the crossing of a CTRL write
   task automatic sweep_crossing(int kind, int slice, int first, int last, int step);
     bit [15:0] value = 16'h0002;
     for (int offset = first; offset <= last; offset += step) begin
@@ -769,7 +853,8 @@ module mammoth_cte_tb;
           case (kind)
             0: core_reset(1'b0);
             1: ring_reset();
-            default: both_reset(1'b0);
+            2: both_reset(1'b0);
+            default: both_reset_exact(1'b0, offset % 2 == 1, (offset % 7) * 1.3 + 0.0371);
           endcase
         end
       join
@@ -1005,6 +1090,28 @@ module mammoth_cte_tb;
     end
   endtask
 
+  // Hits to other pages every two cycles, at both phases, behind three and then four misses of the
+  // same slice, so that each fill replays the head with the next entries right behind it, and the
+  // next entry, still missing, stops the replay while hits wait for their turn
+  task automatic test_replay_depth();
+    set_environment(100, 10, 30, 100, 4, 12);
+    warm_up(8);
+    set_environment(100, 10, 10, 100, 16, 16);
+    for (int misses = 3; misses <= 4; misses++) begin
+      for (int s = 0; s < 8; s++) begin
+        for (int phase = 0; phase < 2; phase++) begin
+          for (int k = 0; k < misses; k++)
+            request(line_address(3'(s), fresh_set({random_range(0, 1) == 1, 6'(random_range(32, 63))}), 7'(random_range(0, 127))),
+                    k % 2 ? OP_WRITE : OP_READ, 2'd1);
+          for (int i = 0; i < 64; i++)
+            request(warm_line(s), OP_READ, 2'd0, 20 + phase + 2 * i, 1'b1);
+          wait_quiet();
+        end
+      end
+      $display("NOTE %0.3f ns %0d misses ahead: worst hit latency %0d cycles", $realtime, misses, board.latency_isolated_worst);
+    end
+  endtask
+
   task automatic test_random();
     if (seed % 2 == 1) begin
       set_environment(70, 4, 200, 70, 4, 150);
@@ -1154,6 +1261,53 @@ module mammoth_cte_tb;
       wait_quiet();
     end
 
+    // In every slice, a READ of line n+1 just ahead of a four-sector WRITE of line n, which moves n+1
+    // off its home: the MOVE must wait for the READ, whose completion comes 250 cycles after it
+    set_environment(100, 250, 250, 100, 4, 20);
+    for (int s = 0; s < 8; s++) begin
+      bit [29:0] set = fresh_set(7'(random_range(0, 127)));
+      bit [6:0] line = {1'(random_range(0, 1)), 6'(random_range(0, 62))};
+      request(line_address(3'(s), set, line + 7'd1), OP_READ, 2'd0);
+      request(line_address(3'(s), set, line), OP_WRITE, 2'd3);
+    end
+    wait_quiet();
+
+    // Writes that cycle through more hint words than the buffer holds, so that every merge replaces a
+    // modified word, while a fill for a missing page takes the macros at every offset into the burst
+    set_environment(100, 10, 30, 100, 4, 12);
+    begin
+      bit [29:0] word_set [8][2];
+      bit [1:0] size = 2'd1;
+      for (int s = 0; s < 8; s++) begin
+        for (int k = 0; k < 2; k++) begin
+          word_set[s][k] = fresh_set(7'(random_range(0, 127)));
+          for (int word = 0; word < 4; word++)
+            request(line_address(3'(s), word_set[s][k], 7'(word * 32)), OP_READ, 2'd0);
+          request(line_address(3'(s), word_set[s][k], 7'd1), OP_WRITE, 2'd1);
+        end
+      end
+      wait_quiet();
+      for (int latency = 0; latency <= 30; latency++) begin
+        md_latency_min = latency;
+        md_latency_max = latency;
+        for (int s = 0; s < 8; s++) begin
+          request(page_line(s, {fresh_set(7'(random_range(0, 127))), 1'(random_range(0, 1))}, 6'(random_range(0, 63))),
+                  OP_READ, 2'd0);
+          for (int pass = 0; pass < 2; pass++)
+            for (int k = 0; k < 2; k++)
+              for (int word = 0; word < 4; word++)
+                request(line_address(3'(s), word_set[s][k], 7'(word * 32 + random_range(2, 31))), OP_WRITE, size);
+        end
+        size ^= 2'd1;
+        wait_quiet();
+        for (int s = 0; s < 8; s++)
+          for (int k = 0; k < 2; k++)
+            for (int n = 0; n < 128; n += 1 + random_range(0, 6))
+              request(line_address(3'(s), word_set[s][k], 7'(n)), OP_READ, 2'd0);
+        wait_quiet();
+      end
+    end
+
     // MOVEs behind outstanding READs of their lines, and displacements across the sector wrap, with stray completions
     set_environment(70, 120, 216, 90, 10, 60);
     stray_done_percent = 20;
@@ -1240,23 +1394,28 @@ module mammoth_cte_tb;
     return kind ? hint_word(slice, address[39:9], 1'b0) : vector_word(slice, address[39:10], 1'b0);
   endfunction
 
-  // One request alone. The occupancy vector (kind 0, WRITE) or the hint entry (kind 1, READ) of its
-  // line must come from the slice's cache when cached is set, and from the metadata memory otherwise.
-  task automatic lone_access(bit kind, bit [2:0] slice, bit [39:0] address, bit cached, string what);
+  typedef bit [39:0] slice_lines_t [8];
+
+  // One request in every slice at once, each alone in its slice. The occupancy vector (kind 0, WRITE)
+  // or the hint entry (kind 1, READ) of each line must come from the slice's cache when cached is
+  // set, and from the metadata memory otherwise.
+  task automatic lone_access(bit kind, slice_lines_t lines, bit cached, string what);
     longint start_cycle = cycle;
-    longint fetched;
     string entry = "occupancy vector";
     if (kind)
       entry = "hint entry";
-    request(address, kind ? OP_READ : OP_WRITE, 2'd0);
+    for (int s = 0; s < 8; s++)
+      request(lines[s], kind ? OP_READ : OP_WRITE, 2'd0);
     wait_quiet();
-    fetched = last_fetch(entry_word(kind, slice, address));
-    if (cached && fetched >= start_cycle)
-      report_error($sformatf("slice %0d fetched the %s of %s at cycle %0d, which the cache should still hold", slice,
-                             entry, what, fetched));
-    if (!cached && fetched < start_cycle)
-      report_error($sformatf("slice %0d answered %s without fetching its %s, which the cache should not hold", slice,
-                             what, entry));
+    for (int s = 0; s < 8; s++) begin
+      longint fetched = last_fetch(entry_word(kind, 3'(s), lines[s]));
+      if (cached && fetched >= start_cycle)
+        report_error($sformatf("slice %0d fetched the %s of %s at cycle %0d, which the cache should still hold", s,
+                               entry, what, fetched));
+      if (!cached && fetched < start_cycle)
+        report_error($sformatf("slice %0d answered %s without fetching its %s, which the cache should not hold", s,
+                               what, entry));
+    end
   endtask
 
   // A line whose vector (kind 0) or hint entry (kind 1) sits at the given cache index, in a set no
@@ -1267,64 +1426,77 @@ module mammoth_cte_tb;
     return line_address(slice, fresh_set(index), {1'b0, 6'(random_range(0, 63))});
   endfunction
 
+  function automatic slice_lines_t indexed_lines(bit kind, bit [6:0] index);
+    slice_lines_t lines;
+    for (int s = 0; s < 8; s++)
+      lines[s] = indexed_line(kind, 3'(s), index);
+    return lines;
+  endfunction
+
+  // Lines cached when the last round ended, which a core reset must discard
+  slice_lines_t kept_lines [$];
+  bit kept_kinds [$];
+
   // Least recently used way replaced: X, Y, X, then Z must evict Y and leave X. With lead set, a
   // fresh entry goes first, so that X lands in the other way of the set.
-  task automatic lru_round(bit kind, bit [2:0] slice, bit [6:0] index, bit lead);
+  task automatic lru_round(bit kind, bit [6:0] index, bit lead);
     string name = $sformatf("occupancy index %0d", index);
-    bit [39:0] first = indexed_line(kind, slice, index);
-    bit [39:0] second = indexed_line(kind, slice, index);
-    bit [39:0] third = indexed_line(kind, slice, index);
+    slice_lines_t first = indexed_lines(kind, index);
+    slice_lines_t second = indexed_lines(kind, index);
+    slice_lines_t third = indexed_lines(kind, index);
 
     if (kind)
       name = $sformatf("hint index %0d", index);
-
     if (lead)
-      lone_access(kind, slice, indexed_line(kind, slice, index), 1'b0, {name, " lead"});
-    lone_access(kind, slice, first, 1'b0, {name, " X"});
-    lone_access(kind, slice, second, 1'b0, {name, " Y"});
-    lone_access(kind, slice, first, 1'b1, {name, " X used again"});
-    lone_access(kind, slice, third, 1'b0, {name, " Z"});
-    lone_access(kind, slice, first, 1'b1, {name, " X after Z replaced the least recently used way"});
-    lone_access(kind, slice, second, 1'b0, {name, " Y after Z replaced it"});
+      lone_access(kind, indexed_lines(kind, index), 1'b0, {name, " lead"});
+    lone_access(kind, first, 1'b0, {name, " X"});
+    lone_access(kind, second, 1'b0, {name, " Y"});
+    lone_access(kind, first, 1'b1, {name, " X used again"});
+    lone_access(kind, third, 1'b0, {name, " Z"});
+    lone_access(kind, first, 1'b1, {name, " X after Z replaced the least recently used way"});
+    lone_access(kind, second, 1'b0, {name, " Y after Z replaced it"});
+    kept_lines.push_back(second);
+    kept_kinds.push_back(kind);
   endtask
 
   // Fills at one occupancy index must leave entries at the others alone, dirty ones included
-  task automatic neighbour_fill(bit [2:0] slice, bit [6:0] index, bit [6:0] other);
-    bit [39:0] kept = indexed_line(1'b0, slice, index);
-    lone_access(1'b0, slice, kept, 1'b0, $sformatf("occupancy index %0d", index));
-    lone_access(1'b0, slice, indexed_line(1'b0, slice, other), 1'b0, $sformatf("occupancy index %0d", other));
-    lone_access(1'b0, slice, kept, 1'b1, $sformatf("occupancy index %0d after a fill at index %0d", index, other));
+  task automatic neighbour_fill(bit [6:0] index, bit [6:0] other);
+    slice_lines_t kept = indexed_lines(1'b0, index);
+    lone_access(1'b0, kept, 1'b0, $sformatf("occupancy index %0d", index));
+    lone_access(1'b0, indexed_lines(1'b0, other), 1'b0, $sformatf("occupancy index %0d", other));
+    lone_access(1'b0, kept, 1'b1, $sformatf("occupancy index %0d after a fill at index %0d", index, other));
   endtask
 
-  // Replacement in both caches of slices 0 and 5 from the first requests after reset, each request
-  // alone so that the fetches at the metadata ports show every hit and miss; then a FLUSH compares
-  // the write-backs with the model
+  // Replacement in both caches of every slice from the first requests after reset, each request
+  // alone in its slice so that the fetches at the metadata ports show every hit and miss. A core
+  // reset must then discard every cached entry, and a FLUSH compares the write-backs with the model.
   task automatic test_cache_policy();
     bit [6:0] occupancy_index [$] = '{7'd51, 7'd40, 7'd0, 7'd127, 7'(random_range(1, 126))};
     bit [6:0] hint_index [$] = '{7'd84, 7'd91, 7'd117, 7'd0, 7'd127, 7'(random_range(1, 126))};
 
     set_environment(100, 10, 30, 100, 4, 12);
 
-    for (int pass = 0; pass < 2; pass++) begin
-      bit [2:0] slice = pass == 0 ? 3'd0 : 3'd5;
+    // Neighbouring indices first, while both ways of each are still empty
+    for (int index = 60; index < 72; index += 4)
+      neighbour_fill(7'(index), 7'(index ^ 2));
+    neighbour_fill(7'd2, 7'd0);
+    neighbour_fill(7'd125, 7'd127);
 
-      // Neighbouring indices first, while both ways of each are still empty
-      for (int index = 60; index < 72; index += 4)
-        neighbour_fill(slice, 7'(index), 7'(index ^ 2));
-      neighbour_fill(slice, 7'd2, 7'd0);
-      neighbour_fill(slice, 7'd125, 7'd127);
-
-      foreach (occupancy_index[k]) begin
-        lru_round(1'b0, slice, occupancy_index[k], 1'b0);
-        lru_round(1'b0, slice, occupancy_index[k], 1'b1);
-      end
-      foreach (hint_index[k]) begin
-        lru_round(1'b1, slice, hint_index[k], 1'b0);
-        lru_round(1'b1, slice, hint_index[k], 1'b1);
-      end
+    foreach (occupancy_index[k]) begin
+      lru_round(1'b0, occupancy_index[k], 1'b0);
+      lru_round(1'b0, occupancy_index[k], 1'b1);
     end
+    foreach (hint_index[k]) begin
+      lru_round(1'b1, hint_index[k], 1'b0);
+      lru_round(1'b1, hint_index[k], 1'b1);
+    end
+    flush_and_compare(8'hFF);
 
-    flush_and_compare(8'h21);
+    // Entries cached in both ways of their sets before a core reset are fetched again after it
+    core_reset(1'b1);
+    foreach (kept_lines[k])
+      lone_access(kept_kinds[k], kept_lines[k], 1'b0, "a line cached before the core reset");
+    flush_and_compare(8'hFF);
   endtask
 
   task automatic expect_counters(int slice, string what);
@@ -1405,6 +1577,40 @@ module mammoth_cte_tb;
     wait_quiet();
     share_watch = 1'b0;
     $display("NOTE %0.3f ns misses on md1: a slice with commands due waited at most %0d word requests", $realtime, share_worst);
+
+    // Misses of one column while the other columns FLUSH through the same port, which takes one word
+    // in ten: the weighted round robin of each node must still give the column its turns
+    for (int port = 0; port < 2; port++) begin
+      for (int column = 1; column < 4; column++) begin
+        bit [7:0] flushing = ~(8'b0001_0001 << column);
+        set_environment(100, 10, 30, 100, 4, 12);
+        for (int n = 0; n < 10; n++)
+          for (int s = 0; s < 8; s++)
+            if (flushing[s])
+              request(line_address(3'(s), fresh_set({6'(random_range(0, 63)), 1'(port)}), {1'(port), 6'(random_range(0, 63))}),
+                      OP_WRITE, 2'd1);
+        wait_quiet();
+
+        // The port stops while the FLUSHes start and the misses queue, so that all of them meet there
+        md_ready_percent = 0;
+        share_port = port;
+        share_worst = 0;
+        share_gap = '{default: 0};
+        share_watch = 1'b1;
+        for (int n = 0; n < 8; n++)
+          for (int s = column; s < 8; s += 4)
+            request(page_line(s, {fresh_set(7'(random_range(0, 127))), 1'(port)}, 6'(random_range(0, 63))), OP_READ, 2'd0);
+        for (int s = 0; s < 8; s++)
+          if (flushing[s])
+            slice_write(s, REG_CMD, 16'h0001);
+        md_ready_percent = 10;
+        wait_flush(flushing);
+        wait_quiet();
+        share_watch = 1'b0;
+        $display("NOTE %0.3f ns misses of column %0d on md%0d beside FLUSH write-backs: worst wait %0d word requests",
+                 $realtime, column, port, share_worst);
+      end
+    end
 
     // Bursts of hit reads, with idle gaps longer than the completion latency
     set_environment(100, 40, 60, 100, 4, 20);
@@ -1511,6 +1717,7 @@ module mammoth_cte_tb;
       random_traffic(350, 50, 40);
       wait_cycles(random_range(200, 900));
       core_reset(1'b0);
+      access_after_reset(round);
       wait_quiet();
     end
 
@@ -1520,6 +1727,7 @@ module mammoth_cte_tb;
     wait_quiet();
     flush_and_compare(8'hFF);
     core_reset(1'b1);
+    access_after_reset(random_range(0, 7));
     read_pool_back();
 
     // Two short core resets in a row with a fetch and READs outstanding
@@ -1533,6 +1741,7 @@ module mammoth_cte_tb;
     core_reset(1'b0);
     wait_cycles(3);
     core_reset(1'b0);
+    access_after_reset(random_range(0, 7));
     set_environment(90, 20, 120, 90, 10, 80);
     for (int i = 0; i < 200; i++)
       request(warm_line(i % 8), random_percent(30) ? OP_WRITE : OP_READ, random_size());
@@ -1562,6 +1771,36 @@ module mammoth_cte_tb;
     expect_register(0, REG_STATUS, 16'h0002, 16'h0000, "STATUS FLUSH bit after a core reset");
     expect_register(7, REG_STATUS, 16'h0002, 16'h0000, "STATUS FLUSH bit after a core reset");
     flush_and_compare(8'h81);
+  endtask
+
+  // Both resets at exactly their minimum lengths from a power-up reset of the same lengths. The second
+  // is asserted up to 27 ns (ring after core) or 15 ns (core after ring) after the first, so that the
+  // two windows overlap at the pins. The epoch is 0 before half of the pairs and 1 before the others,
+  // since a flip that the ring reset failed to clear leaves 1 from 0 and 0 from 1. A reset of both
+  // domains leaves it at 0, which the ids of a fetch and a READ in every slice then show.
+  task automatic test_reset_minimum();
+    set_environment(100, 10, 40, 100, 4, 20);
+    epoch_probe();
+    for (int step = 0; step < 24; step++) begin
+      bit core_first = step % 2 == 0;
+      real lead = (core_first ? 1.4 : 2.5) * (step / 2) + 0.0371;
+      if (step % 4 >= 2) begin
+        core_reset(1'b0);
+        epoch_probe();
+      end
+      both_reset_exact(1'b0, !core_first, lead);
+      epoch_probe();
+    end
+
+    // The same across the crossing of a CTRL write to slice 6
+    for (int offset = 0; offset <= 30; offset += 3) begin
+      if (offset % 6 == 3) begin
+        core_reset(1'b0);
+        wait_cycles(DRAIN_CYCLES + 8);
+      end
+      sweep_crossing(3, 6, offset, offset, 1);
+      epoch_probe();
+    end
   endtask
 
   task automatic test_ring_reset();
@@ -1635,10 +1874,13 @@ module mammoth_cte_tb;
     random_traffic(300, 40, 40);
     wait_cycles(random_range(200, 600));
     ring_reset();
+    frame_after_ring_reset();
     wait_quiet();
     random_traffic(300, 40, 40);
     wait_cycles(random_range(200, 600));
     both_reset(1'b0);
+    access_after_reset(random_range(0, 7));
+    frame_after_ring_reset();
     wait_quiet();
 
     // A frame in the first ring cycle after the ring reset ends
@@ -1659,16 +1901,292 @@ module mammoth_cte_tb;
     sweep_crossing(2, 0, 14, 40, 2);
   endtask
 
-  // Watchdog
+  // scan_en high for a few cycles, raised and dropped at random points of a cycle
+  task automatic scan_pulse(int length);
+    #(period_ns * random_range(5, 95) / 100.0);
+    scan_en = 1'b1;
+    repeat (length) @(posedge core_clk);
+    #(period_ns * random_range(5, 95) / 100.0);
+    scan_en = 1'b0;
+  endtask
+
+  // Hits to every slice, then misses and writes, as one burst
+  task automatic gating_burst(int hits, int misses);
+    for (int i = 0; i < hits; i++)
+      for (int s = 0; s < 8; s++)
+        request(warm_line(s), OP_READ, 2'd0);
+    for (int i = 0; i < misses; i++)
+      for (int s = 0; s < 8; s++)
+        request(line_address(3'(s), fresh_set(7'(random_range(0, 127))), 7'(random_range(0, 127))),
+                random_percent(40) ? OP_WRITE : OP_READ, random_size());
+  endtask
+
+  task automatic wait_first_accept();
+    longint accepted_before = link_accepted;
+    while (link_accepted == accepted_before)
+      @(posedge core_clk);
+  endtask
+
+  // Root clock gates around the slices' idle edges: hits into closed gates, completions and fills
+  // at every latency near the cycle in which busy falls, ring commands to idle slices, core resets
+  // at every offset of a burst, ring resets across a ring command, and scan_en raised while idle
+  // and between bursts. Where the build binds the gate monitor, every transfer at a slice's pins is
+  // also checked against its clock.
+  task automatic test_busy_gating();
+    set_environment(100, 10, 40, 100, 4, 20);
+    stray_done_percent = 0;
+    warm_up(4);
+    for (int s = 0; s < 8; s++)
+      sync_border(s);
+
+    // One hit per slice, then another arriving before, at or after the cycle in which the slice's
+    // busy falls, with completions at every latency from 1 to 40 cycles and idle gaps longer than that
+    for (int latency = 1; latency <= 40; latency++) begin
+      read_latency_min = latency;
+      read_latency_max = latency;
+      for (int s = 0; s < 8; s++)
+        request(warm_line(s), OP_READ, 2'd0, 0, 1'b1);
+      for (int s = 0; s < 8; s++)
+        request(warm_line(s), OP_READ, 2'd0, latency + 2 + 2 * s + latency % 3, 1'b1);
+      wait_quiet();
+      wait_cycles(latency + random_range(12, 60));
+    end
+
+    // Two READs per slice whose completions come in either order, the second as the first frees the table
+    for (int round = 0; round < 24; round++) begin
+      read_latency_min = random_range(1, 40);
+      read_latency_max = read_latency_min + random_range(0, 6);
+      for (int s = 0; s < 8; s++) begin
+        request(warm_line(s), OP_READ, 2'd0);
+        request(warm_line(s), OP_READ, 2'd0, random_range(0, 6));
+      end
+      wait_quiet();
+      wait_cycles(random_range(1, 70));
+    end
+
+    // Misses into idle slices with fills at every latency from 0 to 40 cycles, and a hit arriving
+    // around the fill
+    read_latency_min = 10;
+    read_latency_max = 40;
+    for (int latency = 0; latency <= 40; latency += 2) begin
+      md_latency_min = latency;
+      md_latency_max = latency + 1;
+      for (int s = 0; s < 8; s++) begin
+        request(line_address(3'(s), fresh_set(7'(random_range(0, 127))), 7'(random_range(0, 127))),
+                random_percent(50) ? OP_WRITE : OP_READ, random_size());
+        request(warm_line(s), OP_READ, 2'd0, random_range(0, latency + 24));
+      end
+      wait_quiet();
+      wait_cycles(random_range(40, 90));
+    end
+    set_environment(100, 10, 40, 100, 4, 20);
+
+    // Ring commands to idle slices: CTRL writes in force, a counter clear and a FLUSH
+    for (int s = 0; s < 8; s++) begin
+      wait_cycles(80);
+      slice_write(s, REG_CTRL, 16'h0000);
+      wait_cycles(80);
+      check_enable(s, 1'b0, "written while the slice was idle");
+      wait_cycles(80);
+      slice_write(s, REG_CTRL, 16'h0002);
+      wait_cycles(80);
+      check_enable(s, 1'b1, "written while the slice was idle");
+    end
+    wait_cycles(80);
+    for (int s = 0; s < 8; s++) begin
+      slice_write(s, REG_CMD, 16'h0002);
+      board.model.fail_flag[s] = 1'b0;
+      board.model.fail_count[s] = 0;
+      board.model.border_count[s] = 0;
+      board.model.border_exact[s] = 1'b1;
+    end
+    for (int s = 0; s < 8; s++)
+      check_status(s, 1'b1);
+    for (int n = 0; n < 6; n++)
+      for (int s = 0; s < 8; s++)
+        request(line_address(3'(s), fresh_set(7'(random_range(0, 127))), 7'(random_range(0, 127))), OP_WRITE, random_size());
+    wait_quiet();
+    wait_cycles(120);
+    flush_and_compare(8'hFF);
+
+    // Core resets at every offset from the first request of a burst, each followed by a request in
+    // the first cycle after it
+    for (int offset = 0; offset < 40; offset++) begin
+      gating_burst(2, 1);
+      wait_first_accept();
+      wait_cycles(offset);
+      core_reset(1'b0);
+      access_after_reset(offset % 8);
+      wait_quiet();
+      if (offset % 8 == 7)
+        warm_up(4);
+    end
+
+    // Ring resets, and both resets, across a CTRL write to an idle slice
+    wait_cycles(80);
+    sweep_crossing(1, 3, 0, 30, 6);
+    sweep_crossing(2, 6, 0, 30, 6);
+    warm_up(4);
+
+    // scan_en raised while every slice is idle, and between bursts; traffic then runs as before
+    for (int round = 0; round < 8; round++) begin
+      wait_cycles(random_range(40, 200));
+      scan_pulse(random_range(1, 24));
+      gating_burst(3, 1);
+      wait_first_accept();
+      wait_cycles(random_range(0, 30));
+      wait_quiet();
+      scan_pulse(random_range(1, 24));
+    end
+    for (int i = 0; i < 32; i++) begin
+      request(warm_line(i % 8), OP_READ, 2'd0, 0, 1'b1);
+      wait_quiet();
+    end
+    flush_and_compare(8'hFF);
+
+    if (gate_monitor_bound) begin
+      for (int s = 0; s < 8; s++) begin
+        $display("NOTE slice %0d root clock stopped at %0d edges", s, gate_stopped_edges[s]);
+        if (gate_stopped_edges[s] == 0)
+          report_error($sformatf("bench: slice %0d's root clock never stopped, so no closed gate was judged", s));
+      end
+    end else begin
+      $display("NOTE root-gate monitor not bound in this build: the stopped-slice rule is judged only by its effects at the ports");
+    end
+  endtask
+
+  // Metadata responses at the ports, for the fill-rate run
+  int response_both_ports = 0;
+  int response_same_column = 0;
+  longint response_taken [2][8];
+  int response_gap [8] = '{default: 1_000_000};
+  int response_slice;
+
+  initial
+    foreach (response_taken[j, s])
+      response_taken[j][s] = -1_000_000;
+
+  always @(posedge core_clk) begin
+    if (monitoring && md_rsp_valid[0] && md_rsp_valid[1]) begin
+      response_both_ports++;
+      if (md_rsp_id[0][4:3] == md_rsp_id[1][4:3])
+        response_same_column++;
+    end
+    for (int j = 0; j < 2; j++) begin
+      if (monitoring && md_rsp_valid[j] && md_rsp_ready[j]) begin
+        response_slice = int'(md_rsp_id[j][5:3]);
+        response_taken[j][response_slice] = cycle;
+        if (cycle - response_taken[1 - j][response_slice] < longint'(response_gap[response_slice]))
+          response_gap[response_slice] = int'(cycle - response_taken[1 - j][response_slice]);
+      end
+    end
+  end
+
+  // Fills as fast as the ports allow: every word request answered in the cycle after its transfer.
+  // WRITEs fetch their hint entry and their vector through different ports, sets share a few cache
+  // indices so that dirty victims are written back ahead of fetches, and then every line written is
+  // read back and every entry compared after a FLUSH.
+  task automatic test_fill_rate();
+    bit [39:0] written [$];
+    bit [5:0] base [8];
+    int earliest_before [2];
+    int later_before [2];
+
+    set_environment(100, 10, 40, 100, 0, 0);
+    for (int j = 0; j < 2; j++) begin
+      earliest_before[j] = memory_earliest[j];
+      later_before[j] = memory_later[j];
+    end
+    for (int s = 0; s < 8; s++)
+      base[s] = 6'(random_range(0, 63));
+
+    for (int round = 0; round < 6; round++) begin
+      for (int k = 0; k < 8; k++) begin
+        for (int s = 0; s < 8; s++) begin
+          bit port = 1'(k + round);
+          bit [29:0] set = fresh_set({6'(base[s] + k % 3), port});
+          bit [6:0] line = {~port, 6'(random_range(0, 63))};
+          bit [39:0] address = line_address(3'(s), set, line);
+          request(address, OP_WRITE, random_size());
+          written.push_back(address);
+          if (random_percent(30))
+            request(line_address(3'(s), set, {port, 6'(random_range(0, 63))}), OP_READ, 2'd0);
+        end
+      end
+      if (round % 2 == 1)
+        wait_quiet();
+    end
+    wait_quiet();
+    foreach (written[k])
+      request(written[k], OP_READ, 2'd0);
+    wait_quiet();
+    flush_and_compare(8'hFF);
+
+    $display("NOTE fill rate: responses offered in the cycle after their request %0d and %0d, later %0d and %0d (md0, md1)",
+             memory_earliest[0] - earliest_before[0], memory_earliest[1] - earliest_before[1],
+             memory_later[0] - later_before[0], memory_later[1] - later_before[1]);
+    $display("NOTE fill rate: both ports offering a response in one cycle %0d times, %0d of them to one column",
+             response_both_ports, response_same_column);
+    for (int s = 0; s < 8; s++)
+      $display("NOTE fill rate: slice %0d took responses from the two ports at least %0d cycles apart", s, response_gap[s]);
+    for (int j = 0; j < 2; j++)
+      if (memory_earliest[j] == earliest_before[j])
+        report_error($sformatf("bench: md%0d never answered in the cycle after a request", j));
+    if (response_same_column == 0)
+      report_error("bench: the two ports never answered slices of one column in the same cycle");
+  endtask
+
+  // Tests of one run: a comma-separated list, each started after a reset of both domains
+
+  string names [$];
+  bit require_gate_monitor = 1'b0;
+  realtime watchdog_deadline = 2_000_000;
+
+  function automatic void split_names(string list, ref string found [$]);
+    int start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (i > start)
+          found.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  task automatic run_test(string name);
+    watchdog_deadline = $realtime + 2_000_000;
+    case (name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "replay_latency": test_replay_latency();
+      "replay_depth": test_replay_depth();
+      "random": test_random();
+      "hazards": test_hazards();
+      "gaps": test_gaps();
+      "displace_small": test_displace_small();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "cache_policy": test_cache_policy();
+      "status_counters": test_status_counters();
+      "busy_gating": test_busy_gating();
+      "reset_minimum": test_reset_minimum();
+      "fill_rate": test_fill_rate();
+      default: report_error($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // Watchdog, 2 ms of each test
   initial begin
-    #2_000_000;
-    report_error("watchdog: the run did not end within 2 ms");
+    while ($realtime < watchdog_deadline)
+      #10_000;
+    report_error("watchdog: the test did not end within 2 ms");
     board.dump_pending(8);
     finish_run();
   end
 
   initial begin
     void'($value$plusargs("test=%s", test));
+    require_gate_monitor = $test$plusargs("require_gate_monitor");
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
@@ -1689,33 +2207,49 @@ module mammoth_cte_tb;
     for (int j = 0; j < 2; j++)
       memory_last_request[j] = -1000;
 
-    // Both resets at the start, long enough for both domains
-    repeat (3) @(posedge ring_clk);
-    monitoring = 1'b1;
-    repeat (3) @(posedge ring_clk);
-    #0.4;
-    core_rst_n = 1'b1;
-    ring_rst_n = 1'b1;
-    core_release_cycle = cycle;
+    // Power-up: both resets from the first edge. The run of reset_minimum holds each for exactly its
+    // minimum; the others release both together once both minimums have passed. Outputs are judged
+    // once the core reset has had the cycles it needs to act.
+    split_names(test, names);
+    fork
+      begin
+        fork
+          repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+          if (names.size() == 0 || names[0] != "reset_minimum")
+            repeat (RING_RESET_CYCLES) @(posedge ring_clk);
+        join
+        #(period_ns * random_range(5, 95) / 100.0);
+        core_rst_n = 1'b1;
+        core_release_cycle = cycle;
+      end
+      begin
+        repeat (RING_RESET_CYCLES) @(posedge ring_clk);
+        #(random_range(1, 9) * 1.0);
+        if (names.size() == 0 || names[0] != "reset_minimum")
+          wait (core_rst_n);
+        ring_rst_n = 1'b1;
+      end
+      begin
+        repeat (RESET_ACTS_CYCLES + 1) @(posedge core_clk);
+        monitoring = 1'b1;
+      end
+    join
     epoch_settled = cycle + 8;
     wait_cycles(DRAIN_CYCLES + 8);
 
     $display("NOTE test %s seed %0d, core_clk %0.3f ns, ring_clk 10 ns", test, seed, period_ns);
-    case (test)
-      "workload": test_workload();
-      "latency": test_latency();
-      "replay_latency": test_replay_latency();
-      "random": test_random();
-      "hazards": test_hazards();
-      "gaps": test_gaps();
-      "displace_small": test_displace_small();
-      "core_reset": test_core_reset();
-      "ring_reset": test_ring_reset();
-      "cache_policy": test_cache_policy();
-      "status_counters": test_status_counters();
-      default: report_error($sformatf("unknown test %s", test));
-    endcase
+    foreach (names[k]) begin
+      if (k > 0) begin
+        wait_quiet();
+        both_reset(1'b0);
+        wait_cycles(DRAIN_CYCLES + 8);
+        $display("NOTE %0.3f ns next test %s", $realtime, names[k]);
+      end
+      run_test(names[k]);
+    end
     wait_quiet();
+    if (require_gate_monitor && !gate_monitor_bound)
+      report_error("bench: +require_gate_monitor given, but the build did not bind the root-gate monitor");
     finish_run();
   end
 

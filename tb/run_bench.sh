@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Build the mammoth_cte testbench with Verilator and run one run or all of them.
 #   tb/run_bench.sh              build, then every run
-#   tb/run_bench.sh hazards      build, then +test=hazards
+#   tb/run_bench.sh hazards      build, then the run that holds +test=hazards
 #   tb/run_bench.sh -n latency   run again without building
 # BENCH_OUT names another build folder (default build/bench).
 set -euo pipefail
@@ -17,20 +17,31 @@ if [ "${1:-}" = "-n" ]; then
   shift
 fi
 
+# The sign-off bench takes twelve runs at most, so some runs hold two tests (+test=A,B runs A, then
+# B after a reset of both domains). This list and the bench section of designs/*.json are the same.
 runs=(
   "+test=workload"
-  "+test=latency"
+  "+test=latency,replay_latency"
   "+test=random +seed=1"
   "+test=random +seed=2"
   "+test=hazards"
   "+test=gaps"
-  "+test=core_reset"
-  "+test=ring_reset"
-  "+test=replay_latency"
+  "+test=core_reset,ring_reset +verilator+rand+reset+2"
   "+test=displace_small"
   "+test=cache_policy"
   "+test=status_counters"
+  "+test=busy_gating"
+  "+test=fill_rate"
 )
+
+# Runs outside the sign-off list, each a listed miss. reset_minimum: both resets held for exactly
+# their minimum lengths flip the epoch instead of clearing it. replay_depth: hits behind three or
+# four queued misses take 10 cycles, above the limit of 9.
+extra_runs=(
+  "+test=reset_minimum +verilator+rand+reset+2"
+  "+test=replay_depth"
+)
+runs+=("${extra_runs[@]}")
 
 bench_files=(
   tb/cte_ref_model.sv
@@ -40,6 +51,10 @@ bench_files=(
   tb/cte_ring_master.sv
   tb/mammoth_cte_tb.sv
 )
+
+# The stopped-slice assertion probes the root gates inside the design, which the sign-off bench
+# may not do, so only this script binds it; every run here requires it.
+monitor_files=(tb/cte_gate_monitor.sv)
 
 if [ "$build" = 1 ]; then
   # The sign-off run takes the clock gate cell from the kit's Liberty; here a plain model stands in for it.
@@ -59,9 +74,10 @@ EOF
   fi
   TMPDIR=/tmp verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -j 4 -Irtl -Itb \
-    --x-initial unique --x-assign unique -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+    --x-initial unique --x-assign unique --output-split 20000 --output-split-cfuncs 1000 \
+    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
     --Mdir "$out/obj" --top-module mammoth_cte_tb -o bench \
-    rtl/*.sv rtl/models/*.v "${models[@]}" "${bench_files[@]}" > "$out/build.log" 2>&1 || {
+    rtl/*.sv rtl/models/*.v "${models[@]}" "${bench_files[@]}" "${monitor_files[@]}" > "$out/build.log" 2>&1 || {
       grep -m 5 "%Error" "$out/build.log" || tail -20 "$out/build.log"
       exit 1
     }
@@ -71,8 +87,9 @@ selected=()
 if [ $# -gt 0 ]; then
   for name in "$@"; do
     for entry in "${runs[@]}"; do
-      case "$entry" in
-        "+test=$name"*) selected+=("$entry") ;;
+      tests=${entry%% *}
+      case ",${tests#+test=}," in
+        *",$name,"*) selected+=("$entry") ;;
       esac
     done
   done
@@ -86,7 +103,7 @@ for entry in "${selected[@]}"; do
   log="$out/run.$(echo "$entry" | tr -d '+' | tr ' ' ',').log"
   one=$(date +%s%N)
   # shellcheck disable=SC2086
-  "$out/obj/bench" +verilator+seed+1 $entry +period_ns=1.176 > "$log" 2>&1 || true
+  "$out/obj/bench" +verilator+seed+1 $entry +require_gate_monitor +period_ns=1.176 > "$log" 2>&1 || true
   seconds=$(( ($(date +%s%N) - one) / 10000000 ))
   verdict=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1 || true)
   printf '%-28s %4d.%02d s  %s\n' "$entry" $((seconds / 100)) $((seconds % 100)) "${verdict:-no verdict}"
