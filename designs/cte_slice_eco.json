@@ -84,17 +84,17 @@
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency,replay_latency",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=hazards",
       "+test=gaps",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=replay_latency",
+      "+test=core_reset,ring_reset +verilator+rand+reset+2",
       "+test=displace_small",
-      "+test=cache_policy +then=fit_rule",
-      "+test=status_counters"
+      "+test=cache_policy,fit_rule",
+      "+test=status_counters",
+      "+test=busy_gating",
+      "+test=fill_rate"
     ]
   },
   "macros": [

@@ -45,8 +45,7 @@ What the change order changes
        the slice's choice in the model, and fails a slice that goes back to
        the old rule after a write has taken the new one
    * - ``tb/mammoth_cte_tb.sv``, ``tb/run_bench.sh``
-     - the run ``fit_rule``, CTRL bit 0 in every CTRL check, and
-       ``+then=fit_rule``, which runs ``fit_rule`` after another run
+     - the run ``fit_rule``, and CTRL bit 0 in every CTRL check
 
 Synthesized alone (``make eco-count``), the pick grows from 4 to 15 cells
 and the ring unit from 846 to 850 cells, two of them the new flip-flops.
@@ -158,7 +157,7 @@ fails unless both rules placed some of the stream. Last come a core reset
 each followed by writes that the rules place apart, and a FLUSH whose
 write-backs must equal the model. The sign-off configurations hold at most
 twelve runs, so there ``fit_rule`` runs after ``cache_policy`` in the same
-run.
+run (``+test=cache_policy,fit_rule``).
 
 ``signoff/cte_slice_eco.toml`` and ``signoff/mammoth_cte_eco.toml`` are the
 base configurations with the ECO revision's files (``-D eco=...`` names

@@ -76,7 +76,7 @@
      .cmd_flush           (ring_flush),
      .cmd_clear           (ring_clear),
      .status_fail         (status_fail),
-@@ -465,6 +467,7 @@
+@@ -444,6 +446,7 @@
  
    cte_fit u_fit (
      .clk         (core_clk),
@@ -279,7 +279,7 @@
  endpackage
 --- a/tb/cte_scoreboard.sv
 +++ b/tb/cte_scoreboard.sv
-@@ -108,6 +108,10 @@
+@@ -115,6 +115,10 @@
      bit [11:0] tag;
      int        serial;
      bit        last;
@@ -290,7 +290,7 @@
    } expect_t;
  
    class cte_expect_queue;
-@@ -137,6 +141,9 @@
+@@ -144,6 +148,9 @@
      bit [39:0] last_reject_address [8] = '{default: 0};
      int serial = 0;
      int write_serial = 0;
@@ -300,7 +300,7 @@
  
      // Statistics
      int accepted = 0;
-@@ -208,7 +215,8 @@
+@@ -215,7 +222,8 @@
          sets[set_key] = new();
        foreach (model.out[k]) begin
          sets[set_key].items.push_back('{model.out[k].op, model.out[k].addr, model.out[k].len, model.out[k].dst,
@@ -310,7 +310,7 @@
          pending_commands++;
          slice_pending[request.slice]++;
        end
-@@ -228,6 +236,7 @@
+@@ -235,6 +243,7 @@
        expect_t head;
        cte_expect_queue queue;
        int found = -1;
@@ -318,7 +318,7 @@
  
        commands++;
        if (verbose)
-@@ -246,6 +255,11 @@
+@@ -253,6 +262,11 @@
          expect_t item = queue.items[k];
          if (found < 0 && item.op == op && item.addr == addr && item.len == len && item.dst == dst && item.tag == tag)
            found = k;
@@ -330,7 +330,7 @@
        end
        head = queue.items[0];
        if (found != 0) begin
-@@ -260,6 +274,8 @@
+@@ -267,6 +281,8 @@
  
        head = queue.items[found];
        queue.items.delete(found);
@@ -339,7 +339,7 @@
        pending_commands--;
        slice_pending[port]--;
        if (!requests.exists(head.serial))
-@@ -296,6 +312,7 @@
+@@ -303,6 +319,7 @@
        end
  
        if (head.last) begin
@@ -347,7 +347,7 @@
          issued.process(request.address, request.op, request.size);
          if (head.op == OP_WRITE)
            issued_version[request.line_key] = request.version;
-@@ -306,6 +323,24 @@
+@@ -313,6 +330,24 @@
        return request;
      endfunction
  
@@ -374,15 +374,7 @@
        if (address[32])
 --- a/tb/mammoth_cte_tb.sv
 +++ b/tb/mammoth_cte_tb.sv
-@@ -234,6 +234,7 @@
-   // Helpers
- 
-   string test = "random";
-+  string then_test = "";
-   int seed = 1;
-   bit [22:0] fresh_count = '0;
-   bit [22:0] fresh_base = '0;
-@@ -748,7 +749,7 @@
+@@ -832,7 +832,7 @@
  
    task automatic check_enable(int slice, bit enable, string what);
      board.model.count_enable[slice] = enable;
@@ -391,7 +383,7 @@
      border_probe(slice);
    endtask
  
-@@ -1585,7 +1586,8 @@
+@@ -1824,7 +1824,8 @@
      slice_write(5, 9, 16'hFFFF);
      expect_register(5, 9, 16'hFFFF, 16'h0000, "unlisted register 9");
      slice_write(5, REG_CTRL, 16'hFFFF);
@@ -401,8 +393,13 @@
      u_ring.access(2'd1, 15, REG_ID, 16'h0000, value, returned, taken, header);
      if (!returned || header != {2'd1, 4'd6, 6'd0, 1'b0, 3'b000})
        report_error($sformatf("frame for hop 15 came back %s with header %h, expected 5800 untaken", returned ? "" : "never", header));
-@@ -1659,6 +1661,206 @@
-     sweep_crossing(2, 0, 14, 40, 2);
+@@ -2171,10 +2172,211 @@
+       "busy_gating": test_busy_gating();
+       "reset_minimum": test_reset_minimum();
+       "fill_rate": test_fill_rate();
++      "fit_rule": test_fit_rule();
+       default: report_error($sformatf("unknown test %s", name));
+     endcase
    endtask
  
 +  // Fit rule: CTRL bit 0 selects the bordering rule, which a ring reset clears and a core reset keeps
@@ -605,35 +602,16 @@
 +    flush_and_compare(8'hFF);
 +  endtask
 +
-   // Watchdog
+   // Watchdog, 2 ms of each test
    initial begin
-     #2_000_000;
-@@ -1713,8 +1915,18 @@
-       "ring_reset": test_ring_reset();
-       "cache_policy": test_cache_policy();
-       "status_counters": test_status_counters();
-+      "fit_rule": test_fit_rule();
-       default: report_error($sformatf("unknown test %s", test));
-     endcase
-+    // A second test in the same run, for a configuration whose runs are already at the sign-off limit
-+    if ($value$plusargs("then=%s", then_test)) begin
-+      wait_quiet();
-+      $display("NOTE then test %s", then_test);
-+      if (then_test == "fit_rule")
-+        test_fit_rule();
-+      else
-+        report_error($sformatf("unknown test %s", then_test));
-+    end
-     wait_quiet();
-     finish_run();
-   end
+     while ($realtime < watchdog_deadline)
 --- a/tb/run_bench.sh
 +++ b/tb/run_bench.sh
-@@ -30,6 +30,7 @@
-   "+test=displace_small"
-   "+test=cache_policy"
+@@ -32,6 +32,7 @@
    "+test=status_counters"
+   "+test=busy_gating"
+   "+test=fill_rate"
 +  "+test=fit_rule"
  )
  
- bench_files=(
+ # Runs outside the sign-off list, each a listed miss. reset_minimum: both resets held for exactly
