@@ -233,6 +233,6 @@ Open items
   ``make eco-signoff``.
 * ``equiv`` needs the duplicate registers named alike in both syntheses
   before it can prove any ECO against a resynthesized netlist.
-* At the top, the mutation check on the ECO revision caught 24 of 30
-  mutants (the bar is 26) and 15 of 20 in control logic. No survivor lies in
-  the changed RTL.
+* At the top, the function checks of the ECO revision pass (lock, design,
+  bench and mutants: 26 of 30 and 16 of 20, with no survivor in the changed
+  RTL). The rest of its run waits for the ECO slice's own run.
