@@ -29,7 +29,7 @@ TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mammoth_cte/config.mk \
 SLICE_SYNTH_IN := $(SLICE_RTL) flow/synth.tcl flow/cte_slice/config.mk constraints/cte_slice_func.sdc \
   constraints/cte_slice_flow.sdc
 SLICE_FLOORPLAN_IN := flow/scan_swap.tcl flow/cte_slice/floorplan.tcl flow/cte_slice/macros.tcl \
-  flow/cte_slice/pins.tcl flow/cte_slice/pdn.tcl flow/cte_slice/keepout.tcl
+  flow/cte_slice/pins.tcl flow/cte_slice/pdn.tcl flow/cte_slice/pdn_bridge.tcl flow/cte_slice/keepout.tcl
 SLICE_PLACE_IN := flow/cte_slice/physical.mk flow/scan_stitch.tcl flow/place_repair.tcl
 TOP_SYNTH_IN := $(TOP_RTL) flow/synth.tcl flow/mammoth_cte/config.mk constraints/mammoth_cte_func.sdc \
   constraints/mammoth_cte_flow.sdc

@@ -47,6 +47,8 @@ export MACRO_ROWS_HALO_Y   = 2
 export POST_FLOORPLAN_TCL  = $(PROJECT)/flow/cte_slice/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/cte_slice/macros.tcl
 export PDN_TCL             = $(PROJECT)/flow/cte_slice/pdn.tcl
+# Bridges from the macro columns' straps to the core grid (see the script)
+export POST_PDN_TCL        = $(PROJECT)/flow/cte_slice/pdn_bridge.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT)/flow/cte_slice/pins.tcl
 
 # Routing layers

@@ -16,6 +16,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export ICG_MAX_SINKS          = 32
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export HOLD_SLACK_MARGIN      = 10
+# Port buffers stay: repair's buffer removal took out the buffers of
+# scan_out[0], [1] and [4] on slice_route_r6 (6 buffers removed after
+# placement, 2 after the tree), and sign-off wants a buffer at each port.
+export SKIP_BUFFER_REMOVAL    = 1
+# Slew and capacitance repaired with a margin, so that routed wires keep
+# under the limits (slice_route_r6: 146 pins over 320 ps at SS, worst
+# 423 ps, most of them scan enable pins)
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 10
 # The HB delay cells, which the platform's *xp* pattern bars, for hold repair
 # (flow/hold_cells.tcl)
 export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R \

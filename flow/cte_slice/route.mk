@@ -13,9 +13,12 @@ export GRT_LAYER_ADJUSTMENTS  = M2 0.15 M3 0.05 M4 0.05 M5 0.05
 # and started over with one clock net's spacing rule taken off, and again
 # after every ten more. It is given ten, on clock nets without the rule.
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
-# The tree closes setup and repairs hold; repair after global routing, each
-# pass followed by an incremental route, is left out.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair after global routing, with the routes' parasitics: on
+# slice_route_r6, without it, setup fell from -9.5 ps after the tree
+# (placement parasitics) to -114.4 ps once routed, the fit loop from 194 to
+# 13.1 ps, and 146 SE pins broke the slew limit. Each repair call is bounded
+# to 600 rounds (flow/grt_pre.tcl).
+export SKIP_INCREMENTAL_REPAIR = 0
 export GRT_DROP_CLOCK_NDR     = 1
 # The fakeram macros have a LEF and no layout, so their cells stay empty.
 export GDS_ALLOW_EMPTY        = fakeram.*
