@@ -101,3 +101,26 @@ On the copy, the route fix ran four times: the first stopped on DRT-1231 at
 the kernel for memory beside the top's sign-off, the third stopped at
 ``s4_windows[86]``/SI (net _003081_), and the fourth, with 66 nets, was
 stopped at the end of the session without a result.
+
+Cause of the grid miss
+----------------------
+
+Found on the floorplan database of this run, where check_power_grid gives
+the same result in seconds. With only the core grid (no macro grid) the
+rails and stacks all connect, and only the macros' M4 rails are left over.
+With the macro grid, the straps over each column reach only the macros'
+M4 rails: the columns fill the core's height, no row runs beside or
+between their macros, and the core's rails stop at the 2 um halo. Each
+supply is then three pieces inside the slice (west column, logic, east
+column), each with pins of its own, and PSM, which starts from one of the
+pins, reads the other pieces as unconnected. The stacks at the crossings
+were never at fault. On the band floorplan the core's straps ran on past
+the macros and joined them.
+
+The fix (commit da1dc65, ``flow/cte_slice/pdn_bridge.tcl``, run after the
+grid is built) joins each column's straps of a net to the nearest core
+strap of that net with one M4 bar in the die margin, VDD below the core and
+VSS above it. On the floorplan, check_power_grid then finds both nets
+connected; what it still lists are six tie cells that sit unplaced at the
+core's corner until global placement.
+
