@@ -37,13 +37,16 @@ signoff_step() {
 mkdir -p build/ci
 
 # The function checks and the slice's flow are independent, so they run side
-# by side; the early runs read what the flow wrote.
-function_cores=${CI_FUNCTION_CORES:-4}
+# by side; the early runs read what the flow wrote. The top's mutants are the
+# longest part (38 min at 4 threads), so they get half the machine.
+machine_cores=$(nproc)
+top_function_cores=${CI_TOP_FUNCTION_CORES:-$((machine_cores / 2 > 4 ? machine_cores / 2 : 4))}
+function_cores=${CI_FUNCTION_CORES:-3}
 (cores=$function_cores step slice_function signoff_step build/ci/slice_function.log signoff/cte_slice.toml \
   --only lock,design,bench --out build/ci/slice_function; echo "$passed $failed" > build/ci/slice_function.status) \
   > build/ci/slice_function.step.log 2>&1 &
 slice_function_job=$!
-(cores=$function_cores step top_function signoff_step build/ci/top_function.log signoff/mammoth_cte.toml \
+(cores=$top_function_cores step top_function signoff_step build/ci/top_function.log signoff/mammoth_cte.toml \
   --only ${CI_TOP_CHECKS:-lock,design,bench,mutants} --out build/ci/top_function; \
   echo "$passed $failed" > build/ci/top_function.status) > build/ci/top_function.step.log 2>&1 &
 top_function_job=$!
@@ -51,7 +54,7 @@ top_function_job=$!
 # The top's early run needs only the slice's timing views, so the slice's
 # clock tree is built here without its timing repair, which takes longer
 # than CI's budget.
-step slice_flow env SKIP_POST_CTS_REPAIR=1 SLICE_VIEW_STAGE=cts NUM_CORES=${CI_FLOW_CORES:-6} make ci-flow
+step slice_flow env SKIP_POST_CTS_REPAIR=1 SLICE_VIEW_STAGE=cts NUM_CORES=${CI_FLOW_CORES:-4} make ci-flow
 step slice_early signoff_step build/ci/slice_early.log signoff/cte_slice.toml \
   --early "$(make -s print-slice-placed)" --out build/ci/slice_early
 step top_early signoff_step build/ci/top_early.log signoff/mammoth_cte.toml \
