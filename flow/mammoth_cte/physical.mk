@@ -12,10 +12,15 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/place_repair.tcl
 # Clock tree and repair
 export PRE_CTS_TCL            = $(PROJECT)/flow/cts_pre.tcl
 export POST_CTS_TCL           = $(PROJECT)/flow/mammoth_cte/cts_post.tcl
-# Early port registers within 25 ps of the mean arrival after the tree, which
-# leaves the rest of the 58.8 ps limit to routing (flow/port_skew.tcl)
+# Early port registers within 10 ps of the mean arrival after the tree, which
+# leaves the rest of the 58.8 ps limit to routing (flow/port_skew.tcl). At
+# 25 ps, top_route_r7 left the tree at -25.7/+51.4 ps and was routed at
+# -64.2/+29.3 ps (signoff_r6): routing moved port registers by -45 to +18 ps
+# against the estimate after the tree (sd 22 ps; the west end's command
+# ports earliest), and no clock wire setting at the tree, nor the global
+# route's estimate, foretold it (correlation 0.3 to 0.7, top_cts_t2).
 export PORT_SKEW_CLOCK        = core_clk
-export PORT_SKEW_WINDOW_PS    = 25
+export PORT_SKEW_WINDOW_PS    = 10
 export PORT_SKEW_BUFFER       = BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export ICG_MAX_SINKS          = 32
@@ -31,7 +36,15 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7
 # The top's free-running registers are few and spread along the spine, so
 # the builder made leaves up to 154 um long (the wake synchronizers of
 # slices 0 and 1 on one leaf), whose far ends saw 74 ps of clock slew at TT
-# against 60 ps (signoff_r4). Clusters are kept within 50 um.
+# against 60 ps (signoff_r4). Clusters were to be kept within 50 um, but on
+# the spine that limit does not bind (flow/leaf_split.tcl): top_route_r7
+# still had leaves of 30 registers over 256 um (228.7 ps at TT, signoff_r6).
+# So after the tree, register leaves wider than 40 um (width plus height,
+# driver included) are cut into groups of at most that span, each behind a
+# buffer of its own at its centre, and one delay buffer of the chain above
+# them is taken out for that stage.
+export LEAF_SPLIT_SPAN_UM     = 40
+export LEAF_SPLIT_BUFFER      = BUFx8_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_max_diameter 50 -repair_clock_nets \
   -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} -delay_buffer_derate 0.6
 # Sign-off missed hold at FF by 13.1 ps on a top that the flow had repaired
