@@ -45,3 +45,4 @@ top_route_r7,2026-12-25,mammoth_cte,routed with GDS,-39.6,,0,0,0,,,,flow of comm
 mutants_r2,2026-12-24,mammoth_cte,lock design bench mutants,,,,,,,,,top function checks on the RTL of commit 2b6b497 with the bench of commit 04b1010 (-j 4 beside the slice's route): pass; all set 27 caught with survivors 7 21 26 (one equivalent and one set aside); control set 16 caught and 2 hung with survivors 102 108; 3075 s
 mutants_r3,2026-12-25,mammoth_cte,lock design bench mutants,,,,,,,,,the same on commit 5ad9f2f (cmd_id bit 4 constant at the command ports), -j 3 beside two detailed routes: mutants fail at 25 of 30 because the kernel killed the survivors' equivalence proofs for memory (yosys exit -9); survivors 6 11 93 99 are the mutants that mutants_r2 set aside or proved equivalent; to be run again alone
 signoff_r6,2026-12-25,mammoth_cte,sign-off in groups (slack electrical clocks routing grid; design bench power ir),-39.6,,0,,,,,,top_route_r7: electrical and grid pass; slack open (-39.6 ps at SS on 95 crossbar endpoints; hold met); clocks open (port skew 64.2 ps; clock slew 228.7 ps at TT on 162 pins); the first ir run had 0 mW for each slice since the slice's own run had no power figure (runs/top_route_r7.rst)
+mutants_r4,2026-12-25,mammoth_cte,lock design bench mutants,,,,,,,,,"top function checks on commit e5c45ad (RTL of 5ad9f2f, cmd_id bit 4 constant at the command ports) run alone at -j 4 beside a slice clock-tree repair: pass; all set 27 of 30 caught (1 proved equivalent, 1 set aside) with survivors 7 21 26; control set 18 of 20 caught (2 proved equivalent) with survivors 102 108; 3686 s"
