@@ -307,10 +307,33 @@ Open items
   border flags with the loop's budget less the rule logic) and room on the
   path into ``u_status.border_count``, which has 45.0 ps. Either needs the
   base routed again.
-* ``gatesim`` fails ``busy_gating`` on the netlist of the base slice at
-  global route (see the trial), while the base synthesis passes it. The
-  cause lies between synthesis and the global-routed base and was not
-  looked into here. It will fail the base slice's sign-off as well.
+* ``gatesim`` failed ``busy_gating`` on the layout's netlist because the run
+  raised ``scan_en`` for 1 to 24 cycles between bursts, while the
+  specification keeps ``scan_en`` static at 0 in functional operation. In
+  the layout every flop is an SDFH with SE on ``scan_en``, so each
+  ``core_clk`` edge with ``scan_en`` high shifts the scan chains by one
+  flop. The synthesized netlist still has DFFHQN flops, and there
+  ``scan_en`` only opens the clock gates, so it passed. We compared all
+  7,055 registers of slice 0 in both netlists' runs on slice_route_r6 from
+  seed 1 at every slice edge from 86,072 to 86,491 ns. Up to the first pulse
+  (86,485.8 ns, cycle 73,542) the same 487 registers differ, all of them
+  storage without reset that starts from other random values in the two
+  builds (in-flight table fields, command queue entries, spare metadata
+  data). At the first edge with ``scan_en`` high 5,315 more differ, and each
+  of the 6,943 ``core_clk`` flops that follows another in a chain holds its
+  predecessor's old QN. Among them ``u_cmd_queue.out_valid`` rises from the
+  QN of ``u_cmd_queue.queued[0]`` (net ``_001560_`` at its SI pin), and
+  ``u_control.state`` and the queue's head and tail shift the same way, so
+  every slice issues commands that no request expects from cycle 73,544. No
+  flow script is at fault, since the other registers agree up to the pulse
+  and the SE pins of all flops and all 240 clock gates are on ``scan_en``,
+  as the flow intends. The run now keeps ``scan_en`` at 0 and still runs its
+  eight bursts after idle gaps. With it, ``gatesim`` on slice_route_r6
+  passes 24 of 24 items (2,327 s), ``busy_gating`` from all four starts with
+  no error, against 23 of 24 and 3,653 errors from seed 1 before. The bench
+  (16 of 16) and coverage (3 of 3) pass on the slice too. The ECO trial and
+  the base copy at global route have not been run again, so the trial above
+  still shows the old result.
 * At the top, lock, design and bench pass on the rebased patch (16 of 16
   items, 260 s). The mutation check passed on the RTL before the busy,
   reset and metadata response registers (26 of 30 and 16 of 20, with no

@@ -1901,15 +1901,6 @@ module mammoth_cte_tb;
     sweep_crossing(2, 0, 14, 40, 2);
   endtask
 
-  // scan_en high for a few cycles, raised and dropped at random points of a cycle
-  task automatic scan_pulse(int length);
-    #(period_ns * random_range(5, 95) / 100.0);
-    scan_en = 1'b1;
-    repeat (length) @(posedge core_clk);
-    #(period_ns * random_range(5, 95) / 100.0);
-    scan_en = 1'b0;
-  endtask
-
   // Hits to every slice, then misses and writes, as one burst
   task automatic gating_burst(int hits, int misses);
     for (int i = 0; i < hits; i++)
@@ -1929,9 +1920,9 @@ module mammoth_cte_tb;
 
   // Root clock gates around the slices' idle edges: hits into closed gates, completions and fills
   // at every latency near the cycle in which busy falls, ring commands to idle slices, core resets
-  // at every offset of a burst, ring resets across a ring command, and scan_en raised while idle
-  // and between bursts. Where the build binds the gate monitor, every transfer at a slice's pins is
-  // also checked against its clock.
+  // at every offset of a burst, ring resets across a ring command, and bursts after idle gaps.
+  // Where the build binds the gate monitor, every transfer at a slice's pins is also checked against
+  // its clock.
   task automatic test_busy_gating();
     set_environment(100, 10, 40, 100, 4, 20);
     stray_done_percent = 0;
@@ -2028,15 +2019,15 @@ module mammoth_cte_tb;
     sweep_crossing(2, 6, 0, 30, 6);
     warm_up(4);
 
-    // scan_en raised while every slice is idle, and between bursts; traffic then runs as before
+    // Bursts after idle gaps
+    // scan_en stays at 0 here, as the specification has it in functional operation. In the
+    // layout's netlist every flop is an SDFH with SE on scan_en, so a high scan_en shifts the chains.
     for (int round = 0; round < 8; round++) begin
       wait_cycles(random_range(40, 200));
-      scan_pulse(random_range(1, 24));
       gating_burst(3, 1);
       wait_first_accept();
       wait_cycles(random_range(0, 30));
       wait_quiet();
-      scan_pulse(random_range(1, 24));
     end
     for (int i = 0; i < 32; i++) begin
       request(warm_line(i % 8), OP_READ, 2'd0, 0, 1'b1);
