@@ -1499,6 +1499,69 @@ module mammoth_cte_tb;
     flush_and_compare(8'hFF);
   endtask
 
+  // Lines of the sweep, one for every cache index of every slice. Line i of a group has occupancy
+  // index i and hint index {i[5:0], i[6]}, so each group covers every index of both caches.
+  localparam int SWEEP_X = 0;
+  localparam int SWEEP_Y = 1;
+  localparam int SWEEP_Z = 2;
+  bit [39:0] sweep_line [3][8][128];
+
+  // The group's lines requested together. For each kind of entry, expected 1 means that every line's
+  // entry must be fetched during the pass, 0 that it must come from the cache, and -1 leaves it unchecked.
+  task automatic sweep_pass(int group, bit [1:0] op, int hint, int vector, string what);
+    longint start_cycle = cycle;
+    int expected [2] = '{vector, hint};
+    int wrong = 0;
+    for (int i = 0; i < 128; i++)
+      for (int s = 0; s < 8; s++)
+        request(sweep_line[group][s][i], op, 2'd0);
+    wait_quiet();
+    for (int s = 0; s < 8; s++) begin
+      for (int i = 0; i < 128; i++) begin
+        bit [39:0] line = sweep_line[group][s][i];
+        for (int kind = 0; kind < 2; kind++) begin
+          bit seen = last_fetch(entry_word(1'(kind), 3'(s), line)) >= start_cycle;
+          string entry = "occupancy";
+          if (kind == 1)
+            entry = "hint";
+          if (expected[kind] >= 0 && int'(seen) != expected[kind]) begin
+            wrong++;
+            if (wrong <= 4)
+              report_error($sformatf("slice %0d %s index %0d, %s: the entry was %s", s, entry,
+                                     kind ? line[15:9] : line[16:10], what,
+                                     seen ? "fetched, though the cache should still hold it" :
+                                            "taken from the cache, which should not hold it"));
+          end
+        end
+      end
+    end
+    if (wrong > 4)
+      report_error($sformatf("%s: %0d entries in all were wrong", what, wrong));
+    $display("NOTE %0.3f ns sweep %s: %0d cycles, %0d entries wrong", $realtime, what, cycle - start_cycle, wrong);
+  endtask
+
+  // Replacement and reset at every index of both caches in every slice, where cache_policy takes a
+  // few. X and Y fill both ways of the hint cache, and after X is read again, Z must replace Y and
+  // leave X. X is then written, which loads its occupancy vectors, and a core reset must discard both
+  // entries of every X.
+  task automatic test_cache_sweep();
+    set_environment(100, 10, 20, 100, 0, 0);
+    for (int group = SWEEP_X; group <= SWEEP_Z; group++)
+      for (int s = 0; s < 8; s++)
+        for (int i = 0; i < 128; i++)
+          sweep_line[group][s][i] = line_address(3'(s), fresh_set(7'(i)), {1'(i >> 6), 6'(random_range(0, 63))});
+
+    sweep_pass(SWEEP_X, OP_READ, 1, -1, "X");
+    sweep_pass(SWEEP_Y, OP_READ, 1, -1, "Y");
+    sweep_pass(SWEEP_X, OP_READ, 0, -1, "X read after Y");
+    sweep_pass(SWEEP_Z, OP_READ, 1, -1, "Z");
+    sweep_pass(SWEEP_X, OP_WRITE, 0, 1, "X written after Z replaced Y");
+
+    // Unplanned, so the bench restores the metadata memory as firmware would
+    core_reset(1'b0);
+    sweep_pass(SWEEP_X, OP_WRITE, 1, 1, "X written after the core reset");
+  endtask
+
   task automatic expect_counters(int slice, string what);
     bit [15:0] fail_count = 16'(board.model.fail_count[slice]);
     bit [15:0] border_count = 16'(board.model.border_count[slice]);
@@ -2158,6 +2221,7 @@ module mammoth_cte_tb;
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "cache_policy": test_cache_policy();
+      "cache_sweep": test_cache_sweep();
       "status_counters": test_status_counters();
       "busy_gating": test_busy_gating();
       "reset_minimum": test_reset_minimum();

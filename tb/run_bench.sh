@@ -31,7 +31,7 @@ runs=(
   "+test=cache_policy"
   "+test=status_counters"
   "+test=busy_gating"
-  "+test=fill_rate"
+  "+test=fill_rate,cache_sweep"
 )
 
 # Runs outside the sign-off list, each a listed miss. reset_minimum: both resets held for exactly
