@@ -58,3 +58,104 @@ Result on commit 6038336::
     control pass 75 % (at least 70), 15 of 20 caught (2 others proved equivalent)
 
 Nine survivors remain without a port-level test; the README lists them.
+
+Survivors of mutants_r4
+-----------------------
+
+mutants_r4 (commit e5c45ad) caught 27 of 30 and 18 of 20 and left five
+survivors. The netlist that the check builds shows that each of the three
+cache mutants acts in one set only, which is why ``cache_policy``, with five
+or six indices per cache, never met them.
+
+======  =======  ===================================================  =====================
+mutant  draw     change, as it acts                                   answer
+======  =======  ===================================================  =====================
+7       all      slice 3, hint cache set 92: an eviction clears the   ``cache_sweep``
+                 valid bit of way 0 whatever the victim, and the
+                 victim keeps its own
+21      all      slice 5, output of the CMD acknowledge synchronizer  no test, see below
+                 (ring side) inverted
+26      all      top, slice 7's ``keep_open`` term held high, so its  no test, see below
+                 root gate never closes
+102     control  slice 0, occupancy cache set 6: the valid bits keep  ``cache_sweep``
+                 their value through a core reset
+108     control  slice 2, hint cache set 38: the LRU bit takes the    ``cache_sweep``
+                 inverse of the slice's last fetch way in every
+                 cycle, reset included
+======  =======  ===================================================  =====================
+
+The new test ``cache_sweep`` runs after ``fill_rate`` in one run
+(``+test=fill_rate,cache_sweep``), because the bench holds twelve runs at
+most. It makes three groups of 128 lines per slice. Line i has occupancy
+index i and hint index {i[5:0], i[6]}, so every group covers every index of
+both caches in all eight slices. Each pass sends a whole group, and the
+fetches seen at the metadata ports tell which entries came from the cache:
+
+#. X read: hint entries fetched (way 0).
+#. Y read: fetched (way 1).
+#. X read again: from the cache. Mutant 7 fails here.
+#. Z read: fetched, replacing Y.
+#. X written: hint entries from the cache, occupancy vectors fetched.
+   Mutant 108 fails here, because Z replaced X.
+#. Unplanned core reset, then X written again: both entries fetched.
+   Mutant 102 fails here.
+
+Each mutant was planted by hand in a copy of the RTL, in the one instance
+and set that the check names, and armed by a plusarg of its own. The run
+was made on the RTL and on the copy with the sign-off bench's build
+(``+verilator+seed+1 +test=fill_rate,cache_sweep +period_ns=1.176``):
+
+==========  ======  ==========================================================
+RTL         result  first error
+==========  ======  ==========================================================
+unchanged   pass    none
+mutant 7    fail    slice 3 hint index 92, X read after Y: the entry was
+                    fetched, though the cache should still hold it
+mutant 102  fail    slice 0 occupancy index 6, X written after the core reset:
+                    the entry was taken from the cache, which should not hold it
+mutant 108  fail    slice 2 hint index 38, X written after Z replaced Y: the
+                    entry was fetched, though the cache should still hold it
+==========  ======  ==========================================================
+
+The sweep takes about 26,000 cycles (31 us of simulated time). In the
+sign-off bench its run takes 7.7 s, against 2.2 s for ``fill_rate`` alone,
+and the twelve runs took 86 s in all.
+
+Mutants 21 and 26 change nothing at a port or in a ring register, so they
+have no test.
+
+Mutant 21 reaches only the slice's ``ring_wake`` output. With the
+acknowledge inverted, the wake is high whenever no CMD transfer is under way,
+so the top keeps slice 5's root gate open while the slice is idle. During a
+CMD transfer the wake falls instead. The top's wake synchronizer and the
+slice's CMD toggle synchronizer take the toggle at the same ``core_clk``
+edges, so the slice registers its FLUSH or clear pulse at the last edge
+before the gate closes, and acts on it once the inverted acknowledge has
+raised the wake again. A scratch run that probed slice 5 around a FLUSH
+written to it while idle showed this:
+
+===========================  ===========  ==============
+event                        RTL (ns)     mutant (ns)
+===========================  ===========  ==============
+CMD toggle flips             918.1        918.1
+FLUSH pulse registered       924.9        921.4
+slice 5's root gate closed   until 921.4  921.4 to 950.8
+FLUSH taken by the slice     926.1        952.0
+===========================  ===========  ==============
+
+The six STATUS reads that followed returned the same values at the same
+times (0006 five times, then 0000). The specification gives no time within
+which a CMD must act, and its STATUS rule (a snapshot at most 12 ``ring_clk``
+cycles old while the core clock runs) still holds, so the 26 ns cannot be
+told from the ports. CTRL has its own acknowledge and is not affected.
+
+Mutant 26 keeps slice 7's clock running while it is idle. As we read the
+RTL, nothing in an idle slice changes state on those edges: the pin
+registers sample idle inputs, and the status snapshot answers with the same
+status. Only the idle power differs, which the power check judges against
+the specification's 15% limit.
+
+Neither reason is a proof. The hand copies of 21 and 26 pass all twelve runs
+of the sign-off list.
+
+The mutant check has not been rerun with ``cache_sweep`` in the bench.
