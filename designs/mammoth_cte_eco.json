@@ -93,7 +93,7 @@
       "+test=cache_policy,fit_rule",
       "+test=status_counters",
       "+test=busy_gating",
-      "+test=fill_rate"
+      "+test=fill_rate,cache_sweep"
     ]
   },
   "macros": [

@@ -614,7 +614,7 @@
 @@ -32,6 +32,7 @@
    "+test=status_counters"
    "+test=busy_gating"
-   "+test=fill_rate"
+   "+test=fill_rate,cache_sweep"
 +  "+test=fit_rule"
  )
  
