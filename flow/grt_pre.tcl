@@ -8,6 +8,19 @@ proc repair_timing_helper {args} {
   stock_repair_timing_helper -max_iterations 600 {*}$args
 }
 
+# Margins of the repair after global routing (GRT_SETUP_SLACK_MARGIN in ps,
+# GRT_SLEW_MARGIN in percent), where they differ from the earlier stages'.
+# The routes' estimate reads wires faster than extraction does: on
+# slice_route_r7 setup went from +0.1 ps at global route to -63.6 ps routed,
+# the fit loop lost 70 ps, and the scan enable nets of split clock gates
+# passed at global route with a 20% slew margin and were routed at 359 ps.
+if {[info exists ::env(GRT_SETUP_SLACK_MARGIN)]} {
+  set ::env(SETUP_SLACK_MARGIN) $::env(GRT_SETUP_SLACK_MARGIN)
+}
+if {[info exists ::env(GRT_SLEW_MARGIN)]} {
+  set ::env(SLEW_MARGIN) $::env(GRT_SLEW_MARGIN)
+}
+
 # Layer adjustments of a level, "M2 0.2 M3 0.1 ..." (GRT_LAYER_ADJUSTMENTS)
 if {[info exists ::env(GRT_LAYER_ADJUSTMENTS)]} {
   foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {

@@ -245,9 +245,24 @@ foreach entry $::env(SCAN_CHAINS) {
       }
     }
     if {$sink eq ""} {
-      $port disconnect
-      $port connect $net
+      # No port buffer on a tied-off scan_out (buffer_ports left three of
+      # the slice's five without one, slice_route_r7), so one is added at
+      # the pin, as for every other output
       set old_net $port_net
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain_index"]
+      set out_net [odb::dbNet_create $block "scan_out_port_$chain_index"]
+      $port disconnect
+      $port connect $out_net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $out_net
+      set pin_box [$port getBBox]
+      set core [$block getCoreArea]
+      set margin [$block getDbUnitsPerMicron]
+      set buffer_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - $margin)}]
+      set buffer_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - $margin)}]
+      $buffer setLocation $buffer_x $buffer_y
+      $buffer setPlacementStatus PLACED
+      global_connect
     } else {
       set old_net [$sink getNet]
       scan_connect $sink $net

@@ -19,6 +19,11 @@ export GLOBAL_ROUTE_ARGS      = -congestion_iterations 10 -congestion_report_ite
 # 13.1 ps, and 146 SE pins broke the slew limit. Each repair call is bounded
 # to 600 rounds (flow/grt_pre.tcl).
 export SKIP_INCREMENTAL_REPAIR = 0
+# With it (slice_route_r7), routing still took 64 ps of setup and 70 ps of
+# the fit loop from the repair's estimate, and 24 SE pins passed at 20% slew
+# margin only to be routed over the limit; so that repair keeps these margins.
+export GRT_SETUP_SLACK_MARGIN = 70
+export GRT_SLEW_MARGIN        = 40
 export GRT_DROP_CLOCK_NDR     = 1
 # The fakeram macros have a LEF and no layout, so their cells stay empty.
 export GDS_ALLOW_EMPTY        = fakeram.*
