@@ -97,7 +97,7 @@ Fixes for the next run (commit daf6776)
   and routes clean, so that alone does not explain them. In the tag
   macro's abstract, the pin at the marker (rd_out[37], y 5.376 to 5.400 um
   of the macro) lies on the same M4 line as the macro's VSS rail (y 5.376 to
-  5.472 um), whose end is 24 nm inside the pin, and the macro's M4
+  5.472 um), which begins 24 nm beyond the pin's inner end, and the macro's M4
   obstruction covers the pins too; a wire that meets the pin end-on has no
   room there. u_tag0 has the same pin and routes clean.
 
