@@ -47,6 +47,6 @@ mutants_r3,2026-12-25,mammoth_cte,lock design bench mutants,,,,,,,,,the same on 
 signoff_r6,2026-12-25,mammoth_cte,sign-off in groups (slack electrical clocks routing grid; design bench power ir),-39.6,,0,,,,,,top_route_r7: electrical and grid pass; slack open (-39.6 ps at SS on 95 crossbar endpoints; hold met); clocks open (port skew 64.2 ps; clock slew 228.7 ps at TT on 162 pins); the first ir run had 0 mW for each slice since the slice's own run had no power figure (runs/top_route_r7.rst)
 mutants_r4,2026-12-25,mammoth_cte,lock design bench mutants,,,,,,,,,"top function checks on commit e5c45ad (RTL of 5ad9f2f, cmd_id bit 4 constant at the command ports) run alone at -j 4 beside a slice clock-tree repair: pass; all set 27 of 30 caught (1 proved equivalent, 1 set aside) with survivors 7 21 26; control set 18 of 20 caught (2 proved equivalent) with survivors 102 108; 3686 s"
 slice_route_r7,2026-12-25,cte_slice,routed (5 markers left; route fix stopped at 74),-63.6,-43660,2.2,0,5,8017,55770,58%,"flow of commit da1dc65 (grid bridges, repair after global route, buffer removal off, slew and cap margins) on the RTL and floorplan of slice_route_r6 at 10 threads: tree repair -1.1 ps, global-route repair +0.1 ps, overflow 0 and 797244 um; detailed route 25 iterations to 5 markers at u_tag1 (43733 to 5) in 71 min; route fix stopped after 30 min at 74 violations; final stage by hand on the detailed route (build/s10_manual); fit loop 30.1 ps; flow final report connected (runs/slice_route_r7.rst)"
-signoff_r7,2026-12-25,cte_slice,sign-off in groups on slice_route_r7,-63.6,-43660,2.2,,5,8017,60568,58%,"grid clocks equiv macros placement parasitics corners power drc pass; slack fails (setup -63.6 ps at SS on 1528 of 15048 endpoints, +180.0 TT, +289.3 FF; hold met); electrical fails (24 slew pins at SS, worst 359 ps on SE pins of one gate, and scan_out 0 1 4 without buffer); routing fails on the 5 markers; lvs 6 of 7 (1 short); port skew 27.9 ps, clock slew 38.9 ps (runs/slice_route_r7.rst)"
+signoff_r7,2026-12-25,cte_slice,sign-off in groups on slice_route_r7,-63.6,-43660,2.2,,5,8017,60568,58%,"grid clocks ir equiv macros placement parasitics corners power drc gatesim rtl size structure crossings sdc constrained exceptions pass (ir 0.49% VDD 0.48% VSS; gatesim 24 of 24 with the bench of commit 9c94f16); slack fails (setup -63.6 ps at SS on 1528 of 15048 endpoints, +180.0 TT, +289.3 FF; hold met); electrical fails (24 slew pins at SS, worst 359 ps on SE pins of one gate, and scan_out 0 1 4 without buffer); routing fails on the 5 markers; lvs 6 of 7 (1 short); port skew 27.9 ps, clock slew 38.9 ps (runs/slice_route_r7.rst)"
 mutants_r5,2026-12-25,mammoth_cte,lock design bench mutants,,,,,,,,,"top function checks with the bench run cache_sweep (commit 9c94f16) and busy_gating without scan_en pulses (6577c70), -j 4: pass; all set 28 of 30 caught (1 proved equivalent, 1 set aside) with survivors 21 26; control set 20 of 20 caught (2 proved equivalent); survivors not tried for equivalence (proof killed for memory, yosys -9); 1803 s"
 top_grt_t3,2026-12-25,mammoth_cte,global route (trial folder build/s10_topgrt),-38.7,-99.8,5.9,0,,,,,"top on the clock-tree views of slice_route_r7 with the leaf split and 10 ps port window of commit b307cb0: overflow 0; repair at global route ended at -38.7 ps (16 endpoints, a split clock gate enable) with 603 hold buffers; not routed"

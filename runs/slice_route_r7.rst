@@ -71,7 +71,11 @@ routing, lvs             5 markers; lvs 6 of 7 (1 short)        5 markers; lvs 6
 drc                      passes (54 of 270 windows)             passes (54 of 270 windows)
 equiv, macros,           pass
 placement, parasitics,
-corners, power
+corners, power, ir,
+gatesim, rtl, size,
+structure, crossings,
+sdc, constrained,
+exceptions
 fit loop (own script)    30.1 ps at SS against 100 ps           13.1 ps
 =======================  =====================================  ==================================
 
@@ -101,9 +105,11 @@ Fixes for the next run (commit daf6776)
   obstruction covers the pins too; a wire that meets the pin end-on has no
   room there. u_tag0 has the same pin and routes clean.
 
-Not run
--------
+Later groups and not run
+------------------------
 
-The gate-level runs, coverage and mutants (unchanged RTL; the bench
-changed, see the run table), ir (running at the time of this record) and
-the slice's views from this layout for the top.
+ir passes at 0.49% on VDD and 0.48% on VSS (3.46 mV at u_tag1's clock
+leaf buffer), and gatesim passes 24 of 24 with the bench of commit 9c94f16
+(busy_gating without scan_en pulses). Coverage and the slice's mutants
+(unchanged RTL) and the slice's views from this layout for the top were
+not run.

@@ -138,8 +138,8 @@ models; the RTL of both levels with the second-pass changes; the testbench
 mutant survivors; line and branch coverage and the top's mutation bars
 (mutants_r5); constraints by mode; floorplans, pins, grids and scan
 stitching of both levels; on the routed slice_route_r7, the slice's grid,
-clock, ir, power, equivalence, drc, size, structure and crossing checks
-and hold at every corner; the top's early constrained check; the project's
+clock, ir, power, equivalence, drc, gate-level, rtl, size, structure,
+crossing and constraint checks and hold at every corner; the top's early constrained check; the project's
 own checks, each seen to fail once on a bad input. The integration note
 (doc/integration.rst) and the change order's patch, stage, configurations
 and tests (doc/eco.rst) are written.
