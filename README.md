@@ -33,7 +33,7 @@ The second pass stands as follows:
   the RTL). `busy_gating` no longer raises scan_en between bursts, since the
   specification holds scan_en at 0 in functional operation and on the
   layout's netlist a high scan_en shifts every chain; the gate-level run
-  then passes on slice_route_r6 (24 of 24), and the scan_en-opened root
+  then passes on slice_route_r6 and slice_route_r7 (24 of 24), and the scan_en-opened root
   gates are no longer exercised under traffic.
 - Slice (runs/slice_route_r7.rst): the grid on the macro-column floorplan
   was in three pieces inside the slice, each macro column's straps reaching
