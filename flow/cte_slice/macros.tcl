@@ -56,6 +56,40 @@ macro_put [macro_find u_mem3* fakeram_256x128] $east_x $upper_y R0
 set tag0 [macro_find u_tag0* fakeram7_128x64]
 lassign [macro_size $tag0] tag_width tag_height
 set middle [expr {$core_lx + round(($core_ux - $core_lx) / 2 / $site_width) * $site_width}]
+
+# Tag pin phase
+# The tag macro's pins are 24 nm squares at its edge, and some lie on the M4
+# line of a VSS rail that begins 24 nm inside them. With an M5 and an M3
+# track both crossing a pin column (u_tag1 in slice_route_r7), the router
+# left shorts against that rail; every macro with at most one such track
+# routed clean. The pair is moved by whole sites to the nearest place where
+# no M5 track crosses either pin column and no M3 track crosses T0's.
+proc track_crosses {layer_name low high} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  lassign [[$block findTrackGrid $layer] getGridPatternX 0] origin count step
+  set first [expr {int(ceil(($low - $origin) / double($step)))}]
+  expr {$origin + $first * $step <= $high}
+}
+
+set pin_width [expr {round(0.024 * $dbu)}]
+set tag_offset {}
+foreach offset {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6} {
+  set candidate [expr {$middle + $offset * $site_width}]
+  set t0_pins [expr {round(($candidate - $tag_width) * $dbu)}]
+  set t1_pins [expr {round(($candidate + $tag_width) * $dbu)}]
+  if {![track_crosses M5 $t0_pins [expr {$t0_pins + $pin_width}]]
+      && ![track_crosses M5 [expr {$t1_pins - $pin_width}] $t1_pins]
+      && ![track_crosses M3 $t0_pins [expr {$t0_pins + $pin_width}]]} {
+    set tag_offset $offset
+    break
+  }
+}
+if {$tag_offset eq {}} {
+  utl::error FLW 121 "Macro placement: no tag position clear of the M5 tracks within six sites."
+}
+set middle [expr {$middle + $tag_offset * $site_width}]
+utl::info FLW 122 "Macro placement: tags at [format %.3f $middle] um, $tag_offset sites from the middle."
 set tag_y [expr {$core_ly + floor(($core_uy - $core_ly - $tag_height) / $row_height + 1e-6) * $row_height}]
 macro_put $tag0 [expr {$middle - $tag_width}] $tag_y R0
 macro_put [macro_find u_tag1* fakeram7_128x64] $middle $tag_y MY
