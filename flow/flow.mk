@@ -58,6 +58,7 @@ $(FLOW_BUILD)/stamps/top_cts.sha: STAMP_INPUTS = flow/cts_pre.tcl flow/cts_post.
   flow/mammoth_cte/cts_post.tcl flow/port_skew.tcl flow/leaf_split.tcl
 $(FLOW_BUILD)/stamps/slice_route.sha: STAMP_INPUTS = flow/cte_slice/route.mk flow/grt_pre.tcl flow/hold_cells.tcl
 $(FLOW_BUILD)/stamps/slice_route_fix.sha: STAMP_INPUTS = flow/route_fix.tcl
+$(FLOW_BUILD)/stamps/slice_vt_eco.sha: STAMP_INPUTS = flow/vt_eco.tcl
 $(FLOW_BUILD)/stamps/top_route.sha: STAMP_INPUTS = flow/mammoth_cte/route.mk flow/grt_pre.tcl flow/hold_cells.tcl flow/mammoth_cte/final_rc.tcl
 
 # Slice
@@ -88,7 +89,7 @@ $(FLOW_BUILD)/stamps/slice_route.done: $(FLOW_BUILD)/stamps/slice_cts.done $(FLO
 
 # Markers that the router leaves are routed again (flow/route_fix.tcl)
 $(FLOW_BUILD)/stamps/slice_route_fix.done: $(FLOW_BUILD)/stamps/slice_route.done $(FLOW_BUILD)/stamps/slice_route_fix.sha
-	rm -f $(FLOW_BUILD)/objects/asap7/cte_slice/base/route_fix_nets.txt
+	rm -f $(FLOW_BUILD)/objects/asap7/cte_slice/base/route_fix_nets.txt $(SLICE_RESULTS)/5_route_unswapped.odb
 	for attempt in 1 2 3 4 5 6; do \
 	  $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_fix.tcl RUN_LOG_NAME_STEM=5_4_route_fix \
 	    && grep -q 'Route fix: .* nets to route again' $(FLOW_BUILD)/logs/asap7/cte_slice/base/5_4_route_fix.log \
@@ -97,7 +98,20 @@ $(FLOW_BUILD)/stamps/slice_route_fix.done: $(FLOW_BUILD)/stamps/slice_route.done
 	done
 	touch $@
 
-$(FLOW_BUILD)/stamps/slice_final.done: $(FLOW_BUILD)/stamps/slice_route_fix.done
+# Setup misses at SS after extraction, closed by Vt swaps (flow/vt_eco.tcl).
+# The stage rewrites the routed database, so the route fix's result is kept
+# aside and each rerun starts from it.
+$(FLOW_BUILD)/stamps/slice_vt_eco.done: $(FLOW_BUILD)/stamps/slice_route_fix.done $(FLOW_BUILD)/stamps/slice_vt_eco.sha
+	if [ -f $(SLICE_RESULTS)/5_route_unswapped.odb ]; then \
+	  cp $(SLICE_RESULTS)/5_route_unswapped.odb $(SLICE_RESULTS)/5_route.odb; \
+	else \
+	  cp $(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_route_unswapped.odb; \
+	fi
+	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vt_eco.tcl RUN_LOG_NAME_STEM=5_5_vt_eco
+	! grep -q '^\[ERROR' $(FLOW_BUILD)/logs/asap7/cte_slice/base/5_5_vt_eco.log
+	touch $@
+
+$(FLOW_BUILD)/stamps/slice_final.done: $(FLOW_BUILD)/stamps/slice_vt_eco.done
 	$(SLICE_ORFS) clean_finish
 	$(SLICE_ORFS) do-finish
 	$(SLICE_ORFS) do-gds
