@@ -41,7 +41,7 @@ $(CELL_MODELS):
 	mv $@.new $@
 
 .PHONY: scan-shift scan-shift-top scan-shift-bad xcheck xcheck-bad xcheck-slice flat-timing slvt-share \
-  idle-power clock-report clock-report-top floorplan-final fit-loop checks
+  idle-power idle-power-bad clock-report clock-report-top floorplan-final fit-loop checks
 
 # Scan shift
 SCAN_SLICE_NETLIST ?= $(CHECK_SLICE)/6_final.v
@@ -140,16 +140,37 @@ flat-timing:
 	  --sdc constraints/mammoth_cte_func.sdc constraints/scan_en_func.sdc \
 	  --libs-ss $(CHECK_LIBS_SS) --libs-ff $(CHECK_LIBS_FF) --out $(CHECKS)/flat_timing --threads 2
 
-# Idle against full-load power of slice 0's netlist on the bench's workload,
-# at the typical corner
+# Idle against full-load power at the typical corner on the bench's workload:
+# slice 0 alone, and the whole chip, for which the bench runs on the top's
+# netlist and every slice netlist replays its own ports. POWER_SRC is the
+# folder with rtl/ and tb/ (the change order's patched copy for the ECO
+# revision).
 POWER_NETLIST ?= $(CHECK_SLICE)/6_final.v
 POWER_SPEF ?= $(CHECK_SLICE)/6_final.spef
+POWER_TOP_NETLIST ?= $(CHECK_TOP)/6_final.v
+POWER_TOP_SPEF ?= $(CHECK_TOP)/6_final.spef
+POWER_SLICE_LIB ?= $(CHECK_SLICE)/cte_slice_typical.lib
+POWER_SRC ?= .
+POWER_OUT ?= $(CHECKS)/idle_power
+POWER_ARGS = --netlist $(POWER_NETLIST) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
+  $(if $(POWER_TOP_NETLIST),--top-netlist $(POWER_TOP_NETLIST) --top-libs $(POWER_SLICE_LIB)) \
+  $(if $(POWER_TOP_SPEF),--top-spef $(POWER_TOP_SPEF)) \
+  --rtl $(addprefix $(POWER_SRC)/,$(shell $(PYTHON) flow/rtl_files.py mammoth_cte) \
+  rtl/models/fakeram_256x128.v rtl/models/fakeram7_128x64.v) tests/xcheck/icg_model.v --bench $(POWER_SRC)/tb \
+  --models $(SIM_MODELS) --libs $(CHECK_LIBS_TT) --threads $(CHECK_THREADS)
 
 idle-power: $(CELL_MODELS)
-	$(PYTHON) scripts/idle_power.py --netlist $(POWER_NETLIST) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
-	  --rtl $(shell $(PYTHON) flow/rtl_files.py mammoth_cte) rtl/models/fakeram_256x128.v \
-	  rtl/models/fakeram7_128x64.v tests/xcheck/icg_model.v \
-	  --models $(SIM_MODELS) --libs $(CHECK_LIBS_TT) --out $(CHECKS)/idle_power --threads $(CHECK_THREADS)
+	$(PYTHON) scripts/idle_power.py $(POWER_ARGS) --out $(POWER_OUT)
+
+# The same check must fail against a limit below the whole chip's ratio
+idle-power-bad: $(CELL_MODELS)
+	@mkdir -p $(CHECKS)
+	if $(PYTHON) scripts/idle_power.py $(POWER_ARGS) --spec tests/power/spec_low_limit.rst \
+	  --out $(POWER_OUT)_bad > $(POWER_OUT)_bad.txt 2>&1; then \
+	  echo "idle_power passed a limit below its ratio"; exit 1; fi
+	grep "^FAIL" $(POWER_OUT)_bad.txt
+	grep -q "^FAIL idle_power: whole chip: " $(POWER_OUT)_bad.txt
+
 # Fit-loop reserve of the routed slice at SS (scripts/fit_loop.tcl)
 FIT_ODB ?= $(CHECK_SLICE)/6_final.odb
 FIT_SPEF ?= $(CHECK_SLICE)/6_final.spef
@@ -167,4 +188,4 @@ floorplan-final:
 	openroad -exit -no_init -python scripts/check_floorplan.py --level mammoth_cte \
 	  --odb $(CHECK_TOP)/6_final.odb --config flow/mammoth_cte/config.mk
 
-checks: floorplan-final fit-loop scan-shift scan-shift-top scan-shift-bad xcheck xcheck-bad xcheck-slice flat-timing slvt-share idle-power clock-report clock-report-top
+checks: floorplan-final fit-loop scan-shift scan-shift-top scan-shift-bad xcheck xcheck-bad xcheck-slice flat-timing slvt-share idle-power idle-power-bad clock-report clock-report-top
