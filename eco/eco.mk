@@ -58,12 +58,19 @@ $(ECO_SLICE_RESULTS)/1_2_yosys.v: $(ECO_SRC)/.done flow/synth.tcl flow/cte_slice
 
 eco-synth: $(ECO_SLICE_RESULTS)/1_2_yosys.v
 
-# ECO stage on the routed base slice, then the final report and GDS
+# ECO stage on the routed base slice, then the final report and GDS. An
+# attempt that the router stops on a pin without an access point (DRT-1231)
+# is run again with that pin's net among the nets routed again.
 $(ECO_SLICE_RESULTS)/6_final.gds: $(ECO_BASE_SLICE_DONE) eco/slice_eco.tcl eco/fit_cut.py
 	mkdir -p $(ECO_SLICE_RESULTS)
 	cp $(ECO_BASE_SLICE)/6_final.odb $(ECO_SLICE_RESULTS)/6_base.odb
 	cp $(ECO_BASE_SLICE)/6_final.sdc $(ECO_SLICE_RESULTS)/6_base.sdc
-	$(ECO_SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/slice_eco.tcl RUN_LOG_NAME_STEM=6_eco
+	rm -f $(ECO_FLOW)/objects/asap7/cte_slice/$(ECO_VARIANT)/eco_route_nets.txt
+	for attempt in 1 2 3 4 5 6; do \
+	  $(ECO_SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/slice_eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	    && ! grep -q -e 'FLW-0308' -e '^Error' $(ECO_FLOW)/logs/asap7/cte_slice/$(ECO_VARIANT)/6_eco.log && break; \
+	  grep -q 'FLW-0308' $(ECO_FLOW)/logs/asap7/cte_slice/$(ECO_VARIANT)/6_eco.log && [ $$attempt -lt 6 ] || exit 1; \
+	done
 	cp $(ECO_SLICE_RESULTS)/6_1_fill.sdc $(ECO_SLICE_RESULTS)/6_final.sdc
 	$(ECO_SLICE_ORFS) do-6_report
 	$(ECO_SLICE_ORFS) do-gds

@@ -302,6 +302,22 @@ foreach inst $::eco_cells {
     }
   }
 }
+
+# Nets whose pins lost their access point in an earlier attempt (DRT-1231)
+# are routed again with the changed nets.
+set access_file $::env(OBJECTS_DIR)/eco_route_nets.txt
+set access_nets 0
+if {[file exists $access_file]} {
+  set stream [open $access_file]
+  foreach name [split [string trim [read $stream]] \n] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![dict exists $touched $name]} {
+      dict set touched $name $net
+      incr access_nets
+    }
+  }
+  close $stream
+}
 foreach {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -315,7 +331,8 @@ foreach inst $::eco_cells {
   }
 }
 utl::info FLW 305 "ECO: [llength $::eco_cells] cells added ($flops flops), $moved of $base_cells cells moved\
- ([format %.3f [expr {100.0 * $moved / $base_cells}]]%), [dict size $touched] nets rerouted."
+ ([format %.3f [expr {100.0 * $moved / $base_cells}]]%), [dict size $touched] nets rerouted\
+ ($access_nets of them for pin access)."
 
 # Route what changed
 global_route -end_incremental
@@ -332,7 +349,34 @@ write_db $::env(RESULTS_DIR)/6_eco_place.odb
 if {[env_var_equals ECO_SKIP_DETAILED_ROUTE 1]} {
   utl::warn FLW 307 "ECO: detailed routing skipped (ECO_SKIP_DETAILED_ROUTE); the changed nets have global routes only."
 } else {
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 {*}$route_args
+  # The router can stop on pins far from the change that have lost their
+  # access point (DRT-1231). Their nets are added to the nets to route again
+  # and the stage is run again (eco/eco.mk), as in the flow's route fix.
+  if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 {*}$route_args} message]} {
+    set log [open $::env(LOG_DIR)/6_eco.log]
+    set pins {}
+    foreach line [split [read $log] \n] {
+      if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+        lappend pins $pin
+      }
+    }
+    close $log
+    if {[llength $pins] == 0} {
+      error $message
+    }
+    set stream [open $access_file a]
+    foreach pin $pins {
+      set inst [$block findInst [file dirname $pin]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} [file dirname $pin]]]
+      }
+      set net [[$inst findITerm [file tail $pin]] getNet]
+      puts $stream [$net getName]
+      utl::warn FLW 308 "ECO: [$net getName] joins the nets to route again, for $pin without an access point."
+    }
+    close $stream
+    exit 3
+  }
 }
 
 filler_placement $::env(FILL_CELLS)
