@@ -298,8 +298,17 @@ another cause, which was not looked into.
 Open items
 ----------
 
-* The ECO revision is not signed off. The stage must run on the routed
-  base slice with its detailed route, and then ``make eco-signoff``.
+* The ECO revision is not signed off. On the routed base slice
+  (slice_eco_r1) the stage made the trial's edit (48 cells, none moved),
+  and ``equiv``, ``frozen``, ``structure`` and ``crossings`` pass on its
+  database before detailed routing. Its incremental global route took the
+  wires of 294 nets that the change does not touch, however, and the
+  detailed route started from 8,614 violations over the whole slice. It was
+  ended in its thirteenth iteration at 1,039, so there is no routed ECO
+  slice yet. The stage must keep the untouched wires, or route the changed
+  nets with the others held, before ``make eco-signoff`` can run. A route
+  that stops on pins without an access point (DRT-1231) is run again with
+  their nets.
 * The ECO revision misses the reserve and the clock (see the trial at
   global route). Before an ECO can close, the base has to leave room for it
   on both paths: border trees built for the loop (for example by a flow
