@@ -31,22 +31,26 @@ top_route_r4,2026-12-24,mammoth_cte,routed with GDS,-337,-22090,-93,0,0,3729,260
 signoff_r3,2026-12-24,both,sign-off of the rebuilt levels,,,,,,,,,slice SIGNOFF OPEN with 22 checks passing (mutants pass in the full run); the top judged in groups for memory; top IR 13.5% on VDD (runs/signoff_r3.rst)
 top_grt_t1,2026-12-24,mammoth_cte,global route,-152.9,,3.4,0,,,,,commits 862fdfe 241b12b 9753792 on the views of slice_route_r5: reset register per slice (register to pin 101 ps; reset path -136.6 ps); HB delay cells freed (512 + 565 hold buffers); M8 pitch 10.24 um; worst setup a 608 ps slew wire into u_slice5/md_rsp_valid; OpenSTA on the global route
 top_grt_t2,2026-12-24,mammoth_cte,global route,-149.3,,-10.7,0,,,,,as top_grt_t1 with setup from scan_en cut in the flow SDC and delay-buffer derate 0.45: worst slice-to-top path 173.8 to 88.2 ps while the top-to-slice paths stayed; derate back to 0.6
-slice_band_r6,2026-12-24,cte_slice,global route,-23.1,-146.8,4.0,28466,,,,,experiment: macro band open to cells outside the halos at density 0.50 (flow of commit f96e196 with SLICE_BAND_KEEPOUT=open; WNS, TNS and hold after the tree); global-route wirelength 1,012,124 um against 884,855 in slice_route_r5; 25137 of the 28119 overflow that its congestion report lists lie on gcells of no capacity over the macros (scripts/congestion_bins.py); not kept
+slice_band_r6,2026-12-24,cte_slice,global route,-23.1,-146.8,4.0,28466,,,,,"experiment: macro band open to cells outside the halos at density 0.50 (flow of commit f96e196 with SLICE_BAND_KEEPOUT=open; WNS, TNS and hold after the tree); global-route wirelength 1,012,124 um against 884,855 in slice_route_r5; 25137 of the 28119 overflow that its congestion report lists lie on gcells of no capacity over the macros (scripts/congestion_bins.py); not kept"
 top_route_r5,2026-12-24,mammoth_cte,routed with GDS,-120.6,,-13.1,0,0,3824,25602,80.3%,flow of commit 6900740 on the views of slice_route_r5: reset register per slice; HB delay cells for hold (2519 + 317 hold buffers); M8 pitch 10.24 um; flow SDC cuts setup from scan_en and sets 200 ps slew; detailed route 9411 to 0 in 75 min at 8 threads; WNS and hold from signoff_r4
-signoff_r4,2026-12-24,mammoth_cte,sign-off in groups,-120.6,,-13.1,,,,,,top of top_route_r5 judged a group at a time: routing passes; slack clocks electrical ir levels open; IR 15.95% VDD (first-row rail fed at 11 points) and 2.82% VSS; DRC 11 rule groups as in signoff_r3, inside the slices (runs/signoff_r4.rst)
-top_route_r6,2026-12-24,mammoth_cte,routed with GDS,,,,0,0,,,,flow of commit e09218c (slices' grid halo 0.2 um) on the views of slice_route_r5; judged for IR only: VDD 2.75% (15.95% in signoff_r4) and VSS 2.82%, both at slice centres; other checks not run
+signoff_r4,2026-12-24,mammoth_cte,sign-off in groups,-120.6,,-13.1,,,,,,"top of top_route_r5 judged a group at a time: routing passes; slack clocks electrical ir levels open; IR 15.95% VDD (first-row rail fed at 11 points) and 2.82% VSS; DRC 11 rule groups as in signoff_r3, inside the slices (runs/signoff_r4.rst)"
+top_route_r6,2026-12-24,mammoth_cte,routed with GDS,,,,0,0,,,,"flow of commit e09218c (slices' grid halo 0.2 um) on the views of slice_route_r5; judged for IR only: VDD 2.75% (15.95% in signoff_r4) and VSS 2.82%, both at slice centres; other checks not run"
 slice_grt_r7,2026-12-24,cte_slice,global route,,,,0,,,,,macro-column floorplan on the frozen netlist (flow of commit 213e430): runs F (density 0.50; fit loop 47.4 ps) G (pin-edge strips; not kept) H (flow SDC asks the loop for 100 ps; fit loop 112.2 ps at SS); wirelength 789309 um against 884855 in slice_route_r5 (runs/slice_grt_r7.rst)
 slice_route_r6,2026-12-24,cte_slice,placed (stopped in the clock tree),0.1,0,,,,,55770,,first build on the changed RTL (commits 6a009f2 3419559 a68b7b8; reverted afterwards in fd574b2) with the macro-column floorplan: synthesis 55770 cells (6675 ABC buffers removed at the floorplan); killed once by the kernel for memory in placement beside mutant runs and restarted; placed WNS +0.1 ps and fit loop 202.0 ps at SS with ideal clocks; stopped in the clock tree by the end of the session
-slice_eco_t1,2026-12-24,cte_slice,ECO at global route,-371.8,-517218,13.9,,,8058,62860,,change order by eco/slice_eco.tcl on a copy of the current base at global route (base -9.9 ps WNS and 194.0 ps fit loop; same STA setup with placement parasitics); 48 cells added (2 flops) and 0 of 62812 moved; equiv proves 7057 registers against the patched RTL synthesis; scan shift passes; fit loop -247.3 ps at SS since the base border trees end 226 ps after the free flags (ECO document, Trial at global route)
+slice_eco_t1,2026-12-24,cte_slice,ECO at global route,-371.8,-517218,13.9,,,8058,62860,,"change order by eco/slice_eco.tcl on a copy of the current base at global route (base -9.9 ps WNS and 194.0 ps fit loop; same STA setup with placement parasitics); 48 cells added (2 flops) and 0 of 62812 moved; equiv proves 7057 registers against the patched RTL synthesis; scan shift passes; fit loop -247.3 ps at SS since the base border trees end 226 ps after the free flags (ECO document, Trial at global route)"
 slice_route_r6,2026-12-25,cte_slice,routed (5 markers left; route fix tried on a copy),-114.4,,-4.9,0,5,,55770,58%,changed RTL of commit 2b6b497 on the macro-column floorplan (flow of commit 6dfa43d): global route overflow 0 and 797388 um; detailed route ended at iteration 25 with 5 shorts at u_tag1's M4 pins (43589 to 5); fit loop 13.1 ps routed against 194.0 ps at global route; grid check fails (rails between the columns cut off); slack and slew judged by signoff groups (signoff_r5) (runs/slice_route_r6.rst)
 signoff_r5,2026-12-25,cte_slice,sign-off in groups (slack electrical clocks grid equiv rtl routing),-114.4,,-4.9,,,,,,slice_route_r6 before its route fix: equiv passes; grid fails (connected VDD and VSS); slack open (-114.4 ps setup at SS on 1552 endpoints; -4.9 ps hold at FF on 13); electrical open (146 pins over slew at SS; 3 scan_out ports without buffer) (runs/slice_route_r6.rst)
 top_grid_t1,2026-12-25,mammoth_cte,floorplan with static IR analysis,,,,,,,,,own analysis of the top floorplan on the new slice outline with each slice as a 35.4 mW sink (reads 2.75% on top_route_r6 as sign-off did): 1.6 um M8 pairs at 10.24 um 3.09%; M9 at 10 um 2.96%; M9 3.2 um 3.06%; M8 pairs at 5 um 1.96%; 0.8 um pairs at 5 um 2.08%; 0.8 um pairs at 2.48 um 1.20% VDD and 1.22% VSS (kept; doc/flow.rst)
 top_route_r7,2026-12-25,mammoth_cte,routed with GDS,-39.6,,0,0,0,,,,flow of commit 5ad9f2f on the clock-tree views of slice_route_r6 (SLICE_VIEW_STAGE=cts): port skew balancing after the tree took the port registers from -81.4/+54.0 to -25.7/+51.4 ps of the mean with 57 buffers; global route overflow 0 and 789948 um; detailed route 12577 to 0 markers in 6 iterations (2 h 4 min at six threads beside the slice); die 653.528 x 397.28 um (runs/top_route_r7.rst)
 mutants_r2,2026-12-24,mammoth_cte,lock design bench mutants,,,,,,,,,top function checks on the RTL of commit 2b6b497 with the bench of commit 04b1010 (-j 4 beside the slice's route): pass; all set 27 caught with survivors 7 21 26 (one equivalent and one set aside); control set 16 caught and 2 hung with survivors 102 108; 3075 s
-mutants_r3,2026-12-25,mammoth_cte,lock design bench mutants,,,,,,,,,the same on commit 5ad9f2f (cmd_id bit 4 constant at the command ports), -j 3 beside two detailed routes: mutants fail at 25 of 30 because the kernel killed the survivors' equivalence proofs for memory (yosys exit -9); survivors 6 11 93 99 are the mutants that mutants_r2 set aside or proved equivalent; to be run again alone
+mutants_r3,2026-12-25,mammoth_cte,lock design bench mutants,,,,,,,,,"the same on commit 5ad9f2f (cmd_id bit 4 constant at the command ports), -j 3 beside two detailed routes: mutants fail at 25 of 30 because the kernel killed the survivors' equivalence proofs for memory (yosys exit -9); survivors 6 11 93 99 are the mutants that mutants_r2 set aside or proved equivalent; to be run again alone"
 signoff_r6,2026-12-25,mammoth_cte,sign-off in groups (slack electrical clocks routing grid; design bench power ir),-39.6,,0,,,,,,top_route_r7: electrical and grid pass; slack open (-39.6 ps at SS on 95 crossbar endpoints; hold met); clocks open (port skew 64.2 ps; clock slew 228.7 ps at TT on 162 pins); the first ir run had 0 mW for each slice since the slice's own run had no power figure (runs/top_route_r7.rst)
 mutants_r4,2026-12-25,mammoth_cte,lock design bench mutants,,,,,,,,,"top function checks on commit e5c45ad (RTL of 5ad9f2f, cmd_id bit 4 constant at the command ports) run alone at -j 4 beside a slice clock-tree repair: pass; all set 27 of 30 caught (1 proved equivalent, 1 set aside) with survivors 7 21 26; control set 18 of 20 caught (2 proved equivalent) with survivors 102 108; 3686 s"
 slice_route_r7,2026-12-25,cte_slice,routed (5 markers left; route fix stopped at 74),-63.6,-43660,2.2,0,5,8017,55770,58%,"flow of commit da1dc65 (grid bridges, repair after global route, buffer removal off, slew and cap margins) on the RTL and floorplan of slice_route_r6 at 10 threads: tree repair -1.1 ps, global-route repair +0.1 ps, overflow 0 and 797244 um; detailed route 25 iterations to 5 markers at u_tag1 (43733 to 5) in 71 min; route fix stopped after 30 min at 74 violations; final stage by hand on the detailed route (build/s10_manual); fit loop 30.1 ps; flow final report connected (runs/slice_route_r7.rst)"
 signoff_r7,2026-12-25,cte_slice,sign-off in groups on slice_route_r7,-63.6,-43660,2.2,,5,8017,60568,58%,"grid clocks ir equiv macros placement parasitics corners power drc gatesim rtl size structure crossings sdc constrained exceptions pass (ir 0.49% VDD 0.48% VSS; gatesim 24 of 24 with the bench of commit 9c94f16); slack fails (setup -63.6 ps at SS on 1528 of 15048 endpoints, +180.0 TT, +289.3 FF; hold met); electrical fails (24 slew pins at SS, worst 359 ps on SE pins of one gate, and scan_out 0 1 4 without buffer); routing fails on the 5 markers; lvs 6 of 7 (1 short); port skew 27.9 ps, clock slew 38.9 ps (runs/slice_route_r7.rst)"
 mutants_r5,2026-12-25,mammoth_cte,lock design bench mutants,,,,,,,,,"top function checks with the bench run cache_sweep (commit 9c94f16) and busy_gating without scan_en pulses (6577c70), -j 4: pass; all set 28 of 30 caught (1 proved equivalent, 1 set aside) with survivors 21 26; control set 20 of 20 caught (2 proved equivalent); survivors not tried for equivalence (proof killed for memory, yosys -9); 1803 s"
 top_grt_t3,2026-12-25,mammoth_cte,global route (trial folder build/s10_topgrt),-38.7,-99.8,5.9,0,,,,,"top on the clock-tree views of slice_route_r7 with the leaf split and 10 ps port window of commit b307cb0: overflow 0; repair at global route ended at -38.7 ps (16 endpoints, a split clock gate enable) with 603 hold buffers; not routed"
+slice_route_r8,2026-12-25,cte_slice,global route (detailed route ended by the kernel's out-of-memory killer),-26.1,-55.2,,0,,,,,"flow of commit daf6776 (port buffers at scan_out, 70 ps setup and 40% slew margins after global routing) on the floorplan of slice_route_r7 at 8 threads: tree repair -4.6 ps; global-route repair ended at -24.4 ps in its own table (true -26.1 ps by sta on the routes' parasitics, 3 endpoints under 0, all root clock gate enables, 489 under the 70 ps margin); 420 slew buffers; detailed route killed in its second iteration when another run took the memory (23 GB peak); superseded by slice_route_r9"
+slice_vt_eco_t1,2026-12-25,cte_slice,Vt-swap ECO on the routed slice_route_r7 (trial folder build/h_vt),-23.6,-360,2.2,,,,60568,,"flow/vt_eco.tcl on the routed database of slice_route_r7: 2971 cells swapped (2963 L to SL, 8 R to L) in 8 rounds, SS setup -63.6 to -23.6 ps (1528 to 44 endpoints), fit loop 30.1 to 109.8 ps, hold unchanged (FF +4.6 func, +2.2 shift), slew pins unchanged (24), SLVT share 3.0 to 7.8%; sign-off timing group read the same slack (runs/slice_vt_eco_t1.rst)"
+idle_power_r1,2026-12-25,mammoth_cte,idle power on final netlists,,,,,,,,,"base (slice_route_r7, top_route_r7): slice 0 2.5% (0.1600 of 6.3771 mW), whole chip 9.3% (5.2941 of 56.9774 mW, top's own cells 3.9722 of 6.0120); change order on its placed slice: 2.5% and 9.3% (5.2973 of 56.9912 mW); limit 15%; routed ECO slice not measured (runs/idle_power_r1.rst)"
+slice_eco_r1,2026-12-25,cte_slice,ECO detailed route ended in iteration 13 (1039 violations),,,,,,8022,60616,58.2%,"change order on slice_route_r7 (build/h_eco2, 3 threads): 48 cells added (2 flops), 0 of 60616 moved; DRT-1231 on two SE nets, third attempt routed; incremental global route took the wires of 294 untouched nets, router 8614 to 1039 violations in 12 iterations at 22 GB, ended to free memory for the base slice's route; before detailed route equiv (7057 registers against the patched RTL), frozen, goals, structure, crossings, placement pass; bench 16/16, coverage 3/3; fit loop -287.1 ps at placement estimate (base 134.6, routed base 30.1) (runs/slice_eco_r1.rst)"
