@@ -19,6 +19,14 @@ channel. The tag macros stand back to back at the middle of the north edge,
 T0 with its pins facing west and T1 facing east, so that the tag compare is
 equally far from both columns.
 
+The tag pair sits two sites (0.108 um) west of the exact middle. A tag pin is
+a 24 nm square at the macro's edge, and some pins lie on the M4 line of a
+VSS rail that begins 24 nm inside them. Where both an M3 and an M5 track
+crossed a pin column (u_tag1 at the middle, slice_route_r7), the router left
+shorts against that rail. Every macro with at most one such track routed
+clean, so ``macros.tcl`` takes the nearest site where no M5 track crosses
+either tag's pins and no M3 track crosses T0's.
+
 ==========  ===============  ======  =======================================
 Instance    Macro            Orient  Place
 ==========  ===============  ======  =======================================
@@ -280,15 +288,15 @@ synchronizers 74 ps of clock slew at TT (signoff_r4).
 Routing
 -------
 
-The slice routes on M2 to M5. The platform's layer adjustment of 0.25 left
-the logic band with 28,000 overflow after five congestion iterations; with
-0.15 on M2 and 0.05 on M3 to M5, and the clock nets' spacing rules taken off
-beforehand, global routing ended at about 500 on an earlier RTL, and at
-12,365 and then 5,157 on the frozen RTL (slice_route_r4 and r5). What is
-left goes to the detailed router (``-allow_congestion``), without repair
-after global routing, and detailed routing stops after its second
-iteration. The top
-routes on M2 to M7 with the platform's adjustments and had no overflow.
+The slice routes on M2 to M5, with layer adjustments of 0.15 on M2 and 0.05
+on M3 to M5 and the clock nets' spacing rules taken off beforehand. On the
+macro-column floorplan global routing ends with no overflow. The repair
+after global routing keeps 70 ps of setup margin and 40% of slew margin,
+because extraction read about 65 ps more delay than the routes' estimate
+(slice_route_r7). Detailed routing stops after 25 iterations, and the route
+fix reroutes the nets of any marker left. The top routes on M2 to M7 with
+the platform's adjustments and a 40 ps setup margin after global routing
+(top_route_r7 lost 32 ps between that estimate and extraction).
 Routing settings live in each level's ``route.mk``, placement and tree
 settings in ``physical.mk``, so that a change reruns only the stages that
 read it.
@@ -303,6 +311,22 @@ about 620 ps and headed every round of repair. The flow SDC also sets a
 and a long wire into slice 4's md_rsp_valid arrived with 608 ps of slew and
 -149 ps of setup (top_grt_t1). Sign-off reads neither line; it reads the
 cells' own 320 ps limit.
+
+Vt-swap ECO on the slice
+------------------------
+
+After the route fix, ``flow/vt_eco.tcl`` extracts the routed slice with the
+platform's rules and moves cells of paths that miss setup at SS to the
+faster threshold voltage of the same footprint (R to L, L to SL). The three
+flavours of a cell differ only in their implant layers, so no cell moves
+and no wire changes. Flops, clock gates, latches and the HB delay cells are
+left alone. Setup is repaired to 5 ps, and a swap that leaves FF hold under
+8 ps (or under its own slack before) is undone, so that flat timing at the
+top keeps its 4 to 6 ps. The stage's slack equalled sign-off's on
+slice_route_r7, where it took setup from -63.6 to -23.6 ps and the fit loop
+from 30.1 to 109.8 ps (runs/slice_vt_eco_t1.rst). The route fix's database
+is kept as 5_route_unswapped.odb, and each rerun of the stage starts from
+it.
 
 Hold ECO
 --------
@@ -325,7 +349,7 @@ Running the flow
 
 ``make slice-place`` builds the slice through detailed placement (with a
 setup repair at the end, against ideal clocks), ``make slice-cts`` adds the
-clock tree, ``make slice-final`` routes it and writes its GDS, and ``make
+clock tree, ``make slice-final`` routes it, swaps Vt and writes its GDS, and ``make
 top-final`` writes the slice's views and builds the top to its GDS.
 ``make`` adds the hand-off views of both levels. Every stage reruns only when the content of
 its inputs changes. CI calls ``make ci-flow``, which builds the slice through
