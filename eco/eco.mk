@@ -61,6 +61,10 @@ eco-synth: $(ECO_SLICE_RESULTS)/1_2_yosys.v
 # ECO stage on the routed base slice, then the final report and GDS. An
 # attempt that the router stops on a pin without an access point (DRT-1231)
 # is run again with that pin's net among the nets routed again.
+# ECO_STOP_BEFORE_ROUTE=1 ends the stage after its check of the nets without
+# wires, with the database before detailed routing in 6_eco_place.odb and no
+# report or GDS. A slice route needs about 22 GB, so this is the way to try
+# the edit while another route runs.
 $(ECO_SLICE_RESULTS)/6_final.gds: $(ECO_BASE_SLICE_DONE) eco/slice_eco.tcl eco/fit_cut.py
 	mkdir -p $(ECO_SLICE_RESULTS)
 	cp $(ECO_BASE_SLICE)/6_final.odb $(ECO_SLICE_RESULTS)/6_base.odb
@@ -71,9 +75,11 @@ $(ECO_SLICE_RESULTS)/6_final.gds: $(ECO_BASE_SLICE_DONE) eco/slice_eco.tcl eco/f
 	    && ! grep -q -e 'FLW-0308' -e '^Error' $(ECO_FLOW)/logs/asap7/cte_slice/$(ECO_VARIANT)/6_eco.log && break; \
 	  grep -q 'FLW-0308' $(ECO_FLOW)/logs/asap7/cte_slice/$(ECO_VARIANT)/6_eco.log && [ $$attempt -lt 6 ] || exit 1; \
 	done
+ifneq ($(ECO_STOP_BEFORE_ROUTE),1)
 	cp $(ECO_SLICE_RESULTS)/6_1_fill.sdc $(ECO_SLICE_RESULTS)/6_final.sdc
 	$(ECO_SLICE_ORFS) do-6_report
 	$(ECO_SLICE_ORFS) do-gds
+endif
 
 eco-slice: $(ECO_SLICE_RESULTS)/6_final.gds
 

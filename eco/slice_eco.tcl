@@ -335,7 +335,12 @@ utl::info FLW 305 "ECO: [llength $::eco_cells] cells added ($flops flops), $move
  ($access_nets of them for pin access)."
 
 # Route what changed
-global_route -end_incremental
+# The existing wires fill some of the gcells that the changed nets cross, so
+# their global routes overflow by a few tracks. Without -allow_congestion the
+# incremental router then destroys the wires of every net in those gcells
+# (294 on slice_route_r7, a clock trunk among them) to route them again. The
+# small overflow is left to the detailed router instead.
+global_route -end_incremental -allow_congestion
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
@@ -346,6 +351,46 @@ append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 write_db $::env(RESULTS_DIR)/6_eco_place.odb
+
+# Nets without wires before detailed routing
+# Only the changed nets and the pin-access nets may be without wires, and
+# each of them needs a guide. Any other net without wires would be routed
+# again from nothing.
+set wireless 0
+set unrouted {}
+set clock_nets {}
+set no_guide {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}
+      || [$net getITermCount] + [$net getBTermCount] < 2 || [$net getWire] ne "NULL"} {
+    continue
+  }
+  incr wireless
+  if {![dict exists $touched [$net getName]]} {
+    lappend unrouted [$net getName]
+  }
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_nets [$net getName]
+  }
+  if {[llength [$net getGuides]] == 0} {
+    lappend no_guide [$net getName]
+  }
+}
+utl::info FLW 309 "ECO: $wireless nets without wires before detailed routing, [llength $unrouted] of them\
+ outside the [dict size $touched] changed and pin-access nets. Clock nets without wires:\
+ [llength $clock_nets] ([join $clock_nets {, }])."
+if {[llength $unrouted] > 0} {
+  utl::error FLW 310 "ECO: [llength $unrouted] nets outside the changed and pin-access nets have no wires\
+ ([join [lrange $unrouted 0 9] {, }])."
+}
+if {[llength $no_guide] > 0} {
+  utl::error FLW 312 "ECO: [llength $no_guide] nets without wires have no guides ([join [lrange $no_guide 0 9] {, }])."
+}
+
+if {[env_var_equals ECO_STOP_BEFORE_ROUTE 1]} {
+  utl::info FLW 311 "ECO: stopped before detailed routing (ECO_STOP_BEFORE_ROUTE), see 6_eco_place.odb."
+  exit 0
+}
 if {[env_var_equals ECO_SKIP_DETAILED_ROUTE 1]} {
   utl::warn FLW 307 "ECO: detailed routing skipped (ECO_SKIP_DETAILED_ROUTE); the changed nets have global routes only."
 } else {
