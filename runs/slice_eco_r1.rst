@@ -152,3 +152,95 @@ Not run or failed
   against the others held, an ECO on this slice costs a full detailed route
   and does not converge. The router also needs about 22 GB at three
   threads, so it cannot share the machine with another slice route.
+
+Second attempt: keeping the untouched wires
+-------------------------------------------
+
+We counted the nets without wires after each step of the stage, in a
+scratch copy of it on the same base with the two pin-access nets of the
+first attempt given. Signal and clock nets with two pins or more count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after
+     - nets without wires
+   * - loading the base, ``remove_fillers``, ``global_route -start_incremental``
+     - 0
+   * - the edit (the output nets of the new cells)
+     - 48
+   * - ``detailed_placement`` of the new cells
+     - 48
+   * - removing the wires of the changed and pin-access nets
+     - 97
+   * - ``global_route -end_incremental``
+     - 391
+
+Nothing before the incremental route took a wire. No base cell moved, and
+the fillers were removed before the incremental route started. The router
+rerouted the 95 changed nets (``GRT-0009``), and their first routes
+overflowed in a few gcells, where the base's wires already use the
+capacity. Since congestion was not allowed, the router then destroyed the
+wire of every net with a wire in an overflowing gcell and routed those nets
+again. One such round cleared the overflow, with 389 nets routed
+(``GRT-0014``), 294 of them untouched. Each of the 294 has a pin within
+2.8 um of a new cell, and ``clknet_3_6_0_core_clk`` is one of them.
+
+The stage now ends the incremental route with ``-allow_congestion``, which
+leaves the overflow of the changed nets' guides to the detailed router. In
+the scratch copy with ``-verbose`` that overflow was 18 tracks over M2 to M5::
+
+   Total        1030440          3686            0.36%             2 /  2 / 18
+   [WARNING GRT-0115] Global routing finished with congestion.
+
+It then counts the nets without wires in the database that it hands to the
+detailed router, and it fails if any of them is outside the changed and
+pin-access nets (``FLW-0310``) or has no guide (``FLW-0312``). With
+``ECO_STOP_BEFORE_ROUTE=1`` it stops after that check. ``make eco-slice``
+on the r7 base with ``ECO_BUILD=build/h_eco3`` and four threads gave::
+
+   [INFO FLW-0309] ECO: 95 nets without wires before detailed routing, 0 of them
+   outside the 95 changed and pin-access nets. Clock nets without wires: 2
+   (clknet_leaf_172_core_clk_regs, clknet_3_3__leaf_ring_clk_regs).
+
+With the two pin-access nets given, the count is 97 and again none outside.
+The two clock nets are the leaf nets that the new flops join. The check was
+seen to fail twice on bad input. The old sequence (the same script without
+``-allow_congestion``) stopped with ``FLW-0310`` on 294 nets, and a copy that
+cleared the guides of ``eco_ring_write_y`` stopped with ``FLW-0312``::
+
+   [INFO FLW-0309] ECO: 389 nets without wires before detailed routing, 294 of them
+   outside the 95 changed and pin-access nets. Clock nets without wires: 3
+   (clknet_3_6_0_core_clk, clknet_leaf_172_core_clk_regs, clknet_3_3__leaf_ring_clk_regs).
+   [ERROR FLW-0310] ECO: 294 nets outside the changed and pin-access nets have no wires
+   (_000114_, _002173_, _002259_, ...).
+
+.. list-table::
+   :header-rows: 1
+
+   * - before detailed routing
+     - first attempt
+     - second attempt
+   * - nets without wires
+     - 391
+     - 97 (95 before the pin-access nets are known)
+   * - untouched nets among them
+     - 294
+     - 0
+   * - clock nets among them
+     - 3
+     - 2, the leaf nets of the new flops
+   * - overflow left to the detailed router
+     - 0
+     - 18 tracks
+   * - detailed route
+     - 8,614 violations at the start, 1,039 when ended in iteration 13
+     - not run
+
+The detailed route of the second attempt was not run. Another slice route
+(about 21 GB) was still running at the end of this attempt, and free memory
+stayed under 30 GB, while the ECO route needs about 22 GB. Its starting
+violations, its convergence and everything after it (final report, GDS,
+sign-off) are therefore still open. The stage's database before detailed
+routing has not been through sign-off again either, but its edit is the
+first attempt's (48 cells, none of 63,164 moved).
