@@ -82,9 +82,16 @@ $(FLOW_BUILD)/stamps/slice_cts.done: $(FLOW_BUILD)/stamps/slice_place.done $(FLO
 	$(SLICE_ORFS) do-cts
 	touch $@
 
-$(FLOW_BUILD)/stamps/slice_route.done: $(FLOW_BUILD)/stamps/slice_cts.done $(FLOW_BUILD)/stamps/slice_route.sha
+# Global and detailed routing stand apart, so that a detailed route that
+# fails (twice killed for memory at its end) restarts from global routing's
+# database rather than from the tree: the clean step removes that database.
+$(FLOW_BUILD)/stamps/slice_grt.done: $(FLOW_BUILD)/stamps/slice_cts.done $(FLOW_BUILD)/stamps/slice_route.sha
 	$(SLICE_ORFS) clean_route
-	$(SLICE_ORFS) do-route
+	$(SLICE_ORFS) do-5_1_grt
+	touch $@
+
+$(FLOW_BUILD)/stamps/slice_route.done: $(FLOW_BUILD)/stamps/slice_grt.done
+	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # Markers that the router leaves are routed again (flow/route_fix.tcl)
