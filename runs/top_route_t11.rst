@@ -85,3 +85,11 @@ Not run
 drc, lvs, power, ir, gatesim, rtl, crossings and the function groups were
 not run on this layout, and flat timing was not run. The top must be built
 again on the final views of the next slice run.
+
+A second hold ECO, with ``global_route -end_incremental -allow_congestion``
+in place of the plain call (the change that kept the change order's
+untouched nets on the slice), repaired the same 8 cells on 14 nets. Its
+detailed route counted 68, 322, 548 and 690 violations at 10 to 40% of its
+first iteration, the same as the first attempt, so the global route's
+rip-up is not what the top's ECO route meets. It was stopped there and
+flow/hold_eco.tcl was left unchanged.

@@ -192,9 +192,11 @@ Open (each with its figure in signoff/pending where sign-off judges it):
   run; the fit loop reads -287.1 ps after the change at the placement
   estimate. Release 1.0 is not done.
 - Top (top_route_t11, on slice_route_r7's views): setup -12.4 ps at SS on 3
-  endpoints; hold -20.3 ps at SS in the ring node; the hold ECO with
-  -allow_congestion in its global route was started on it and is not
-  recorded. drc, power, ir with the slices, flat timing and gate-level
+  endpoints; hold -20.3 ps at SS in the ring node. The hold ECO was run
+  again with -allow_congestion in its incremental global route and its
+  detailed route began exactly as before (690 violations at 40% of the first
+  iteration), so the rip-up found on the slice is not the cause at the top;
+  it was stopped and the script left as it was. drc, power, ir with the slices, flat timing and gate-level
   simulation are not run on it; the top's lvs stays a 'tool:' row (killed
   for memory three times).
 - The hit READ latency behind three or four queued misses is 10 cycles
