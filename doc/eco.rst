@@ -305,10 +305,13 @@ Open items
   wires of 294 nets that the change does not touch, however, and the
   detailed route started from 8,614 violations over the whole slice. It was
   ended in its thirteenth iteration at 1,039, so there is no routed ECO
-  slice yet. The stage must keep the untouched wires, or route the changed
-  nets with the others held, before ``make eco-signoff`` can run. A route
-  that stops on pins without an access point (DRT-1231) is run again with
-  their nets.
+  slice yet. The changed nets had overflowed a few gcells near the new
+  cells, and without ``-allow_congestion`` the global router rips up every
+  net with a wire in such a gcell. The stage now ends its incremental global
+  route with ``-allow_congestion`` and fails if any net outside the changed
+  and pin-access nets is left without wires; on the same base only those 97
+  nets were. That route has not been run yet. A route that stops on pins
+  without an access point (DRT-1231) is run again with their nets.
 * The ECO revision misses the reserve and the clock (see the trial at
   global route). Before an ECO can close, the base has to leave room for it
   on both paths: border trees built for the loop (for example by a flow
