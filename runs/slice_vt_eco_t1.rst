@@ -100,3 +100,25 @@ different flavours now abut more often), LVS, power and the gate-level
 simulation were not run. Leakage rises with the SLVT cells and has not
 been measured. The stage was not run inside ``make``: the flow stanza for it
 is proposed and not yet in the flow.
+
+Layout checks on the swapped layout
+-----------------------------------
+
+``signoff run --only drc,lvs,routing,equiv,electrical`` on the swapped
+6_final.odb and its GDS (build/h_vt):
+
+===========  =====================================================
+check        result
+===========  =====================================================
+drc          passes, 3 of 3: cells of different Vt side by side
+             break no rule of the kit's deck
+equiv        passes, 6 of 6
+routing      fails on slice_route_r7's own markers at u_tag1 (M4
+             shorts and V4 at 91.3 to 91.6, 153.372 um; M2 and M3
+             spacing for old_window[34] at 91.4, 147.98 um)
+lvs          6 of 7, the same 1 short from those markers
+electrical   the same 24 slew pins at SS and the three scan_out
+             ports without a buffer as slice_route_r7
+===========  =====================================================
+
+The swaps themselves added no drc, routing, lvs or electrical miss.

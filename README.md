@@ -50,8 +50,9 @@ The second pass stands as follows:
   route fix and the final stage) took slice_route_r7 from -63.6 ps on 1,528
   endpoints to -23.6 ps on 44 and the fit loop from 30.1 to 109.8 ps, with
   hold unchanged and SLVT at 7.8% of cells; sign-off's timing group read the
-  same slack (runs/slice_vt_eco_t1.rst). The last 44 endpoints need sizing,
-  which the stage does not do.
+  same slack, and drc and equivalence pass on the swapped layout
+  (runs/slice_vt_eco_t1.rst). The last 44 endpoints need sizing, which the
+  stage does not do.
 - u_tag1's markers sat where both an M3 and an M5 track cross the macro's
   24 nm pin column on the M4 line of its VSS rail; every macro with at most
   one such track routes clean. The tag pair now stands two sites west of
