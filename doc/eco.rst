@@ -310,7 +310,9 @@ Open items
   net with a wire in such a gcell. The stage now ends its incremental global
   route with ``-allow_congestion`` and fails if any net outside the changed
   and pin-access nets is left without wires; on the same base only those 97
-  nets were. That route has not been run yet. A route that stops on pins
+  nets were. The route then went from 1,123 violations to 4 in 25
+  iterations, all four at u_tag1's pins where the base has its own
+  markers (slice_eco_r2). A route that stops on pins
   without an access point (DRT-1231) is run again with their nets.
 * The ECO revision misses the reserve and the clock (see the trial at
   global route). Before an ECO can close, the base has to leave room for it

@@ -56,3 +56,4 @@ idle_power_r1,2026-12-25,mammoth_cte,idle power on final netlists,,,,,,,,,"base 
 slice_eco_r1,2026-12-25,cte_slice,ECO detailed route ended in iteration 13 (1039 violations),,,,,,8022,60616,58.2%,"change order on slice_route_r7 (build/h_eco2, 3 threads): 48 cells added (2 flops), 0 of 60616 moved; DRT-1231 on two SE nets, third attempt routed; incremental global route took the wires of 294 untouched nets, router 8614 to 1039 violations in 12 iterations at 22 GB, ended to free memory for the base slice's route; before detailed route equiv (7057 registers against the patched RTL), frozen, goals, structure, crossings, placement pass; bench 16/16, coverage 3/3; fit loop -287.1 ps at placement estimate (base 134.6, routed base 30.1) (runs/slice_eco_r1.rst)"
 slice_route_r9,2026-12-25,cte_slice,"detailed route finished at 3 markers, killed for memory while writing",-8.3,-16.8,10.0,0,3,,,,"flow of commit e98b564 (tag pair two sites west of the middle, clear of the M5 tracks; fixes of daf6776) at 6 threads in build/r9flow: tree repair -55.5 ps at a split clock gate enable; global route overflow 0; repair after global routing -8.3 ps (714 endpoints under its 70 ps margin, 4222 s), hold +10.0 ps; detailed route 25 iterations 44584 to 3 (one M3 spacing, two M4 shorts, places unknown) then killed by the kernel's out-of-memory killer while writing (23.4 GB peak, a CI trial beside it); no database; the queued final stage cleaned the route stage and was stopped (runs/slice_route_r9.rst)"
 top_route_t11,2026-12-25,mammoth_cte,routed and signed off in groups (trial folder build/t11flow),-12.4,-30.5,-20.3,0,0,,,,"top with the flow of commit 14a30e0 (leaf split, 10 ps port window, 40 ps setup margin after global routing) on the routed views of slice_route_r7 at 7 threads: port registers -12.5 to +50.3 ps after the tree with 144 buffers; global-route repair -7.7 ps, 420 hold buffers; detailed route 7 iterations to 0 markers in 1 h 40 min (11.9 GB). signoff groups: clocks pass (port skew 52.7 ps at SS, clock slew 41.6 ps at TT), electrical corners parasitics sdc constrained exceptions placement macros grid routing equiv pass, structure passes with the cmd*_id[4] entry; slack fails (setup -12.4 ps at SS on 3 endpoints from cmd3_ready into a split gate; hold -20.3 ps at SS shift, -7.7 to -9.7 at TT and FF, 7 to 14 endpoints in the ring node); hold ECO repaired to +5.5 ps but its route stopped on DRT-1231 at 1432 violations; drc lvs power ir not run (runs/top_route_t11.rst)"
+slice_eco_r2,2026-12-25,cte_slice,ECO detailed route to 4 markers (all at the base's u_tag1 markers),,,,,4,,,,"change order on slice_route_r7 with -allow_congestion in the incremental global route (commit 8f5020e), build/h_eco4 at 8 threads: 48 cells added (2 flops), 0 of 63164 moved, 97 nets without wires before detailed routing and none outside the changed and pin-access nets; detailed route 25 iterations 1123 to 4 in about 35 min, the 4 markers at u_tag1's pins where the base has its own 5; final report and GDS not finished, sign-off not run (runs/slice_eco_r1.rst)"

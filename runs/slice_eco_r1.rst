@@ -244,3 +244,23 @@ violations, its convergence and everything after it (final report, GDS,
 sign-off) are therefore still open. The stage's database before detailed
 routing has not been through sign-off again either, but its edit is the
 first attempt's (48 cells, none of 63,164 moved).
+
+Third attempt: the detailed route (slice_eco_r2)
+------------------------------------------------
+
+The stage with ``-allow_congestion`` ran through detailed routing on the
+same base (build/h_eco4, 8 threads, nothing else routing). Its first try
+stopped on DRT-1231 as before; the second, with the two pin-access nets,
+reported::
+
+    ECO: 48 cells added (2 flops), 0 of 63164 cells moved (0.000%), 97 nets rerouted (2 of them for pin access).
+    ECO: 97 nets without wires before detailed routing, 0 of them outside the 97 changed and pin-access nets.
+    violations by iteration: 1123 412 451 246 188 165 160 152 112 110 94 52 32
+                             19 18 18 5 6 6 4 4 3 3 3 3 4
+
+The route took about 35 minutes and started from 1,123 violations rather
+than 8,614. All four markers left lie at u_tag1's pins, where the base
+slice_route_r7 has its own five (tag_rdata[35] against VSS and the macro,
+and old_window[34]), so the change order added none of its own. The final
+report and GDS were still running at the end of the session, and the ECO
+slice has not been through sign-off.

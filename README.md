@@ -84,7 +84,9 @@ The second pass stands as follows:
   tracks of overflow that the new nets made; with -allow_congestion only the
   95 changed nets (97 with two pin-access nets) are without wires before
   detailed routing, and the stage now fails if any other net is (commit
-  8f5020e). That route has not been run. The fit loop reads -287.1 ps after
+  8f5020e). The route then began from 1,123 violations and ended at 4, all
+  at u_tag1's pins where the base has its own markers (slice_eco_r2); its
+  final report, GDS and sign-off did not run. The fit loop reads -287.1 ps after
   the change at the placement estimate: the border-flag trees that the new
   rule puts into the loop were built slow on the base.
 - Idle power (runs/idle_power_r1.rst): 2.5% of full load for slice 0 and
@@ -188,9 +190,9 @@ Open (each with its figure in signoff/pending where sign-off judges it):
   slice_route_r9 ended at 3, places unknown.
 - Fit-loop reserve: 30.1 ps on slice_route_r7, 109.8 ps after its Vt-swap
   ECO (the stage is in the flow, the routed slice of record is not).
-- Change order: the routed ECO, its sign-off and the top with eight ECO
-  slices are not done; the ECO route with -allow_congestion has not been
-  run; the fit loop reads -287.1 ps after the change at the placement
+- Change order: routed on slice_route_r7 to 4 markers, all the base's own
+  (slice_eco_r2); its GDS, its sign-off and the top with eight ECO slices
+  are not done; the fit loop reads -287.1 ps after the change at the placement
   estimate. Release 1.0 is not done.
 - Top (top_route_t11, on slice_route_r7's views): setup -12.4 ps at SS on 3
   endpoints; hold -20.3 ps at SS in the ring node. The hold ECO was run
