@@ -199,8 +199,9 @@ Open (each with its figure in signoff/pending where sign-off judges it):
   again with -allow_congestion in its incremental global route and its
   detailed route began exactly as before (690 violations at 40% of the first
   iteration), so the rip-up found on the slice is not the cause at the top;
-  it was stopped and the script left as it was. drc, power, ir with the slices, flat timing and gate-level
-  simulation are not run on it; the top's lvs stays a 'tool:' row (killed
+  it was stopped and the script left as it was. Flat timing on it (with
+  slice_route_r7) was killed for memory beside the ECO route; drc, power,
+  ir with the slices and gate-level simulation are not run on it; the top's lvs stays a 'tool:' row (killed
   for memory three times).
 - The hit READ latency behind three or four queued misses is 10 cycles
   against 9 (bench run `replay_depth`, a listed miss at both RTL
