@@ -25,3 +25,22 @@ set_false_path -setup -from [get_ports scan_en]
 # route. The flow works to a tighter slew limit than the cells' 320 ps, so
 # that such wires get repeaters; sign-off reads the cells' own limits.
 set_max_transition 200 [current_design]
+
+# Hold budget at the slices' outputs
+# A slice's timing view gives each output one clock-to-output arc, from its
+# slowest path, so the top times hold against that arc while a faster path
+# may reach the same pin (md_req_data[110]: 430 ps in the fast view, 272 ps
+# on its fastest path). Every path through an output must therefore meet
+# hold by the difference, which flow/output_spread.tcl writes beside the
+# views at the fast corner. Flat timing of top_route_t11 missed hold there
+# by 60.6 ps at FF where the top's own run passed.
+set spread_file $::env(SLICE_VIEWS)/cte_slice_output_spread_fast.txt
+set spread_stream [open $spread_file]
+foreach spread_line [split [read $spread_stream] "\n"] {
+  if {$spread_line eq "" || [string index $spread_line 0] eq "#"} {
+    continue
+  }
+  lassign $spread_line spread_port latest earliest spread
+  set_min_delay $spread -through [get_pins u_slice*/$spread_port]
+}
+close $spread_stream

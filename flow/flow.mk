@@ -127,6 +127,8 @@ $(FLOW_BUILD)/stamps/slice_final.done: $(FLOW_BUILD)/stamps/slice_vt_eco.done
 # Slice views for the top: LEF and Liberty, one session a corner, from the
 # final SDC without its set_driving_cell commands (flow/views_sdc.py). With
 # several corners loaded, the fast view would get the slow clock-to-output.
+# The outputs' clock-to-output spread at the fast corner goes beside them
+# (flow/output_spread.tcl), for the top's hold budget.
 # SLICE_VIEW_STAGE=cts writes them from the clock tree instead, for CI,
 # which does not route the slice; a view of the placed slice would carry its
 # unbuffered clock net as a latency of about 1 ns.
@@ -146,8 +148,11 @@ define write_views
 	$(1) do-generate_abstract ABSTRACT_SOURCE=$(4) CORNERS=typical
 endef
 
-$(FLOW_BUILD)/stamps/slice_views_$(SLICE_VIEW_STAGE).done: $(FLOW_BUILD)/stamps/slice_$(SLICE_VIEW_STAGE).done flow/views_sdc.py
+$(FLOW_BUILD)/stamps/slice_views_$(SLICE_VIEW_STAGE).done: $(FLOW_BUILD)/stamps/slice_$(SLICE_VIEW_STAGE).done flow/views_sdc.py \
+  flow/output_spread.tcl
 	$(call write_views,$(SLICE_ORFS),$(SLICE_RESULTS),$(SLICE_VIEW_STEM),$(SLICE_VIEW_COPY))
+	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/output_spread.tcl RUN_LOG_NAME_STEM=output_spread \
+	  ABSTRACT_SOURCE=$(SLICE_VIEW_COPY) CORNERS=fast
 	rm -f $(FLOW_BUILD)/stamps/slice_views_*.done
 	touch $@
 
