@@ -98,3 +98,9 @@ foreach clock [all_clocks] {
   }
 }
 utl::info FLW 196 "Clock gates moved onto the register tree: $gate_branch_moved."
+
+# The edits bypass the estimator, whose next incremental step would stop on
+# the nets that it was not told of (EST-0104).
+if {$gate_branch_moved > 0} {
+  estimate_parasitics -placement
+}
