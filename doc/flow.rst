@@ -285,6 +285,21 @@ later still, on the longer wire. The top's leaves are kept within 50 um
 few and spread along the spine, and one leaf of 154 um gave the wake
 synchronizers 74 ps of clock slew at TT (signoff_r4).
 
+The builder hangs the top's clock gates on its macro tree beside the
+slices' clock pins, ahead of the delay chain that brings the register tree
+up to the slices' latency. In top_route_t11 the ring node's address
+registers behind gate _21163_ were clocked at 0.36 ns at SS and its output
+registers, on the register tree, at 0.52 ns, and the paths between them
+missed hold by 20 ps. After the tree, ``flow/mammoth_cte/gate_branch.tcl``
+moves any gate that clocks registers only and stands more than 50 ps ahead
+of its clock's register tree root onto that root, so that both sides share
+the chain. The core clock's gates stand within 40 ps of the root and stay.
+The top's register clock gates are also taken from RVT to SLVT at the
+floorplan: three split gates enabled from cmd3_ready missed setup by
+12.4 ps at SS, and an RVT gate asks 60 to 68 ps of enable setup there
+against 35 to 49 ps in SLVT. Neither change has yet been judged on a
+routed top (top_route_t12).
+
 Routing
 -------
 
@@ -311,6 +326,22 @@ about 620 ps and headed every round of repair. The flow SDC also sets a
 and a long wire into slice 4's md_rsp_valid arrived with 608 ps of slew and
 -149 ps of setup (top_grt_t1). Sign-off reads neither line; it reads the
 cells' own 320 ps limit.
+
+A slice's timing view gives each output one arc from the clock pin, taken
+from its slowest path, so the top times hold against that arc even where a
+faster path reaches the same pin. md_req_data[110] has 430 ps in slice_route_r7's
+fast view and 272 ps on its fastest path, and flat timing of top_route_t11
+missed hold by 60.6 ps at FF into the crossbar's column words, where the
+top's own run passed. The views step therefore writes each output's spread
+between its latest and earliest core_clk arrival at the fast corner, without
+output load or derating, as the top sees the pin (``flow/output_spread.tcl``,
+241 outputs and up to 218 ps on slice_route_r7). The flow SDC sets that
+spread as a minimum delay through the pin on every slice, which adds it to
+the hold requirement of each path through the pin. On top_route_t11 the
+top's own analysis then read -77.0 ps at FF, 16 ps more than flat timing,
+since the fast view's falling arc at the top's load is lower than the
+rising one that the spread starts from. Sign-off reads the functional SDC,
+without the budget.
 
 Vt-swap ECO on the slice
 ------------------------
