@@ -2,8 +2,9 @@
 # Cells on paths that miss setup at the slow corner are moved to the faster
 # threshold voltage of the same footprint (R to L, L to SL). The three
 # flavours share size, site and pin shapes in the kit's LEF and differ only
-# in their implant layers, so no cell moves and no wire changes. The stage
-# reads the routed layout that the finish step reads and writes it back.
+# in their implant layers, so no cell moves and no wire changes. A clock
+# gate whose enable misses setup is swapped the same way. The stage reads
+# the routed layout that the finish step reads and writes it back.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 
@@ -43,6 +44,14 @@ proc faster_master {master} {
     return NULL
   }
   if {[regexp {^(ASYNC_DFF|DFF|DHL|DLL|ICG|SDF|HB)} $base]} {
+    return NULL
+  }
+  set twin [expr {$flavour eq "R" ? "L" : "SL"}]
+  return [$::db findMaster ${base}_ASAP7_75t_$twin]
+}
+
+proc faster_gate {master} {
+  if {![regexp {^(ICG\w*)_ASAP7_75t_(L|R)$} [$master getName] -> base flavour]} {
     return NULL
   }
   set twin [expr {$flavour eq "R" ? "L" : "SL"}]
@@ -96,8 +105,13 @@ proc report_round {label} {
   set ends [sta::find_timing_paths -path_delay max -corner slow \
     -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
   set tns 0.0
+  set enables 0
   foreach end $ends {
     set tns [expr {$tns + [sta::time_sta_ui [$end slack]]}]
+    set pin [$end pin]
+    if {[regexp {/(ENA|SE)$} [get_full_name $pin]] && [string match ICG* [get_property [$pin instance] ref_name]]} {
+      incr enables
+    }
   }
   set wns [expr {[llength $ends] ? [sta::time_sta_ui [[lindex $ends 0] slack]] : 0.0}]
   set loop [get_cells {u_fit.vector*}]
@@ -111,11 +125,21 @@ proc report_round {label} {
  FF hold func %.1f ps, scan_en free %.1f ps; %d slew, %d capacitance pins over; %d cells swapped, SLVT %.1f%%" \
     $label $wns $tns [llength $ends] $reserve $hold_func $hold_free \
     [pin_count max_slew] [pin_count max_capacitance] [swap_count] [slvt_share]]
+  set gate_count 0
+  dict for {name loads} $::gate_loads {
+    if {[[[$::block findInst $name] getMaster] getName] ne [dict get $::swapped $name]} {
+      incr gate_count
+    }
+  }
+  utl::info FLW 216 "Vt ECO $label: $enables failing endpoints at clock gate enables, $gate_count clock gates swapped."
 }
 
 # Baseline
 set swapped {}
 set held {}
+set gate_loads {}
+set gate_regs {}
+set gate_before {}
 report_round before
 set limits_before {}
 foreach pin [concat [over_limit max_slew] [over_limit max_capacitance]] {
@@ -144,9 +168,53 @@ proc failing_paths {margin} {
       }
       set previous $arrival
     }
-    lappend paths [list [sta::time_sta_ui [$end slack]] $stages]
+    set gate ""
+    set pin [$end pin]
+    if {[regexp {/(ENA|SE)$} [get_full_name $pin]] && [string match ICG* [get_property [$pin instance] ref_name]]} {
+      set gate [get_full_name [$pin instance]]
+    }
+    lappend paths [list [sta::time_sta_ui [$end slack]] $stages $gate [sta::time_sta_ui [$end margin]]]
   }
   return $paths
+}
+
+# Data pins of the registers (and macros) that a clock gate drives,
+# through the clock buffers below it
+proc clock_loads {gate} {
+  set pins {}
+  set regs {}
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal]} {
+            lappend queue [$out getNet]
+          }
+        }
+        continue
+      }
+      set count [llength $pins]
+      foreach data [$inst getITerms] {
+        if {[$data isInputSignal] && [$data getNet] ne $net && [$data getNet] ne "NULL"} {
+          lappend pins [$data getName]
+        }
+      }
+      if {[llength $pins] > $count} {
+        lappend regs [get_full_name [[get_pins [lindex $pins end]] instance]]
+      }
+    }
+  }
+  return [list $pins $regs]
 }
 
 proc hold_paths {floor} {
@@ -177,8 +245,40 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   set chosen {}
   foreach path $paths {
-    lassign $path slack stages
+    lassign $path slack stages gate_name setup
     set missing [expr {$setup_margin - $slack}]
+    set gain 0.0
+
+    # Clock gate at the end
+    # The gain is a share of the enable's setup time, read from the path
+    # end. The share was measured once in the kit's SS tables. R to L takes
+    # off about a quarter (54.9 to 42.2 ps on _101054__split7), L to SL
+    # about a tenth and nothing for a slow falling enable. The gate gets no
+    # hold guard here, because its own registers gain hold from the earlier
+    # clock. What the swap costs elsewhere is checked after the round.
+    set gate [expr {$gate_name eq "" ? "NULL" : [$block findInst $gate_name]}]
+    if {$gate ne "NULL" && ![$gate isDoNotTouch] && ![dict exists $held $gate_name]} {
+      set twin [faster_gate [$gate getMaster]]
+      if {$twin ne "NULL"} {
+        if {![dict exists $chosen $gate_name]} {
+          dict set chosen $gate_name [list $gate $twin]
+          if {![dict exists $gate_loads $gate_name]} {
+            lassign [clock_loads $gate] pins regs
+            dict set gate_loads $gate_name $pins
+            foreach reg $regs {
+              dict set gate_regs $reg $gate_name
+            }
+          }
+          foreach pin [dict get $gate_loads $gate_name] {
+            if {![dict exists $gate_before $pin]} {
+              dict set gate_before $pin [get_property [get_pins $pin] slack_min]
+            }
+          }
+        }
+        set gain [expr {([string match *_SL [$twin getName]] ? 0.1 : 0.25) * $setup}]
+      }
+    }
+
     set candidates {}
     foreach stage $stages {
       lassign $stage name pin delay
@@ -191,7 +291,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
         lappend candidates [list $inst $twin $delay $pin]
       }
     }
-    set gain 0.0
     foreach candidate [lsort -real -decreasing -index 2 $candidates] {
       lassign $candidate inst twin delay pin
       set share [expr {[string match *_SL [$twin getName]] ? 0.08 : 0.1}]
@@ -221,6 +320,52 @@ for {set round 1} {$round <= $rounds} {incr round} {
       dict set swapped $name [[$inst getMaster] getName]
     }
     replace_cell [$inst getName] [$twin getName]
+  }
+
+  # Clock gates
+  # A faster gate clocks its registers earlier. That helps hold into them
+  # but not out of them, so both the registers' data pins and the hold
+  # paths that they launch are checked. A gate that fails either goes back
+  # to its master before this round, and to its first one if it still fails.
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set undo {}
+    dict for {name loads} $gate_loads {
+      if {[[[$block findInst $name] getMaster] getName] eq [dict get $swapped $name]} {
+        continue
+      }
+      foreach pin $loads {
+        set slack [get_property [get_pins $pin] slack_min]
+        if {$slack < $hold_floor && $slack < [dict get $gate_before $pin] - 0.05} {
+          dict set undo $name 1
+          break
+        }
+      }
+    }
+    foreach path [hold_paths $hold_floor] {
+      lassign $path name slack cells
+      if {[dict exists $hold_before $name] && $slack >= [dict get $hold_before $name] - 0.05} {
+        continue
+      }
+      set launch [lindex $cells 0]
+      if {[dict exists $gate_regs $launch]} {
+        set gate_name [dict get $gate_regs $launch]
+        if {[[[$block findInst $gate_name] getMaster] getName] ne [dict get $swapped $gate_name]} {
+          dict set undo $gate_name 1
+        }
+      }
+    }
+    if {[dict size $undo] == 0} {
+      break
+    }
+    dict for {name flag} $undo {
+      set previous [dict get $swapped $name]
+      if {[dict exists $masters $name] && [[[$block findInst $name] getMaster] getName] ne [dict get $masters $name]} {
+        set previous [dict get $masters $name]
+      }
+      replace_cell $name $previous
+      dict set held $name 1
+    }
+    utl::info FLW 217 "Vt ECO round $round: [dict size $undo] clock gate swaps undone for hold."
   }
 
   # Hold check
@@ -292,6 +437,15 @@ dict for {name first} $swapped {
   dict incr moves "[regsub {^.*_75t_} $first {}] to [regsub {^.*_75t_} $now {}]"
 }
 utl::info FLW 215 "Vt ECO: [swap_count] cells swapped ([join [lmap {move count} $moves {format "%s %d" $move $count}] {, }])."
+set moves {}
+dict for {name loads} $gate_loads {
+  set first [dict get $swapped $name]
+  set now [[[$block findInst $name] getMaster] getName]
+  if {$now ne $first} {
+    dict incr moves "[regsub {^.*_75t_} $first {}] to [regsub {^.*_75t_} $now {}]"
+  }
+}
+utl::info FLW 218 "Vt ECO: [tcl::mathop::+ 0 {*}[dict values $moves]] clock gates swapped ([join [lmap {move count} $moves {format "%s %d" $move $count}] {, }])."
 
 # Write
 # The swaps go into a fresh copy of the routed database, which keeps the
