@@ -92,9 +92,11 @@ the stage's choice on the written database picks all six, and nine cells of
 the next paths (``_073673_`` to ``_073681_`` into ``s4_old_window[234]``
 among them). The stage looks at one path per endpoint in each round, and
 these registers are reached by many near-equal branches, so every round
-uncovers the next one and the eight rounds run out first. More rounds or
-more paths per endpoint would reach them, and the flops themselves stay
-out of the stage.
+uncovers the next one and the eight rounds run out first. A run of the
+same script with ``VT_ECO_ROUNDS=14`` went on to -13.9 ps on 13 endpoints
+(TNS -82.4 ps, 2,961 cells swapped, SLVT 7.8%, hold and slew unchanged),
+about 1 to 3 ps per extra round. The flops themselves stay out of the
+stage.
 
 Not run or not checked
 ----------------------
