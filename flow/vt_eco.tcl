@@ -34,7 +34,11 @@ set_propagated_clock [all_clocks]
 # flat top.
 set setup_margin [expr {[info exists ::env(VT_ECO_SETUP_MARGIN)] ? $::env(VT_ECO_SETUP_MARGIN) : 5.0}]
 set hold_floor [expr {[info exists ::env(VT_ECO_HOLD_FLOOR)] ? $::env(VT_ECO_HOLD_FLOOR) : 8.0}]
-set rounds [expr {[info exists ::env(VT_ECO_ROUNDS)] ? $::env(VT_ECO_ROUNDS) : 8}]
+# Each round takes one path per endpoint, so an endpoint reached by many
+# near-equal branches needs a round for each: on slice_route_r7, 8 rounds
+# left -23.5 ps on 36 endpoints and 14 left -13.9 ps on 13 (about 2 minutes
+# a round).
+set rounds [expr {[info exists ::env(VT_ECO_ROUNDS)] ? $::env(VT_ECO_ROUNDS) : 24}]
 set slvt_limit 35.0
 set block [ord::get_db_block]
 set db [ord::get_db]
