@@ -57,3 +57,5 @@ slice_eco_r1,2026-12-25,cte_slice,ECO detailed route ended in iteration 13 (1039
 slice_route_r9,2026-12-25,cte_slice,"detailed route finished at 3 markers, killed for memory while writing",-8.3,-16.8,10.0,0,3,,,,"flow of commit e98b564 (tag pair two sites west of the middle, clear of the M5 tracks; fixes of daf6776) at 6 threads in build/r9flow: tree repair -55.5 ps at a split clock gate enable; global route overflow 0; repair after global routing -8.3 ps (714 endpoints under its 70 ps margin, 4222 s), hold +10.0 ps; detailed route 25 iterations 44584 to 3 (one M3 spacing, two M4 shorts, places unknown) then killed by the kernel's out-of-memory killer while writing (23.4 GB peak, a CI trial beside it); no database; the queued final stage cleaned the route stage and was stopped (runs/slice_route_r9.rst)"
 top_route_t11,2026-12-25,mammoth_cte,routed and signed off in groups (trial folder build/t11flow),-12.4,-30.5,-20.3,0,0,,,,"top with the flow of commit 14a30e0 (leaf split, 10 ps port window, 40 ps setup margin after global routing) on the routed views of slice_route_r7 at 7 threads: port registers -12.5 to +50.3 ps after the tree with 144 buffers; global-route repair -7.7 ps, 420 hold buffers; detailed route 7 iterations to 0 markers in 1 h 40 min (11.9 GB). signoff groups: clocks pass (port skew 52.7 ps at SS, clock slew 41.6 ps at TT), electrical corners parasitics sdc constrained exceptions placement macros grid routing equiv pass, structure passes with the cmd*_id[4] entry; slack fails (setup -12.4 ps at SS on 3 endpoints from cmd3_ready into a split gate; hold -20.3 ps at SS shift, -7.7 to -9.7 at TT and FF, 7 to 14 endpoints in the ring node); hold ECO repaired to +5.5 ps but its route stopped on DRT-1231 at 1432 violations; drc lvs power ir not run (runs/top_route_t11.rst)"
 slice_eco_r2,2026-12-25,cte_slice,ECO detailed route to 4 markers (all at the base's u_tag1 markers),,,,,4,,,,"change order on slice_route_r7 with -allow_congestion in the incremental global route (commit 8f5020e), build/h_eco4 at 8 threads: 48 cells added (2 flops), 0 of 63164 moved, 97 nets without wires before detailed routing and none outside the changed and pin-access nets; detailed route 25 iterations 1123 to 4 in about 35 min, the 4 markers at u_tag1's pins where the base has its own 5; final report and GDS not finished, sign-off not run (runs/slice_eco_r1.rst)"
+slice_vt_eco_t2,2026-12-25,cte_slice,Vt-swap ECO with clock gates on the routed slice_route_r7 (trial folder build/h_vt2),-23.5,-314,4.6,,,,60568,,"flow/vt_eco.tcl of commit a414b5e on the unswapped routed database of slice_route_r7 at 3 threads: 2884 cells swapped (2841 L to SL, 35 R to L, 8 R to SL) in 8 rounds, 37 of them clock gates (29 R to L, 8 R to SL), one gate swap undone for hold; stage's SS setup -69.9 to -23.5 ps (1614 to 36 endpoints, 33 to 0 at clock gate enables, t1 left 44 with 6), fit loop 30.1 to 111.9 ps, FF hold 4.6 ps unchanged (stage's, sign-off not run), slew 25 pins unchanged, SLVT 3.0 to 7.7%; 14 rounds reach -13.9 ps on 13 endpoints; finish, GDS and sign-off not run (runs/slice_vt_eco_t2.rst)"
+flat_timing_t11,2026-12-25,mammoth_cte,flat timing of top_route_t11 with slice_route_r7,-694.2,-733836.3,-60.6,,,,,,"scripts/flat_timing.py on both final netlists and SPEFs (build/lead, two sta sessions side by side, 20.6 and 16.4 GB): SS setup WNS -694.2 ps inside a slice (path not read), worst across a slice boundary +14.2 ps (u_distributor.broadcast_request into slice 3's input queue); FF hold -60.6 ps across the boundary (slice 3's u_md.wb_buffer through md_req_data into the crossbar's column words), TNS -7814.1 ps; top_route_r5 gave -675.5 and -86.8 ps; cause of the hold miss: the fast view's single arc per output is its slowest path (md_req_data[110] 430 ps against 272 ps on its fastest), answered by the hold budget of commit 1ceb619"
