@@ -236,9 +236,14 @@ top-final: $(FLOW_BUILD)/stamps/top_final.done
 
 # Hold ECO on the routed top (flow/hold_eco.tcl): hold repair with the HB
 # delay cells and an incremental route, written as 6_eco.odb beside
-# 6_final.odb; by hand, not yet a stage of `make`
+# 6_final.odb; by hand, not yet a stage of `make`. A pin that loses its
+# access point (DRT-1231) puts its net into the next attempt.
 top-eco:
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_eco.tcl RUN_LOG_NAME_STEM=hold_eco
+	rm -f $(FLOW_BUILD)/objects/asap7/mammoth_cte/base/hold_eco_nets.txt
+	for attempt in 1 2 3 4; do \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_eco.tcl RUN_LOG_NAME_STEM=hold_eco && break; \
+	  grep -q 'FLW-0203' $(FLOW_BUILD)/logs/asap7/mammoth_cte/base/hold_eco.log && [ $$attempt -lt 4 ] || exit 1; \
+	done
 
 # Floorplan and scan targets on the placed slice
 check-floorplan: slice-place

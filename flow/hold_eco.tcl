@@ -58,13 +58,54 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] $net }
   }
 }
+
+# Nets whose pins lost their access point in an earlier attempt (DRT-1231)
+# are routed again with the changed ones.
+set access_file $::env(OBJECTS_DIR)/hold_eco_nets.txt
+if {[file exists $access_file]} {
+  set stream [open $access_file]
+  foreach name [split [string trim [read $stream]] \n] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { dict set touched $name $net }
+  }
+  close $stream
+}
 foreach {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 utl::info FLW 202 "Hold ECO: $added cells added, [dict size $touched] nets rerouted."
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+global_route -end_incremental -allow_congestion
+
+# The flow's own router settings, as its route stage gives them: without
+# the via-in-pin layers the router re-read every cell pin of the die its
+# own way, and both trials on top_route_t11 began from about 1,446
+# violations over the whole die and stopped on a pin without access.
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 {*}$route_args} message]} {
+  set log [open $::env(LOG_DIR)/hold_eco.log]
+  set pins [regexp -all -inline {DRT-1231\] Pin \S+ does not have access point} [read $log]]
+  close $log
+  if {[llength $pins] == 0} {
+    error $message
+  }
+  set stream [open $access_file a]
+  foreach line $pins {
+    regexp {Pin (\S+) does not} $line -> pin
+    set inst [$block findInst [string map {\\ ""} [file dirname $pin]]]
+    puts $stream [[[$inst findITerm [file tail $pin]] getNet] getName]
+  }
+  close $stream
+  utl::error FLW 203 "Hold ECO: [llength $pins] pins without an access point; their nets join the next attempt."
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 
