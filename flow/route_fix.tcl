@@ -78,7 +78,10 @@ if {[dict size $nets] > 0} {
       odb::dbWire_destroy $wire
     }
   }
-  global_route -end_incremental
+  # Without -allow_congestion the incremental router rips up every net in
+  # the gcells that the main route left overflowed: slice_route_r10's fix of
+  # 41 nets began its first iteration from 306 violations after 4 markers.
+  global_route -end_incremental -allow_congestion
 
   set route_args {}
   append_env_var route_args dbProcessNode -db_process_node 1
