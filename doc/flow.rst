@@ -350,12 +350,18 @@ After the route fix, ``flow/vt_eco.tcl`` extracts the routed slice with the
 platform's rules and moves cells of paths that miss setup at SS to the
 faster threshold voltage of the same footprint (R to L, L to SL). The three
 flavours of a cell differ only in their implant layers, so no cell moves
-and no wire changes. Flops, clock gates, latches and the HB delay cells are
-left alone. Setup is repaired to 5 ps, and a swap that leaves FF hold under
+and no wire changes. Flops, latches and the HB delay cells are left
+alone. A clock gate whose enable misses setup is swapped too, since its
+enable setup falls by about a quarter from R to L. Its gated clock then
+comes 7 to 8 ps earlier at SS, so a gate that leaves hold at its registers,
+or from them, under the floor goes back. Setup is repaired to 5 ps, and a swap that leaves FF hold under
 8 ps (or under its own slack before) is undone, so that flat timing at the
 top keeps its 4 to 6 ps. The stage's slack equalled sign-off's on
 slice_route_r7, where it took setup from -63.6 to -23.6 ps and the fit loop
-from 30.1 to 109.8 ps (runs/slice_vt_eco_t1.rst). The route fix's database
+from 30.1 to 109.8 ps (runs/slice_vt_eco_t1.rst). With the clock gates
+the last 36 endpoints were all reached by many near-equal branches, one of
+which each round takes, so the stage runs up to 24 rounds (14 gave
+-13.9 ps on 13 endpoints, runs/slice_vt_eco_t2.rst). The route fix's database
 is kept as 5_route_unswapped.odb, and each rerun of the stage starts from
 it.
 
@@ -373,7 +379,12 @@ resized, on the extracted SPEF), but its detailed route began from 1,795
 violations over the whole die, 478 of them M1 and 874 M2 spacing between
 the new cells and their neighbours, and was stopped after 40 minutes for
 time (runs/top_route_r5.rst). The flow's cell padding has since been added
-ahead of legalisation; that version has not been run.
+ahead of legalisation. On top_route_t11 the route began from about 1,446
+violations and stopped on a pin without access (DRT-1231). The stage now
+passes the flow's router settings, allows congestion in its incremental
+global route, and on DRT-1231 puts the pin's net into the next of up to
+four attempts, as the change order's stage does; that version has not been
+run.
 
 Running the flow
 ----------------
