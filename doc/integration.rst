@@ -575,6 +575,14 @@ corner, from the level's final SDC without its ``set_driving_cell``
 commands, so the chip's own drivers apply. The Liberty corners are slow
 (SS), typical (TT) and fast (FF).
 
+A Liberty view gives each output one arc from the clock pin, taken from the
+slowest path to it, so hold at the next level is optimistic where a faster
+path reaches the same pin (up to 212 ps at FF on the slice). The slice's
+views therefore come with ``cte_slice_output_spread_fast.txt``, which gives
+each output's latest and earliest core_clk arrival at FF and their
+difference. The top's flow asks that difference as extra hold through each
+slice pin, and a chip that times against the views should do the same.
+
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
@@ -633,33 +641,21 @@ each run.
    * - item
      - subject
    * - ``mammoth_cte:slack``
-     - top setup at SS and hold at TT and FF
-   * - ``mammoth_cte:electrical``
-     - signal slew at the top
-   * - ``mammoth_cte:clocks``
-     - port register skew against the mean arrival, clock slew
-   * - ``mammoth_cte:ir``
-     - IR drop on VDD and VSS against 2%
+     - top hold at FF
    * - ``mammoth_cte:drc``
-     - DRC at the top, mostly inside the slices
+     - DRC at the top, not run on the current layouts
    * - ``mammoth_cte:lvs``
      - LVS of the top without a verdict (tool memory)
    * - ``mammoth_cte:levels``
      - the slice's own sign-off run is open
-   * - ``mammoth_cte:constrained:endpoints/*``,
-       ``early/mammoth_cte:constrained:endpoints/*``
-     - ``cmd{i}_id[4]`` is driven from a constant, so eight endpoints have
-       no timed path
-   * - ``cte_slice:slack``, ``cte_slice:electrical``, ``cte_slice:clocks``
-     - slice timing, slew and clocks
-   * - ``cte_slice:routing``, ``cte_slice:drc``, ``cte_slice:lvs``
-     - slice routing, DRC and LVS
+   * - ``cte_slice:slack``
+     - slice setup at SS on 13 endpoints
+   * - ``cte_slice:routing``, ``cte_slice:lvs``
+     - router markers at u_tag1's pins and the short they make
    * - ``floorplan_channels``
      - channels between slices against at most 12 um
    * - ``flat_timing``
      - setup and hold across the hierarchy
-   * - ``fit_loop``
-     - the fit loop's 100 ps reserve for the change order
    * - ECO revision
      - not signed off, and its fit loop misses the reserve and the clock
        (Change order: the bordering fit rule, Open items)
