@@ -215,6 +215,7 @@ handoff: $(FLOW_BUILD)/stamps/top_views.done $(SLICE_VIEWS_DONE)
 	  cp $$results/$$level.lef $$results/$${level}_slow.lib $$results/$${level}_typical.lib \
 	    $$results/$${level}_fast.lib $(HANDOFF)/$$level/; \
 	done
+	cp $(SLICE_RESULTS)/cte_slice_output_spread_fast.txt $(HANDOFF)/cte_slice/
 
 .PHONY: top-eco handoff slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-views top-synth top-floorplan top-place top-cts top-route top-final ci-flow \
   check-floorplan check-floorplan-bad pictures print-slice-placed print-top-early FORCE
