@@ -57,7 +57,7 @@ $(FLOW_BUILD)/stamps/top_place.sha: STAMP_INPUTS = $(TOP_PLACE_IN)
 $(FLOW_BUILD)/stamps/top_cts.sha: STAMP_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/icg_split.tcl flow/hold_cells.tcl \
   flow/mammoth_cte/cts_post.tcl flow/mammoth_cte/gate_branch.tcl flow/port_skew.tcl flow/leaf_split.tcl
 $(FLOW_BUILD)/stamps/slice_route.sha: STAMP_INPUTS = flow/cte_slice/route.mk flow/grt_pre.tcl flow/hold_cells.tcl
-$(FLOW_BUILD)/stamps/slice_route_fix.sha: STAMP_INPUTS = flow/route_fix.tcl
+$(FLOW_BUILD)/stamps/slice_route_fix.sha: STAMP_INPUTS = flow/route_fix.tcl flow/route_args.tcl
 $(FLOW_BUILD)/stamps/slice_vt_eco.sha: STAMP_INPUTS = flow/vt_eco.tcl
 $(FLOW_BUILD)/stamps/top_route.sha: STAMP_INPUTS = flow/mammoth_cte/route.mk flow/grt_pre.tcl flow/hold_cells.tcl flow/mammoth_cte/final_rc.tcl
 

@@ -77,18 +77,9 @@ foreach {name net} $touched {
 utl::info FLW 202 "Hold ECO: $added cells added, [dict size $touched] nets rerouted."
 global_route -end_incremental -allow_congestion
 
-# The flow's own router settings, as its route stage gives them: without
-# the via-in-pin layers the router re-read every cell pin of the die its
-# own way, and both trials on top_route_t11 began from about 1,446
-# violations over the whole die and stopped on a pin without access.
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+# The route stage's settings. On top_route_t12 the route began from 1,380
+# violations over the whole die with them, as top_route_t11's had without.
+source $::env(PROJECT)/flow/route_args.tcl
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 {*}$route_args} message]} {
   set log [open $::env(LOG_DIR)/hold_eco.log]

@@ -84,14 +84,7 @@ if {[dict size $nets] > 0} {
   # 306 violations after 4 markers, with or without it.
   global_route -end_incremental -allow_congestion
 
-  set route_args {}
-  append_env_var route_args dbProcessNode -db_process_node 1
-  append_env_var route_args OR_SEED -or_seed 1
-  append_env_var route_args OR_K -or_k 1
-  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  source $::env(PROJECT)/flow/route_args.tcl
   if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_route_fix_drc.rpt -verbose 1 {*}$route_args} message]} {
     set log [open $::env(LOG_DIR)/5_4_route_fix.log]
     set pin ""
