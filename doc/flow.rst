@@ -383,8 +383,11 @@ ahead of legalisation. On top_route_t11 the route began from about 1,446
 violations and stopped on a pin without access (DRT-1231). The stage now
 passes the flow's router settings, allows congestion in its incremental
 global route, and on DRT-1231 puts the pin's net into the next of up to
-four attempts, as the change order's stage does; that version has not been
-run.
+four attempts, as the change order's stage does. On top_route_t12 it
+repaired hold with 8 cells on 16 nets, and its route again began from
+1,380 violations over the whole die; it was stopped after the first
+iteration to leave memory to the slice's change order, so the cause is
+still open.
 
 Running the flow
 ----------------

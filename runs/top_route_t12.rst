@@ -74,6 +74,10 @@ Not run
 -------
 
 drc, lvs, gatesim and the function groups were not run on this layout,
-nor flat timing. The hold ECO (``make top-eco``) was not run on it. The
+nor flat timing. The hold ECO (``make top-eco``, with the route stage's
+settings and the retry on pins without access) repaired hold on the
+extracted SPEF with 8 cells on 16 nets; its detailed route began from
+1,380 violations over the whole die, as on top_route_t11, and was stopped
+after its first iteration to leave memory to the slice's change order. The
 slice views are slice_route_r7's; the top must be built again on the
 views of the slice of record.

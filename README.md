@@ -189,8 +189,8 @@ Open (each with its figure in signoff/pending where sign-off judges it):
   (top_route_t12) hold misses by 6.3 ps at FF on 3 endpoints. The hold ECO
   now has the flow's router settings and a retry on pins without access;
   on top_route_t12 it repaired 8 cells on 16 nets, and its detailed route
-  began from 1,380 violations, as before, and had not finished when this
-  was written. drc, lvs and gate-level simulation were not run on
+  again began from 1,380 violations over the whole die; it was stopped
+  after its first iteration to free memory, so the cause is still open. drc, lvs and gate-level simulation were not run on
   top_route_t12; the top's lvs stays a 'tool:' row (killed for memory three
   times, not tried again since the machine was shared by other runs). The
   hold budget at the slices' outputs has not reached a routed top.
