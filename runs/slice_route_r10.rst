@@ -96,6 +96,8 @@ crossing found on slice_route_r7 is not the whole cause.
 Not run
 -------
 
-The function groups (bench, coverage, mutants, gatesim, rtl), the full
-``make signoff`` and ``--record`` were not run on this layout. The route
+gatesim (24 of 24) and rtl (7 of 7) pass on this layout in a run of their
+own with signoff/cte_slice.toml, once build/flow held it. The other
+function groups (bench, coverage, mutants), the full ``make signoff`` and
+``--record`` were not run on it. The route
 fix has no result on it.

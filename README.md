@@ -161,8 +161,8 @@ mutant survivors; line and branch coverage and the top's mutation bars
 stitching of both levels; on the routed slice_route_r10, the slice's
 electrical, clock, drc, ir, power, grid, placement, macro, size,
 structure, crossing, equivalence and constraint checks, hold at every
-corner and the fit-loop reserve (gate-level and rtl checks passed on
-slice_route_r7 and were not run again); on top_route_t12, setup at every
+corner, the fit-loop reserve, and the gate-level (24 of 24) and rtl
+checks; on top_route_t12, setup at every
 corner and the top's clocks, electrical, grid, routing, placement, macro,
 size, crossing, equivalence, structure, power and ir checks; the idle-power ratio of
 both revisions at both levels; the top's early constrained check; the project's
