@@ -37,7 +37,9 @@ hold                   -0.1 ps at FF shift on 1 endpoint (ring_in_valid
 electrical             8 slew pins at SS (eco_fit_cut4 and 5 A1 at
                        527 ps against 320), and ring_in_data[0] and
                        ring_in_valid reach the new logic unbuffered
-equiv, goals           not finished when this was written
+equiv                  passes against the patched RTL (6 of 6)
+goals                  pass (4 of 4: cells moved, new flops on leaves
+                       and chains)
 =====================  ==============================================
 
 ``scripts/fit_loop.tcl`` on the ECO's final database and SPEF reads

@@ -181,13 +181,12 @@ Open (each with its figure in signoff/pending where sign-off judges it):
   short). The route fix stage stalled at 3 on them and was stopped, so
   `make` on this checkout reruns it.
 - Change order on slice_route_r10 (runs/slice_eco_r3.rst): 48 cells, none
-  moved, routed to 0 violations with GDS; placement, structure, frozen,
-  routing and lvs pass. It misses setup by 867.3 ps at SS on 1,920
+  moved, routed to 0 violations with GDS; equivalence against the patched
+  RTL, frozen, goals, placement, structure, routing and lvs pass. It misses setup by 867.3 ps at SS on 1,920
   endpoints and the fit loop reads -832.6 ps: the bordering rule's flag
   trees in the one-cycle fit loop are far too slow once routed, so the
   change cannot stand as drawn. Slew fails on its cut's nets and two ring
-  inputs reach it unbuffered; equivalence and goals had not finished. The
-  top with eight ECO slices is not built. Release 1.0 is not done.
+  inputs reach it unbuffered. The top with eight ECO slices is not built. Release 1.0 is not done.
 - Top: not yet built on slice_route_r10's views. On slice_route_r7's views
   (top_route_t12) hold misses by 6.3 ps at FF on 3 endpoints. The hold ECO
   now has the flow's router settings and a retry on pins without access;
