@@ -365,29 +365,45 @@ which each round takes, so the stage runs up to 24 rounds (14 gave
 is kept as 5_route_unswapped.odb, and each rerun of the stage starts from
 it.
 
-Hold ECO
---------
+Timing ECO after routing
+------------------------
 
-``make top-eco`` runs ``flow/hold_eco.tcl`` on the routed top: it reads
-6_final.odb with its SDC and extracted SPEF at both corners, takes the
-fillers out, holds every placed cell in place, repairs hold with the HB
-delay cells, legalises the new cells, destroys the wires of every net whose
-pins changed, routes globally and then in detail, puts the fillers back
-and writes 6_eco.odb. It is not yet a stage of ``make``. On the top of top_route_r5 its first
-trial repaired hold from -13.1 to +5.1 ps (17 HB delay cells, 4 cells
-resized, on the extracted SPEF), but its detailed route began from 1,795
-violations over the whole die, 478 of them M1 and 874 M2 spacing between
-the new cells and their neighbours, and was stopped after 40 minutes for
-time (runs/top_route_r5.rst). The flow's cell padding has since been added
+``flow/timing_eco.tcl`` repairs timing on a routed database and routes
+only what changed. It reads the database with its SDC and, for both
+corners, either the SPEF beside it or (``ECO_EXTRACT=1``) an extraction in
+the same session with the final report's rules. ``ECO_REPAIR`` names the
+repairs in order: ``setup`` sizes cells and swaps their Vt and pins to
+10 ps of slack, ``hold`` adds HB delay cells to ``ECO_HOLD_MARGIN``. The
+fillers come out, new and resized cells are legalised with every other
+cell locked, and the wires of each net of a new, resized, moved or
+pin-swapped cell are destroyed; a Vt swap keeps its footprint and its
+wires. Global routing then runs incrementally with congestion allowed, the
+detailed router with the route stage's settings, and the fillers go back.
+A pin that loses its access point (DRT-1231) puts its net into the next of
+up to four attempts.
+
+Setup repair does no buffering. A buffer makes a new net, which the
+resizer then times from a global route that does not reach its pins: the
+first trial on slice_route_r10 stopped with RSZ-0074 at -2.3 ps. Gate
+cloning would move many loads at once.
+
+On the slice it is the stage after the Vt swaps (``ECO_REPAIR="setup
+hold"``, hold repaired only under 3 ps, so that the slice keeps its own
+margin for flat timing). The Vt-swap stage's database is kept as
+5_route_vt.odb, and each rerun starts from it. On the top ``make top-eco``
+runs it for hold on 6_final.odb and writes 6_eco.odb; it is not yet a
+stage of ``make`` there. On the top of top_route_r5 the first trial
+repaired hold from -13.1 to +5.1 ps (17 HB delay cells, 4 cells resized,
+on the extracted SPEF), but its detailed route began from 1,795 violations
+over the whole die, 478 of them M1 and 874 M2 spacing between the new
+cells and their neighbours, and was stopped after 40 minutes for time
+(runs/top_route_r5.rst). The flow's cell padding has since been added
 ahead of legalisation. On top_route_t11 the route began from about 1,446
-violations and stopped on a pin without access (DRT-1231). The stage now
-passes the flow's router settings, allows congestion in its incremental
-global route, and on DRT-1231 puts the pin's net into the next of up to
-four attempts, as the change order's stage does. On top_route_t12 it
-repaired hold with 8 cells on 16 nets, and its route again began from
-1,380 violations over the whole die; it was stopped after the first
-iteration to leave memory to the slice's change order, so the cause is
-still open.
+violations and stopped on a pin without access (DRT-1231). On
+top_route_t12 it repaired hold with 8 cells on 16 nets, and its route
+again began from 1,380 violations over the whole die; it was stopped after
+the first iteration to leave memory to the slice's change order, so the
+cause is still open.
 
 Running the flow
 ----------------

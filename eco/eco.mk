@@ -58,14 +58,17 @@ $(ECO_SLICE_RESULTS)/1_2_yosys.v: $(ECO_SRC)/.done flow/synth.tcl flow/cte_slice
 
 eco-synth: $(ECO_SLICE_RESULTS)/1_2_yosys.v
 
-# ECO stage on the routed base slice, then the final report and GDS. An
+# ECO stage on the routed base slice, its final report (kept as 6_cut.*),
+# then sizing after routing on that report's SPEF for the paths that the
+# new cells slow (flow/timing_eco.tcl, registers and clock gates kept), then
+# the final report again and GDS. An
 # attempt that the router stops on a pin without an access point (DRT-1231)
 # is run again with that pin's net among the nets routed again.
 # ECO_STOP_BEFORE_ROUTE=1 ends the stage after its check of the nets without
 # wires, with the database before detailed routing in 6_eco_place.odb and no
 # report or GDS. A slice route needs about 22 GB, so this is the way to try
 # the edit while another route runs.
-$(ECO_SLICE_RESULTS)/6_final.gds: $(ECO_BASE_SLICE_DONE) eco/slice_eco.tcl eco/fit_cut.py
+$(ECO_SLICE_RESULTS)/6_final.gds: $(ECO_BASE_SLICE_DONE) eco/slice_eco.tcl eco/fit_cut.py flow/timing_eco.tcl
 	mkdir -p $(ECO_SLICE_RESULTS)
 	cp $(ECO_BASE_SLICE)/6_final.odb $(ECO_SLICE_RESULTS)/6_base.odb
 	cp $(ECO_BASE_SLICE)/6_final.sdc $(ECO_SLICE_RESULTS)/6_base.sdc
@@ -76,6 +79,16 @@ $(ECO_SLICE_RESULTS)/6_final.gds: $(ECO_BASE_SLICE_DONE) eco/slice_eco.tcl eco/f
 	  grep -q 'FLW-0308' $(ECO_FLOW)/logs/asap7/cte_slice/$(ECO_VARIANT)/6_eco.log && [ $$attempt -lt 6 ] || exit 1; \
 	done
 ifneq ($(ECO_STOP_BEFORE_ROUTE),1)
+	cp $(ECO_SLICE_RESULTS)/6_1_fill.sdc $(ECO_SLICE_RESULTS)/6_final.sdc
+	$(ECO_SLICE_ORFS) do-6_report
+	for ext in odb sdc spef; do cp $(ECO_SLICE_RESULTS)/6_final.$$ext $(ECO_SLICE_RESULTS)/6_cut.$$ext; done
+	rm -f $(ECO_FLOW)/objects/asap7/cte_slice/$(ECO_VARIANT)/6_2_timing_eco_nets.txt
+	for attempt in 1 2 3 4; do \
+	  $(ECO_SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=6_2_timing_eco \
+	    ECO_IN=6_cut.odb ECO_OUT=6_1_fill.odb ECO_EXTRACT=1 ECO_REPAIR="setup hold" ECO_HOLD_MARGIN=3 \
+	    ECO_KEEP_REGISTERS=1 && break; \
+	  grep -q 'FLW-0203' $(ECO_FLOW)/logs/asap7/cte_slice/$(ECO_VARIANT)/6_2_timing_eco.log && [ $$attempt -lt 4 ] || exit 1; \
+	done
 	cp $(ECO_SLICE_RESULTS)/6_1_fill.sdc $(ECO_SLICE_RESULTS)/6_final.sdc
 	$(ECO_SLICE_ORFS) do-6_report
 	$(ECO_SLICE_ORFS) do-gds

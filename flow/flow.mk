@@ -59,6 +59,7 @@ $(FLOW_BUILD)/stamps/top_cts.sha: STAMP_INPUTS = flow/cts_pre.tcl flow/cts_post.
 $(FLOW_BUILD)/stamps/slice_route.sha: STAMP_INPUTS = flow/cte_slice/route.mk flow/grt_pre.tcl flow/hold_cells.tcl
 $(FLOW_BUILD)/stamps/slice_route_fix.sha: STAMP_INPUTS = flow/route_fix.tcl flow/route_args.tcl
 $(FLOW_BUILD)/stamps/slice_vt_eco.sha: STAMP_INPUTS = flow/vt_eco.tcl
+$(FLOW_BUILD)/stamps/slice_setup_eco.sha: STAMP_INPUTS = flow/timing_eco.tcl flow/hold_cells.tcl flow/route_args.tcl
 $(FLOW_BUILD)/stamps/top_route.sha: STAMP_INPUTS = flow/mammoth_cte/route.mk flow/grt_pre.tcl flow/hold_cells.tcl flow/mammoth_cte/final_rc.tcl
 
 # Slice
@@ -118,7 +119,30 @@ $(FLOW_BUILD)/stamps/slice_vt_eco.done: $(FLOW_BUILD)/stamps/slice_route_fix.don
 	! grep -q '^\[ERROR' $(FLOW_BUILD)/logs/asap7/cte_slice/base/5_5_vt_eco.log
 	touch $@
 
-$(FLOW_BUILD)/stamps/slice_final.done: $(FLOW_BUILD)/stamps/slice_vt_eco.done
+# Setup misses that the Vt swaps leave, closed by sizing after routing
+# (flow/timing_eco.tcl): sizing and Vt and pin swaps to 10 ps on the final
+# report's SPEF, then hold repair of anything under 3 ps (the slice keeps its
+# own hold above that for flat timing), with only the changed cells placed
+# and their nets routed again. The stage reads a final report of the Vt-swap
+# stage's layout, kept as 6_vt.*, and writes the routed database that the
+# final stage reads. A pin that loses its access point (DRT-1231) puts its
+# net into the next attempt.
+$(FLOW_BUILD)/stamps/slice_vt_report.done: $(FLOW_BUILD)/stamps/slice_vt_eco.done
+	$(SLICE_ORFS) clean_finish
+	$(SLICE_ORFS) do-finish
+	for ext in odb sdc spef; do cp $(SLICE_RESULTS)/6_final.$$ext $(SLICE_RESULTS)/6_vt.$$ext; done
+	touch $@
+
+$(FLOW_BUILD)/stamps/slice_setup_eco.done: $(FLOW_BUILD)/stamps/slice_vt_report.done $(FLOW_BUILD)/stamps/slice_setup_eco.sha
+	rm -f $(FLOW_BUILD)/objects/asap7/cte_slice/base/5_6_setup_eco_nets.txt
+	for attempt in 1 2 3 4; do \
+	  $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=5_6_setup_eco \
+	    ECO_IN=6_vt.odb ECO_OUT=5_route.odb ECO_EXTRACT=1 ECO_REPAIR="setup hold" ECO_HOLD_MARGIN=3 && break; \
+	  grep -q 'FLW-0203' $(FLOW_BUILD)/logs/asap7/cte_slice/base/5_6_setup_eco.log && [ $$attempt -lt 4 ] || exit 1; \
+	done
+	touch $@
+
+$(FLOW_BUILD)/stamps/slice_final.done: $(FLOW_BUILD)/stamps/slice_setup_eco.done
 	$(SLICE_ORFS) clean_finish
 	$(SLICE_ORFS) do-finish
 	$(SLICE_ORFS) do-gds
@@ -235,14 +259,14 @@ top-cts: $(FLOW_BUILD)/stamps/top_cts.done
 top-route: $(FLOW_BUILD)/stamps/top_route.done
 top-final: $(FLOW_BUILD)/stamps/top_final.done
 
-# Hold ECO on the routed top (flow/hold_eco.tcl): hold repair with the HB
+# Hold ECO on the routed top (flow/timing_eco.tcl): hold repair with the HB
 # delay cells and an incremental route, written as 6_eco.odb beside
 # 6_final.odb; by hand, not yet a stage of `make`. A pin that loses its
 # access point (DRT-1231) puts its net into the next attempt.
 top-eco:
 	rm -f $(FLOW_BUILD)/objects/asap7/mammoth_cte/base/hold_eco_nets.txt
 	for attempt in 1 2 3 4; do \
-	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_eco.tcl RUN_LOG_NAME_STEM=hold_eco && break; \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=hold_eco && break; \
 	  grep -q 'FLW-0203' $(FLOW_BUILD)/logs/asap7/mammoth_cte/base/hold_eco.log && [ $$attempt -lt 4 ] || exit 1; \
 	done
 

@@ -1,0 +1,255 @@
+# Timing ECO on a routed database (RUN_SCRIPT of the ORFS run target)
+# ECO_REPAIR lists the repairs, in order: "hold" (the default, as on the
+# top) or "setup hold" (the slice's stage after the Vt swaps). ECO_IN
+# (default 6_final.odb) is read with its SDC and, for both corners, the SPEF
+# beside it; ECO_EXTRACT=1 extracts the result for the log once it is
+# written. Setup is repaired to ECO_SETUP_MARGIN ps by
+# sizing and Vt and pin swaps, hold to
+# ECO_HOLD_MARGIN ps with the HB delay cells (flow/hold_cells.tcl). Only
+# what changed is placed and routed again: the fillers come out, new and
+# resized cells are legalised with every other cell locked where it is, the
+# wires of each net whose pins changed or moved are destroyed, and global
+# and detailed routing run incrementally. ECO_KEEP_REGISTERS=1 leaves
+# registers and clock gates untouched; ECO_STOP_BEFORE_ROUTE=1 ends the run
+# after the incremental global route with a report and writes nothing. The fillers go back and ECO_OUT
+# (default 6_eco.odb) is written with its SDC.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "6_final.odb"}]
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "6_eco.odb"}]
+set repairs [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "hold"}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}]
+set log_stem [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "hold_eco"}]
+foreach repair $repairs {
+  if {$repair ni {setup hold}} {
+    utl::error FLW 204 "Timing ECO: unknown repair '$repair' in ECO_REPAIR (setup, hold)."
+  }
+}
+load_design $eco_in [file rootname $eco_in].sdc
+set block [ord::get_db_block]
+
+# Parasitics: the SPEF beside ECO_IN, which the final report writes. An
+# extraction in this session would not serve: detailed routing after it
+# began from 4.5 million violations on slice_route_r10, where the same
+# layout read afresh began from about 1,100, so the stage reads the final
+# report's SPEF and extracts only after its database is written.
+proc read_parasitics {spef} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+set spef $::env(RESULTS_DIR)/[file rootname $eco_in].spef
+if {![file exists $spef]} {
+  utl::error FLW 200 "Timing ECO: no SPEF at $spef."
+}
+read_parasitics $spef
+set_propagated_clock [all_clocks]
+
+# A timing query frees the paths of the one before it, so each slack is
+# read at once; the worst is taken over the path groups.
+proc worst {delay corner} {
+  set slack 1e30
+  foreach path [sta::find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] {
+    set slack [expr {min($slack, [sta::time_sta_ui [$path slack]])}]
+  }
+  return $slack
+}
+proc report_state {label} {
+  foreach corner $::env(CORNERS) {
+    set setup [worst max $corner]
+    set hold [worst min $corner]
+    set failing [llength [sta::find_timing_paths -path_delay max -corner $corner \
+      -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
+    utl::info FLW 205 [format "Timing ECO %s, %s corner: setup %.1f ps (%d endpoints failing), hold %.1f ps" \
+      $label $corner $setup $failing $hold]
+  }
+}
+report_state before
+
+# Cells before the repair: master, location and the net on each pin
+proc pin_nets {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $pins
+}
+set before {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isFiller]} {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [pin_nets $inst]]
+  }
+}
+set base_cells [dict size $before]
+
+# ECO_KEEP_REGISTERS=1 (the change order) keeps every register and clock
+# gate as it is: the frozen table wants each start cell in place.
+if {[env_var_equals ECO_KEEP_REGISTERS 1]} {
+  set registers [all_registers -cells]
+  set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
+  set_dont_touch $registers
+  if {[llength $gates] > 0} {
+    set_dont_touch $gates
+  }
+  utl::info FLW 206 "Timing ECO: [llength $registers] registers and [llength $gates] clock gates kept as they are."
+}
+
+remove_fillers
+global_route -start_incremental
+foreach repair $repairs {
+  if {$repair eq "setup"} {
+    # Sizing, Vt and pin swaps only: they keep every net as it is routed.
+    # Buffering makes new nets, which the resizer then times from global
+    # routes that do not reach their pins (RSZ-0074 on slice_route_r10's
+    # first trial, at -2.3 ps); gate cloning would move many loads.
+    repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal \
+      -skip_gate_cloning -verbose
+  } else {
+    source $::env(PROJECT)/flow/hold_cells.tcl
+    repair_timing -hold -hold_margin $hold_margin -max_iterations 600 -verbose
+  }
+}
+
+# A Vt swap keeps the cell's footprint and its wires. Any other change of
+# master does not, nor does a pin swap, which puts another net on a pin
+# that a wire already reaches.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+  return $base
+}
+set added 0
+set resized 0
+set swapped 0
+set pin_swapped 0
+set changed {}
+set rewired {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr added
+    dict set changed $name $inst
+    continue
+  }
+  lassign [dict get $before $name] master_before location_before pins_before
+  set master [[$inst getMaster] getName]
+  if {$master ne $master_before} {
+    if {[footprint $master] ne [footprint $master_before]} {
+      incr resized
+      dict set changed $name $inst
+    } else {
+      incr swapped
+    }
+  }
+  if {[pin_nets $inst] ne $pins_before} {
+    incr pin_swapped
+    dict set rewired $name $inst
+  }
+}
+
+# New and resized cells are legalised; every other cell is locked. The
+# flow's own padding between cells, without which the new cells abut their
+# neighbours (478 M1 and 874 M2 spacing markers in the first hold trial).
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Moved cells, and the nets of new, resized and moved cells
+set moved 0
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set touch [expr {[dict exists $changed $name] || [dict exists $rewired $name]}]
+  if {[dict exists $before $name] && [$inst getLocation] ne [lindex [dict get $before $name] 1]} {
+    incr moved
+    set touch 1
+  }
+  if {$touch} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+
+# Nets whose pins lost their access point in an earlier attempt (DRT-1231)
+# are routed again with the changed ones.
+set access_file $::env(OBJECTS_DIR)/${log_stem}_nets.txt
+set access_nets 0
+if {[file exists $access_file]} {
+  set stream [open $access_file]
+  foreach name [split [string trim [read $stream]] \n] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![dict exists $touched $name]} {
+      dict set touched $name $net
+      incr access_nets
+    }
+  }
+  close $stream
+}
+foreach {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+utl::info FLW 202 "Timing ECO: $added cells added, $resized resized, $swapped Vt-swapped, $pin_swapped rewired; $moved of $base_cells\
+ cells moved ([format %.3f [expr {100.0 * $moved / $base_cells}]]%); [dict size $touched] nets rerouted\
+ ($access_nets of them for pin access)."
+global_route -end_incremental -allow_congestion
+if {[env_var_equals ECO_STOP_BEFORE_ROUTE 1]} {
+  estimate_parasitics -global_routing
+  report_state "placed, on global-route estimates"
+  utl::info FLW 207 "Timing ECO: stopped before detailed routing (ECO_STOP_BEFORE_ROUTE); nothing written."
+  exit 0
+}
+
+# The route stage's settings. On top_route_t12 the route began from 1,380
+# violations over the whole die with them, as top_route_t11's had without.
+source $::env(PROJECT)/flow/route_args.tcl
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/${log_stem}_drc.rpt -verbose 1 {*}$route_args} message]} {
+  set log [open $::env(LOG_DIR)/${log_stem}.log]
+  set pins [regexp -all -inline {DRT-1231\] Pin \S+ does not have access point} [read $log]]
+  close $log
+  if {[llength $pins] == 0} {
+    error $message
+  }
+  set stream [open $access_file a]
+  foreach line $pins {
+    regexp {Pin (\S+) does not} $line -> pin
+    set inst [$block findInst [string map {\\ ""} [file dirname $pin]]]
+    puts $stream [[[$inst findITerm [file tail $pin]] getNet] getName]
+  }
+  close $stream
+  utl::error FLW 203 "Timing ECO: [llength $pins] pins without an access point; their nets join the next attempt."
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+write_db $::env(RESULTS_DIR)/$eco_out
+write_sdc -no_timestamp $::env(RESULTS_DIR)/[file rootname $eco_out].sdc
+if {[env_var_equals ECO_EXTRACT 1]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(OBJECTS_DIR)/${log_stem}_after.spef
+  file delete $::env(DESIGN_NAME).totCap
+  read_parasitics $::env(OBJECTS_DIR)/${log_stem}_after.spef
+  report_state "after, extracted"
+} else {
+  estimate_parasitics -global_routing
+  report_state "after, on global-route estimates"
+}

@@ -148,7 +148,7 @@ Yosys with read_slang, Verilator 5, Icarus Verilog, KLayout and Python 3.
 | `make signoff` | the same, then `signoff run` on the slice and the top, then `make checks` (scripts/signoff.sh) |
 | `make checks` | the project's own checks on the final files (scripts/checks.mk) |
 | `make slice-place`, `make top-place`, `make slice-final`, `make top-final` | the flow of each level to a stage |
-| `make top-eco` | hold ECO on the routed top (flow/hold_eco.tcl), written as 6_eco.odb; by hand, not a stage of `make` |
+| `make top-eco` | hold ECO on the routed top (flow/timing_eco.tcl), written as 6_eco.odb; by hand, not a stage of `make` |
 | `make model` | the protocol models (outside CI) |
 
 ## Closed and open
