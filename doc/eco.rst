@@ -320,7 +320,16 @@ Open items
   constraint that times the paths from the fit-loop registers through the
   border flags with the loop's budget less the rule logic) and room on the
   path into ``u_status.border_count``, which has 45.0 ps. Either needs the
-  base routed again.
+  base routed again. Routed on slice_route_r10 (slice_eco_r3) the loop
+  reads -832.6 ps. Sizing after routing, now a step of the stage
+  (flow/timing_eco.tcl with the registers and clock gates kept), was
+  tried on that result and reached -525.5 ps after 130 repair iterations,
+  gaining about 0.5 ps an iteration, when it was stopped
+  (runs/slice_eco_t4.rst). Three attempts thus stand: the cut with SLVT
+  swaps as a measurement (-106.7 ps on the loop, -288.2 ps on the counter
+  path, at global route), the routed cut (-832.6 ps) and sizing after
+  routing (-525.5 ps before its route). The cause is the base's border
+  trees, which no change of the ECO's own cells can reach.
 * ``gatesim`` failed ``busy_gating`` on the layout's netlist because the run
   raised ``scan_en`` for 1 to 24 cycles between bursts, while the
   specification keeps ``scan_en`` static at 0 in functional operation. In
