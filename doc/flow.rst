@@ -382,15 +382,26 @@ detailed router with the route stage's settings, and the fillers go back.
 A pin that loses its access point (DRT-1231) puts its net into the next of
 up to four attempts.
 
-Setup repair does no buffering. A buffer makes a new net, which the
-resizer then times from a global route that does not reach its pins: the
-first trial on slice_route_r10 stopped with RSZ-0074 at -2.3 ps. Gate
-cloning would move many loads at once.
+By default setup repair does no buffering. A buffer makes a new net,
+which the resizer then times from a global route that does not reach its
+pins: the first trial on slice_route_r10 stopped with RSZ-0074 at
+-2.3 ps. With ``ECO_BUFFER=1`` the resizer estimates new nets from
+placement, every other net keeping the SPEF, and buffers too. Gate
+cloning would move many loads at once. ``ECO_MARKERS`` names a detailed
+route report whose markers' nets, and every net with a pin within 5 um of
+one, are routed again with the changed nets. The stage reads the final
+report's SPEF: with an extraction in the same session its detailed route
+began from 4.5 million violations, against about 1,100 on the same layout
+read afresh.
 
-On the slice it is the stage after the Vt swaps (``ECO_REPAIR="setup
-hold"``, hold repaired only under 3 ps, so that the slice keeps its own
-margin for flat timing). The Vt-swap stage's database is kept as
-5_route_vt.odb, and each rerun starts from it. On the top ``make top-eco``
+On the slice it is two stages after the Vt swaps, each reading a final
+report of the layout before it (6_vt.* and 6_sized.*). The first sizes
+(``ECO_REPAIR="setup hold"``, hold repaired only under 3 ps, so that the
+slice keeps its own margin for flat timing): on slice_route_r10 it read
++10.3 ps before routing, but sign-off read -23.1 ps after it
+(slice_route_r11), since the worst path's longest stages are wire delays
+behind buffers with 30 and 72 loads. The second buffers, with the first
+pass's markers (slice_route_r12). On the top ``make top-eco``
 runs it for hold on 6_final.odb and writes 6_eco.odb; it is not yet a
 stage of ``make`` there. On the top of top_route_r5 the first trial
 repaired hold from -13.1 to +5.1 ps (17 HB delay cells, 4 cells resized,

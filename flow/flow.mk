@@ -142,7 +142,28 @@ $(FLOW_BUILD)/stamps/slice_setup_eco.done: $(FLOW_BUILD)/stamps/slice_vt_report.
 	done
 	touch $@
 
-$(FLOW_BUILD)/stamps/slice_final.done: $(FLOW_BUILD)/stamps/slice_setup_eco.done
+# A second pass with buffering (ECO_BUFFER=1), for the wire delays behind
+# buffers with many loads that sizing leaves, reads a final report of the
+# sized layout (6_sized.*) and routes again, with the changed nets, every
+# net within 5 um of the sizing pass's router markers, which the route fix
+# left at u_tag1's pins (ECO_MARKERS).
+$(FLOW_BUILD)/stamps/slice_sized_report.done: $(FLOW_BUILD)/stamps/slice_setup_eco.done
+	$(SLICE_ORFS) clean_finish
+	$(SLICE_ORFS) do-finish
+	for ext in odb sdc spef; do cp $(SLICE_RESULTS)/6_final.$$ext $(SLICE_RESULTS)/6_sized.$$ext; done
+	touch $@
+
+$(FLOW_BUILD)/stamps/slice_buffer_eco.done: $(FLOW_BUILD)/stamps/slice_sized_report.done
+	rm -f $(FLOW_BUILD)/objects/asap7/cte_slice/base/5_8_buffer_eco_nets.txt
+	for attempt in 1 2 3 4; do \
+	  $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=5_8_buffer_eco \
+	    ECO_IN=6_sized.odb ECO_OUT=5_route.odb ECO_EXTRACT=1 ECO_REPAIR="setup hold" ECO_HOLD_MARGIN=3 \
+	    ECO_BUFFER=1 ECO_MARKERS=5_6_setup_eco_drc.rpt && break; \
+	  grep -q 'FLW-0203' $(FLOW_BUILD)/logs/asap7/cte_slice/base/5_8_buffer_eco.log && [ $$attempt -lt 4 ] || exit 1; \
+	done
+	touch $@
+
+$(FLOW_BUILD)/stamps/slice_final.done: $(FLOW_BUILD)/stamps/slice_buffer_eco.done
 	$(SLICE_ORFS) clean_finish
 	$(SLICE_ORFS) do-finish
 	$(SLICE_ORFS) do-gds

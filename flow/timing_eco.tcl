@@ -39,12 +39,15 @@ proc read_parasitics {spef} {
     read_spef -corner $corner $spef
   }
 }
-set spef $::env(RESULTS_DIR)/[file rootname $eco_in].spef
-if {![file exists $spef]} {
-  utl::error FLW 200 "Timing ECO: no SPEF at $spef."
+set timed [expr {[llength $repairs] > 0}]
+if {$timed} {
+  set spef $::env(RESULTS_DIR)/[file rootname $eco_in].spef
+  if {![file exists $spef]} {
+    utl::error FLW 200 "Timing ECO: no SPEF at $spef."
+  }
+  read_parasitics $spef
+  set_propagated_clock [all_clocks]
 }
-read_parasitics $spef
-set_propagated_clock [all_clocks]
 
 # A timing query frees the paths of the one before it, so each slack is
 # read at once; the worst is taken over the path groups.
@@ -65,7 +68,9 @@ proc report_state {label} {
       $label $corner $setup $failing $hold]
   }
 }
-report_state before
+if {$timed} {
+  report_state before
+}
 
 # Cells before the repair: master, location and the net on each pin
 proc pin_nets {inst} {
@@ -100,12 +105,19 @@ remove_fillers
 global_route -start_incremental
 foreach repair $repairs {
   if {$repair eq "setup"} {
-    # Sizing, Vt and pin swaps only: they keep every net as it is routed.
-    # Buffering makes new nets, which the resizer then times from global
-    # routes that do not reach their pins (RSZ-0074 on slice_route_r10's
-    # first trial, at -2.3 ps); gate cloning would move many loads.
-    repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal \
-      -skip_gate_cloning -verbose
+    # Sizing, Vt and pin swaps by default: they keep every net as it is
+    # routed. Buffering makes new nets, which the resizer then times from
+    # global routes that do not reach their pins (RSZ-0074 on
+    # slice_route_r10's first trial, at -2.3 ps); with ECO_BUFFER=1 the
+    # resizer estimates new nets from placement instead, every other net
+    # keeping its SPEF. Gate cloning would move many loads.
+    set moves {-skip_buffering -skip_buffer_removal}
+    if {[env_var_equals ECO_BUFFER 1]} {
+      estimate_parasitics -placement
+      read_parasitics $spef
+      set moves {-skip_buffer_removal}
+    }
+    repair_timing -setup -setup_margin $setup_margin {*}$moves -skip_gate_cloning -verbose
   } else {
     source $::env(PROJECT)/flow/hold_cells.tcl
     repair_timing -hold -hold_margin $hold_margin -max_iterations 600 -verbose
@@ -202,6 +214,72 @@ if {[file exists $access_file]} {
   }
   close $stream
 }
+# Router markers: with ECO_MARKERS (a detailed-route report under the
+# reports folder), the nets at each marker, and every net with a pin within
+# ECO_MARKER_RADIUS um (default 5) of one, are routed again too. The route
+# fix takes only the marker's nets and the macro pins within 3 um: on
+# slice_route_r10 it stalled at 3 markers at u_tag1, which the change
+# order's wider route cleared.
+set marker_nets 0
+if {[info exists ::env(ECO_MARKERS)] && $::env(ECO_MARKERS) ne ""} {
+  set radius [expr {[info exists ::env(ECO_MARKER_RADIUS)] ? $::env(ECO_MARKER_RADIUS) : 5.0}]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  set report [open $::env(REPORTS_DIR)/$::env(ECO_MARKERS)]
+  set sources {}
+  proc add_net {net} {
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}
+        && ![dict exists $::touched [$net getName]]} {
+      dict set ::touched [$net getName] $net
+      incr ::marker_nets
+    }
+  }
+  while {[gets $report line] >= 0} {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    if {![regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x0 y0 x1 y1]} {
+      continue
+    }
+    lappend boxes [list [expr {($x0 - $radius) * $dbu}] [expr {($y0 - $radius) * $dbu}] \
+      [expr {($x1 + $radius) * $dbu}] [expr {($y1 + $radius) * $dbu}]]
+    foreach source $sources {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {\\ ""} $name]]
+        }
+        add_net $net
+      }
+    }
+  }
+  close $report
+  if {[llength $boxes] == 0} {
+    utl::warn FLW 208 "Timing ECO: no marker in $::env(ECO_MARKERS)."
+  }
+  foreach inst [$block getInsts] {
+    set ibox [$inst getBBox]
+    foreach box $boxes {
+      lassign $box bx0 by0 bx1 by1
+      if {[$ibox xMax] < $bx0 || [$ibox xMin] > $bx1 || [$ibox yMax] < $by0 || [$ibox yMin] > $by1} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+          continue
+        }
+        set pbox [$iterm getBBox]
+        if {[$pbox xMax] >= $bx0 && [$pbox xMin] <= $bx1 && [$pbox yMax] >= $by0 && [$pbox yMin] <= $by1} {
+          add_net $net
+        }
+      }
+    }
+  }
+  utl::info FLW 209 "Timing ECO: [llength $boxes] markers in $::env(ECO_MARKERS), $marker_nets more nets\
+ at them to route again."
+}
+
 foreach {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -211,8 +289,10 @@ utl::info FLW 202 "Timing ECO: $added cells added, $resized resized, $swapped Vt
  ($access_nets of them for pin access)."
 global_route -end_incremental -allow_congestion
 if {[env_var_equals ECO_STOP_BEFORE_ROUTE 1]} {
-  estimate_parasitics -global_routing
-  report_state "placed, on global-route estimates"
+  if {$timed} {
+    estimate_parasitics -global_routing
+    report_state "placed, on global-route estimates"
+  }
   utl::info FLW 207 "Timing ECO: stopped before detailed routing (ECO_STOP_BEFORE_ROUTE); nothing written."
   exit 0
 }
@@ -242,7 +322,9 @@ global_connect
 
 write_db $::env(RESULTS_DIR)/$eco_out
 write_sdc -no_timestamp $::env(RESULTS_DIR)/[file rootname $eco_out].sdc
-if {[env_var_equals ECO_EXTRACT 1]} {
+if {!$timed} {
+  # nothing to report
+} elseif {[env_var_equals ECO_EXTRACT 1]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(OBJECTS_DIR)/${log_stem}_after.spef
