@@ -640,8 +640,6 @@ each run.
 
    * - item
      - subject
-   * - ``mammoth_cte:slack``
-     - top hold at FF
    * - ``mammoth_cte:drc``
      - DRC at the top, not run on the current layouts
    * - ``mammoth_cte:lvs``
@@ -649,13 +647,13 @@ each run.
    * - ``mammoth_cte:levels``
      - the slice's own sign-off run is open
    * - ``cte_slice:slack``
-     - slice setup at SS on 13 endpoints
+     - slice setup at SS on a few endpoints into s4_old_window
    * - ``cte_slice:routing``, ``cte_slice:lvs``
-     - router markers at u_tag1's pins and the short they make
-   * - ``floorplan_channels``
-     - channels between slices against at most 12 um
+     - router markers left by the detailed route, and any short they make
    * - ``flat_timing``
-     - setup and hold across the hierarchy
+     - the flat run's misses inside a slice (a clock crossing without the
+       slice's exception) and at the top's ports (budgets at the flat mean
+       arrival); paths through the slice boundary meet setup and hold
    * - ECO revision
      - not signed off, and its fit loop misses the reserve and the clock
        (Change order: the bordering fit rule, Open items)

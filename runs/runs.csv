@@ -65,3 +65,5 @@ slice_eco_r3,2026-12-25,cte_slice,"ECO routed to 0 violations, final and GDS; si
 top_route_t13,2026-12-25,mammoth_cte,routed and signed off in groups,14.0,,8.6,0,0,,,,"top with the flow of commit 3b51c5f (hold budget through the slice pins) on slice_route_r10's views, in build/flow at 8 threads: gate _21163_ moved from 393.9 to 489.6 ps; port registers -12.9 to +60.8 ps; global-route repair +31.5 ps setup at its 40 ps margin, 552 hold buffers, hold +9.6 ps; detailed route 8 iterations 12121 to 0 (1 h 17 min, 12.8 GB); GDS merged again with slice_route_r11. signoff groups with slice_route_r11's views: setup +14.0 / +127.2 / +185.0 ps at SS / TT / FF, hold +16.2 / +13.1 / +8.6 ps in both modes; clocks (port skew 48.6 ps, clock slew 42.7 ps), electrical, corners, parasitics, sdc, constrained, exceptions pass; with slice_route_r10's views (same figures) placement, macros, grid, routing, power (6.3 mW own cells), size, structure, crossings, equiv, rtl pass; channels 11.81 to 11.95 um (runs/top_route_t13.rst)"
 slice_route_r11,2026-12-25,cte_slice,"sizing stage after routing on slice_route_r10, final and GDS; full sign-off run",-23.1,,,0,5,,,,"flow/timing_eco.tcl of commit 6484f89 (ECO_REPAIR=setup hold) on slice_route_r10's final database and SPEF at 6 threads (trial folder build/s13slice, copied into build/flow): 83 resizes (45 up, 38 Vt), 24 pin swaps, 16 of 63352 cells moved, 208 nets rerouted; repair's own +10.3 ps before rerouting; detailed route 23 iterations 3274 to 5 markers; signoff run --record: setup -23.1 ps at SS on 7 endpoints (s3_req[10] into s4_old_window[98], wire delays of 141.6 and 100.1 ps behind buffers with 30 and 72 loads); routing 5 markers at u_tag1 and VSS/net15559; lvs 6 of 7 (runs/slice_route_r11.rst)"
 slice_eco_t4,2026-12-25,cte_slice,"sizing after routing on the change order's slice (trial, not routed)",-525.5,,,,,,,,"flow/timing_eco.tcl with ECO_KEEP_REGISTERS=1 on slice_eco_r3's routed database at 1 thread (build/s13eco), extraction in the session, ECO_STOP_BEFORE_ROUTE=1: SS setup -932.6 ps on 1920 endpoints before; 7063 registers and 240 clock gates kept; repair stopped at iteration 130 at -525.5 ps (119 cells resized, 10 pin swaps), gaining about 0.5 ps an iteration; nothing written (runs/slice_eco_t4.rst)"
+slice_route_r12,2026-12-26,cte_slice,"buffering pass after routing on slice_route_r11 with the markers' nets routed again, final and GDS; signed off in groups",-13.8,-45.9,4.4,0,4,,,,"flow/timing_eco.tcl with ECO_BUFFER=1 and ECO_MARKERS=5_6_setup_eco_drc.rpt on slice_route_r11's routed database and final SPEF at 6 threads (build/s13slice, copied into build/flow): 8 buffers (3 to split loads), 25 resizes, 25 pin swaps, 3 of 63352 cells moved, 1125 nets rerouted (931 at the 5 markers); detailed route 26 iterations 9908 to 4 (50 min, 25.8 GB); stage's extraction -23.1 to -13.8 ps; signoff groups timing, layout, logic, decks: setup -13.8 ps at SS on 7 endpoints (disp_req[11] into clock gate _101050__split7's enable), hold +4.4 ps; 4 markers, M3 spacing to the rails at 104 to 110 um east, the u_tag1 shorts cleared; lvs 6 of 7 (VDD to net13693); function checks not run on this netlist (runs/slice_route_r12.rst)"
+flat_timing_t13,2026-12-26,mammoth_cte,flat timing of top_route_t13 with slice_route_r11,-672.5,-386453.6,-27.3,,,,,,"make -f scripts/checks.mk flat-timing (two sta sessions, 36 GB): through a slice boundary setup +8.2 ps and hold +14.5 ps (-60.6 ps on t11 before the hold budget); setup -672.5 ps on a core_clk to ring_clk crossing inside a slice (u_ring.status_held into status_ring) that the flat run times without the slice's path-delay exception; top ports -72.4 ps setup (cmd1_addr) and -27.3 ps hold (scan_in[3], md1_req_ready, req_tag[11]) with budgets at the flat mean arrival; FAIL (runs/flat_timing_t13.rst)"

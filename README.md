@@ -90,10 +90,10 @@ The second pass stands as follows:
 | die area | slice at most 25,600 um2, top at most 262,000 um2 (locked goals) | slice 25,516 um2, and 25,506 um2 on the new floorplan; top 259,634 um2 (top_route_r7), 260,932 um2 before | signoff_r3, signoff_r4, slice_grt_r7, flow/mammoth_cte/outline.py |
 | SLVT share | <= 35% of cells | 6.3% of the slice after the Vt-swap stage on slice_route_r10 (5.0% before it); the whole chip not measured on these layouts | slice_route_r10 (stage log) |
 | idle power | <= 15% of full load | slice 0 2.5% (0.1600 of 6.3771 mW), whole chip 9.3% (5.2941 of 56.9774 mW); change order 2.5% and 9.3% on its placed slice | scripts/idle_power.py, idle_power_r1 |
-| coverage | 90% of lines and branches | slice 99.7% / 97.5%; the top passes | signoff_r3 |
+| coverage | 90% of lines and branches | coverage passes at the slice (3 of 3) and at the top | signoff_r5, signoff_r4 |
 | mutants | 85% of 30 and 70% of 20 | top 28 of 30 and 20 of 20 with survivors 21 and 26 (the bench with cache_sweep); slice 90% and 85% | mutants_r5, signoff_r5 |
 | power | | slice 35.9 mW (29.5 mW of it in the macros); the top's own cells 6.3 mW | slice_route_r11, top_route_t13 |
-| IR drop | 1% slice, 2% top | slice 0.50%; top 1.24% with each slice given 35.9 mW in a copy of the configuration (0.28% with the slices at 0 mW) | slice_route_r10, top_route_t12 |
+| IR drop | 1% slice, 2% top | slice 0.50%; top 1.24% with each slice's 35.9 mW from the slice's own run (293.3 mW in all) | signoff_r5, top_route_t13 |
 | global routing | no overflow | slice 0 (slice_route_r10); top 0 (top_route_t13) | slice_route_r10, top_route_t13 |
 | DRC, LVS, detailed routing | clean | slice_route_r10: drc passes, 4 router markers (3 M4 shorts at u_tag1's tag_rdata[31] pin, 1 M3 spacing), lvs 6 of 7 items (1 short from those markers); top_route_t12: 0 router markers, routing passes, drc and lvs not run; the top's lvs has never reached a verdict (killed for memory three times, not tried again) | slice_route_r10, top_route_t12, signoff_r4 |
 | scan | every chain flushes | slice and top final netlists pass (chains of 1,666 and 14,487 flops) | scripts/scan_shift.py, signoff_r3, signoff_r4 |
@@ -140,47 +140,52 @@ Yosys with read_slang, Verilator 5, Icarus Verilog, KLayout and Python 3.
 
 Closed: the specification with its review table, interface and protocol
 models; the RTL of both levels with the second-pass changes; the testbench
-(twelve sign-off runs, passing at both levels) and its directed runs for
-mutant survivors; line and branch coverage and the top's mutation bars
-(mutants_r5); constraints by mode; floorplans, pins, grids and scan
-stitching of both levels; on the routed slice_route_r10, the slice's
-electrical, clock, drc, ir, power, grid, placement, macro, size,
-structure, crossing, equivalence and constraint checks, hold at every
-corner, the fit-loop reserve, and the gate-level (24 of 24) and rtl
-checks; on top_route_t12, setup at every
-corner and the top's clocks, electrical, grid, routing, placement, macro,
-size, crossing, equivalence, structure, power and ir checks; the idle-power ratio of
-both revisions at both levels; the top's early constrained check; the project's
-own checks, each seen to fail once on a bad input. The integration note
-(doc/integration.rst) and the change order's patch, stage, configurations
-and tests (doc/eco.rst) are written.
+(passing at both levels) and its directed runs for mutant survivors; line
+and branch coverage and the mutation bars at both levels; constraints by
+mode; floorplans, pins, grids and scan stitching of both levels (every
+floorplan item passes on the final databases); at the slice, the whole
+run's bench, coverage, mutants, gatesim, rtl, equivalence, structure,
+crossing, size, placement, macro, grid, power, ir, drc, electrical,
+clock and constraint checks (signoff_r5, on slice_route_r11), hold at
+every corner in both modes, and the fit-loop reserve (slice_route_r10);
+at the top (top_route_t13), setup and hold at every corner in both modes,
+clocks, electrical, corners, parasitics, constraint checks, placement,
+macros, grid, routing, power, ir, size, structure, crossings,
+equivalence, rtl and gatesim; the idle-power ratio of both revisions at
+both levels; the project's own checks, each seen to fail once on a bad
+input. The integration note (doc/integration.rst) and the change order's
+patch, stage, configurations and tests (doc/eco.rst) are written.
 
 Open (each with its figure in signoff/pending where sign-off judges it):
 
-- Slice setup: -23.2 ps at SS on 13 endpoints on slice_route_r10, after
-  three attempts (margins after global routing, the Vt-swap stage, the
-  stage with clock gates and 24 rounds); the paths need sizing after
-  routing, which no stage does.
-- Slice routing: 4 markers on slice_route_r10, 3 of them at u_tag1's
-  tag_rdata[31] pin, which the tag pair's move did not clear (lvs 1
-  short). The route fix stage stalled at 3 on them and was stopped, so
-  `make` on this checkout reruns it.
-- Change order on slice_route_r10 (runs/slice_eco_r3.rst): 48 cells, none
-  moved, routed to 0 violations with GDS; equivalence against the patched
-  RTL, frozen, goals, placement, structure, routing and lvs pass. It misses setup by 867.3 ps at SS on 1,920
-  endpoints and the fit loop reads -832.6 ps: the bordering rule's flag
-  trees in the one-cycle fit loop are far too slow once routed, so the
-  change cannot stand as drawn. Slew fails on its cut's nets and two ring
-  inputs reach it unbuffered. The top with eight ECO slices is not built. Release 1.0 is not done.
-- Top: not yet built on slice_route_r10's views. On slice_route_r7's views
-  (top_route_t12) hold misses by 6.3 ps at FF on 3 endpoints. The hold ECO
-  now has the flow's router settings and a retry on pins without access;
-  on top_route_t12 it repaired 8 cells on 16 nets, and its detailed route
-  again began from 1,380 violations over the whole die; it was stopped
-  after its first iteration to free memory, so the cause is still open. drc, lvs and gate-level simulation were not run on
-  top_route_t12; the top's lvs stays a 'tool:' row (killed for memory three
-  times, not tried again since the machine was shared by other runs). The
-  hold budget at the slices' outputs has not reached a routed top.
+- Slice setup: -13.8 ps at SS on 7 endpoints on slice_route_r12 (the worst
+  from disp_req[11] into the enable of clock gate _101050__split7), after
+  five attempts: margins after global routing, the Vt-swap stage, the
+  stage with clock gates and 24 rounds (-23.2 ps), sizing after routing
+  (-23.1 ps, slice_route_r11) and buffering after routing (-13.8 ps).
+- Slice routing and lvs: 4 router markers on slice_route_r12, all M3
+  spacing to the supply rails in one patch of the logic, and lvs 6 of 7
+  on the one short among them (VDD to net13693). The buffering pass's
+  wider route cleared the shorts at u_tag1's pins that the route fix had
+  left on slice_route_r7, r10 and r11.
+- slice_route_r12 was judged in groups (timing, layout, logic, drc); its
+  function checks (bench, coverage, mutants, gatesim) come from the whole
+  run on slice_route_r11, whose netlist it changes by 8 buffers, 25
+  resizes and 25 pin swaps; gatesim was not run on its netlist.
+- Top: drc on top_route_t13 with slice_route_r12 is recorded as it came
+  (see the top's record); the top's lvs stays a 'tool:' row; levels is
+  open while the slice's run is open.
+- Flat timing (flat_timing_t13): paths through the slice boundary meet
+  setup (+8.2 ps) and hold (+14.5 ps), but the check fails on a clock
+  crossing inside a slice that the flat run times without the slice's
+  exception (-672.5 ps) and on top ports whose budgets follow the flat
+  mean arrival (-72.4 ps setup, -27.3 ps hold).
+- Change order: the fit loop reads -832.6 ps routed on slice_route_r10
+  and -525.5 ps after sizing (slice_eco_t4), so it cannot close as an ECO
+  on this base; it was not run again on slice_route_r12. The top with
+  eight ECO slices is not built.
+- Release 1.0 is not marked: no clean-checkout `make signoff` of both
+  revisions has been run, and no level is signed off.
 - The hit READ latency behind three or four queued misses is 10 cycles
   against 9 (bench run `replay_depth`, a listed miss at both RTL
   revisions), and `reset_minimum` is the bench's other listed miss.
@@ -189,15 +194,16 @@ Open (each with its figure in signoff/pending where sign-off judges it):
   863).
 - The slice has about 55,800 cells, 2.1 times the plan's estimate; the
   in-flight table stays at 16 entries (runs/ift_depth_trial.rst).
-- `busy_gating` keeps scan_en at 0 (see above), so the root gates opened by
-  scan_en are not exercised under traffic by any run.
+- `busy_gating` keeps scan_en at 0, so the root gates opened by scan_en
+  are not exercised under traffic by any run.
 - Mutant survivors that change no port or readable register are listed in
   runs/mutants_r1.rst with their reasons, which rest on reasoning over the
   RTL, not on a proof.
 
 The figures of this README come from the runs named in each row: the
-slice's from slice_route_r10 (RTL of commit 5ad9f2f, flow of commit
-ea379c0 with the route fix stage skipped, judged in groups with the
-bench of commit 9c94f16), the top's from top_route_t12 (flow of commit
-2f38a16 on slice_route_r7's views), flat timing from flat_timing_t11, idle
-power from idle_power_r1 (scripts/idle_power.py of commit d3c5cdd).
+slice's from slice_route_r12 (groups) and slice_route_r11 (whole run
+signoff_r5), both on the flow of commit 066e253 and the RTL of commit
+5ad9f2f; the top's from top_route_t13 (flow of commit 3b51c5f, views of
+slice_route_r10 and r11 with the same figures); flat timing from
+flat_timing_t13; idle power from idle_power_r1 (scripts/idle_power.py of
+commit d3c5cdd).
