@@ -127,19 +127,29 @@ $(FLOW_BUILD)/stamps/slice_vt_eco.done: $(FLOW_BUILD)/stamps/slice_route_fix.don
 # stage's layout, kept as 6_vt.*, and writes the routed database that the
 # final stage reads. A pin that loses its access point (DRT-1231) puts its
 # net into the next attempt.
-$(FLOW_BUILD)/stamps/slice_vt_report.done: $(FLOW_BUILD)/stamps/slice_vt_eco.done
+# $(1) copy's stem: the final report of the routed database, kept aside
+define slice_report
 	$(SLICE_ORFS) clean_finish
 	$(SLICE_ORFS) do-finish
-	for ext in odb sdc spef; do cp $(SLICE_RESULTS)/6_final.$$ext $(SLICE_RESULTS)/6_vt.$$ext; done
+	for ext in odb sdc spef; do cp $(SLICE_RESULTS)/6_final.$$ext $(SLICE_RESULTS)/6_$(1).$$ext; done
+endef
+
+# $(1) log stem, $(2) the report read, $(3) more settings
+define slice_timing_eco
+	rm -f $(FLOW_BUILD)/objects/asap7/cte_slice/base/$(1)_nets.txt
+	for attempt in 1 2 3 4; do \
+	  $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=$(1) \
+	    ECO_IN=$(2).odb ECO_OUT=5_route.odb ECO_EXTRACT=1 ECO_REPAIR="setup hold" ECO_HOLD_MARGIN=3 $(3) && break; \
+	  grep -q 'FLW-0203' $(FLOW_BUILD)/logs/asap7/cte_slice/base/$(1).log && [ $$attempt -lt 4 ] || exit 1; \
+	done
+endef
+
+$(FLOW_BUILD)/stamps/slice_vt_report.done: $(FLOW_BUILD)/stamps/slice_vt_eco.done
+	$(call slice_report,vt)
 	touch $@
 
 $(FLOW_BUILD)/stamps/slice_setup_eco.done: $(FLOW_BUILD)/stamps/slice_vt_report.done $(FLOW_BUILD)/stamps/slice_setup_eco.sha
-	rm -f $(FLOW_BUILD)/objects/asap7/cte_slice/base/5_6_setup_eco_nets.txt
-	for attempt in 1 2 3 4; do \
-	  $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=5_6_setup_eco \
-	    ECO_IN=6_vt.odb ECO_OUT=5_route.odb ECO_EXTRACT=1 ECO_REPAIR="setup hold" ECO_HOLD_MARGIN=3 && break; \
-	  grep -q 'FLW-0203' $(FLOW_BUILD)/logs/asap7/cte_slice/base/5_6_setup_eco.log && [ $$attempt -lt 4 ] || exit 1; \
-	done
+	$(call slice_timing_eco,5_6_setup_eco,6_vt,)
 	touch $@
 
 # A second pass with buffering (ECO_BUFFER=1), for the wire delays behind
@@ -148,19 +158,11 @@ $(FLOW_BUILD)/stamps/slice_setup_eco.done: $(FLOW_BUILD)/stamps/slice_vt_report.
 # net within 5 um of the sizing pass's router markers, which the route fix
 # left at u_tag1's pins (ECO_MARKERS).
 $(FLOW_BUILD)/stamps/slice_sized_report.done: $(FLOW_BUILD)/stamps/slice_setup_eco.done
-	$(SLICE_ORFS) clean_finish
-	$(SLICE_ORFS) do-finish
-	for ext in odb sdc spef; do cp $(SLICE_RESULTS)/6_final.$$ext $(SLICE_RESULTS)/6_sized.$$ext; done
+	$(call slice_report,sized)
 	touch $@
 
 $(FLOW_BUILD)/stamps/slice_buffer_eco.done: $(FLOW_BUILD)/stamps/slice_sized_report.done
-	rm -f $(FLOW_BUILD)/objects/asap7/cte_slice/base/5_8_buffer_eco_nets.txt
-	for attempt in 1 2 3 4; do \
-	  $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=5_8_buffer_eco \
-	    ECO_IN=6_sized.odb ECO_OUT=5_route.odb ECO_EXTRACT=1 ECO_REPAIR="setup hold" ECO_HOLD_MARGIN=3 \
-	    ECO_BUFFER=1 ECO_MARKERS=5_6_setup_eco_drc.rpt && break; \
-	  grep -q 'FLW-0203' $(FLOW_BUILD)/logs/asap7/cte_slice/base/5_8_buffer_eco.log && [ $$attempt -lt 4 ] || exit 1; \
-	done
+	$(call slice_timing_eco,5_8_buffer_eco,6_sized,ECO_BUFFER=1 ECO_MARKERS=5_6_setup_eco_drc.rpt)
 	touch $@
 
 $(FLOW_BUILD)/stamps/slice_final.done: $(FLOW_BUILD)/stamps/slice_buffer_eco.done
@@ -323,5 +325,5 @@ pictures:
 	openroad -exit -no_init -python flow/usage_picture.py $(SLICE_RESULTS)/5_1_grt.odb runs/cte_slice_usage.png
 	openroad -exit -no_init -python flow/picture.py $(TOP_RESULTS)/3_place.odb runs/mammoth_cte_place.png 800
 	openroad -exit -no_init -python flow/picture.py $(SLICE_RESULTS)/6_final.odb runs/cte_slice_route.png 640 \
-	  $(FLOW_BUILD)/reports/asap7/cte_slice/base/5_route_drc.rpt
+	  $(FLOW_BUILD)/reports/asap7/cte_slice/base/5_8_buffer_eco_drc.rpt
 	openroad -exit -no_init -python flow/picture.py $(TOP_RESULTS)/6_final.odb runs/mammoth_cte_route.png 800

@@ -20,10 +20,11 @@ Flow results
     global route: setup repair ends at +31.5 ps against its 40 ps margin, 552 hold buffers, hold +9.6 ps against 20
     detailed route: 12121 2181 1698 92 11 8 8 0 violations by iteration (1 h 17 min, 12.8 GB)
 
-Synthesis to GDS took 1 h 33 min. The slice's layout was then replaced by
-slice_route_r11 (the sizing stage after routing on slice_route_r10), whose
-LEF is the same and whose Liberty arcs differ by at most 1.2 ps, and the
-top's GDS was merged again with it (ORFS ``do-gds``).
+Synthesis to GDS took 1 h 33 min. The slice's layout was then replaced,
+first by slice_route_r11 (sizing after routing on slice_route_r10) and then
+by slice_route_r12 (buffering after routing), whose LEF is the same and
+whose Liberty arcs differ from slice_route_r10's by at most 3.8 ps; the
+top's GDS was merged again with each (ORFS ``do-gds``).
 
 Sign-off in groups
 ------------------
@@ -51,9 +52,24 @@ size, structure,
 crossings, equiv, rtl
 =====================  ======================  ==========================
 
-The slack check with slice_route_r11's views fails only on the pending
-row mammoth_cte:slack, since nothing fails under it any more; the row is
-removed. The two views gave the same figures to 0.1 ps.
+The slack check with slice_route_r11's views failed only on the pending
+row mammoth_cte:slack, since nothing failed under it any more; the row is
+removed. With slice_route_r12's views (build/s13_top_timing_r12) the
+timing group passes, 8 of 8, with the same figures to 0.1 ps.
+
+Further groups on this layout, each a run of its own with
+signoff/mammoth_cte.toml:
+
+- ir, power, levels (build/s13_top_ir), once the slice's whole run
+  (signoff_r5) had given its power: ir passes at 1.24% (8.7 mV, 293.3 mW
+  with the eight slices' 35.9 mW each); levels is open, since the slice's
+  run says OPEN.
+- gatesim (build/s13_top_gatesim): 24 of 24 (1,244 s).
+- drc: the first run was killed for memory by the kernel beside the
+  slice's route; the second (build/s13_top_drc2, six threads) is
+  recorded in the top's pending row as it came.
+
+Flat timing of this layout is in runs/flat_timing_t13.rst.
 
 What it closes and what it leaves
 ---------------------------------
@@ -61,7 +77,9 @@ What it closes and what it leaves
 Setup and hold are met at every corner in both modes at the top, for the
 first time on a routed top: the 3 u_cmd2 shift endpoints of top_route_t12
 are met, and the hold budget at the slice outputs cost 2 ps of SS setup.
-The power group's 6.3 mW is the top's own cells; the ir figure of this
-run counted the slices at 0 mW and is not the top's drop (see the
-record of the top's ir run with the slice's own power). drc, lvs,
-gatesim and flat timing are recorded separately.
+The power group's 6.3 mW is the top's own cells; the layout group's ir
+figure (0.31%) counted the slices at 0 mW and is replaced by the run with
+the slice's own power above. The top's lvs was not tried again: the
+machine held the top's drc and the slice's gate-level run to the end of
+the session, and signoff is the same version (1.6d) that was killed at
+49.0 GB alone.

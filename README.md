@@ -10,13 +10,13 @@ macros each (48 in all), in ASAP7 at 850 MHz.
 
 ![cte_slice routed](runs/cte_slice_route.png)
 
-*cte_slice after detailed routing (run slice_route_r10, flow of commit
-ea379c0 on the floorplan of commit e98b564): the four 256x128 macros in two
-columns along the west and east edges, the tags back to back at the north
-edge, the logic between them. The slice of record, slice_route_r11, is
-this layout with 83 cells resized and 208 nets routed again. The top
-(top_route_t13) is in runs/mammoth_cte_route.png; the pictures are written
-by flow/picture.py and flow/usage_picture.py (`make pictures`).*
+*cte_slice after detailed routing (run slice_route_r12, the slice of
+record: the floorplan of commit e98b564, the flow of commit 066e253): the
+four 256x128 macros in two columns along the west and east edges, the tags
+back to back at the north edge, the logic between them; router markers are
+drawn from the last route's report. The top (top_route_t13) is in
+runs/mammoth_cte_route.png; the pictures are written by flow/picture.py
+and flow/usage_picture.py (`make pictures`).*
 
 **Status: not signed off.** The slice's whole sign-off run ends SIGNOFF
 OPEN on three items (setup -23.1 ps at SS on 7 endpoints, 5 router
