@@ -640,8 +640,6 @@ each run.
 
    * - item
      - subject
-   * - ``mammoth_cte:drc``
-     - DRC at the top, not run on the current layouts
    * - ``mammoth_cte:lvs``
      - LVS of the top without a verdict (tool memory)
    * - ``mammoth_cte:levels``

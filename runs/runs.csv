@@ -62,8 +62,8 @@ flat_timing_t11,2026-12-25,mammoth_cte,flat timing of top_route_t11 with slice_r
 top_route_t12,2026-12-25,mammoth_cte,routed and signed off in groups (trial folder build/t12flow),16.0,,-6.3,0,0,,,,"top with commits 75ad6df and 2f38a16 (early clock gates moved onto the register tree, register clock gates in SLVT) on the routed views of slice_route_r7 at 6 threads: gate _21163_ moved from 392.4 to 466.4 ps; port registers -10.8 to +49.2 ps with 141 buffers; global-route repair +26.7 ps setup, 540 hold buffers, hold +10.8 ps; detailed route 8 iterations to 0 violations in 1 h 37 min (12.9 GB). signoff groups: setup +16.0 / +153.6 / +207.6 ps at SS / TT / FF; hold +2.6 SS, +5.8 TT, -6.3 ps FF on 3 endpoints (u_cmd2 cmd_command scan shift, split gates 92 ps apart); clocks pass (port skew 52.5 ps, clock slew 39.5 ps); electrical corners parasitics sdc constrained exceptions size structure placement crossings grid equiv macros routing power ir pass; ir with slices at 35.9 mW each 1.24% (293.5 mW); drc lvs gatesim not run (runs/top_route_t12.rst)"
 slice_route_r10,2026-12-25,cte_slice,"routed to 4 markers, Vt-swap ECO, final and GDS; signed off in groups",-23.2,-151.6,3.1,0,4,8065,60756,58.3%,"flow of r9 (commit e98b564 floorplan) from r9's tree in build/r9flow at 6 threads, alone for its detailed route: global-route repair -8.3 ps and hold +10.0 ps as in r9; detailed route 25 iterations 44584 to 4 markers (1 h 43 min, 23.4 GB); route fix stopped (306, 13, 4, 3 violations, with and without -allow_congestion); Vt-swap ECO of 24 rounds on the detailed route's database -56.2 to -23.2 ps (385 to 13 endpoints, 797 cells, 15 clock gates, SLVT 6.3%); signoff groups: electrical, clocks (port skew 36.0 ps, clock slew 41.8 ps), drc, ir (0.50%), power (35.9 mW), grid, placement, macros, size, structure, crossings, equiv, corners, parasitics, sdc, constrained, exceptions pass; slack fails on setup -23.2 ps at SS (13 endpoints into s4_old_window), +175.9 TT, +267.2 FF, hold met (+3.1 ps); routing 4 markers (3 M4 shorts at u_tag1's tag_rdata[31], 1 M3 spacing), lvs 6 of 7 (1 short); fit loop 112.9 ps (runs/slice_route_r10.rst)"
 slice_eco_r3,2026-12-25,cte_slice,"ECO routed to 0 violations, final and GDS; signed off in groups",-867.3,,-0.1,,0,,,,"change order on slice_route_r10 (make eco-slice ECO_BUILD=build/eco_r10, 6 threads): 48 cells added (2 flops), 0 of 63352 moved, 95 nets rerouted and none outside them without wires; detailed route 22 iterations 1398 to 0, the base's 4 markers cleared too; signoff groups: placement, structure, frozen, routing, lvs (7 of 7), equiv, goals pass; setup -867.3 ps at SS on 1920 endpoints (u_fit.vector into u_status.border_count), -342.5 TT, -91.3 FF; hold -0.1 ps FF shift on 1 endpoint; electrical fails on 8 slew pins of the cut's eco_fit_cut4/5 and 2 unbuffered ring inputs; fit loop -832.6 ps; equiv against the patched RTL and goals pass (runs/slice_eco_r3.rst)"
-top_route_t13,2026-12-25,mammoth_cte,routed and signed off in groups,14.0,,8.6,0,0,,,,"top with the flow of commit 3b51c5f (hold budget through the slice pins) on slice_route_r10's views, in build/flow at 8 threads: gate _21163_ moved from 393.9 to 489.6 ps; port registers -12.9 to +60.8 ps; global-route repair +31.5 ps setup at its 40 ps margin, 552 hold buffers, hold +9.6 ps; detailed route 8 iterations 12121 to 0 (1 h 17 min, 12.8 GB); GDS merged again with slice_route_r11. signoff groups with slice_route_r11's views: setup +14.0 / +127.2 / +185.0 ps at SS / TT / FF, hold +16.2 / +13.1 / +8.6 ps in both modes; clocks (port skew 48.6 ps, clock slew 42.7 ps), electrical, corners, parasitics, sdc, constrained, exceptions pass; with slice_route_r10's views (same figures) placement, macros, grid, routing, power (6.3 mW own cells), size, structure, crossings, equiv, rtl pass; channels 11.81 to 11.95 um (runs/top_route_t13.rst)"
+top_route_t13,2026-12-25,mammoth_cte,routed and signed off in groups,14.0,,8.6,0,0,,,,"top with the flow of commit 3b51c5f (hold budget through the slice pins) on slice_route_r10's views, in build/flow at 8 threads: gate _21163_ moved from 393.9 to 489.6 ps; port registers -12.9 to +60.8 ps; global-route repair +31.5 ps setup at its 40 ps margin, 552 hold buffers, hold +9.6 ps; detailed route 8 iterations 12121 to 0 (1 h 17 min, 12.8 GB); GDS merged again with slice_route_r11. signoff groups with slice_route_r11's views: setup +14.0 / +127.2 / +185.0 ps at SS / TT / FF, hold +16.2 / +13.1 / +8.6 ps in both modes; clocks (port skew 48.6 ps, clock slew 42.7 ps), electrical, corners, parasitics, sdc, constrained, exceptions pass; with slice_route_r10's views (same figures) placement, macros, grid, routing, power (6.3 mW own cells), size, structure, crossings, equiv, rtl pass; channels 11.81 to 11.95 um; with slice_route_r12: timing 8 of 8, gatesim 24 of 24, ir 1.24% with the slice's own power, drc passes (528 of 2640 windows) (runs/top_route_t13.rst)"
 slice_route_r11,2026-12-25,cte_slice,"sizing stage after routing on slice_route_r10, final and GDS; full sign-off run",-23.1,,,0,5,,,,"flow/timing_eco.tcl of commit 6484f89 (ECO_REPAIR=setup hold) on slice_route_r10's final database and SPEF at 6 threads (trial folder build/s13slice, copied into build/flow): 83 resizes (45 up, 38 Vt), 24 pin swaps, 16 of 63352 cells moved, 208 nets rerouted; repair's own +10.3 ps before rerouting; detailed route 23 iterations 3274 to 5 markers; signoff run --record: setup -23.1 ps at SS on 7 endpoints (s3_req[10] into s4_old_window[98], wire delays of 141.6 and 100.1 ps behind buffers with 30 and 72 loads); routing 5 markers at u_tag1 and VSS/net15559; lvs 6 of 7 (runs/slice_route_r11.rst)"
 slice_eco_t4,2026-12-25,cte_slice,"sizing after routing on the change order's slice (trial, not routed)",-525.5,,,,,,,,"flow/timing_eco.tcl with ECO_KEEP_REGISTERS=1 on slice_eco_r3's routed database at 1 thread (build/s13eco), extraction in the session, ECO_STOP_BEFORE_ROUTE=1: SS setup -932.6 ps on 1920 endpoints before; 7063 registers and 240 clock gates kept; repair stopped at iteration 130 at -525.5 ps (119 cells resized, 10 pin swaps), gaining about 0.5 ps an iteration; nothing written (runs/slice_eco_t4.rst)"
-slice_route_r12,2026-12-26,cte_slice,"buffering pass after routing on slice_route_r11 with the markers' nets routed again, final and GDS; signed off in groups",-13.8,-45.9,4.4,0,4,,,,"flow/timing_eco.tcl with ECO_BUFFER=1 and ECO_MARKERS=5_6_setup_eco_drc.rpt on slice_route_r11's routed database and final SPEF at 6 threads (build/s13slice, copied into build/flow): 8 buffers (3 to split loads), 25 resizes, 25 pin swaps, 3 of 63352 cells moved, 1125 nets rerouted (931 at the 5 markers); detailed route 26 iterations 9908 to 4 (50 min, 25.8 GB); stage's extraction -23.1 to -13.8 ps; signoff groups timing, layout, logic, decks: setup -13.8 ps at SS on 7 endpoints (disp_req[11] into clock gate _101050__split7's enable), hold +4.4 ps; 4 markers, M3 spacing to the rails at 104 to 110 um east, the u_tag1 shorts cleared; lvs 6 of 7 (VDD to net13693); function checks not run on this netlist (runs/slice_route_r12.rst)"
+slice_route_r12,2026-12-26,cte_slice,"buffering pass after routing on slice_route_r11 with the markers' nets routed again, final and GDS; signed off in groups",-13.8,-45.9,4.4,0,4,,,,"flow/timing_eco.tcl with ECO_BUFFER=1 and ECO_MARKERS=5_6_setup_eco_drc.rpt on slice_route_r11's routed database and final SPEF at 6 threads (build/s13slice, copied into build/flow): 8 buffers (3 to split loads), 25 resizes, 25 pin swaps, 3 of 63352 cells moved, 1125 nets rerouted (931 at the 5 markers); detailed route 26 iterations 9908 to 4 (50 min, 25.8 GB); stage's extraction -23.1 to -13.8 ps; signoff groups timing, layout, logic, decks: setup -13.8 ps at SS on 7 endpoints (disp_req[11] into clock gate _101050__split7's enable), hold +4.4 ps; 4 markers, M3 spacing to the rails at 104 to 110 um east, the u_tag1 shorts cleared; lvs 6 of 7 (VDD to net13693); gatesim 24 of 24 on its netlist; bench, coverage and mutants not rerun (runs/slice_route_r12.rst)"
 flat_timing_t13,2026-12-26,mammoth_cte,flat timing of top_route_t13 with slice_route_r11,-672.5,-386453.6,-27.3,,,,,,"make -f scripts/checks.mk flat-timing (two sta sessions, 36 GB): through a slice boundary setup +8.2 ps and hold +14.5 ps (-60.6 ps on t11 before the hold budget); setup -672.5 ps on a core_clk to ring_clk crossing inside a slice (u_ring.status_held into status_ring) that the flat run times without the slice's path-delay exception; top ports -72.4 ps setup (cmd1_addr) and -27.3 ps hold (scan_in[3], md1_req_ready, req_tag[11]) with budgets at the flat mean arrival; FAIL (runs/flat_timing_t13.rst)"

@@ -55,6 +55,7 @@ The stage's extraction equals sign-off on both layouts (-23.1 ps before,
 -13.8 ps after). setup is met at TT and FF, and electrical, corners,
 parasitics, placement, size, structure, crossings, grid and equiv pass.
 Of the four markers, VDD against net13693 is a short in the GDS (lvs),
-the other three are spacing only. The function checks (bench, coverage,
-mutants, gatesim) were not run on this netlist; signoff_r5 ran them on
-slice_route_r11.
+the other three are spacing only. ``signoff run --only gatesim`` on this
+netlist passes 24 of 24 (2,393 s, build/s13_slice_gatesim_r12). bench,
+coverage and mutants read the RTL only and were not run again; signoff_r5
+ran them.

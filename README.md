@@ -23,7 +23,7 @@ OPEN on three items (setup -23.1 ps at SS on 7 endpoints, 5 router
 markers at u_tag1 and one more, and the one short that they make in lvs);
 its other 25 checks pass. The top meets setup and hold at every corner
 in both modes and passes every group run on it so far; it stays open on
-the slice's run, on its drc and lvs, and on flat timing. The figures below
+the slice's run, on its lvs and on flat timing. The figures below
 come from the runs that each row names.
 
 The second pass stands as follows:
@@ -95,7 +95,7 @@ The second pass stands as follows:
 | power | | slice 35.9 mW (29.5 mW of it in the macros); the top's own cells 6.3 mW | slice_route_r11, top_route_t13 |
 | IR drop | 1% slice, 2% top | slice 0.50%; top 1.24% with each slice's 35.9 mW from the slice's own run (293.3 mW in all) | signoff_r5, top_route_t13 |
 | global routing | no overflow | slice 0 (slice_route_r10); top 0 (top_route_t13) | slice_route_r10, top_route_t13 |
-| DRC, LVS, detailed routing | clean | slice_route_r10: drc passes, 4 router markers (3 M4 shorts at u_tag1's tag_rdata[31] pin, 1 M3 spacing), lvs 6 of 7 items (1 short from those markers); top_route_t12: 0 router markers, routing passes, drc and lvs not run; the top's lvs has never reached a verdict (killed for memory three times, not tried again) | slice_route_r10, top_route_t12, signoff_r4 |
+| DRC, LVS, detailed routing | clean | slice_route_r12: drc passes, 4 router markers (M3 spacing to the supply rails), lvs 6 of 7 items (1 short, VDD to net13693); top_route_t13 with slice_route_r12: 0 router markers, routing passes, drc passes (528 of 2,640 windows, as the check draws them); the top's lvs has never reached a verdict (killed for memory three times, not tried again) | slice_route_r12, top_route_t13 |
 | scan | every chain flushes | slice and top final netlists pass (chains of 1,666 and 14,487 flops) | scripts/scan_shift.py, signoff_r3, signoff_r4 |
 | floorplan | near-square slice, channels at most 12 um, ports on the spine edge | slice and top pass every item (slice outline 149.47 x 170.64 um, aspect 0.876; top channels 11.81 to 11.95 um) | scripts/check_floorplan.py on the final databases of slice_route_r11 and top_route_t13 |
 
@@ -151,7 +151,7 @@ every corner in both modes, and the fit-loop reserve (slice_route_r10);
 at the top (top_route_t13), setup and hold at every corner in both modes,
 clocks, electrical, corners, parasitics, constraint checks, placement,
 macros, grid, routing, power, ir, size, structure, crossings,
-equivalence, rtl and gatesim; the idle-power ratio of both revisions at
+equivalence, rtl, gatesim and drc; the idle-power ratio of both revisions at
 both levels; the project's own checks, each seen to fail once on a bad
 input. The integration note (doc/integration.rst) and the change order's
 patch, stage, configurations and tests (doc/eco.rst) are written.
@@ -171,10 +171,12 @@ Open (each with its figure in signoff/pending where sign-off judges it):
 - slice_route_r12 was judged in groups (timing, layout, logic, drc); its
   function checks (bench, coverage, mutants, gatesim) come from the whole
   run on slice_route_r11, whose netlist it changes by 8 buffers, 25
-  resizes and 25 pin swaps; gatesim was not run on its netlist.
-- Top: drc on top_route_t13 with slice_route_r12 is recorded as it came
-  (see the top's record); the top's lvs stays a 'tool:' row; levels is
-  open while the slice's run is open.
+  resizes and 25 pin swaps; gatesim passes on its netlist too (24 of 24),
+  while bench, coverage and mutants, which read the RTL only, were not
+  run again.
+- Top: the top's lvs stays a 'tool:' row (not tried again this session,
+  see runs/top_route_t13.rst); levels is open while the slice's run is
+  open. drc passes on top_route_t13 with slice_route_r12's GDS.
 - Flat timing (flat_timing_t13): paths through the slice boundary meet
   setup (+8.2 ps) and hold (+14.5 ps), but the check fails on a clock
   crossing inside a slice that the flat run times without the slice's
