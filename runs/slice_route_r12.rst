@@ -59,3 +59,7 @@ the other three are spacing only. ``signoff run --only gatesim`` on this
 netlist passes 24 of 24 (2,393 s, build/s13_slice_gatesim_r12). bench,
 coverage and mutants read the RTL only and were not run again; signoff_r5
 ran them.
+
+``scripts/fit_loop.tcl`` on the final database and SPEF reads 110.4 ps at
+u_fit.vector[227] against the 100 ps reserve (PASS; 112.9 ps on
+slice_route_r10).

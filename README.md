@@ -39,21 +39,23 @@ The second pass stands as follows:
   (signoff_r5). `busy_gating` keeps scan_en at 0, since the specification
   holds scan_en at 0 in functional operation and on the layout's netlist a
   high scan_en shifts every chain; the gate-level run passes (24 of 24).
-- Slice of record, slice_route_r11 (runs/slice_route_r11.rst):
-  slice_route_r10's layout (the macro-column floorplan, margins after
-  global routing, the Vt-swap stage) with the new stage of sizing after
-  routing (flow/timing_eco.tcl). Its whole run (signoff_r5, `--record`):
-  bench, coverage, mutants, gatesim (24 of 24), rtl, equiv, structure,
-  crossings, size, placement, macros, grid, power (35.9 mW), ir (0.50%),
-  drc, electrical, clocks (port skew 36.0 ps, clock slew 41.9 ps), corners,
-  parasitics, sdc, constrained, exceptions and goals pass; hold is met at
-  every corner in both modes (+4.3 ps). Open: setup -23.1 ps at SS on 7
-  endpoints (s3_req[10] into s4_old_window[98]), whose two longest stages
-  are wire delays behind buffers with 30 and 72 loads, which sizing cannot
-  shorten (the stage read +10.3 ps before its nets were routed again); 5
-  router markers, 4 of them at u_tag1's tag_rdata pins; lvs 6 of 7 on
-  their one short. The fit loop read 112.9 ps against 100 on
-  slice_route_r10.
+- Slice: slice_route_r10's layout (the macro-column floorplan, margins
+  after global routing, the Vt-swap stage) with two new stages after
+  routing (flow/timing_eco.tcl). Sizing gave slice_route_r11
+  (runs/slice_route_r11.rst), whose whole run (signoff_r5, `--record`)
+  passes bench, coverage, mutants, gatesim (24 of 24), rtl, equiv,
+  structure, crossings, size, placement, macros, grid, power (35.9 mW), ir
+  (0.50%), drc, electrical, clocks (port skew 36.0 ps, clock slew
+  41.9 ps), corners, parasitics, sdc, constrained, exceptions and goals,
+  and is open on setup (-23.1 ps: the worst path's longest stages are wire
+  delays behind buffers with 30 and 72 loads, which sizing cannot
+  shorten), 5 router markers and the lvs short. Buffering, with the nets
+  near those markers routed again, gave the slice of record,
+  slice_route_r12 (runs/slice_route_r12.rst), judged in groups: setup
+  -13.8 ps at SS on 7 endpoints, hold +4.4 ps, the u_tag1 shorts cleared,
+  4 M3 spacing markers to the rails and lvs 6 of 7 on one short (VDD to
+  net13693); gatesim passes on its netlist (24 of 24). The fit loop reads
+  110.4 ps against 100 (112.9 ps on slice_route_r10).
 - Top, top_route_t13 (runs/top_route_t13.rst): built from synthesis on
   slice_route_r10's views with the hold budget at the slice outputs, and
   merged with slice_route_r11's GDS (same LEF, arcs within 1.2 ps). Setup
@@ -83,7 +85,7 @@ The second pass stands as follows:
 | hold, every mode and corner | >= 0 | slice_route_r11 met at every corner in both modes (worst +4.3 ps, FF shift); top_route_t13 met at every corner in both modes (+16.2 / +13.1 / +8.6 ps at SS / TT / FF) | slice_route_r11, top_route_t13 |
 | port skew at port registers, clock slew at TT | at most 58.8 ps, at most 60 ps | slice_route_r11 36.0 ps and 41.9 ps; top_route_t13 48.6 ps and 42.7 ps (clocks passes at both levels) | slice_route_r11, top_route_t13 |
 | placement target of this phase | WNS no worse than -59 ps | slice placed +0.2 ps, tree +0.7 ps (ideal then propagated clocks) | slice_route_r5 |
-| fit-loop reserve for the change order | >= 100 ps at SS | 112.9 ps on slice_route_r10 (104.8 ps before its Vt-swap stage), not read on slice_route_r11; after the change order -832.6 ps routed on slice_route_r10 (slice_eco_r3) and -525.5 ps after sizing (slice_eco_t4, before its route) | scripts/fit_loop.tcl, slice_route_r10, slice_eco_r3, slice_eco_t4 |
+| fit-loop reserve for the change order | >= 100 ps at SS | 110.4 ps on slice_route_r12 (112.9 ps on slice_route_r10, 104.8 ps before its Vt-swap stage); after the change order -832.6 ps routed on slice_route_r10 (slice_eco_r3) and -525.5 ps after sizing (slice_eco_t4, before its route) | scripts/fit_loop.tcl, slice_route_r12, slice_eco_r3, slice_eco_t4 |
 | hit throughput | 1,000 translations per 1,000 cycles | 1,000 | bench run `workload` (signoff_r3, signoff_r4) |
 | hit READ latency | <= 9 cycles | 8 isolated, at most 9 behind a replayed WRITE; 10 behind three or four queued misses (listed miss) | bench runs `latency`, `replay_latency`, `replay_depth` |
 | slice cells | about 26,000 (lock 52,000, size check 1.5 times that) | 55,764 synthesized and 60,756 placed after routing | slice_route_r11 |
@@ -147,7 +149,8 @@ floorplan item passes on the final databases); at the slice, the whole
 run's bench, coverage, mutants, gatesim, rtl, equivalence, structure,
 crossing, size, placement, macro, grid, power, ir, drc, electrical,
 clock and constraint checks (signoff_r5, on slice_route_r11), hold at
-every corner in both modes, and the fit-loop reserve (slice_route_r10);
+every corner in both modes, and the fit-loop reserve (110.4 ps on
+slice_route_r12);
 at the top (top_route_t13), setup and hold at every corner in both modes,
 clocks, electrical, corners, parasitics, constraint checks, placement,
 macros, grid, routing, power, ir, size, structure, crossings,
