@@ -170,7 +170,9 @@ Open (each with its figure in signoff/pending where sign-off judges it):
   spacing to the supply rails in one patch of the logic, and lvs 6 of 7
   on the one short among them (VDD to net13693). The buffering pass's
   wider route cleared the shorts at u_tag1's pins that the route fix had
-  left on slice_route_r7, r10 and r11.
+  left on slice_route_r7, r10 and r11. Routing the 1,162 nets within
+  5 um of the four markers again (slice_route_t13) stalled at 67
+  violations and was stopped.
 - slice_route_r12 was judged in groups (timing, layout, logic, drc); its
   function checks (bench, coverage, mutants, gatesim) come from the whole
   run on slice_route_r11, whose netlist it changes by 8 buffers, 25
