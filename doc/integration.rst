@@ -640,8 +640,6 @@ each run.
 
    * - item
      - subject
-   * - ``mammoth_cte:lvs``
-     - LVS of the top without a verdict (tool memory)
    * - ``mammoth_cte:levels``
      - the slice's own sign-off run is open
    * - ``cte_slice:slack``
@@ -649,9 +647,8 @@ each run.
    * - ``cte_slice:routing``, ``cte_slice:lvs``
      - router markers left by the detailed route, and any short they make
    * - ``flat_timing``
-     - the flat run's misses inside a slice (a clock crossing without the
-       slice's exception) and at the top's ports (budgets at the flat mean
-       arrival); paths through the slice boundary meet setup and hold
+     - setup in the flat run follows the slice's own setup misses in each
+       placement; hold and the paths through the slice boundary meet
    * - ECO revision
      - not signed off, and its fit loop misses the reserve and the clock
        (Change order: the bordering fit rule, Open items)

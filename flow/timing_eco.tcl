@@ -101,6 +101,49 @@ if {[env_var_equals ECO_KEEP_REGISTERS 1]} {
   utl::info FLW 206 "Timing ECO: [llength $registers] registers and [llength $gates] clock gates kept as they are."
 }
 
+# ECO_GATE_VT=1: a clock gate whose enable misses setup at the slow corner
+# takes the next faster Vt of its footprint (R to L, L to SL), which the
+# resizer does not do, since it leaves the clock network alone. The faster
+# gate has a shorter enable setup time (65.8 to about 50 ps from R to L at
+# SS) and clocks its registers a little earlier, which costs hold on the
+# paths that they launch; a swap that takes the fast corner's worst hold
+# below ECO_HOLD_FLOOR ps (default 3) goes back. On slice_route_r12 the two
+# gates _101050__split6 and 7 closed their -13.8 and -12.9 ps this way, for
+# 0.8 ps of hold at FF (u_fit.vector[153], 4.9 to 4.1 ps).
+proc worst_hold_fast {} {
+  return [worst min fast]
+}
+if {$timed && [env_var_equals ECO_GATE_VT 1]} {
+  set hold_floor [expr {[info exists ::env(ECO_HOLD_FLOOR)] ? $::env(ECO_HOLD_FLOOR) : 3.0}]
+  set gate_ends {}
+  foreach end [sta::find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
+                 -endpoint_path_count 1 -slack_max 0] {
+    set pin [get_full_name [$end pin]]
+    if {[regexp {^(.*)/ENA$} $pin -> gate] && [string match ICG* [get_property [get_cells $gate] ref_name]]} {
+      lappend gate_ends $gate
+    }
+  }
+  set gate_swaps 0
+  foreach gate [lsort -unique $gate_ends] {
+    set inst [$block findInst $gate]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(ICG\w*)_ASAP7_75t_(L|R)$} $master -> base flavour]} {
+      continue
+    }
+    set twin ${base}_ASAP7_75t_[expr {$flavour eq "R" ? "L" : "SL"}]
+    replace_cell $gate $twin
+    set hold [worst_hold_fast]
+    if {$hold < $hold_floor} {
+      replace_cell $gate $master
+      utl::info FLW 213 [format "Timing ECO: clock gate %s kept as %s (fast-corner hold %.1f ps with %s)." $gate $master $hold $twin]
+    } else {
+      incr gate_swaps
+      utl::info FLW 214 [format "Timing ECO: clock gate %s from %s to %s (fast-corner hold %.1f ps)." $gate $master $twin $hold]
+    }
+  }
+  report_state "after the clock gates' Vt"
+}
+
 remove_fillers
 global_route -start_incremental
 foreach repair $repairs {
@@ -157,6 +200,85 @@ foreach inst [$block getInsts] {
   if {[pin_nets $inst] ne $pins_before} {
     incr pin_swapped
     dict set rewired $name $inst
+  }
+}
+
+# ECO_MARKER_MOVE=N: a cell whose pin lies within 0.3 um of a marker
+# between its net and a supply net is moved N sites away from the marker
+# and legalised with the new cells, and its nets routed again. On
+# slice_route_r10, r11 and r12 the marker between VSS and net15559 stood at
+# _091704_/A1, whose pin (x 104.076 um) lies 36 nm from the M3 landing of
+# the VSS strap's via stack (x 103.92 to 104.04 um), and three reroutes of
+# the nets around it left it in place.
+# The markers of a detailed-route report: {sources x0 y0 x1 y1} in um. The
+# sources are split at white space, not read as a Tcl list, which would
+# take the backslashes out of escaped names such as tag_rdata\[31\].
+proc read_markers {path} {
+  set markers {}
+  set sources {}
+  set report [open $path]
+  while {[gets $report line] >= 0} {
+    if {[regexp {^\s*srcs:(.*)$} $line -> text]} {
+      set sources [regexp -all -inline {\S+} $text]
+      continue
+    }
+    if {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend markers [list $sources $x0 $y0 $x1 $y1]
+    }
+  }
+  close $report
+  return $markers
+}
+
+# The net of a marker's source (net:NAME), or NULL
+proc marker_net {source} {
+  if {![regexp {^net:(.+)$} $source -> name]} {
+    return NULL
+  }
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$::block findNet [string map {\\ ""} $name]]
+  }
+  return $net
+}
+
+set marker_moves 0
+if {[info exists ::env(ECO_MARKER_MOVE)] && $::env(ECO_MARKER_MOVE) > 0 && [info exists ::env(ECO_MARKERS)]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set step [expr {$::env(ECO_MARKER_MOVE) * $site_width}]
+  set reach [expr {int(0.3 * $dbu)}]
+  foreach marker [read_markers $::env(REPORTS_DIR)/$::env(ECO_MARKERS)] {
+    lassign $marker sources x0 y0 x1 y1
+    if {![regexp {net:(VDD|VSS)\M} $sources]} {
+      continue
+    }
+    set mx0 [expr {int($x0 * $dbu)}]; set my0 [expr {int($y0 * $dbu)}]
+    set mx1 [expr {int($x1 * $dbu)}]; set my1 [expr {int($y1 * $dbu)}]
+    foreach source $sources {
+      set net [marker_net $source]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set pbox [$iterm getBBox]
+        if {[$pbox xMax] < $mx0 - $reach || [$pbox xMin] > $mx1 + $reach
+            || [$pbox yMax] < $my0 - $reach || [$pbox yMin] > $my1 + $reach} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [dict exists $changed [$inst getName]]} {
+          continue
+        }
+        lassign [$inst getLocation] ix iy
+        set away [expr {([$pbox xMin] + [$pbox xMax]) / 2 >= ($mx0 + $mx1) / 2 ? $step : -$step}]
+        $inst setLocation [expr {$ix + $away}] $iy
+        dict set changed [$inst getName] $inst
+        incr marker_moves
+        utl::info FLW 219 [format "Timing ECO: %s (pin %s at a marker with %s) moved %.3f um." \
+          [$inst getName] [[$iterm getMTerm] getName] [$net getName] [expr {double($away) / $dbu}]]
+      }
+    }
   }
 }
 
@@ -225,8 +347,6 @@ if {[info exists ::env(ECO_MARKERS)] && $::env(ECO_MARKERS) ne ""} {
   set radius [expr {[info exists ::env(ECO_MARKER_RADIUS)] ? $::env(ECO_MARKER_RADIUS) : 5.0}]
   set dbu [$block getDbUnitsPerMicron]
   set boxes {}
-  set report [open $::env(REPORTS_DIR)/$::env(ECO_MARKERS)]
-  set sources {}
   proc add_net {net} {
     if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}
         && ![dict exists $::touched [$net getName]]} {
@@ -234,26 +354,14 @@ if {[info exists ::env(ECO_MARKERS)] && $::env(ECO_MARKERS) ne ""} {
       incr ::marker_nets
     }
   }
-  while {[gets $report line] >= 0} {
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      continue
-    }
-    if {![regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x0 y0 x1 y1]} {
-      continue
-    }
+  foreach marker [read_markers $::env(REPORTS_DIR)/$::env(ECO_MARKERS)] {
+    lassign $marker sources x0 y0 x1 y1
     lappend boxes [list [expr {($x0 - $radius) * $dbu}] [expr {($y0 - $radius) * $dbu}] \
       [expr {($x1 + $radius) * $dbu}] [expr {($y1 + $radius) * $dbu}]]
     foreach source $sources {
-      if {[regexp {^net:(.+)$} $source -> name]} {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-          set net [$block findNet [string map {\\ ""} $name]]
-        }
-        add_net $net
-      }
+      add_net [marker_net $source]
     }
   }
-  close $report
   if {[llength $boxes] == 0} {
     utl::warn FLW 208 "Timing ECO: no marker in $::env(ECO_MARKERS)."
   }

@@ -68,3 +68,5 @@ slice_eco_t4,2026-12-25,cte_slice,"sizing after routing on the change order's sl
 slice_route_r12,2026-12-26,cte_slice,"buffering pass after routing on slice_route_r11 with the markers' nets routed again, final and GDS; signed off in groups",-13.8,-45.9,4.4,0,4,,,,"flow/timing_eco.tcl with ECO_BUFFER=1 and ECO_MARKERS=5_6_setup_eco_drc.rpt on slice_route_r11's routed database and final SPEF at 6 threads (build/s13slice, copied into build/flow): 8 buffers (3 to split loads), 25 resizes, 25 pin swaps, 3 of 63352 cells moved, 1125 nets rerouted (931 at the 5 markers); detailed route 26 iterations 9908 to 4 (50 min, 25.8 GB); stage's extraction -23.1 to -13.8 ps; signoff groups timing, layout, logic, decks: setup -13.8 ps at SS on 7 endpoints (disp_req[11] into clock gate _101050__split7's enable), hold +4.4 ps; 4 markers, M3 spacing to the rails at 104 to 110 um east, the u_tag1 shorts cleared; lvs 6 of 7 (VDD to net13693); gatesim 24 of 24 on its netlist; bench, coverage and mutants not rerun (runs/slice_route_r12.rst)"
 flat_timing_t13,2026-12-26,mammoth_cte,flat timing of top_route_t13 with slice_route_r11,-672.5,-386453.6,-27.3,,,,,,"make -f scripts/checks.mk flat-timing (two sta sessions, 36 GB): through a slice boundary setup +8.2 ps and hold +14.5 ps (-60.6 ps on t11 before the hold budget); setup -672.5 ps on a core_clk to ring_clk crossing inside a slice (u_ring.status_held into status_ring) that the flat run times without the slice's path-delay exception; top ports -72.4 ps setup (cmd1_addr) and -27.3 ps hold (scan_in[3], md1_req_ready, req_tag[11]) with budgets at the flat mean arrival; FAIL (runs/flat_timing_t13.rst)"
 slice_route_t13,2026-12-26,cte_slice,"route of the nets at slice_route_r12's markers (trial, stopped)",,,,,67,,,,"flow/timing_eco.tcl with ECO_REPAIR empty and ECO_MARKERS=5_8_combined_drc.rpt on slice_route_r12's routed database at 6 threads (build/s13slice): 1162 nets within 5 um of the 4 M3 markers rerouted; detailed route 10552 to 67 violations in 18 iterations, stalled at 67 and stopped for the end of the session; nothing written (runs/slice_route_t13.rst)"
+top_lvs_r1,2026-12-26,mammoth_cte,"lvs of top_route_t13 merged with slice_route_r12",,,,,0,,,,"signoff run signoff/mammoth_cte.toml --only lvs -j 1 (signoff 1.6d), alone on the machine: PASS, 7 of 7 items, 480 s, 9.2 GB peak; earlier runs on tops with shorted slices were killed for memory; pending row mammoth_cte:lvs removed (runs/top_lvs_r1.rst)"
+flat_timing_t14,2026-12-26,mammoth_cte,"flat timing of top_route_t13 with slice_route_r12, with the top port references and the slice crossings stated",-16.5,-372.8,4.7,,,,,,"scripts/flat_timing.py with a flat SDC (reference registers from an sta session, since replaced by the database session that chooses as sign-off does): setup -16.5 ps at SS, hold +4.7 ps at FF; the -672.5 ps crossing and the port misses of flat_timing_t13 are gone; TNS close to eight times the slice's own; FAIL (runs/flat_timing_t14.rst)"

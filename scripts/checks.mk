@@ -135,10 +135,11 @@ FLAT_SLICE_NETLIST ?= $(CHECK_SLICE)/6_final.v
 FLAT_SLICE_SPEF ?= $(CHECK_SLICE)/6_final.spef
 
 flat-timing:
-	$(PYTHON) scripts/flat_timing.py --netlist $(FLAT_TOP_NETLIST) --block-netlist $(FLAT_SLICE_NETLIST) \
+	$(PYTHON) scripts/flat_timing.py --netlist $(FLAT_TOP_NETLIST) --odb $(CHECK_TOP)/6_final.odb --block-netlist $(FLAT_SLICE_NETLIST) \
 	  --instances $(foreach i,0 1 2 3 4 5 6 7,u_slice$(i)) --spef $(FLAT_TOP_SPEF) --block-spef $(FLAT_SLICE_SPEF) \
-	  --sdc constraints/mammoth_cte_func.sdc constraints/scan_en_func.sdc \
-	  --libs-ss $(CHECK_LIBS_SS) --libs-ff $(CHECK_LIBS_FF) --out $(CHECKS)/flat_timing --threads 2
+	  --sdc constraints/mammoth_cte_func.sdc constraints/scan_en_func.sdc --block-sdc constraints/cte_slice_func.sdc \
+	  --block-lib-ss $(CHECK_SLICE)/cte_slice_slow.lib --block-lib-ff $(CHECK_SLICE)/cte_slice_fast.lib \
+	  --libs-ss $(CHECK_LIBS_SS) --libs-ff $(CHECK_LIBS_FF) --out $(CHECKS)/flat_timing --threads 2 $(FLAT_ARGS)
 
 # Idle against full-load power at the typical corner on the bench's workload:
 # slice 0 alone, and the whole chip, for which the bench runs on the top's

@@ -23,7 +23,7 @@ OPEN on three items (setup -23.1 ps at SS on 7 endpoints, 5 router
 markers at u_tag1 and one more, and the one short that they make in lvs);
 its other 25 checks pass. The top meets setup and hold at every corner
 in both modes and passes every group run on it so far; it stays open on
-the slice's run, on its lvs and on flat timing. The figures below
+the slice's run and on flat timing; its lvs passes. The figures below
 come from the runs that each row names.
 
 The second pass stands as follows:
@@ -97,7 +97,7 @@ The second pass stands as follows:
 | power | | slice 35.9 mW (29.5 mW of it in the macros); the top's own cells 6.3 mW | slice_route_r11, top_route_t13 |
 | IR drop | 1% slice, 2% top | slice 0.50%; top 1.24% with each slice's 35.9 mW from the slice's own run (293.3 mW in all) | signoff_r5, top_route_t13 |
 | global routing | no overflow | slice 0 (slice_route_r10); top 0 (top_route_t13) | slice_route_r10, top_route_t13 |
-| DRC, LVS, detailed routing | clean | slice_route_r12: drc passes, 4 router markers (M3 spacing to the supply rails), lvs 6 of 7 items (1 short, VDD to net13693); top_route_t13 with slice_route_r12: 0 router markers, routing passes, drc passes (528 of 2,640 windows, as the check draws them); the top's lvs has never reached a verdict (killed for memory three times, not tried again) | slice_route_r12, top_route_t13 |
+| DRC, LVS, detailed routing | clean | slice_route_r12: drc passes, 4 router markers (M3 spacing to the supply rails), lvs 6 of 7 items (1 short, VDD to net13693); top_route_t13 with slice_route_r12: 0 router markers, routing passes, drc passes (528 of 2,640 windows, as the check draws them); the top's lvs passes (7 of 7 items) | slice_route_r12, top_route_t13, top_lvs_r1 |
 | scan | every chain flushes | slice and top final netlists pass (chains of 1,666 and 14,487 flops) | scripts/scan_shift.py, signoff_r3, signoff_r4 |
 | floorplan | near-square slice, channels at most 12 um, ports on the spine edge | slice and top pass every item (slice outline 149.47 x 170.64 um, aspect 0.876; top channels 11.81 to 11.95 um) | scripts/check_floorplan.py on the final databases of slice_route_r11 and top_route_t13 |
 
@@ -179,14 +179,16 @@ Open (each with its figure in signoff/pending where sign-off judges it):
   resizes and 25 pin swaps; gatesim passes on its netlist too (24 of 24),
   while bench, coverage and mutants, which read the RTL only, were not
   run again.
-- Top: the top's lvs stays a 'tool:' row (not tried again this session,
-  see runs/top_route_t13.rst); levels is open while the slice's run is
-  open. drc passes on top_route_t13 with slice_route_r12's GDS.
-- Flat timing (flat_timing_t13): paths through the slice boundary meet
-  setup (+8.2 ps) and hold (+14.5 ps), but the check fails on a clock
-  crossing inside a slice that the flat run times without the slice's
-  exception (-672.5 ps) and on top ports whose budgets follow the flat
-  mean arrival (-72.4 ps setup, -27.3 ps hold).
+- Top: lvs passes (top_lvs_r1: 7 of 7 items in 8 minutes at 9.2 GB, on
+  top_route_t13 with slice_route_r12's GDS; the earlier runs, on tops
+  whose slices carried shorts, were killed for memory); levels is open
+  while the slice's run is open. drc passes on the same layout.
+- Flat timing (flat_timing_t14): with the top's port references and the
+  slice's crossing bounds stated for the flat run (scripts/flat_timing.py),
+  hold passes (+4.7 ps at FF) and setup reads -16.5 ps at SS (TNS
+  -372.8 ps, close to eight times the slice's own), so it stays open
+  while the slice misses setup; paths through the slice boundary meet
+  setup (+8.2 ps) and hold (+14.5 ps).
 - Change order: the fit loop reads -832.6 ps routed on slice_route_r10
   and -525.5 ps after sizing (slice_eco_t4), so it cannot close as an ECO
   on this base; it was not run again on slice_route_r12. The top with
@@ -212,5 +214,5 @@ slice's from slice_route_r12 (groups) and slice_route_r11 (whole run
 signoff_r5), both on the flow of commit 066e253 and the RTL of commit
 5ad9f2f; the top's from top_route_t13 (flow of commit 3b51c5f, views of
 slice_route_r10 and r11 with the same figures); flat timing from
-flat_timing_t13; idle power from idle_power_r1 (scripts/idle_power.py of
+flat_timing_t14; idle power from idle_power_r1 (scripts/idle_power.py of
 commit d3c5cdd).
