@@ -388,20 +388,36 @@ pins: the first trial on slice_route_r10 stopped with RSZ-0074 at
 -2.3 ps. With ``ECO_BUFFER=1`` the resizer estimates new nets from
 placement, every other net keeping the SPEF, and buffers too. Gate
 cloning would move many loads at once. ``ECO_MARKERS`` names a detailed
-route report whose markers' nets, and every net with a pin within 5 um of
-one, are routed again with the changed nets. The stage reads the final
+route report whose markers' nets, and every net with a pin within
+``ECO_MARKER_RADIUS`` um (5 by default) of one, are routed again with the
+changed nets. The stage reads the final
 report's SPEF: with an extraction in the same session its detailed route
 began from 4.5 million violations, against about 1,100 on the same layout
 read afresh.
 
-On the slice it is two stages after the Vt swaps, each reading a final
-report of the layout before it (6_vt.* and 6_sized.*). The first sizes
+On the slice it is three stages after the Vt swaps, each reading a final
+report of the layout before it (6_vt.*, 6_sized.* and 6_buffered.*). The first sizes
 (``ECO_REPAIR="setup hold"``, hold repaired only under 3 ps, so that the
 slice keeps its own margin for flat timing): on slice_route_r10 it read
 +10.3 ps before routing, but sign-off read -23.1 ps after it
 (slice_route_r11), since the worst path's longest stages are wire delays
 behind buffers with 30 and 72 loads. The second buffers, with the first
-pass's markers (slice_route_r12). On the top ``make top-eco``
+pass's markers (slice_route_r12). A closing pass reads a final report of
+the buffered layout (6_buffered.*). The two clock gates whose enables
+still missed (_101050__split6 and 7, -13.8 and -12.9 ps) get the faster Vt
+first (``ECO_GATE_VT=1``), which the resizer does not do since it leaves
+the clock network alone: their enable setup falls from 65.8 to about
+50 ps, and their registers are clocked a little earlier, so a swap that
+takes the fast corner's worst hold under 3 ps goes back (it read 4.1 ps).
+The buffering repair then works to 20 ps (the buffering pass's placement
+estimates had read 13.9 ps better than its extraction). The buffering
+pass's four markers were all M3 spacing to the landings of the supply
+straps' via stacks: their nets and those with a pin within 1 um are routed
+again, and the one cell whose pin stood 36 nm from a landing (_091704_/A1,
+the marker that slice_route_r10, r11 and r12 all kept) is moved 4 sites
+away from it (``ECO_MARKER_MOVE=4``). On slice_route_r12 this gave
+slice_route_r13: 0 markers after 17 iterations, and setup +1.0 ps at SS
+with hold +3.8 ps at FF on the stage's own extraction. On the top ``make top-eco``
 runs it for hold on 6_final.odb and writes 6_eco.odb; it is not yet a
 stage of ``make`` there. On the top of top_route_r5 the first trial
 repaired hold from -13.1 to +5.1 ps (17 HB delay cells, 4 cells resized,

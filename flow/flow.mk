@@ -165,7 +165,23 @@ $(FLOW_BUILD)/stamps/slice_buffer_eco.done: $(FLOW_BUILD)/stamps/slice_sized_rep
 	$(call slice_timing_eco,5_8_buffer_eco,6_sized,ECO_BUFFER=1 ECO_MARKERS=5_6_setup_eco_drc.rpt)
 	touch $@
 
-$(FLOW_BUILD)/stamps/slice_final.done: $(FLOW_BUILD)/stamps/slice_buffer_eco.done
+# A closing pass reads a final report of the buffered layout (6_buffered.*)
+# and, before the buffering repair with a margin of 20 ps (the buffering
+# pass's placement estimates read 13.9 ps better than its extraction),
+# moves each clock gate whose enable misses to the faster Vt while hold at
+# the fast corner stays above 3 ps (ECO_GATE_VT). The buffering pass's four
+# markers, M3 spacing to the supply straps' via stacks, get their nets and
+# those with a pin within 1 um routed again, and the cell whose pin stands
+# 36 nm from a stack is moved 4 sites away from it (ECO_MARKER_MOVE).
+$(FLOW_BUILD)/stamps/slice_buffered_report.done: $(FLOW_BUILD)/stamps/slice_buffer_eco.done
+	$(call slice_report,buffered)
+	touch $@
+
+$(FLOW_BUILD)/stamps/slice_close_eco.done: $(FLOW_BUILD)/stamps/slice_buffered_report.done
+	$(call slice_timing_eco,5_9_close_eco,6_buffered,ECO_BUFFER=1 ECO_GATE_VT=1 ECO_SETUP_MARGIN=20 ECO_MARKERS=5_8_buffer_eco_drc.rpt ECO_MARKER_RADIUS=1 ECO_MARKER_MOVE=4)
+	touch $@
+
+$(FLOW_BUILD)/stamps/slice_final.done: $(FLOW_BUILD)/stamps/slice_close_eco.done
 	$(SLICE_ORFS) clean_finish
 	$(SLICE_ORFS) do-finish
 	$(SLICE_ORFS) do-gds
@@ -325,5 +341,5 @@ pictures:
 	openroad -exit -no_init -python flow/usage_picture.py $(SLICE_RESULTS)/5_1_grt.odb runs/cte_slice_usage.png
 	openroad -exit -no_init -python flow/picture.py $(TOP_RESULTS)/3_place.odb runs/mammoth_cte_place.png 800
 	openroad -exit -no_init -python flow/picture.py $(SLICE_RESULTS)/6_final.odb runs/cte_slice_route.png 640 \
-	  $(FLOW_BUILD)/reports/asap7/cte_slice/base/5_8_buffer_eco_drc.rpt
+	  $(FLOW_BUILD)/reports/asap7/cte_slice/base/5_9_close_eco_drc.rpt
 	openroad -exit -no_init -python flow/picture.py $(TOP_RESULTS)/6_final.odb runs/mammoth_cte_route.png 800

@@ -4,7 +4,8 @@ Python:
 Macros are dark blue, flops red, clock gates green, other cells grey (darker
 where they are dense), and pins black on the die edge. MARKERS is the
 detailed router's violation report (-output_drc); each marker's box is drawn
-in magenta over the cells. A report that has no marker box is an error."""
+in magenta over the cells. An empty report draws none; a report with a
+violation whose box cannot be read is an error."""
 import re
 import struct
 import sys
@@ -70,17 +71,20 @@ for box, colour in marked:
     paint(box, colour)
 if markers:
     count = 0
+    violations = 0
     pattern = re.compile(r"bbox = \( *([-\d.]+), *([-\d.]+) *\) - \( *([-\d.]+), *([-\d.]+) *\)")
     dbu = block.getDbUnitsPerMicron()
     with open(markers) as report:
         for line in report:
+            if line.startswith("violation type:"):
+                violations += 1
             found = pattern.search(line)
             if found:
                 x0, y0, x1, y1 = (int(float(v) * dbu) for v in found.groups())
                 paint(odb.Rect(x0, y0, x1, y1), (220, 0, 200))
                 count += 1
-    if count == 0:
-        sys.exit(f"picture: no marker box in {markers}")
+    if count != violations:
+        sys.exit(f"picture: {violations} violations but {count} marker boxes read in {markers}")
     print(f"picture: {count} markers drawn from {markers}")
 for bterm in block.getBTerms():
     if bterm.getSigType() in ("POWER", "GROUND"):

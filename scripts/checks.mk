@@ -3,6 +3,8 @@
 # the flow's results and writes under build/checks; any input can be given on
 # make's command line to run a check on another stage.
 
+# bash, for PIPESTATUS, also when this file is run on its own (make -f)
+SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 CHECKS := build/checks
