@@ -336,8 +336,8 @@ Open items
   the layout every flop is an SDFH with SE on ``scan_en``, so each
   ``core_clk`` edge with ``scan_en`` high shifts the scan chains by one
   flop. The synthesized netlist still has DFFHQN flops, and there
-  ``scan_en`` only opens the clock gates, so it passed. We compared all
-  7,055 registers of slice 0 in both netlists' runs on slice_route_r6 from
+  ``scan_en`` only opens the clock gates, so it passed. All 7,055
+  registers of slice 0 were compared in both netlists' runs on slice_route_r6 from
   seed 1 at every slice edge from 86,072 to 86,491 ns. Up to the first pulse
   (86,485.8 ns, cycle 73,542) the same 487 registers differ, all of them
   storage without reset that starts from other random values in the two

@@ -3,7 +3,7 @@ Physical flow
 
 Both levels are built with OpenROAD-flow-scripts on ASAP7. The slice
 ``cte_slice`` is hardened once and placed eight times in ``mammoth_cte``.
-Our own hooks do the floorplan, the pins, the power grid, scan and the clock
+The project's own hooks do the floorplan, the pins, the power grid, scan and the clock
 tree fix-ups, and they find every object by query (instance name and master),
 so they follow the RTL as it changes. The flow is driven by ``flow/flow.mk``.
 
@@ -46,7 +46,7 @@ whole number of rows, so it is 624 rows (168.48 um) tall, and with the
 then allows a width of at most 150.0 um. The first synthesis of the frozen
 netlist gave 12,993 um2 of cells and macros once ABC's buffers are removed,
 so 52% starting utilization asks for a core of 24,990 um2, or 148.3 um at
-this height. We take 2,728 sites (147.31 um) for the core, which gives a die
+this height. The core takes 2,728 sites (147.31 um), which gives a die
 of 149.47 by 170.64 um (25,506 um2) at 52.4% starting utilization. The
 floorplan check holds the aspect ratio (width over height) between 0.85 and
 0.88, the range that these two limits leave.
@@ -189,7 +189,7 @@ has M5 straps over the rows, M8 pairs (0.8 um straps, VSS below VDD) at
 about 2.5 um and M9 straps (1.6 um) at 20 um over the whole die, and the M8
 pairs drop onto every slice's M5 pins. A slice draws about 35 mW through the
 via stacks nearest its pins, so the top's share of the drop lies in those
-stacks and in the M8 between them, not in M9. We judged the grid by a static
+stacks and in the M8 between them, not in M9. The grid was judged by a static
 analysis of the floorplan with each slice as a 35.4 mW sink, which gave
 2.75% for top_route_r6 as the sign-off run had:
 

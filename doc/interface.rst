@@ -8,7 +8,7 @@ metadata ports and a 16-bit register ring. This page gives what a testbench
 or an integrator sees at the pins of ``mammoth_cte`` and of its partition
 ``cte_slice``, and at the ring registers. How the engine computes its
 answers (address map, candidates, fit rule, displacement) is in the
-specification, and we point to its sections rather than repeat them.
+specification, and this document points to its sections rather than repeat them.
 
 Every core signal is sampled at the rising edge of ``core_clk`` and every ring
 signal at the rising edge of ``ring_clk``. Widths are in bits, and directions

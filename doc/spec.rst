@@ -28,7 +28,7 @@ departure and its reason are in the design review table (Mammoth-CTE design revi
 Address map
 ===========
 
-A host request carries a 40-bit line address ``A[39:0]``. We use these
+A host request carries a 40-bit line address ``A[39:0]``, with these
 fields.
 
 .. list-table::
@@ -85,7 +85,7 @@ bytes of a 40-bit value and ``rotl(v, r)`` a 40-bit rotate left:
      - ``fold8(rotl(x, 23)) ^ 8'h3D``
 
 A line of ``len`` sectors (1 to 4) at start ``c`` occupies sectors ``c`` to
-``c + len - 1`` modulo 256. We call this the line's window. Sector numbers
+``c + len - 1`` modulo 256. This is the line's window. Sector numbers
 wrap modulo 256 within the set everywhere: at the command port, in the fit
 unit, in the in-flight table and in the displacement controller. For example a
 four-sector line at 254 holds 254, 255, 0 and 1. Candidates of one line may

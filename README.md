@@ -10,21 +10,24 @@ macros each (48 in all), in ASAP7 at 850 MHz.
 
 ![cte_slice routed](runs/cte_slice_route.png)
 
-*cte_slice after detailed routing (run slice_route_r12, the slice of
-record: the floorplan of commit e98b564, the flow of commit 066e253): the
+*cte_slice after detailed routing (run slice_route_r13, the slice of
+record: the floorplan of commit e98b564, the flow of commit 8c4dcba): the
 four 256x128 macros in two columns along the west and east edges, the tags
-back to back at the north edge, the logic between them; router markers are
-drawn from the last route's report. The top (top_route_t13) is in
+back to back at the north edge, the logic between them; the last route
+left no router marker. The top (top_route_t13) is in
 runs/mammoth_cte_route.png; the pictures are written by flow/picture.py
 and flow/usage_picture.py (`make pictures`).*
 
-**Status: not signed off.** The slice's whole sign-off run ends SIGNOFF
-OPEN on three items (setup -23.1 ps at SS on 7 endpoints, 5 router
-markers at u_tag1 and one more, and the one short that they make in lvs);
-its other 25 checks pass. The top meets setup and hold at every corner
-in both modes and passes every group run on it so far; it stays open on
-the slice's run and on flat timing; its lvs passes. The figures below
-come from the runs that each row names.
+**Status: the slice is signed off; the top's whole run is being judged.**
+The slice's whole sign-off run on slice_route_r13 (signoff_r6, commit
+8c4dcba) ends SIGNOFF PASS with 28 checks passed: setup +1.0 ps at SS,
+hold +3.8 ps at FF, no router marker, lvs 7 of 7, mutants 90% and 85%,
+gatesim 24 of 24, IR drop 0.50%. The top (top_route_t13, merged with
+slice_route_r13's GDS) meets setup and hold at every corner in both modes
+on slice_route_r12's views, and its drc and lvs pass; its whole run on
+slice_route_r13 had not ended when this README was written. The project's
+flat timing check and the change order stay open. The figures below come
+from the runs that each row names.
 
 The second pass stands as follows:
 
@@ -35,36 +38,36 @@ The second pass stands as follows:
   caught (mutants_r5), after the bench run `cache_sweep` caught survivors
   7, 102 and 108; survivors 21 and 26 change nothing at a port or readable
   register (runs/mutants_r1.rst gives the reasons, which rest on reading
-  the RTL). The slice's passes with 90% and 85% in its whole run
-  (signoff_r5). `busy_gating` keeps scan_en at 0, since the specification
+  the RTL). The slice's passes with 90% and 85% (signoff_r6).
+  `busy_gating` keeps scan_en at 0, since the specification
   holds scan_en at 0 in functional operation and on the layout's netlist a
   high scan_en shifts every chain; the gate-level run passes (24 of 24).
 - Slice: slice_route_r10's layout (the macro-column floorplan, margins
-  after global routing, the Vt-swap stage) with two new stages after
-  routing (flow/timing_eco.tcl). Sizing gave slice_route_r11
-  (runs/slice_route_r11.rst), whose whole run (signoff_r5, `--record`)
-  passes bench, coverage, mutants, gatesim (24 of 24), rtl, equiv,
-  structure, crossings, size, placement, macros, grid, power (35.9 mW), ir
-  (0.50%), drc, electrical, clocks (port skew 36.0 ps, clock slew
-  41.9 ps), corners, parasitics, sdc, constrained, exceptions and goals,
-  and is open on setup (-23.1 ps: the worst path's longest stages are wire
-  delays behind buffers with 30 and 72 loads, which sizing cannot
-  shorten), 5 router markers and the lvs short. Buffering, with the nets
-  near those markers routed again, gave the slice of record,
-  slice_route_r12 (runs/slice_route_r12.rst), judged in groups: setup
-  -13.8 ps at SS on 7 endpoints, hold +4.4 ps, the u_tag1 shorts cleared,
-  4 M3 spacing markers to the rails and lvs 6 of 7 on one short (VDD to
-  net13693); gatesim passes on its netlist (24 of 24). The fit loop reads
-  110.4 ps against 100 (112.9 ps on slice_route_r10).
+  after global routing, the Vt-swap stage) with three stages after
+  routing (flow/timing_eco.tcl): sizing (slice_route_r11, -23.1 ps: wire
+  delays behind buffers with 30 and 72 loads), buffering with the markers'
+  nets routed again (slice_route_r12, -13.8 ps, 4 M3 markers at the
+  supply straps' via stacks), and a closing pass (slice_route_r13,
+  runs/slice_route_r13.rst): the two clock gates whose enables missed
+  moved to LVT, buffering to a 20 ps margin, and the markers' nets routed
+  again with the one cell whose pin stood 36 nm from a via-stack landing
+  moved 4 sites. Its whole run (signoff_r6) passes every check; the fit
+  loop reads 127.1 ps against 100.
 - Top, top_route_t13 (runs/top_route_t13.rst): built from synthesis on
   slice_route_r10's views with the hold budget at the slice outputs, and
-  merged with slice_route_r11's GDS (same LEF, arcs within 1.2 ps). Setup
-  +14.0 / +127.2 / +185.0 ps and hold +16.2 / +13.1 / +8.6 ps at SS / TT /
-  FF in both modes; clocks (port skew 48.6 ps, clock slew 42.7 ps),
-  electrical, corners, parasitics, sdc, constrained, exceptions,
-  placement, macros, grid, routing, power, size, structure, crossings,
-  equiv and rtl pass; channels 11.81 to 11.95 um. The top's drc, lvs,
-  gatesim and flat timing on this layout are recorded below as they came.
+  merged with each later slice's GDS (same LEF). Setup +14.0 / +127.2 /
+  +185.0 ps and hold +16.2 / +13.1 / +8.6 ps at SS / TT / FF in both
+  modes; the timing group passes 8 of 8 on slice_route_r12's views;
+  clocks (port skew 48.6 ps, clock slew 42.7 ps), electrical, corners,
+  parasitics, sdc, constrained, exceptions, placement, macros, grid,
+  routing, power, size, structure, crossings, equiv, rtl, gatesim (24 of
+  24), ir (1.24%) and drc pass; lvs passes (top_lvs_r1, 8 minutes at
+  9.2 GB, the first verdict; earlier tops with shorted slices were killed
+  for memory); channels 11.81 to 11.95 um.
+- Flat timing (flat_timing_t14, scripts/flat_timing.py): with the top's
+  port references and the slice's crossing bounds stated for the flat
+  run, hold passes (+4.7 ps) and setup read -16.5 ps with
+  slice_route_r12, the slice's own misses read 2.7 ps worse flat.
 - Change order (doc/eco.rst): on slice_route_r10 (slice_eco_r3) the stage
   added 48 cells (2 flops), moved none and routed to 0 violations with
   GDS; equivalence against the patched RTL, frozen, goals, placement,
@@ -81,23 +84,23 @@ The second pass stands as follows:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 850 MHz (1.176 ns) | slice_route_r11: setup -23.1 ps at SS (7 of 15,048 endpoints, s3_req[10] into s4_old_window[98]), +165.0 ps at TT, +254.8 ps at FF; top_route_t13: +14.0 ps at SS, +127.2 ps at TT, +185.0 ps at FF (met); flat across the hierarchy: see flat timing below | slice_route_r11 (signoff_r5), top_route_t13 |
-| hold, every mode and corner | >= 0 | slice_route_r11 met at every corner in both modes (worst +4.3 ps, FF shift); top_route_t13 met at every corner in both modes (+16.2 / +13.1 / +8.6 ps at SS / TT / FF) | slice_route_r11, top_route_t13 |
-| port skew at port registers, clock slew at TT | at most 58.8 ps, at most 60 ps | slice_route_r11 36.0 ps and 41.9 ps; top_route_t13 48.6 ps and 42.7 ps (clocks passes at both levels) | slice_route_r11, top_route_t13 |
+| core clock, SS 0.63 V 100 C | 850 MHz (1.176 ns) | slice_route_r13: setup +1.0 ps at SS (s4_old_window[98]), +197.4 ps at TT, +289.1 ps at FF (met); top_route_t13: +14.0 ps at SS, +127.2 ps at TT, +185.0 ps at FF (met); flat across the hierarchy: see flat timing below | slice_route_r13 (signoff_r6), top_route_t13 |
+| hold, every mode and corner | >= 0 | slice_route_r13 met at every corner in both modes (worst +3.8 ps at FF); top_route_t13 met at every corner in both modes (+16.2 / +13.1 / +8.6 ps at SS / TT / FF) | slice_route_r13, top_route_t13 |
+| port skew at port registers, clock slew at TT | at most 58.8 ps, at most 60 ps | slice_route_r13 36.1 ps and 42.1 ps; top_route_t13 48.6 ps and 42.7 ps (clocks passes at both levels) | slice_route_r13 (signoff_r6), top_route_t13 |
 | placement target of this phase | WNS no worse than -59 ps | slice placed +0.2 ps, tree +0.7 ps (ideal then propagated clocks) | slice_route_r5 |
-| fit-loop reserve for the change order | >= 100 ps at SS | 110.4 ps on slice_route_r12 (112.9 ps on slice_route_r10, 104.8 ps before its Vt-swap stage); after the change order -832.6 ps routed on slice_route_r10 (slice_eco_r3) and -525.5 ps after sizing (slice_eco_t4, before its route) | scripts/fit_loop.tcl, slice_route_r12, slice_eco_r3, slice_eco_t4 |
+| fit-loop reserve for the change order | >= 100 ps at SS | 127.1 ps on slice_route_r13 (110.4 ps on slice_route_r12, 112.9 ps on slice_route_r10, 104.8 ps before its Vt-swap stage); after the change order -832.6 ps routed on slice_route_r10 (slice_eco_r3) and -525.5 ps after sizing (slice_eco_t4, before its route) | scripts/fit_loop.tcl, slice_route_r13, slice_eco_r3, slice_eco_t4 |
 | hit throughput | 1,000 translations per 1,000 cycles | 1,000 | bench run `workload` (signoff_r3, signoff_r4) |
 | hit READ latency | <= 9 cycles | 8 isolated, at most 9 behind a replayed WRITE; 10 behind three or four queued misses (listed miss) | bench runs `latency`, `replay_latency`, `replay_depth` |
-| slice cells | about 26,000 (lock 52,000, size check 1.5 times that) | 55,764 synthesized and 60,756 placed after routing | slice_route_r11 |
+| slice cells | about 26,000 (lock 52,000, size check 1.5 times that) | 55,764 synthesized and 60,768 placed after routing | slice_route_r13 (signoff_r6) |
 | die area | slice at most 25,600 um2, top at most 262,000 um2 (locked goals) | slice 25,516 um2, and 25,506 um2 on the new floorplan; top 259,634 um2 (top_route_r7), 260,932 um2 before | signoff_r3, signoff_r4, slice_grt_r7, flow/mammoth_cte/outline.py |
 | SLVT share | <= 35% of cells | 6.3% of the slice after the Vt-swap stage on slice_route_r10 (5.0% before it); the whole chip not measured on these layouts | slice_route_r10 (stage log) |
 | idle power | <= 15% of full load | slice 0 2.5% (0.1600 of 6.3771 mW), whole chip 9.3% (5.2941 of 56.9774 mW); change order 2.5% and 9.3% on its placed slice | scripts/idle_power.py, idle_power_r1 |
-| coverage | 90% of lines and branches | coverage passes at the slice (3 of 3) and at the top | signoff_r5, signoff_r4 |
-| mutants | 85% of 30 and 70% of 20 | top 28 of 30 and 20 of 20 with survivors 21 and 26 (the bench with cache_sweep); slice 90% and 85% | mutants_r5, signoff_r5 |
-| power | | slice 35.9 mW (29.5 mW of it in the macros); the top's own cells 6.3 mW | slice_route_r11, top_route_t13 |
-| IR drop | 1% slice, 2% top | slice 0.50%; top 1.24% with each slice's 35.9 mW from the slice's own run (293.3 mW in all) | signoff_r5, top_route_t13 |
+| coverage | 90% of lines and branches | coverage passes at the slice (3 of 3) and at the top | signoff_r6, signoff_r4 |
+| mutants | 85% of 30 and 70% of 20 | top 28 of 30 and 20 of 20 with survivors 21 and 26 (the bench with cache_sweep); slice 90% and 85% | mutants_r5, signoff_r6 |
+| power | | slice 35.9 mW (29.5 mW of it in the macros); the top's own cells 6.3 mW | signoff_r6, top_route_t13 |
+| IR drop | 1% slice, 2% top | slice 0.50%; top 1.24% with each slice's 35.9 mW from the slice's own run (293.3 mW in all) | signoff_r6, top_route_t13 |
 | global routing | no overflow | slice 0 (slice_route_r10); top 0 (top_route_t13) | slice_route_r10, top_route_t13 |
-| DRC, LVS, detailed routing | clean | slice_route_r12: drc passes, 4 router markers (M3 spacing to the supply rails), lvs 6 of 7 items (1 short, VDD to net13693); top_route_t13 with slice_route_r12: 0 router markers, routing passes, drc passes (528 of 2,640 windows, as the check draws them); the top's lvs passes (7 of 7 items) | slice_route_r12, top_route_t13, top_lvs_r1 |
+| DRC, LVS, detailed routing | clean | slice_route_r13: drc, lvs (7 of 7) and routing pass with 0 router markers; top_route_t13 with the slice's GDS: 0 router markers, routing passes, drc passes (528 of 2,640 windows, as the check draws them, with slice_route_r12's GDS), lvs passes (7 of 7 items) | signoff_r6, top_route_t13, top_lvs_r1 |
 | scan | every chain flushes | slice and top final netlists pass (chains of 1,666 and 14,487 flops) | scripts/scan_shift.py, signoff_r3, signoff_r4 |
 | floorplan | near-square slice, channels at most 12 um, ports on the spine edge | slice and top pass every item (slice outline 149.47 x 170.64 um, aspect 0.876; top channels 11.81 to 11.95 um) | scripts/check_floorplan.py on the final databases of slice_route_r11 and top_route_t13 |
 
@@ -145,56 +148,36 @@ models; the RTL of both levels with the second-pass changes; the testbench
 (passing at both levels) and its directed runs for mutant survivors; line
 and branch coverage and the mutation bars at both levels; constraints by
 mode; floorplans, pins, grids and scan stitching of both levels (every
-floorplan item passes on the final databases); at the slice, the whole
-run's bench, coverage, mutants, gatesim, rtl, equivalence, structure,
-crossing, size, placement, macro, grid, power, ir, drc, electrical,
-clock and constraint checks (signoff_r5, on slice_route_r11), hold at
-every corner in both modes, and the fit-loop reserve (110.4 ps on
-slice_route_r12);
-at the top (top_route_t13), setup and hold at every corner in both modes,
-clocks, electrical, corners, parasitics, constraint checks, placement,
-macros, grid, routing, power, ir, size, structure, crossings,
-equivalence, rtl, gatesim and drc; the idle-power ratio of both revisions at
-both levels; the project's own checks, each seen to fail once on a bad
-input. The integration note (doc/integration.rst) and the change order's
-patch, stage, configurations and tests (doc/eco.rst) are written.
+floorplan item passes on the final databases); the slice, signed off by
+its whole run (signoff_r6, SIGNOFF PASS, on slice_route_r13) with the
+fit-loop reserve (127.1 ps); at the top (top_route_t13), setup and hold
+at every corner in both modes, clocks, electrical, corners, parasitics,
+constraint checks, placement, macros, grid, routing, power, ir, size,
+structure, crossings, equivalence, rtl, gatesim, drc and lvs, each in a
+group run; the idle-power ratio of both revisions at both levels; the
+project's own checks, each seen to fail once on a bad input. The
+integration note (doc/integration.rst) and the change order's patch,
+stage, configurations and tests (doc/eco.rst) are written.
 
 Open (each with its figure in signoff/pending where sign-off judges it):
 
-- Slice setup: -13.8 ps at SS on 7 endpoints on slice_route_r12 (the worst
-  from disp_req[11] into the enable of clock gate _101050__split7), after
-  five attempts: margins after global routing, the Vt-swap stage, the
-  stage with clock gates and 24 rounds (-23.2 ps), sizing after routing
-  (-23.1 ps, slice_route_r11) and buffering after routing (-13.8 ps).
-- Slice routing and lvs: 4 router markers on slice_route_r12, all M3
-  spacing to the supply rails in one patch of the logic, and lvs 6 of 7
-  on the one short among them (VDD to net13693). The buffering pass's
-  wider route cleared the shorts at u_tag1's pins that the route fix had
-  left on slice_route_r7, r10 and r11. Routing the 1,162 nets within
-  5 um of the four markers again (slice_route_t13) stalled at 67
-  violations and was stopped.
-- slice_route_r12 was judged in groups (timing, layout, logic, drc); its
-  function checks (bench, coverage, mutants, gatesim) come from the whole
-  run on slice_route_r11, whose netlist it changes by 8 buffers, 25
-  resizes and 25 pin swaps; gatesim passes on its netlist too (24 of 24),
-  while bench, coverage and mutants, which read the RTL only, were not
-  run again.
-- Top: lvs passes (top_lvs_r1: 7 of 7 items in 8 minutes at 9.2 GB, on
-  top_route_t13 with slice_route_r12's GDS; the earlier runs, on tops
-  whose slices carried shorts, were killed for memory); levels is open
-  while the slice's run is open. drc passes on the same layout.
+- Top: its whole run on slice_route_r13's GDS and views (the first whole
+  run of the top that memory allows, now that lvs needs 9.2 GB) had not
+  ended when this README was written; the group runs above read
+  slice_route_r12's views and GDS.
 - Flat timing (flat_timing_t14): with the top's port references and the
   slice's crossing bounds stated for the flat run (scripts/flat_timing.py),
-  hold passes (+4.7 ps at FF) and setup reads -16.5 ps at SS (TNS
-  -372.8 ps, close to eight times the slice's own), so it stays open
-  while the slice misses setup; paths through the slice boundary meet
-  setup (+8.2 ps) and hold (+14.5 ps).
+  hold passes (+4.7 ps at FF) and setup read -16.5 ps at SS with
+  slice_route_r12 (TNS -372.8 ps, close to eight times the slice's own);
+  the slice's own misses read 2.7 ps worse flat than alone. It has not
+  been run on slice_route_r13, whose own setup margin is +1.0 ps. Paths
+  through the slice boundary meet setup (+8.2 ps) and hold (+14.5 ps).
 - Change order: the fit loop reads -832.6 ps routed on slice_route_r10
   and -525.5 ps after sizing (slice_eco_t4), so it cannot close as an ECO
-  on this base; it was not run again on slice_route_r12. The top with
-  eight ECO slices is not built.
+  on this base; it was not run again on slice_route_r12 or r13. The top
+  with eight ECO slices is not built.
 - Release 1.0 is not marked: no clean-checkout `make signoff` of both
-  revisions has been run, and no level is signed off.
+  revisions has been run, and the top is not signed off.
 - The hit READ latency behind three or four queued misses is 10 cycles
   against 9 (bench run `replay_depth`, a listed miss at both RTL
   revisions), and `reset_minimum` is the bench's other listed miss.
@@ -210,9 +193,9 @@ Open (each with its figure in signoff/pending where sign-off judges it):
   RTL, not on a proof.
 
 The figures of this README come from the runs named in each row: the
-slice's from slice_route_r12 (groups) and slice_route_r11 (whole run
-signoff_r5), both on the flow of commit 066e253 and the RTL of commit
-5ad9f2f; the top's from top_route_t13 (flow of commit 3b51c5f, views of
-slice_route_r10 and r11 with the same figures); flat timing from
+slice's from slice_route_r13 (whole run signoff_r6, flow of commit
+8c4dcba, RTL of commit 5ad9f2f); the top's from top_route_t13 (flow of
+commit 3b51c5f, built on slice_route_r10's views, judged in groups with
+slice_route_r12's views and GDS) and top_lvs_r1; flat timing from
 flat_timing_t14; idle power from idle_power_r1 (scripts/idle_power.py of
 commit d3c5cdd).
