@@ -430,8 +430,8 @@ stacks nearest its pins, so the top's share of the drop lies in those
 stacks and in the M8 between them, not in M9.
 
 At full load, over the full-load window of the bench's ``workload`` run,
-the block last measured 289.9 mW (signoff_r4, on top_route_r5), and a slice
-35.4 mW, 29.5 mW of it in its macros (signoff_r3). The top's figure counts
+the block measures 293.3 mW (signoff_r7, on top_route_t13), and a slice
+35.9 mW, 29.5 mW of it in its macros (signoff_r6). The top's figure counts
 each slice with its own run's power.
 
 Ring registers
@@ -622,17 +622,18 @@ slice, so its netlist, SPEF, SDC, outline and pins are the base's, and the
 base LEF describes it. No Liberty of the ECO top is written, and its
 sign-off configuration times it with the ECO slice's Liberty views.
 
-The top of record (top_route_r5) was built on the slice outline at RTL
-freeze and measures 694.9 by 375.5 um. The outline in this note applies from
-the next build of both levels.
+The top of record (top_route_t13) is built on this outline, with slice_route_r13's
+layout merged into its GDS.
 
 Open items
 ==========
 
-Neither revision is signed off. The figures of each item are those in the
-sign-off's pending list (``signoff/pending``) under the item's name and in
-the Targets and results table of the project's README, and they change with
-each run.
+The base revision is signed off at both levels (the slice's whole run on
+slice_route_r13 and the top's on top_route_t13 with that slice end SIGNOFF
+PASS); the ECO revision is not. The figures of each item
+are those in the sign-off's pending list (``signoff/pending``) under the
+item's name and in the Targets and results table of the project's README,
+and they change with each run.
 
 .. list-table::
    :header-rows: 1
@@ -640,15 +641,10 @@ each run.
 
    * - item
      - subject
-   * - ``mammoth_cte:levels``
-     - the slice's own sign-off run is open
-   * - ``cte_slice:slack``
-     - slice setup at SS on a few endpoints into s4_old_window
-   * - ``cte_slice:routing``, ``cte_slice:lvs``
-     - router markers left by the detailed route, and any short they make
    * - ``flat_timing``
-     - setup in the flat run follows the slice's own setup misses in each
-       placement; hold and the paths through the slice boundary meet
+     - setup in the flat run follows the slice's own setup margin in each
+       placement, read a few picoseconds worse flat; hold and the paths
+       through the slice boundary meet
    * - ECO revision
      - not signed off, and its fit loop misses the reserve and the clock
        (Change order: the bordering fit rule, Open items)

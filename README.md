@@ -18,15 +18,18 @@ left no router marker. The top (top_route_t13) is in
 runs/mammoth_cte_route.png; the pictures are written by flow/picture.py
 and flow/usage_picture.py (`make pictures`).*
 
-**Status: the slice is signed off; the top's whole run is being judged.**
-The slice's whole sign-off run on slice_route_r13 (signoff_r6, commit
-8c4dcba) ends SIGNOFF PASS with 28 checks passed: setup +1.0 ps at SS,
-hold +3.8 ps at FF, no router marker, lvs 7 of 7, mutants 90% and 85%,
-gatesim 24 of 24, IR drop 0.50%. The top (top_route_t13, merged with
-slice_route_r13's GDS) meets setup and hold at every corner in both modes
-on slice_route_r12's views, and its drc and lvs pass; its whole run on
-slice_route_r13 had not ended when this README was written. The project's
-flat timing check and the change order stay open. The figures below come
+**Status: the base revision is signed off at both levels.** The slice's
+whole sign-off run on slice_route_r13 (signoff_r6) ends SIGNOFF PASS with
+28 checks passed: setup +1.0 ps at SS, hold +3.8 ps at FF, no router
+marker, lvs 7 of 7, mutants 90% and 85%, gatesim 24 of 24, IR drop 0.50%.
+The top's whole run on top_route_t13 with slice_route_r13 (signoff_r7)
+then ends SIGNOFF PASS with 29 checks passed, levels among them: setup
++14.0 ps and hold +8.6 ps, drc and lvs pass, IR drop 1.24%. Both ran
+signoff 1.6d on the layouts built by the flow of commit 8c4dcba (the
+top's own stages unchanged since commit 3b51c5f) and are recorded in
+runs/signoff.csv (commits 2995e32 and 6ed6983). The change
+order (ECO revision) is not signed off, release 1.0 is not marked, and
+the project's flat timing check is recorded below. The figures below come
 from the runs that each row names.
 
 The second pass stands as follows:
@@ -55,15 +58,14 @@ The second pass stands as follows:
   loop reads 127.1 ps against 100.
 - Top, top_route_t13 (runs/top_route_t13.rst): built from synthesis on
   slice_route_r10's views with the hold budget at the slice outputs, and
-  merged with each later slice's GDS (same LEF). Setup +14.0 / +127.2 /
-  +185.0 ps and hold +16.2 / +13.1 / +8.6 ps at SS / TT / FF in both
-  modes; the timing group passes 8 of 8 on slice_route_r12's views;
-  clocks (port skew 48.6 ps, clock slew 42.7 ps), electrical, corners,
-  parasitics, sdc, constrained, exceptions, placement, macros, grid,
-  routing, power, size, structure, crossings, equiv, rtl, gatesim (24 of
-  24), ir (1.24%) and drc pass; lvs passes (top_lvs_r1, 8 minutes at
-  9.2 GB, the first verdict; earlier tops with shorted slices were killed
-  for memory); channels 11.81 to 11.95 um.
+  merged with each later slice's GDS (same LEF). Its whole run with
+  slice_route_r13's GDS and views (signoff_r7, runs/signoff_r7.rst)
+  passes: setup +14.0 / +127.2 / +185.0 ps and hold +16.2 / +13.1 /
+  +8.6 ps at SS / TT / FF in both modes, clocks (port skew 48.6 ps, clock
+  slew 42.7 ps), drc (528 windows), lvs (7 of 7; the first verdict came in
+  top_lvs_r1, earlier tops with shorted slices having been killed for
+  memory), gatesim 24 of 24, mutants 28 of 30 and 20 of 20, ir 1.24%,
+  levels; channels 11.81 to 11.95 um.
 - Flat timing (flat_timing_t14, scripts/flat_timing.py): with the top's
   port references and the slice's crossing bounds stated for the flat
   run, hold passes (+4.7 ps) and setup read -16.5 ps with
@@ -84,23 +86,23 @@ The second pass stands as follows:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 850 MHz (1.176 ns) | slice_route_r13: setup +1.0 ps at SS (s4_old_window[98]), +197.4 ps at TT, +289.1 ps at FF (met); top_route_t13: +14.0 ps at SS, +127.2 ps at TT, +185.0 ps at FF (met); flat across the hierarchy: see flat timing below | slice_route_r13 (signoff_r6), top_route_t13 |
-| hold, every mode and corner | >= 0 | slice_route_r13 met at every corner in both modes (worst +3.8 ps at FF); top_route_t13 met at every corner in both modes (+16.2 / +13.1 / +8.6 ps at SS / TT / FF) | slice_route_r13, top_route_t13 |
-| port skew at port registers, clock slew at TT | at most 58.8 ps, at most 60 ps | slice_route_r13 36.1 ps and 42.1 ps; top_route_t13 48.6 ps and 42.7 ps (clocks passes at both levels) | slice_route_r13 (signoff_r6), top_route_t13 |
+| core clock, SS 0.63 V 100 C | 850 MHz (1.176 ns) | slice_route_r13: setup +1.0 ps at SS (s4_old_window[98]), +197.4 ps at TT, +289.1 ps at FF (met); top_route_t13: +14.0 ps at SS, +127.2 ps at TT, +185.0 ps at FF (met); flat across the hierarchy: see flat timing below | slice_route_r13 (signoff_r6), top_route_t13 (signoff_r7) |
+| hold, every mode and corner | >= 0 | slice_route_r13 met at every corner in both modes (worst +3.8 ps at FF); top_route_t13 met at every corner in both modes (+16.2 / +13.1 / +8.6 ps at SS / TT / FF) | signoff_r6, signoff_r7 |
+| port skew at port registers, clock slew at TT | at most 58.8 ps, at most 60 ps | slice_route_r13 36.1 ps and 42.1 ps; top_route_t13 48.6 ps and 42.7 ps (clocks passes at both levels) | signoff_r6, signoff_r7 |
 | placement target of this phase | WNS no worse than -59 ps | slice placed +0.2 ps, tree +0.7 ps (ideal then propagated clocks) | slice_route_r5 |
 | fit-loop reserve for the change order | >= 100 ps at SS | 127.1 ps on slice_route_r13 (110.4 ps on slice_route_r12, 112.9 ps on slice_route_r10, 104.8 ps before its Vt-swap stage); after the change order -832.6 ps routed on slice_route_r10 (slice_eco_r3) and -525.5 ps after sizing (slice_eco_t4, before its route) | scripts/fit_loop.tcl, slice_route_r13, slice_eco_r3, slice_eco_t4 |
-| hit throughput | 1,000 translations per 1,000 cycles | 1,000 | bench run `workload` (signoff_r3, signoff_r4) |
+| hit throughput | 1,000 translations per 1,000 cycles | 1,000 at both levels | bench run `workload` (signoff_r6, signoff_r7) |
 | hit READ latency | <= 9 cycles | 8 isolated, at most 9 behind a replayed WRITE; 10 behind three or four queued misses (listed miss) | bench runs `latency`, `replay_latency`, `replay_depth` |
 | slice cells | about 26,000 (lock 52,000, size check 1.5 times that) | 55,764 synthesized and 60,768 placed after routing | slice_route_r13 (signoff_r6) |
 | die area | slice at most 25,600 um2, top at most 262,000 um2 (locked goals) | slice 25,516 um2, and 25,506 um2 on the new floorplan; top 259,634 um2 (top_route_r7), 260,932 um2 before | signoff_r3, signoff_r4, slice_grt_r7, flow/mammoth_cte/outline.py |
 | SLVT share | <= 35% of cells | 6.3% of the slice after the Vt-swap stage on slice_route_r10 (5.0% before it); the whole chip not measured on these layouts | slice_route_r10 (stage log) |
 | idle power | <= 15% of full load | slice 0 2.5% (0.1600 of 6.3771 mW), whole chip 9.3% (5.2941 of 56.9774 mW); change order 2.5% and 9.3% on its placed slice | scripts/idle_power.py, idle_power_r1 |
-| coverage | 90% of lines and branches | coverage passes at the slice (3 of 3) and at the top | signoff_r6, signoff_r4 |
-| mutants | 85% of 30 and 70% of 20 | top 28 of 30 and 20 of 20 with survivors 21 and 26 (the bench with cache_sweep); slice 90% and 85% | mutants_r5, signoff_r6 |
-| power | | slice 35.9 mW (29.5 mW of it in the macros); the top's own cells 6.3 mW | signoff_r6, top_route_t13 |
-| IR drop | 1% slice, 2% top | slice 0.50%; top 1.24% with each slice's 35.9 mW from the slice's own run (293.3 mW in all) | signoff_r6, top_route_t13 |
+| coverage | 90% of lines and branches | coverage passes at the slice (3 of 3) and at the top (3 of 3) | signoff_r6, signoff_r7 |
+| mutants | 85% of 30 and 70% of 20 | top 28 of 30 and 20 of 20 with survivors 21 and 26 (the bench with cache_sweep); slice 90% and 85%; the top's whole run 93.3% and 100% | mutants_r5, signoff_r6, signoff_r7 |
+| power | | slice 35.9 mW (29.5 mW of it in the macros); the whole block 293.3 mW, the top's own cells 6.3 mW | signoff_r6, signoff_r7 |
+| IR drop | 1% slice, 2% top | slice 0.50%; top 1.24% with each slice's 35.9 mW from the slice's own run (293.3 mW in all) | signoff_r6, signoff_r7 |
 | global routing | no overflow | slice 0 (slice_route_r10); top 0 (top_route_t13) | slice_route_r10, top_route_t13 |
-| DRC, LVS, detailed routing | clean | slice_route_r13: drc, lvs (7 of 7) and routing pass with 0 router markers; top_route_t13 with the slice's GDS: 0 router markers, routing passes, drc passes (528 of 2,640 windows, as the check draws them, with slice_route_r12's GDS), lvs passes (7 of 7 items) | signoff_r6, top_route_t13, top_lvs_r1 |
+| DRC, LVS, detailed routing | clean | slice_route_r13: drc, lvs (7 of 7) and routing pass with 0 router markers; top_route_t13 with slice_route_r13's GDS: drc (528 windows), lvs (7 of 7) and routing pass | signoff_r6, signoff_r7 |
 | scan | every chain flushes | slice and top final netlists pass (chains of 1,666 and 14,487 flops) | scripts/scan_shift.py, signoff_r3, signoff_r4 |
 | floorplan | near-square slice, channels at most 12 um, ports on the spine edge | slice and top pass every item (slice outline 149.47 x 170.64 um, aspect 0.876; top channels 11.81 to 11.95 um) | scripts/check_floorplan.py on the final databases of slice_route_r11 and top_route_t13 |
 
@@ -148,23 +150,16 @@ models; the RTL of both levels with the second-pass changes; the testbench
 (passing at both levels) and its directed runs for mutant survivors; line
 and branch coverage and the mutation bars at both levels; constraints by
 mode; floorplans, pins, grids and scan stitching of both levels (every
-floorplan item passes on the final databases); the slice, signed off by
-its whole run (signoff_r6, SIGNOFF PASS, on slice_route_r13) with the
-fit-loop reserve (127.1 ps); at the top (top_route_t13), setup and hold
-at every corner in both modes, clocks, electrical, corners, parasitics,
-constraint checks, placement, macros, grid, routing, power, ir, size,
-structure, crossings, equivalence, rtl, gatesim, drc and lvs, each in a
-group run; the idle-power ratio of both revisions at both levels; the
-project's own checks, each seen to fail once on a bad input. The
-integration note (doc/integration.rst) and the change order's patch,
-stage, configurations and tests (doc/eco.rst) are written.
+floorplan item passes on the final databases); the base revision signed
+off at both levels by whole runs (signoff_r6 on slice_route_r13, signoff_r7
+on top_route_t13), with the fit-loop reserve (127.1 ps); the idle-power
+ratio of both revisions at both levels; the project's own checks, each
+seen to fail once on a bad input. The integration note
+(doc/integration.rst) and the change order's patch, stage,
+configurations and tests (doc/eco.rst) are written.
 
 Open (each with its figure in signoff/pending where sign-off judges it):
 
-- Top: its whole run on slice_route_r13's GDS and views (the first whole
-  run of the top that memory allows, now that lvs needs 9.2 GB) had not
-  ended when this README was written; the group runs above read
-  slice_route_r12's views and GDS.
 - Flat timing (flat_timing_t14): with the top's port references and the
   slice's crossing bounds stated for the flat run (scripts/flat_timing.py),
   hold passes (+4.7 ps at FF) and setup read -16.5 ps at SS with
@@ -176,8 +171,14 @@ Open (each with its figure in signoff/pending where sign-off judges it):
   and -525.5 ps after sizing (slice_eco_t4), so it cannot close as an ECO
   on this base; it was not run again on slice_route_r12 or r13. The top
   with eight ECO slices is not built.
-- Release 1.0 is not marked: no clean-checkout `make signoff` of both
-  revisions has been run, and the top is not signed off.
+- Release 1.0 is not marked. No clean-checkout `make signoff` has
+  finished: one started in a clean clone of commit 50c2528 reached the
+  slice's global routing in 1 h 25 min and was stopped to leave memory to
+  the sign-off runs, and the stages after it (the slice's detailed route,
+  route fix, Vt swaps and three passes after routing, then the top) take
+  several hours more, beyond one working session. `make signoff` does not
+  yet build or sign off the ECO revision, which is not signed off, and
+  `signoff run --release` was not run at either level.
 - The hit READ latency behind three or four queued misses is 10 cycles
   against 9 (bench run `replay_depth`, a listed miss at both RTL
   revisions), and `reset_minimum` is the bench's other listed miss.
