@@ -73,3 +73,4 @@ flat_timing_t14,2026-12-26,mammoth_cte,"flat timing of top_route_t13 with slice_
 slice_route_r13,2026-12-26,cte_slice,"closing pass after routing on slice_route_r12 (clock gates' Vt, buffering to 20 ps, markers rerouted and one cell moved), final, GDS and views",1.0,0.0,3.8,0,0,,,,"flow/timing_eco.tcl with ECO_BUFFER=1 ECO_GATE_VT=1 ECO_SETUP_MARGIN=20 ECO_MARKERS=5_8_buffer_eco_drc.rpt ECO_MARKER_RADIUS=1 ECO_MARKER_MOVE=4 on slice_route_r12 at 6 threads (build/s14slice, copied into build/flow): clock gates _101050__split6 and 7 R to L, 4 buffers, 18 resizes, 75 Vt swaps, 23 pin swaps, _091704_ moved 0.216 um, 449 nets rerouted; detailed route 6425 to 0 in 17 iterations (36 min, 25.9 GB); signoff groups slack, routing, lvs pass apart from their pending rows (removed): setup +1.0 ps SS (s4_old_window[98]), hold +3.8 ps FF (u_fit.vector[153]); fit loop 127.1 ps (runs/slice_route_r13.rst)"
 signoff_r6,2026-12-26,cte_slice,"whole sign-off run on slice_route_r13",1.0,0.0,3.8,0,0,8069.2,60768,58.4%,"signoff run signoff/cte_slice.toml -j 6 --record (signoff 1.6d), 56 min: SIGNOFF PASS, 28 passed (frozen, antenna, rebuilt, levels, faults, record not applicable); bench 16 of 16, coverage 3 of 3, mutants 90%/85%, gatesim 24 of 24, ir 0.50%, port skew 36.1 ps, clock slew 42.1 ps (runs/signoff_r6.rst)"
 signoff_r7,2026-12-26,mammoth_cte,"whole sign-off run on top_route_t13 with slice_route_r13",14.0,0.0,8.6,0,0,4158.4,28896,80.7%,"signoff run signoff/mammoth_cte.toml -j 6 --record (signoff 1.6d), 90 min: SIGNOFF PASS, 29 passed (frozen, antenna, rebuilt, faults, record not applicable); levels passes on signoff_r6; setup +14.0/+127.2/+185.0 ps, hold +16.2/+13.1/+8.6 ps; mutants 93.3%/100%; gatesim 24 of 24; drc 3 of 3; lvs 7 of 7; ir 1.24%; port skew 48.6 ps, clock slew 42.7 ps (runs/signoff_r7.rst)"
+flat_timing_r14,2026-12-26,mammoth_cte,"flat timing of top_route_t13 with slice_route_r13",0.8,0.0,3.8,,,,,,"make -f scripts/checks.mk flat-timing FLAT_ARGS=--serial (71 min, about 20 GB a session): PASS, setup +0.8 ps at SS (u_slice4 s4_old_window[21]), hold +3.8 ps at FF (u_fit.vector[153]); through a slice boundary setup +7.9 ps, hold +14.3 ps; reference registers as the top's sign-off run chose them; pending row flat_timing removed (runs/flat_timing_r14.rst)"

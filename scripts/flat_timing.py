@@ -99,6 +99,8 @@ parser.add_argument("--libs-ss", nargs="+", required=True)
 parser.add_argument("--libs-ff", nargs="+", required=True)
 parser.add_argument("--references-only", action="store_true",
                     help="write the flat SDCs after the reference sessions and stop (never a pass)")
+parser.add_argument("--serial", action="store_true",
+                    help="run the two flat sessions one after the other (half the memory)")
 parser.add_argument("--paths", type=int, default=10)
 parser.add_argument("--out", required=True)
 parser.add_argument("--threads", type=int, default=2)
@@ -216,6 +218,8 @@ for corner, side, libs in (("SS", "max", args.libs_ss), ("FF", "min", args.libs_
             report=os.path.abspath(os.path.join(args.out, f"flat_{corner}_paths.rpt"))))
     runs[corner] = (subprocess.Popen(["sta", "-no_init", "-no_splash", "-exit", script],
                                      stdout=open(log, "w"), stderr=subprocess.STDOUT), log)
+    if args.serial:
+        runs[corner][0].wait()
 
 results = {}
 for corner, (process, log) in runs.items():

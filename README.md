@@ -29,7 +29,8 @@ signoff 1.6d on the layouts built by the flow of commit 8c4dcba (the
 top's own stages unchanged since commit 3b51c5f) and are recorded in
 runs/signoff.csv (commits 2995e32 and 6ed6983). The change
 order (ECO revision) is not signed off, release 1.0 is not marked, and
-the project's flat timing check is recorded below. The figures below come
+the project's flat timing check passes on these layouts (flat_timing_r14:
+setup +0.8 ps at SS, hold +3.8 ps at FF). The figures below come
 from the runs that each row names.
 
 The second pass stands as follows:
@@ -66,10 +67,12 @@ The second pass stands as follows:
   top_lvs_r1, earlier tops with shorted slices having been killed for
   memory), gatesim 24 of 24, mutants 28 of 30 and 20 of 20, ir 1.24%,
   levels; channels 11.81 to 11.95 um.
-- Flat timing (flat_timing_t14, scripts/flat_timing.py): with the top's
-  port references and the slice's crossing bounds stated for the flat
-  run, hold passes (+4.7 ps) and setup read -16.5 ps with
-  slice_route_r12, the slice's own misses read 2.7 ps worse flat.
+- Flat timing (flat_timing_r14, scripts/flat_timing.py): the top's and
+  the slice's final netlists linked, each placement with its own SPEF,
+  with the top's port references and the slice's crossing bounds stated
+  for the flat run: PASS, setup +0.8 ps at SS and hold +3.8 ps at FF,
+  both inside the slices; paths through the slice boundary meet setup
+  (+7.9 ps) and hold (+14.3 ps).
 - Change order (doc/eco.rst): on slice_route_r10 (slice_eco_r3) the stage
   added 48 cells (2 flops), moved none and routed to 0 violations with
   GDS; equivalence against the patched RTL, frozen, goals, placement,
@@ -86,7 +89,7 @@ The second pass stands as follows:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 850 MHz (1.176 ns) | slice_route_r13: setup +1.0 ps at SS (s4_old_window[98]), +197.4 ps at TT, +289.1 ps at FF (met); top_route_t13: +14.0 ps at SS, +127.2 ps at TT, +185.0 ps at FF (met); flat across the hierarchy: see flat timing below | slice_route_r13 (signoff_r6), top_route_t13 (signoff_r7) |
+| core clock, SS 0.63 V 100 C | 850 MHz (1.176 ns) | slice_route_r13: setup +1.0 ps at SS (s4_old_window[98]), +197.4 ps at TT, +289.1 ps at FF (met); top_route_t13: +14.0 ps at SS, +127.2 ps at TT, +185.0 ps at FF (met); flat across the hierarchy +0.8 ps at SS (flat_timing_r14) | slice_route_r13 (signoff_r6), top_route_t13 (signoff_r7) |
 | hold, every mode and corner | >= 0 | slice_route_r13 met at every corner in both modes (worst +3.8 ps at FF); top_route_t13 met at every corner in both modes (+16.2 / +13.1 / +8.6 ps at SS / TT / FF) | signoff_r6, signoff_r7 |
 | port skew at port registers, clock slew at TT | at most 58.8 ps, at most 60 ps | slice_route_r13 36.1 ps and 42.1 ps; top_route_t13 48.6 ps and 42.7 ps (clocks passes at both levels) | signoff_r6, signoff_r7 |
 | placement target of this phase | WNS no worse than -59 ps | slice placed +0.2 ps, tree +0.7 ps (ideal then propagated clocks) | slice_route_r5 |
@@ -160,13 +163,6 @@ configurations and tests (doc/eco.rst) are written.
 
 Open (each with its figure in signoff/pending where sign-off judges it):
 
-- Flat timing (flat_timing_t14): with the top's port references and the
-  slice's crossing bounds stated for the flat run (scripts/flat_timing.py),
-  hold passes (+4.7 ps at FF) and setup read -16.5 ps at SS with
-  slice_route_r12 (TNS -372.8 ps, close to eight times the slice's own);
-  the slice's own misses read 2.7 ps worse flat than alone. It has not
-  been run on slice_route_r13, whose own setup margin is +1.0 ps. Paths
-  through the slice boundary meet setup (+8.2 ps) and hold (+14.5 ps).
 - Change order: the fit loop reads -832.6 ps routed on slice_route_r10
   and -525.5 ps after sizing (slice_eco_t4), so it cannot close as an ECO
   on this base; it was not run again on slice_route_r12 or r13. The top
@@ -196,7 +192,7 @@ Open (each with its figure in signoff/pending where sign-off judges it):
 The figures of this README come from the runs named in each row: the
 slice's from slice_route_r13 (whole run signoff_r6, flow of commit
 8c4dcba, RTL of commit 5ad9f2f); the top's from top_route_t13 (flow of
-commit 3b51c5f, built on slice_route_r10's views, judged in groups with
-slice_route_r12's views and GDS) and top_lvs_r1; flat timing from
-flat_timing_t14; idle power from idle_power_r1 (scripts/idle_power.py of
+commit 3b51c5f, built on slice_route_r10's views) with slice_route_r13's
+GDS and views (whole run signoff_r7) and top_lvs_r1; flat timing from
+flat_timing_r14; idle power from idle_power_r1 (scripts/idle_power.py of
 commit d3c5cdd).
