@@ -98,7 +98,7 @@ The second pass stands as follows:
 | hit READ latency | <= 9 cycles | 8 isolated, at most 9 behind a replayed WRITE; 10 behind three or four queued misses (listed miss) | bench runs `latency`, `replay_latency`, `replay_depth` |
 | slice cells | about 26,000 (lock 52,000, size check 1.5 times that) | 55,764 synthesized and 60,768 placed after routing | slice_route_r13 (signoff_r6) |
 | die area | slice at most 25,600 um2, top at most 262,000 um2 (locked goals) | slice 25,516 um2, and 25,506 um2 on the new floorplan; top 259,634 um2 (top_route_r7), 260,932 um2 before | signoff_r3, signoff_r4, slice_grt_r7, flow/mammoth_cte/outline.py |
-| SLVT share | <= 35% of cells | 6.3% of the slice after the Vt-swap stage on slice_route_r10 (5.0% before it); the whole chip not measured on these layouts | slice_route_r10 (stage log) |
+| SLVT share | <= 35% of cells | 6.4% of the slice's 60,768 cells on slice_route_r13, 6.2% of the whole chip's 515,040 (the top with eight slices) | scripts/slvt_share.py on slice_route_r13 and top_route_t13 |
 | idle power | <= 15% of full load | slice 0 2.5% (0.1600 of 6.3771 mW), whole chip 9.3% (5.2941 of 56.9774 mW); change order 2.5% and 9.3% on its placed slice | scripts/idle_power.py, idle_power_r1 |
 | coverage | 90% of lines and branches | coverage passes at the slice (3 of 3) and at the top (3 of 3) | signoff_r6, signoff_r7 |
 | mutants | 85% of 30 and 70% of 20 | top 28 of 30 and 20 of 20 with survivors 21 and 26 (the bench with cache_sweep); slice 90% and 85%; the top's whole run 93.3% and 100% | mutants_r5, signoff_r6, signoff_r7 |
@@ -107,7 +107,7 @@ The second pass stands as follows:
 | global routing | no overflow | slice 0 (slice_route_r10); top 0 (top_route_t13) | slice_route_r10, top_route_t13 |
 | DRC, LVS, detailed routing | clean | slice_route_r13: drc, lvs (7 of 7) and routing pass with 0 router markers; top_route_t13 with slice_route_r13's GDS: drc (528 windows), lvs (7 of 7) and routing pass | signoff_r6, signoff_r7 |
 | scan | every chain flushes | slice and top final netlists pass (chains of 1,666 and 14,487 flops) | scripts/scan_shift.py, signoff_r3, signoff_r4 |
-| floorplan | near-square slice, channels at most 12 um, ports on the spine edge | slice and top pass every item (slice outline 149.47 x 170.64 um, aspect 0.876; top channels 11.81 to 11.95 um) | scripts/check_floorplan.py on the final databases of slice_route_r11 and top_route_t13 |
+| floorplan | near-square slice, channels at most 12 um, ports on the spine edge | slice and top pass every item (slice outline 149.47 x 170.64 um, aspect 0.876; top channels 11.81 to 11.95 um) | scripts/check_floorplan.py on the final databases of slice_route_r13 and top_route_t13 |
 
 ## Layout of the repository
 
