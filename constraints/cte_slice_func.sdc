@@ -40,8 +40,8 @@ set_output_delay {*}$core_outside -min 0 [get_ports req_credit]
 # Command port
 # The top's command registers stand in the spine beside these pins: 69 ps
 # clock-to-output or 25 ps setup, one buffer and about 40 um of wire, 150 ps.
-set_input_delay {*}$core_outside -max 150 [get_ports {cmd_ready cmd_done_valid cmd_done_id[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {cmd_ready cmd_done_valid cmd_done_id[*]}]
+set_input_delay {*}$core_outside -max 150 [get_ports {cmd_ready cmd_done_valid cmd_done_id[*] cmd_held}]
+set_input_delay {*}$core_outside -min 0 [get_ports {cmd_ready cmd_done_valid cmd_done_id[*] cmd_held}]
 set_output_delay {*}$core_outside -max 150 \
   [get_ports {cmd_valid cmd_op[*] cmd_addr[*] cmd_len[*] cmd_dst[*] cmd_tag[*] cmd_id[*]}]
 set_output_delay {*}$core_outside -min 0 \
@@ -49,8 +49,8 @@ set_output_delay {*}$core_outside -min 0 \
 
 # Metadata port
 # The column node's registers sit in the spine under the slice, 150 ps as above.
-set_input_delay {*}$core_outside -max 150 [get_ports {md_req_ready md_rsp_valid md_rsp_data[*] md_rsp_id[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {md_req_ready md_rsp_valid md_rsp_data[*] md_rsp_id[*]}]
+set_input_delay {*}$core_outside -max 150 [get_ports {md_req_ready md_rsp_valid md_rsp_data[*] md_rsp_id[*] md_held}]
+set_input_delay {*}$core_outside -min 0 [get_ports {md_req_ready md_rsp_valid md_rsp_data[*] md_rsp_id[*] md_held}]
 set_output_delay {*}$core_outside -max 150 \
   [get_ports {md_req_valid md_req_write md_req_addr[*] md_req_data[*] md_req_id[*] md_rsp_ready}]
 set_output_delay {*}$core_outside -min 0 \

@@ -28,7 +28,7 @@ set ring_outside [at_mean_arrival ring_clk]
 # Core-clock ports
 # Every port gets half the shift period, as at the top.
 set core_inputs [get_ports {req_valid req_addr[*] req_tag[*] req_op[*] req_size[*] cmd_ready cmd_done_valid
-  cmd_done_id[*] md_req_ready md_rsp_valid md_rsp_data[*] md_rsp_id[*] core_rst_n scan_en
+  cmd_done_id[*] cmd_held md_req_ready md_rsp_valid md_rsp_data[*] md_rsp_id[*] md_held core_rst_n scan_en
   scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set core_outputs [get_ports {req_credit cmd_valid cmd_op[*] cmd_addr[*] cmd_len[*] cmd_dst[*] cmd_tag[*] cmd_id[*]
   md_req_valid md_req_write md_req_addr[*] md_req_data[*] md_req_id[*] md_rsp_ready busy

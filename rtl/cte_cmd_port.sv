@@ -10,6 +10,7 @@ module cte_cmd_port (
   input  logic        slice_valid,
   output logic        slice_ready,
   input  logic [67:0] slice_command,
+  output logic        slice_held,
   output logic        cmd_valid,
   input  logic        cmd_ready,
   output logic [67:0] cmd_command,
@@ -26,6 +27,11 @@ module cte_cmd_port (
   logic [67:0] spare_command;
 
   assign push = slice_valid && slice_ready;
+
+  // The output or spare register holds a command of the slice, which the
+  // slice's STATUS counts as its own work.
+  assign slice_held = cmd_valid || spare_valid;
+
   assign output_free = !cmd_valid || cmd_ready;
 
   always_comb begin

@@ -14,6 +14,7 @@ module cte_md_crossbar (
   input  logic [7:0]        slice_rsp_ready,
   output logic [7:0][127:0] slice_rsp_data,
   output logic [7:0][2:0]   slice_rsp_id,
+  output logic [7:0]        slice_held,
   // metadata ports
   output logic [1:0]        md_req_valid,
   input  logic [1:0]        md_req_ready,
@@ -34,6 +35,7 @@ module cte_md_crossbar (
   logic [1:0]             rsp_valid;
   logic [1:0][133:0]      rsp_word;
   logic [3:0][1:0]        rsp_take;
+  logic [7:0]             column_held;
 
   assign req_valid[0] = 2'b00;
   assign req_word[0] = '0;
@@ -72,7 +74,9 @@ module cte_md_crossbar (
       .east_req_take   (req_take[c + 1]),
       .port_rsp_valid  (rsp_valid),
       .port_rsp_word   (rsp_word),
-      .port_rsp_take   (rsp_take[c])
+      .port_rsp_take   (rsp_take[c]),
+      .north_held      (column_held[c]),
+      .south_held      (column_held[c + 4])
     );
   end
 
@@ -98,6 +102,29 @@ module cte_md_crossbar (
       .md_rsp_data    (md_rsp_data[j]),
       .md_rsp_id      (md_rsp_id[j])
     );
+  end
+
+  // Which slices have a word in a column, lane or port register. Words move
+  // from register to register in one edge, so the OR never drops while a word
+  // is on its way; the register adds a cycle, which the slice allows for.
+  logic [7:0] held_next;
+
+  always_comb begin
+    held_next = column_held;
+    for (int c = 1; c <= 4; c++)
+      for (int j = 0; j < 2; j++)
+        if (req_valid[c][j])
+          held_next[req_word[c][j][5:3]] = 1'b1;
+    for (int j = 0; j < 2; j++)
+      if (md_req_valid[j])
+        held_next[md_req_id[j][5:3]] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      slice_held <= 8'd0;
+    else
+      slice_held <= held_next;
   end
 
 endmodule

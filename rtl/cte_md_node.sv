@@ -43,7 +43,10 @@ module cte_md_node #(
   // responses from the port registers
   input  logic [1:0]           port_rsp_valid,
   input  logic [1:0][133:0]    port_rsp_word,
-  output logic [1:0]           port_rsp_take
+  output logic [1:0]           port_rsp_take,
+  // the column input register holds a word of the north or the south slice
+  output logic                 north_held,
+  output logic                 south_held
 );
 
   localparam logic [2:0] NORTH_SLICE = 3'(COLUMN);
@@ -138,6 +141,8 @@ module cte_md_node #(
   end
 
   assign column_taken = |column_grant;
+  assign north_held = column_valid && column_word[5:3] == NORTH_SLICE;
+  assign south_held = column_valid && column_word[5:3] == SOUTH_SLICE;
 
   // responses for this column
   logic [1:0] for_north;

@@ -30,6 +30,7 @@ module cte_slice #(
   input  logic         cmd_ready,
   input  logic         cmd_done_valid,
   input  logic [5:0]   cmd_done_id,
+  input  logic         cmd_held,
   // metadata
   output logic         md_req_valid,
   output logic         md_req_write,
@@ -41,6 +42,7 @@ module cte_slice #(
   input  logic         md_rsp_valid,
   input  logic [127:0] md_rsp_data,
   input  logic [2:0]   md_rsp_id,
+  input  logic         md_held,
   // ring
   input  logic         ring_in_valid,
   input  logic [15:0]  ring_in_data,
@@ -688,6 +690,7 @@ module cte_slice #(
   logic         fetch_way;
   logic         fetch_busy;
   logic         md_idle;
+  logic         md_clear;
   logic         md_response_pending;
   logic         fill_valid;
   logic         fill_half;
@@ -825,7 +828,7 @@ module cte_slice #(
     .state_clean      (control_state_clean),
     .state_way        (control_state_way),
     .md_wb_busy       (md_wb_busy),
-    .md_idle          (md_idle),
+    .md_idle          (md_clear),
     .wb_start         (wb_start),
     .wb_key           (wb_key),
     .wb_data          (wb_data),
@@ -1098,9 +1101,45 @@ module cte_slice #(
     .border_count (status_border_count)
   );
 
+  // ---------------------------------------------------------------------------
+  // Work handed to the top and not yet passed on at its ports: a command in the
+  // command port's output or spare register (cmd_held), a metadata word in a
+  // register of the metadata crossbar or of a metadata port (md_held, which the
+  // top registers once). Each pin is sampled here once more, so the cycles that
+  // a hand-over takes to show on it are covered by the hand-over's own history:
+  // one cycle for a command, two for a metadata word.
+  logic       cmd_held_q;
+  logic       cmd_sent_q;
+  logic       md_held_q;
+  logic [1:0] md_sent_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!issue_rst_n) begin
+      cmd_held_q <= 1'b0;
+      cmd_sent_q <= 1'b0;
+    end else begin
+      cmd_held_q <= cmd_held;
+      cmd_sent_q <= cmd_valid && cmd_ready;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!md_rst_n) begin
+      md_held_q <= 1'b0;
+      md_sent_q <= 2'b00;
+    end else begin
+      md_held_q <= md_held;
+      md_sent_q <= {md_sent_q[0], md_req_valid && md_req_ready};
+    end
+  end
+
+  // Every metadata word of the slice has left it and been taken at a metadata
+  // port: a FLUSH ends only then.
+  assign md_clear = md_idle && md_sent_q == 2'b00 && !md_held_q;
+
   assign status_busy = !iq_empty || s3_valid || s4_valid || s5_valid || replay_count != 3'd0 || hold ||
-                       disp_squash || ift_count != 6'd0 || fetch_busy || !md_idle || md_response_pending ||
-                       flush_pending || cmd_valid || slot_valid || done_valid_q;
+                       disp_squash || ift_count != 6'd0 || fetch_busy || !md_clear || md_response_pending ||
+                       flush_pending || cmd_valid || cmd_sent_q || cmd_held_q || slot_valid || done_valid_q;
 
   // busy leaves from a register, so the root gate's enable starts beside the pin. Its rise is
   // one cycle late, which the gate's hold after a launch and ring_wake cover.

@@ -33,6 +33,6 @@ pin_group 0.00 0.10 {core_clk core_rst_n ring_clk ring_rst_n scan_en scan_in[*] 
   ring_in_valid ring_in_data[*] ring_out_valid ring_out_data[*] ring_wake}
 pin_group 0.11 0.23 {req_valid req_addr[*] req_tag[*] req_op[*] req_size[*] req_credit}
 pin_group 0.24 0.40 {cmd_valid cmd_op[*] cmd_addr[*] cmd_len[*] cmd_dst[*] cmd_tag[*] cmd_id[*]
-  cmd_ready cmd_done_valid cmd_done_id[*] busy}
+  cmd_ready cmd_done_valid cmd_done_id[*] cmd_held busy}
 pin_group 0.41 1.00 {md_req_valid md_req_write md_req_addr[*] md_req_data[*] md_req_id[*] md_req_ready
-  md_rsp_valid md_rsp_ready md_rsp_data[*] md_rsp_id[*]}
+  md_rsp_valid md_rsp_ready md_rsp_data[*] md_rsp_id[*] md_held}

@@ -40,11 +40,12 @@ module slice_recorder;
     if (core_line[n] != "") \
       $fdisplay(core_file[n], "%h %s", pulsed[n], core_line[n]); \
     pulsed[n] = 1'b0; \
-    core_line[n] = $sformatf("%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h", \
+    core_line[n] = $sformatf("%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h", \
                              slice.core_rst_n, slice.req_valid, slice.req_addr, slice.req_tag, \
                              slice.req_op, slice.req_size, slice.cmd_ready, slice.cmd_done_valid, \
                              slice.cmd_done_id, slice.md_req_ready, slice.md_rsp_valid, \
-                             slice.md_rsp_data, slice.md_rsp_id, slice.req_credit, slice.cmd_valid, \
+                             slice.md_rsp_data, slice.md_rsp_id, slice.cmd_held, slice.md_held, \
+                             slice.req_credit, slice.cmd_valid, \
                              slice.md_req_valid, slice.md_rsp_ready, slice.busy); \
   end \
   always @(negedge bench.ring_clk) \

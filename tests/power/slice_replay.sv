@@ -24,6 +24,8 @@ module slice_replay;
   logic         md_rsp_valid = 1'b0;
   logic [127:0] md_rsp_data = '0;
   logic [2:0]   md_rsp_id = '0;
+  logic         cmd_held = 1'b0;
+  logic         md_held = 1'b0;
   logic         ring_rst_n = 1'b0;
   logic         ring_in_valid = 1'b0;
   logic [15:0]  ring_in_data = '0;
@@ -48,12 +50,14 @@ module slice_replay;
     .cmd_ready      (cmd_ready),
     .cmd_done_valid (cmd_done_valid),
     .cmd_done_id    (cmd_done_id),
+    .cmd_held       (cmd_held),
     .md_req_valid   (md_req_valid),
     .md_req_ready   (md_req_ready),
     .md_rsp_valid   (md_rsp_valid),
     .md_rsp_ready   (md_rsp_ready),
     .md_rsp_data    (md_rsp_data),
     .md_rsp_id      (md_rsp_id),
+    .md_held        (md_held),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),
@@ -122,10 +126,11 @@ module slice_replay;
     logic next_gate;
     logic credit_out, cmd_valid_out, md_req_valid_out, md_rsp_ready_out, busy_out;
     logic [4:0] outputs;
-    if ($fscanf(core_file, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n",
+    if ($fscanf(core_file, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n",
                 next_gate, core_rst_n, req_valid, req_addr, req_tag, req_op, req_size, cmd_ready,
                 cmd_done_valid, cmd_done_id, md_req_ready, md_rsp_valid, md_rsp_data, md_rsp_id,
-                credit_out, cmd_valid_out, md_req_valid_out, md_rsp_ready_out, busy_out) != 19) begin
+                cmd_held, md_held, credit_out, cmd_valid_out, md_req_valid_out, md_rsp_ready_out,
+                busy_out) != 21) begin
       $display("REPLAY ERROR core records end at line %0d", core_lines);
       $finish;
     end
