@@ -253,7 +253,10 @@ candidate 2's free flag. Each border flag is an OR of three or four nets.
 
 The fit loop and the slack were read by ``scripts/fit_loop.tcl`` and the
 same OpenSTA setup (SS, functional SDC, propagated clocks, placement
-parasitics) on the base copy and on the ECO copy. The worst loop path of
+parasitics) on the base copy and on the ECO copy. The fit loop and the
+border counter path below neither start nor end at a macro. The worst slack
+and TNS also cover paths through the SRAM macros, whose kit views model the
+typical condition only, so at SS they are estimates. The worst loop path of
 the ECO runs from ``u_fit.vector[157]`` through candidate 1's border tree,
 whose last OR (``_091941_``) switches at 1,005 ps, and then through the
 rule logic to the cut at 1,216 ps::

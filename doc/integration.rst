@@ -176,7 +176,8 @@ On the top of record (top_route_r5) the clock report gave the top's
 
 ``core_clk`` must run whenever CTRL or CMD is written on the ring, because
 the core side takes each write through a toggle. ``ring_clk`` and
-``core_clk`` must both run through a ring reset.
+``core_clk`` must both run through a ring reset. Outside a ring reset
+``ring_clk`` may stop between frames.
 
 Resets
 ======
@@ -197,15 +198,19 @@ synchronous reset, because ASAP7 scan flops have no asynchronous reset.
      - 16 ``core_clk`` cycles
      - queues, pipelines, caches (cached metadata is discarded, dirty
        entries too), in-flight table, credits, crossbar, command registers
-     - configuration, status, counters; the epoch bit flips
+     - configuration, STATUS bit 0, FAIL_ADDR, counters; the epoch bit flips
    * - ``ring_rst_n`` alone
      - 4 ``ring_clk`` cycles, with ``core_clk`` running
      - ring nodes, ring registers, the core copies of the configuration,
-       status and counters
-     - everything else on ``core_clk``, the epoch included
+       STATUS bit 0, FAIL_ADDR and the counters
+     - everything else on ``core_clk``, the epoch included. A FLUSH goes
+       on, and STATUS bits 1 and 2 keep showing it.
    * - both
-     - both lengths
-     - everything, the epoch included
+     - the two pins low together, each for its own minimum, and
+       ``core_rst_n`` low until at least 4 ``ring_clk`` cycles plus 8
+       ``core_clk`` cycles after ``ring_rst_n`` falls (49.4 ns at the
+       nominal clocks)
+     - everything, the epoch included (epoch 0)
      -
 
 The core reset reaches a slice's logic through four ``core_clk``
@@ -266,9 +271,10 @@ planned core reset follows this sequence.
 #. The ring master writes FLUSH (CMD bit 0) to every slice.
 #. The master waits 16 ``ring_clk`` cycles after each CMD frame has
    returned, then polls STATUS on every slice until bits 1 (FLUSH running)
-   and 2 (busy) both read 0.
-#. The metadata memory must have taken every write offered at both metadata
-   ports.
+   and 2 (busy) both read 0. The bits fall only once the metadata ports
+   have taken every metadata word of the slice and no command of the slice
+   waits inside the engine.
+#. Both metadata ports are idle, which holds once step 3 is done.
 #. ``core_rst_n`` is asserted for at least 16 ``core_clk`` cycles.
 #. Requests resume once ``req_ready`` rises at the end of the drain window.
 
@@ -432,7 +438,9 @@ stacks and in the M8 between them, not in M9.
 At full load, over the full-load window of the bench's ``workload`` run,
 the block measures 293.3 mW (signoff_r7, on top_route_t13), and a slice
 35.9 mW, 29.5 mW of it in its macros (signoff_r6). The top's figure counts
-each slice with its own run's power.
+each slice with its own run's power. The macros' share, and with it both
+totals, is an estimate, because the kit's SRAM views model the typical
+condition only (Hand-off views).
 
 Ring registers
 ==============
@@ -573,7 +581,11 @@ to ``build/handoff``. The LEF and Liberty views of each level are written
 from its routed database with its extracted parasitics, one session a
 corner, from the level's final SDC without its ``set_driving_cell``
 commands, so the chip's own drivers apply. The Liberty corners are slow
-(SS), typical (TT) and fast (FF).
+(SS), typical (TT) and fast (FF). The kit's SRAM macros come with Liberty
+views for one operating condition only (typical, 0.7 V, 25 C, with a flat
+read arc), which the slice's flow loads at all three corners with a 10%
+derate on the macros. The slice's slow and fast views are therefore
+estimates for every path that starts or ends at a macro.
 
 A Liberty view gives each output one arc from the clock pin, taken from the
 slowest path to it, so hold at the next level is optimistic where a faster
@@ -628,9 +640,11 @@ layout merged into its GDS.
 Open items
 ==========
 
-The base revision is signed off at both levels (the slice's whole run on
-slice_route_r13 and the top's on top_route_t13 with that slice end SIGNOFF
-PASS); the ECO revision is not. The figures of each item
+The current RTL is not laid out. The layouts of record (slice_route_r13
+and top_route_t13, whose whole sign-off runs end SIGNOFF PASS, with flat
+timing met in flat_timing_r14) are built from the RTL before the slice
+gained ``cmd_held`` and ``md_held``, so their netlists and views lack both
+pins and the STATUS change. The ECO revision is not signed off. The figures of each item
 are those in the sign-off's pending list (``signoff/pending``) under the
 item's name and in the Targets and results table of the project's README,
 and they change with each run.
@@ -641,10 +655,11 @@ and they change with each run.
 
    * - item
      - subject
-   * - ``flat_timing``
-     - setup in the flat run follows the slice's own setup margin in each
-       placement, read a few picoseconds worse flat; hold and the paths
-       through the slice boundary meet
+   * - SRAM timing and power model
+     - the kit's macro views model the typical condition only and are used
+       at every corner, so the signed-off setup at SS and hold at FF of
+       paths that start or end at a macro, and the macros' 29.5 mW of the
+       slice's 35.9 mW, are estimates (Hand-off views)
    * - ECO revision
      - not signed off, and its fit loop misses the reserve and the clock
        (Change order: the bordering fit rule, Open items)

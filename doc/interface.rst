@@ -54,7 +54,8 @@ Clocks, resets and scan
      - in
      -
      - must run
-     - ring clock, 10 ns, asynchronous to ``core_clk``
+     - ring clock, 10 ns, asynchronous to ``core_clk``. It may stop
+       between frames outside a ring reset.
    * - ``ring_rst_n``
      - 1
      - in
@@ -332,8 +333,8 @@ All slice ports lie on the south edge, which faces the spine. The top gives
 each slice its own gated ``core_clk`` from that slice's root clock gate, and
 its resets as synchronous, active-low signals from the top's synchronizers.
 The slice carries ``ring_rst_n`` into its own ``core_clk`` through a reset
-synchronizer, which resets the core copies of CTRL and CMD, the status, the
-counters and the epoch.
+synchronizer, which resets the core copies of CTRL and CMD, STATUS bit 0,
+FAIL_ADDR and the counters, and, together with the core reset, the epoch.
 The slice's command and metadata ports are the top's ports without the
 index, with the top's registers between them (see Latency).
 
@@ -399,6 +400,13 @@ index, with the top's registers between them (see Latency).
      - ``core_clk``
      - as top
      - as ``cmd{i}_*`` at the top
+   * - ``cmd_held``
+     - 1
+     - in
+     - ``core_clk``
+     - ignored
+     - the top's command port output or spare register holds a command of
+       the slice
    * - ``md_req_valid``
      - 1
      - out
@@ -460,6 +468,13 @@ index, with the top's registers between them (see Latency).
      - ``core_clk``
      - ignored
      - id of the read request answered
+   * - ``md_held``
+     - 1
+     - in
+     - ``core_clk``
+     - ignored
+     - a register of the metadata crossbar or of a metadata port holds a
+       word of the slice, one cycle late
    * - ``ring_in_valid``, ``ring_in_data[15:0]``
      - 17
      - in
@@ -492,8 +507,9 @@ index, with the top's registers between them (see Latency).
      - the slice's four core chains (bits 3 to 0) and its ring chain (bit 4)
 
 Every slice output is driven from a register. ``md_rsp_valid``,
-``md_rsp_data``, ``md_rsp_id`` and ``cmd_done_id`` go straight into
-registers, and ``cmd_done_valid`` into one through the reset alone.
+``md_rsp_data``, ``md_rsp_id``, ``cmd_done_id``, ``cmd_held`` and
+``md_held`` go straight into registers, and ``cmd_done_valid`` into one
+through the reset alone.
 ``cmd_ready`` reaches the command queue in its own cycle. ``ring_wake``
 comes from a ``ring_clk`` register, so the top can synchronize it into the
 gate enable.
@@ -539,9 +555,9 @@ Completions
 reset. The subchannel returns exactly one completion for each READ, with the
 READ's ``cmd{i}_id`` unchanged, no later than 256 ``core_clk`` cycles after
 the READ's transfer. Completions may come back in any order, at most one per
-port per cycle. WRITE, MOVE and REJECT get no completion. A completion whose
-id matches no outstanding READ of that port, or whose epoch bit differs from
-that of the READ in the named entry, is dropped without any other effect.
+port per cycle. WRITE, MOVE and REJECT get no completion. A completion names
+a READ that has been transferred at the port and not yet completed, or comes
+from before a core reset and is dropped. Any other completion is forbidden.
 
 Metadata responses
 ------------------
@@ -799,13 +815,21 @@ Slice node registers
      - reads 16'h0000
      - bit 0 FLUSH, bit 1 clears STATUS bit 0, FAIL_ADDR, FAIL_COUNT and
        BORDER_COUNT. Each set bit acts once per write. Other bits are
-       ignored.
+       ignored. Every FLUSH visits the 512 ways one a cycle, so STATUS bit
+       1 stays high for at least 512 ``core_clk`` cycles even when nothing
+       is dirty.
    * - 3
      - STATUS
      - read
      - 16'h0000 (bit 2 follows ``busy``)
      - bit 0 placement failure (sticky), bit 1 FLUSH running, bit 2 busy.
-       Bits 15:3 read 0.
+       Bits 15:3 read 0. Bit 1 falls only when the top's metadata ports
+       have taken every write-back of the slice. Bit 2 is high while the
+       slice has work in hand. That includes a command of the slice waiting
+       anywhere between the slice and ``cmd{i}`` (the slice's queue and the
+       top's command port output and spare registers) and a metadata word
+       of the slice waiting in the top's metadata crossbar or port
+       registers.
    * - 4
      - FAIL_ADDR
      - read
@@ -847,9 +871,13 @@ STATUS, FAIL_ADDR, FAIL_COUNT and BORDER_COUNT are read from the slice's
 status snapshot, which is at most 12 ``ring_clk`` cycles old when the read
 header reaches the slice. The three FAIL_ADDR words may come from different
 snapshots, so a consistent address is read by reading FAIL_COUNT before and
-after them and repeating if it changed. A CTRL or CMD write is in force in
-the slice's core logic no later than 4 ``ring_clk`` cycles after its frame
-comes back at ``ring_out``, provided ``core_clk`` runs. So a status read sent
+after them and repeating if it changed. Once FAIL_COUNT reads 16'hFFFF it no
+longer shows a new failure, so firmware clears the counters (CMD bit 1)
+before it relies on this. The status takes a placement failure or a
+bordering placement when the slice issues its command, no later than the
+edge at which that command is first valid at the port. A CTRL or CMD write
+is in force in the slice's core logic no later than 4 ``ring_clk`` cycles
+after its frame comes back at ``ring_out``, provided ``core_clk`` runs. So a status read sent
 16 or more ``ring_clk`` cycles after a CMD frame has come back shows the
 command's effect. For example, after a FLUSH the master waits those 16
 cycles and then polls STATUS until bit 1 reads 0.
@@ -864,7 +892,9 @@ Resets at the ports
 Both resets assert and release through two-stage synchronizers and the
 reset pipeline (the top's register for each slice and, for the core reset,
 the slice's register for each region), so a pin edge reaches the logic a few
-cycles later.
+cycles later. Each port shows its reset value no more than 4 cycles of its
+own clock after its reset pin falls (the core ports from the third
+``core_clk`` edge, ``ring_out_valid`` from the fourth ``ring_clk`` edge).
 The core logic leaves reset no more than 8 ``core_clk`` cycles after
 ``core_rst_n`` rises, and every ring node leaves reset on the same
 ``ring_clk`` edge, no more than 4 cycles after ``ring_rst_n`` rises. A frame
@@ -902,24 +932,30 @@ cycle is served normally.
        between its two words leaves the entry half written, and a hint entry
        and the vector of its set may no longer agree, so firmware restores
        the memory (for example to the initial state) before requests
-       resume. CTRL, STATUS,
-       FAIL_ADDR and the counters keep their values, and the ring carries on.
+       resume. CTRL, STATUS bit 0, FAIL_ADDR and the counters keep their
+       values, and the ring carries on. A placement failure or bordering
+       placement whose command the reset withdraws may or may not be
+       counted.
    * - ``ring_rst_n`` alone, in mid-traffic
      - Frames in the ring are lost, and every ring register, the core copy
-       of CTRL, the status and the counters return to their reset values.
-       Requests, commands, completions and metadata transfers go on
+       of CTRL, STATUS bit 0, FAIL_ADDR and the counters return to their
+       reset values. A FLUSH goes on, and STATUS bits 1 and 2 keep showing
+       it. Requests, commands, completions and metadata transfers go on
        untouched. READs and fetches issued before the reset complete
        normally even if the epoch bit of later ids changes.
    * - both
-     - Everything in the engine returns to its reset state, as at power-up,
-       with the epoch bit 0. The metadata memory keeps its contents.
+     - Both pins are low together, each for at least its own minimum, and
+       ``core_rst_n`` stays low until at least 4 ``ring_clk`` cycles plus 8
+       ``core_clk`` cycles after ``ring_rst_n`` falls (49.4 ns at the
+       nominal clocks). Everything in the engine returns to its reset
+       state, as at power-up, the epoch included (epoch bit 0). The
+       metadata memory keeps its contents.
 
 A planned core reset follows the sequence in the specification, section
-Resets. The host stops sending requests, the master writes FLUSH to every
-slice and waits until STATUS bits 1 and 2 both read 0 on each of them, and
-the metadata memory must have taken every write offered at both metadata
-ports before ``core_rst_n`` is asserted. Bit 2 stays high while a command
-waits at the slice's port, so nothing is lost.
+Resets. The host stops sending requests, and the master writes FLUSH to
+every slice and waits until STATUS bits 1 and 2 both read 0 on each of them
+before ``core_rst_n`` is asserted. The metadata ports have then taken every
+write-back, and no command waits before ``cmd{i}``, so nothing is lost.
 
 Where requests meet
 ===================
@@ -980,18 +1016,21 @@ belongs to one slice, because buddy pages share a slice.
    * - both metadata ports answering one slice in one cycle
      - Both responses are taken, one of them a cycle or more later with its
        ``md{j}_rsp_ready`` low meanwhile. Which goes first is free.
-   * - ``cmd_done`` with a stale id or epoch
-     - Dropped. It frees no entry, so a MOVE that waits for the READ in the
-       named entry keeps waiting for that READ's own completion.
+   * - ``cmd_done`` from before a core reset
+     - Dropped, in the drain window or by its epoch bit. It frees no entry,
+       so a MOVE that waits for the READ now in the named entry keeps
+       waiting for that READ's own completion. Other completions that name
+       no outstanding READ are forbidden (Completions).
    * - a ring write and a core reset in one window
      - The core copy of CTRL is not reset by a core reset, so the CTRL value
        in force afterwards is the last one written since the last ring reset,
        whatever the order. A CMD clear acts, because status and counters are
        kept. A FLUSH cut by a core reset stops, and what it had not yet
        written back is discarded as in any core reset. A FLUSH that reaches
-       the core side during the reset or the drain window finds nothing dirty
-       and issues no write-back. STATUS bit 1 reads 0 once the drain window
-       has ended.
+       the core side while the slice is in reset is dropped. One that
+       reaches it in the drain window finds nothing dirty and issues no
+       write-back. STATUS bit 1 reads 0 once the FLUSH has visited every
+       way, about 512 cycles after it reached the core side.
    * - FLUSH with traffic
      - The slice stops taking requests from its input queue, finishes those
        already past it, and then writes back. No command of the slice is
@@ -1000,16 +1039,17 @@ belongs to one slice, because buddy pages share a slice.
        link, which holds up other slices once this slice's credits are used
        up. Each request is served either wholly before or wholly after the
        write-backs, and which one is free. A second FLUSH written while one
-       runs may join it or run after it. When STATUS bit 1 reads 0, every
-       entry that was dirty before the write-backs started has left the
-       slice, and it is in the memory once the metadata ports have taken
-       it.
+       runs may join it or run after it. When STATUS bit 1 reads 0, the
+       metadata ports have taken every write-back of the slice, those of
+       evictions before the FLUSH included, so every entry that was dirty
+       before the write-backs started is in the memory.
    * - a READ that finds the in-flight table full
      - It waits for a completion. Requests to its page or set wait behind
        it, and whether requests to other pages and sets pass it is free.
    * - a command port held not ready
      - The slice's commands wait in order. Its input queue and credits then
-       fill, and the request link stops for every slice.
+       fill, and the request link stops for every slice. How many requests
+       the slice takes before the link stops is free.
    * - requests during the drain window
      - None is taken, because ``req_ready`` is low. A request offered then
        is taken when the window ends.

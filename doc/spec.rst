@@ -319,8 +319,9 @@ ahead of an earlier READ. Commands to sectors that do not overlap may execute
 in any order. So the only ordering that the slice enforces by itself is
 MOVE behind overlapping READs, through the in-flight table. WRITEs, MOVEs and
 REJECTs take no table entry. ``cmd_done_valid`` with ``cmd_done_id`` completes
-one READ; a completion whose id matches no outstanding READ, or carries the
-other epoch, is dropped. The environment returns every completion within
+one READ that has been transferred at the port and not yet completed. A
+completion from before a core reset (the other epoch) is dropped, and any
+other completion is forbidden. The environment returns every completion within
 256 cycles of its READ's transfer.
 
 Request order
@@ -378,7 +379,7 @@ later requests pass it when they hit. These rules keep order and progress:
   and the ones behind it are refetched from the input queue later.
 
 Hits are not held up by a miss: with one page missing in slice 5, hits to
-other pages in slice 5 keep their 9-cycle latency.
+other pages in slice 5 stay within the latency limit (Slice pipeline).
 
 Metadata transfers
 ------------------
@@ -432,15 +433,21 @@ command port takes these stages.
      - top out
      - command register in the spine; the command is at the port
 
-The limit is 9 cycles from the request transfer to the cycle in which
-``cmd{i}_valid`` is first high, so two stages are spare. The testbench
-asserts the limit on isolated hit reads and reports the worst case under
-load. A WRITE adds the vector load when the vector register holds another
-set (write back two words, read two) and the fit stage.
+Latency is counted in ``core_clk`` edges, from the edge that transfers the
+request (edge 0) to the first edge that samples ``cmd{i}_valid`` high. An
+isolated hit READ takes 8, because the command register loads at edge 7 and
+edge 8 is the first to sample it. The limit is 9, so one stage is spare. The
+testbench asserts the limit on isolated hit reads and reports the worst case
+under load. A WRITE adds the vector load when the vector register holds
+another set (write back two words, read two) and the fit stage.
 
 The slice input queue returns a ``req_credit`` pulse for each entry that it
 frees. The top starts with six credits per slice. With the credit loop under
 six cycles, one slice alone can take one request per cycle.
+
+The engine takes one request per cycle in aggregate over the slices. This
+holds for hit READs and for hit WRITEs whose set is in their slice's vector
+register, while the in-flight table has room.
 
 Memories
 --------
@@ -509,25 +516,36 @@ Top
    * - metadata crossbar
      - four column nodes, each serving the slice above and below, with a
        lane per port and registered hops east to the two port registers; a
-       weighted round robin gives each source its share (a node's west lane
-       carries the traffic of all slices west of it); responses routed back
-       by ``md_rsp_id[5:3]`` with back-pressure
+       weighted round robin gives every slice an equal share of a metadata
+       port's transfers while all of them have requests waiting (a node's
+       west lane carries the traffic of all slices west of it); responses
+       routed back by ``md_rsp_id[5:3]`` with back-pressure
    * - command registers
-     - one output and one done register set per port, beside the slice's pins
+     - one output and one done register set per port, beside the slice's
+       pins, with a spare register behind the output
    * - ring node, reset synchronizers
      - top configuration, reset synchronizers for both domains
 
 A slice's ``busy`` is high while anything is in its input queue, pipeline,
 replay queue, miss handler or displacement controller, while its in-flight
-table or a fetch is outstanding, while a FLUSH runs, while a metadata write
-waits to be accepted, while a metadata response waits at its pins or in its
-buffer, while a command waits at its port, and while a status
-change has not yet been taken by the ring snapshot. So a completion or fill
-never reaches a stopped slice, and a FLUSH or status update always finishes.
-With no requests every root gate closes once its ``busy`` falls, and register
-banks inside the slices have their own clock gates. Idle power is then the
-top's free-running registers, the clock trunk and leakage, which must be at
-most 15% of the full-load standard-cell power.
+table or a fetch is outstanding, while a FLUSH runs, while a metadata
+request of the slice has not been taken at a metadata port, while a metadata
+response waits at its pins or in its buffer, while a command of the slice
+has not been transferred at ``cmd{i}``, and while a status change has not
+yet been taken by the ring snapshot. So a completion or fill never reaches a
+stopped slice, and a FLUSH or status update always finishes. With no
+requests every root gate closes once its ``busy`` falls, and register banks
+inside the slices have their own clock gates. Idle power is then the top's
+free-running registers, the clock trunk and leakage, which must be at most
+15% of the full-load standard-cell power.
+
+The top tells each slice which of its words it still holds. The command port
+raises ``cmd_held`` while its output or spare register holds a command of
+the slice. The metadata crossbar raises ``md_held``, from a register and so
+a cycle late, while a column, lane or port register holds a word of the
+slice. The slice samples both pins once more and covers the cycles that a
+hand-over takes to show on them from its own record of the hand-over (one
+cycle for a command, two for a metadata word).
 
 ``busy`` is driven from a register beside the slice's pin, so it rises and
 falls one cycle after the state that it reports. The later fall only keeps
@@ -571,6 +589,12 @@ In mode ``shift``, ``scan_en`` is 1. Uncertainty is 35 ps for setup and
 8 ps for hold, with 5% on-chip variation. Setup is signed off at the slow
 corner (SS, 0.63 V, 100 C) and hold at the slow and fast corners.
 
+The kit's SRAM macros have Liberty views for one operating condition only
+(typical, 0.7 V, 25 C, with a flat read arc), and the flow loads them at all
+three corners with a 10% derate on the macros. Setup at SS and hold at FF of
+paths that start or end at a macro, and the macros' power, are therefore
+estimates.
+
 Resets
 ------
 
@@ -602,29 +626,42 @@ rises.
      - 16 ``core_clk`` cycles
      - queues, pipelines, caches (valid and dirty bits, so cached metadata is
        discarded), in-flight table, credits, crossbar, command registers
-     - configuration, status, counters; flips the epoch
+     - configuration, STATUS bit 0, FAIL_ADDR, counters; flips the epoch
    * - ``ring_rst_n`` alone
      - 4 ``ring_clk`` cycles, with ``core_clk`` running
      - ring nodes, ring registers, the core copies of the configuration
-       with their synchronizers and edge registers, status and counters
+       with their synchronizers and edge registers, STATUS bit 0,
+       FAIL_ADDR and the counters
      - everything on ``core_clk`` else, the epoch too, so that READs and
-       fetches in flight complete normally
+       fetches in flight complete normally. A FLUSH goes on, and STATUS
+       bits 1 and 2 keep showing it.
    * - both
-     - both lengths
-     - everything, the epoch included
+     - the two pins low together, each for its own minimum, and
+       ``core_rst_n`` low until at least 4 ``ring_clk`` cycles plus 8
+       ``core_clk`` cycles after ``ring_rst_n`` falls (49.4 ns at the
+       nominal clocks)
+     - everything, the epoch included (epoch 0)
      -
+
+The epoch clears only at a ``core_clk`` edge at which the slice sees both
+resets. The ring reset reaches the slice's ``core_clk`` domain up to about
+32.4 ns after its pin falls (the top's two-stage synchronizer and register
+on ``ring_clk``, then the slice's own two-stage synchronizer), and the
+slice's core reset follows ``core_rst_n`` by two to three ``core_clk`` edges
+at each end. The pair's minimum covers both delays.
 
 A core reset alone discards cached metadata, including dirty entries. A
 planned core reset therefore follows this sequence: the host stops sending
-requests, firmware writes FLUSH to every slice, waits until every slice reads
-STATUS bits 1 (FLUSH) and 2 (busy) low, and waits until the metadata memory
-has taken every write from the two metadata ports; only then is
-``core_rst_n`` asserted. A hint entry and its set's vector are written back
-separately, possibly through different ports, so an unplanned core reset can
-leave the metadata memory with a hint that names sectors which the vector
-marks free. After an unplanned core reset, firmware restores the metadata
-memory before requests resume. The core copy of
-the configuration is reset by ``ring_rst_n`` synchronized into ``core_clk``,
+requests, firmware writes FLUSH to every slice and waits until every slice
+reads STATUS bits 1 (FLUSH) and 2 (busy) low, and only then is
+``core_rst_n`` asserted. The two bits fall only once no command of the slice
+waits before ``cmd{i}`` and the metadata ports have taken every metadata
+word of the slice, so the metadata memory then holds every write-back. A
+hint entry and its set's vector are written back separately, possibly
+through different ports, so an unplanned core reset can leave the metadata
+memory with a hint that names sectors which the vector marks free. After an
+unplanned core reset, firmware restores the metadata memory before requests
+resume. The core copy of the configuration is reset by ``ring_rst_n`` synchronized into ``core_clk``,
 never by ``core_rst_n``, so the configuration in force after any sequence of
 writes and resets is the last one written since the last ring reset.
 
@@ -749,8 +786,11 @@ A FLUSH stops the slice from taking new requests from its input queue, lets
 the requests already in the pipeline, replay queue and displacement
 controller finish, then writes back every dirty hint entry and occupancy
 vector (merging the buffered words and the vector register first) and marks
-them clean. Entries stay valid. STATUS bit 1 is high until the last
-write-back has been accepted; requests then resume.
+them clean. Entries stay valid. Every FLUSH visits the 512 ways one a cycle,
+so STATUS bit 1 stays high for at least 512 ``core_clk`` cycles even when
+nothing is dirty. The FLUSH ends, and bit 1 falls, only when the top's
+metadata ports have taken every write-back of the slice, those of evictions
+before the FLUSH included. Requests then resume.
 
 Scan
 ====
@@ -790,10 +830,11 @@ Sizes and margins
      - 100 ps of slack kept for the change order
    * - SRAM read to resolve register
      - 240 ps macro output plus tag compare and way select
-     - typical view with 10% derate
+     - estimate from the macro's typical-only view with 10% derate
    * - hint-hit read latency
-     - 7 cycles of 9
-     - pipeline table above
+     - 8 cycles, limit 9
+     - edges from the request transfer to the first edge that samples
+       ``cmd{i}_valid`` high (Slice pipeline)
    * - in-flight table
      - 16 entries
      - one READ in eight per slice at 128 cycles of completion latency
@@ -920,7 +961,10 @@ FLUSH waits until the pipeline, the replay queue and the miss handler are
 empty, then visits the 512 ways of both caches in order and writes back every
 valid dirty entry, merging the buffered hint words and the vector register.
 Those copies stay in place, so they are still written to their macros when
-they are replaced.
+they are replaced. A clean way takes one cycle, and a dirty way a second one
+for its write-back. The FLUSH ends once the slice's metadata
+request register is empty and ``md_held`` shows no word of the slice in the
+top (Top).
 
 Displacement sequence
 ---------------------
