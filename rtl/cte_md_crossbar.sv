@@ -107,17 +107,30 @@ module cte_md_crossbar (
   // Which slices have a word in a column, lane or port register. Words move
   // from register to register in one edge, so the OR never drops while a word
   // is on its way; the register adds a cycle, which the slice allows for.
-  logic [7:0] held_next;
+  logic [9:0]      word_valid;
+  logic [9:0][2:0] word_slice;
+  logic [7:0]      held_next;
 
-  always_comb begin
-    held_next = column_held;
-    for (int c = 1; c <= 4; c++)
-      for (int j = 0; j < 2; j++)
-        if (req_valid[c][j])
-          held_next[req_word[c][j][5:3]] = 1'b1;
-    for (int j = 0; j < 2; j++)
-      if (md_req_valid[j])
-        held_next[md_req_id[j][5:3]] = 1'b1;
+  for (genvar c = 1; c <= 4; c++) begin : gen_lane_word
+    for (genvar j = 0; j < 2; j++) begin : gen_lane
+      assign word_valid[2 * (c - 1) + j] = req_valid[c][j];
+      assign word_slice[2 * (c - 1) + j] = req_word[c][j][5:3];
+    end
+  end
+
+  for (genvar j = 0; j < 2; j++) begin : gen_port_word
+    assign word_valid[8 + j] = md_req_valid[j];
+    assign word_slice[8 + j] = md_req_id[j][5:3];
+  end
+
+  for (genvar s = 0; s < 8; s++) begin : gen_held
+    logic [9:0] match;
+
+    for (genvar r = 0; r < 10; r++) begin : gen_register
+      assign match[r] = word_valid[r] && word_slice[r] == 3'(s);
+    end
+
+    assign held_next[s] = column_held[s] || |match;
   end
 
   always_ff @(posedge clk) begin
