@@ -88,13 +88,13 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=hazards",
-      "+test=gaps",
-      "+test=core_reset,ring_reset +verilator+rand+reset+2",
+      "+test=gaps,flush_held",
+      "+test=reset_minimum,core_reset,ring_reset +verilator+rand+reset+2",
       "+test=displace_small",
-      "+test=cache_policy",
-      "+test=status_counters",
-      "+test=busy_gating",
-      "+test=fill_rate"
+      "+test=cache_policy,status_held",
+      "+test=status_counters,busy_gating",
+      "+test=fill_rate",
+      "+test=replay_depth"
     ]
   },
   "macros": [

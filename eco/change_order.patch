@@ -611,11 +611,12 @@
      while ($realtime < watchdog_deadline)
 --- a/tb/run_bench.sh
 +++ b/tb/run_bench.sh
-@@ -32,6 +32,7 @@
-   "+test=status_counters"
-   "+test=busy_gating"
+@@ -31,7 +31,7 @@
+   "+test=gaps,flush_held"
+   "+test=reset_minimum,core_reset,ring_reset +verilator+rand+reset+2"
+   "+test=displace_small"
+-  "+test=cache_policy,status_held"
++  "+test=cache_policy,fit_rule,status_held"
+   "+test=status_counters,busy_gating"
    "+test=fill_rate,cache_sweep"
-+  "+test=fit_rule"
- )
- 
- # Runs outside the sign-off list, each a listed miss. reset_minimum: both resets held for exactly
+   "+test=replay_depth"

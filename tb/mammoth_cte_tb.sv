@@ -28,9 +28,12 @@ module mammoth_cte_tb;
   localparam int REG_BORDER_COUNT = 8;
 
   // Minimum reset lengths and the drain window. Shorter resets are outside the specification, which
-  // gives them no behaviour, so no run applies one.
+  // gives them no behaviour, so no run applies one. When both are applied, core_rst_n also stays low
+  // until PAIR_CORE_CYCLES core cycles after the ring reset's minimum has passed.
   localparam int CORE_RESET_CYCLES = 16;
   localparam int RING_RESET_CYCLES = 4;
+  localparam int PAIR_CORE_CYCLES = 8;
+  localparam real RING_PERIOD_NS = 10.0;
   localparam int DRAIN_CYCLES = 256;
   // Cycles that a reset pin edge may take to reach the core logic
   localparam int RESET_ACTS_CYCLES = 8;
@@ -164,7 +167,7 @@ module mammoth_cte_tb;
   initial begin
     ring_clk = 1'b0;
     #3.1;
-    forever #5.0 ring_clk = ~ring_clk;
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
   end
 
   // Cycle count and reset state, updated away from the active edge
@@ -235,6 +238,14 @@ module mammoth_cte_tb;
       end
     end
   end
+
+  // Write-back words of each slice taken at the metadata ports
+  int written_back [8] = '{default: 0};
+
+  always @(posedge core_clk)
+    for (int j = 0; j < 2; j++)
+      if (monitoring && md_req_valid[j] && md_req_ready[j] && md_req_write[j])
+        written_back[md_req_addr[j][35:33]]++;
 
   // Helpers
 
@@ -402,7 +413,6 @@ module mammoth_cte_tb;
   task automatic flush_and_compare(bit [7:0] slices, bit hold_memory = 1'b0);
     bit [15:0] status;
     int saved_ready = md_ready_percent;
-    int mismatches = 0;
 
     if (hold_memory)
       md_ready_percent = 0;
@@ -432,6 +442,12 @@ module mammoth_cte_tb;
       end
     end
     wait_quiet();
+    compare_memory(slices);
+  endtask
+
+  // Metadata memory against the model, for the given slices
+  task automatic compare_memory(bit [7:0] slices);
+    int mismatches = 0;
 
     foreach (board.model.vectors[key]) begin
       if (slices[key[32:30]]) begin
@@ -508,37 +524,46 @@ module mammoth_cte_tb;
     $display("NOTE %0.3f ns reset of both domains ended", $realtime);
   endtask
 
-  // Both resets, each held for exactly its own minimum and released on its own, one asserted lead ns
-  // after the other
-  task automatic both_reset_exact(bit flushed, bit ring_first, real lead);
+  // Both resets at exactly the pair's minimum, one pin falling lead ns after the other. ring_rst_n is
+  // low for RING_RESET_CYCLES ring cycles. core_rst_n is low until RING_RESET_CYCLES ring cycles plus
+  // PAIR_CORE_CYCLES core cycles after ring_rst_n fell, or for its own minimum if that ends later.
+  task automatic both_reset_pair(bit flushed, bit ring_first, real lead);
+    realtime start;
+    realtime ring_fall;
+    realtime core_fall;
+    realtime core_rise;
+
     #(period_ns * random_range(5, 95) / 100.0);
     epoch_settled = 64'h7FFF_FFFF_FFFF_FFFF;
     board.forget_epoch();
+    start = $realtime;
+    ring_fall = start + (ring_first ? 0.0 : lead);
+    core_fall = start + (ring_first ? lead : 0.0);
+    core_rise = ring_fall + RING_RESET_CYCLES * RING_PERIOD_NS + PAIR_CORE_CYCLES * period_ns;
+    if (core_fall + CORE_RESET_CYCLES * period_ns > core_rise)
+      core_rise = core_fall + CORE_RESET_CYCLES * period_ns;
+
     fork
       begin
-        if (ring_first)
-          #(lead);
-        core_rst_n = 1'b0;
-        repeat (CORE_RESET_CYCLES) @(posedge core_clk);
-        #(period_ns * random_range(5, 95) / 100.0);
-        core_rst_n = 1'b1;
-        core_release_cycle = cycle;
+        #(ring_fall - start);
+        ring_rst_n = 1'b0;
+        #(RING_RESET_CYCLES * RING_PERIOD_NS);
+        ring_rst_n = 1'b1;
       end
       begin
-        if (!ring_first)
-          #(lead);
-        ring_rst_n = 1'b0;
-        repeat (RING_RESET_CYCLES) @(posedge ring_clk);
-        #(random_range(1, 9) * 1.0);
-        ring_rst_n = 1'b1;
+        #(core_fall - start);
+        core_rst_n = 1'b0;
+        #(core_rise - core_fall);
+        core_rst_n = 1'b1;
+        core_release_cycle = cycle;
       end
     join
     board.core_reset(flushed);
     board.model.reset_ring();
     epoch = 1'b0;
     epoch_settled = cycle + 8;
-    $display("NOTE %0.3f ns reset of both domains at their minimum lengths ended, %s asserted first by %0.1f ns", $realtime,
-             ring_first ? "ring" : "core", lead);
+    $display("NOTE %0.3f ns reset of both domains at the pair's minimum ended, %s fell first by %0.1f ns, core_rst_n low %0.3f ns",
+             $realtime, ring_first ? "ring_rst_n" : "core_rst_n", lead, core_rise - core_fall);
   endtask
 
   // A request offered in the first cycle after a core reset, held through the drain window
@@ -836,7 +861,7 @@ module mammoth_cte_tb;
     border_probe(slice);
   endtask
 
-  // Reset of kind 0 (core), 1 (ring), 2 (both) or 3 (both, each at its minimum) swept over the crossing of a CTRL write
+  // Reset of kind 0 (core), 1 (ring), 2 (both) or 3 (both at the pair's minimum) swept over the crossing of a CTRL write
   task automatic sweep_crossing(int kind, int slice, int first, int last, int step);
     bit [15:0] value = 16'h0002;
     for (int offset = first; offset <= last; offset += step) begin
@@ -854,7 +879,7 @@ module mammoth_cte_tb;
             0: core_reset(1'b0);
             1: ring_reset();
             2: both_reset(1'b0);
-            default: both_reset_exact(1'b0, offset % 2 == 1, (offset % 7) * 1.3 + 0.0371);
+            default: both_reset_pair(1'b0, offset % 2 == 1, (offset % 7) * 1.3 + 0.0371);
           endcase
         end
       join
@@ -1562,6 +1587,182 @@ module mammoth_cte_tb;
     sweep_pass(SWEEP_X, OP_WRITE, 1, 1, "X written after the core reset");
   endtask
 
+  // Metadata ports idle: nothing offered and no response due
+  task automatic wait_ports_idle();
+    int calm = 0;
+    int waited = 0;
+    while (calm < 16 && waited < 5000) begin
+      @(posedge core_clk);
+      waited++;
+      if (!md_req_valid[0] && !md_req_valid[1] && memory_pending[0] == 0 && memory_pending[1] == 0)
+        calm++;
+      else
+        calm = 0;
+    end
+    if (calm < 16)
+      report_error("metadata ports still busy 5000 cycles into the wait ahead of a planned core reset");
+  endtask
+
+  // Firmware's steps ahead of a planned core reset: FLUSH to every slice, STATUS of every slice polled
+  // until bits 1 and 2 read 0, then the metadata ports idle. A slice whose command port shows a
+  // command that cmd_ready holds must read bit 2 high. The ports are released after hold_rounds
+  // rounds of polls.
+  task automatic flush_for_reset(int hold_rounds);
+    bit [15:0] status;
+    bit [7:0] settled;
+    int rounds = 0;
+    int missed = 0;
+
+    for (int s = 0; s < 8; s++)
+      slice_write(s, REG_CMD, 16'h0001);
+    wait_ring(16);
+    do begin
+      settled = '1;
+      for (int s = 0; s < 8; s++) begin
+        bit held = cmd_ready_percent == 0 && cmd_valid[s];
+        slice_read(s, REG_STATUS, status);
+        if (held && cmd_valid[s] && !status[2]) begin
+          missed++;
+          report_error($sformatf("slice %0d STATUS reads %h while cmd%0d_valid is high and cmd%0d_ready is held low", s, status,
+                                 s, s));
+        end
+        if (status[2:1] != 2'b00)
+          settled[s] = 1'b0;
+      end
+      rounds++;
+      if (rounds == hold_rounds)
+        cmd_ready_percent = 100;
+    end while (settled != '1 && rounds < 40);
+    if (settled != '1)
+      report_error($sformatf("slices %b still read STATUS bit 1 or 2 after %0d rounds of polls", ~settled, rounds));
+    $display("NOTE %0.3f ns STATUS bits 1 and 2 read 0 in every slice after %0d rounds of polls, command ports %0s; %0d reads showed bit 2 low with a command held",
+             $realtime, rounds, cmd_ready_percent == 0 ? "still held" : "released", missed);
+    wait_ports_idle();
+  endtask
+
+  function automatic bit every_port_valid();
+    for (int s = 0; s < 8; s++)
+      if (!cmd_valid[s])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // A line whose three-sector WRITE moves exactly one other line of a set in its initial state
+  function automatic bit [6:0] one_move_line(bit [2:0] slice, bit [29:0] set);
+    for (int attempt = 0; attempt < 400; attempt++) begin
+      cte_metadata_store store = new();
+      cte_ref_model scratch = new(store);
+      bit [6:0] line = 7'(random_range(0, 127));
+      scratch.process(line_address(slice, set, line), OP_WRITE, 2'd2);
+      if (scratch.out.size() == 2 && scratch.out[0].op == OP_MOVE)
+        return line;
+    end
+    report_error($sformatf("bench: no line of slice %0d set %h whose WRITE moves exactly one line", slice, set));
+    return 7'd0;
+  endfunction
+
+  // Commands held at every command port while firmware prepares a planned core reset: one WRITE, two,
+  // three, and the first MOVE of a displacement with its WRITE behind it. Both hint entries of each
+  // slice's set are cached first, so the commands reach the port a few cycles after their requests.
+  // Every line of the sets is read back after the reset.
+  task automatic test_status_held();
+    bit [29:0] set [8];
+
+    set_environment(100, 10, 30, 100, 4, 12);
+    for (int variant = 0; variant < 4; variant++) begin
+      for (int s = 0; s < 8; s++) begin
+        set[s] = fresh_set(7'(random_range(0, 127)));
+        request(line_address(3'(s), set[s], 7'd0), OP_READ, 2'd0);
+        request(line_address(3'(s), set[s], 7'd64), OP_READ, 2'd0);
+      end
+      wait_quiet();
+
+      // Commands held at the ports. A two-sector WRITE fits at its home, so it gives one command.
+      cmd_ready_percent = 0;
+      for (int s = 0; s < 8; s++) begin
+        bit [6:0] line = 7'(random_range(1, 100));
+        if (variant == 3)
+          request(line_address(3'(s), set[s], one_move_line(3'(s), set[s])), OP_WRITE, 2'd2);
+        else
+          for (int k = 0; k <= variant; k++)
+            request(line_address(3'(s), set[s], line + 7'(3 * k)), OP_WRITE, 2'd1);
+      end
+      // A displacement scans its set first, so its MOVE takes longer than a plain WRITE to reach the port
+      for (int waited = 0; waited < 1000 && !every_port_valid(); waited++)
+        @(posedge core_clk);
+      wait_cycles(50);
+      for (int s = 0; s < 8; s++)
+        if (!cmd_valid[s])
+          report_error($sformatf("bench: cmd%0d_valid low 1000 cycles after a WRITE to a set with cached hint entries", s));
+      $display("NOTE %0.3f ns %s at every command port, cmd_ready held low", $realtime,
+               variant == 3 ? "a MOVE and its WRITE" : $sformatf("%0d WRITEs", variant + 1));
+
+      flush_for_reset(2);
+      core_reset(1'b1);
+      wait_cycles(DRAIN_CYCLES + 8);
+      cmd_ready_percent = 100;
+      for (int s = 0; s < 8; s++)
+        read_set(3'(s), set[s]);
+      wait_quiet();
+    end
+  endtask
+
+  // FLUSH of one slice at a time with md0_req_ready and md1_req_ready held low, after one WRITE to a
+  // fresh set and after two WRITEs to both pages of one. Until the ports take the write-backs STATUS
+  // bits 1 and 2 must read high; once the ports are released bit 1 falls, and the memory holds the
+  // written-back entries.
+  task automatic test_flush_held();
+    set_environment(100, 10, 30, 100, 4, 12);
+    for (int s = 0; s < 8; s++) begin
+      for (int writes = 1; writes <= 2; writes++) begin
+        bit [29:0] set = fresh_set(7'(random_range(0, 127)));
+        bit [6:0] line = 7'(random_range(0, 63));
+        bit [15:0] status;
+        int words_before;
+        int polls = 0;
+        int fell = 0;
+        longint flush_cycle;
+
+        request(line_address(3'(s), set, line), OP_WRITE, 2'd1);
+        if (writes == 2)
+          request(line_address(3'(s), set, line + 7'd64), OP_WRITE, 2'd1);
+        wait_quiet();
+
+        md_ready_percent = 0;
+        wait_cycles(2);
+        words_before = written_back[s];
+        slice_write(s, REG_CMD, 16'h0001);
+        flush_cycle = cycle;
+        wait_ring(16);
+        while (cycle - flush_cycle < 2400) begin
+          slice_read(s, REG_STATUS, status);
+          polls++;
+          if (status[2:1] != 2'b11) begin
+            fell++;
+            if (fell == 1)
+              report_error($sformatf("slice %0d STATUS reads %h %0d cycles after FLUSH while md0/md1_req_ready are held low (md0_req_valid %b for slice %0d, md1_req_valid %b for slice %0d)",
+                                     s, status, cycle - flush_cycle, md_req_valid[0], md_req_addr[0][35:33],
+                                     md_req_valid[1], md_req_addr[1][35:33]));
+          end
+          wait_cycles(100);
+        end
+        if (written_back[s] != words_before)
+          report_error($sformatf("bench: slice %0d write-backs taken while the metadata ports were held", s));
+
+        md_ready_percent = 100;
+        wait_flush(8'(1 << s));
+        wait_quiet();
+        check_status(s, 1'b0);
+        $display("NOTE %0.3f ns slice %0d FLUSH after %0d WRITEs: %0d of %0d STATUS reads while held showed bit 1 or 2 low, %0d words written back once released",
+                 $realtime, s, writes, fell, polls, written_back[s] - words_before);
+        if (written_back[s] - words_before < 2 * (writes + 1))
+          report_error($sformatf("slice %0d FLUSH wrote back %0d words, expected both words of %0d hint entries and a vector",
+                                 s, written_back[s] - words_before, writes));
+        compare_memory(8'(1 << s));
+      end
+    end
+  endtask
+
   task automatic expect_counters(int slice, string what);
     bit [15:0] fail_count = 16'(board.model.fail_count[slice]);
     bit [15:0] border_count = 16'(board.model.border_count[slice]);
@@ -1836,26 +2037,46 @@ module mammoth_cte_tb;
     flush_and_compare(8'h81);
   endtask
 
-  // Both resets at exactly their minimum lengths from a power-up reset of the same lengths. The second
-  // is asserted up to 27 ns (ring after core) or 15 ns (core after ring) after the first, so that the
-  // two windows overlap at the pins. The epoch is 0 before half of the pairs and 1 before the others,
-  // since a flip that the ring reset failed to clear leaves 1 from 0 and 0 from 1. A reset of both
-  // domains leaves it at 0, which the ids of a fetch and a READ in every slice then show.
+  // Both resets at exactly the pair's minimum, from a power-up reset of the same lengths. The pins fall
+  // together, or ring_rst_n falls up to 15 ns after core_rst_n or up to 27 ns before it. The epoch is
+  // 0 before half of the pairs and 1 before the others, since a flip that the ring reset failed to
+  // clear leaves 1 from 0 and 0 from 1. A reset of both domains leaves it at 0, which the ids of a
+  // fetch and a READ in every slice then show.
   task automatic test_reset_minimum();
     set_environment(100, 10, 40, 100, 4, 20);
     epoch_probe();
     for (int step = 0; step < 24; step++) begin
       bit core_first = step % 2 == 0;
       real lead = (core_first ? 1.4 : 2.5) * (step / 2) + 0.0371;
+      if (step < 2)
+        lead = 0.0;
       if (step % 4 >= 2) begin
         core_reset(1'b0);
         epoch_probe();
       end
-      both_reset_exact(1'b0, !core_first, lead);
+      both_reset_pair(1'b0, !core_first, lead);
       epoch_probe();
     end
 
+    // In mid-traffic, with completions and responses still due
+    set_environment(70, 20, 200, 70, 10, 150);
+    make_pool();
+    for (int round = 0; round < 4; round++) begin
+      if (round % 2 == 1)
+        core_reset(1'b0);
+      random_traffic(200, 40, 40);
+      wait_cycles(random_range(100, 500));
+      both_reset_pair(1'b0, round >= 2, 0.7 * round + 0.0371);
+      access_after_reset(round);
+      wait_quiet();
+      epoch_probe();
+    end
+    read_pool_back();
+    for (int s = 0; s < 8; s++)
+      sync_border(s);
+
     // The same across the crossing of a CTRL write to slice 6
+    set_environment(100, 10, 40, 100, 4, 20);
     for (int offset = 0; offset <= 30; offset += 3) begin
       if (offset % 6 == 3) begin
         core_reset(1'b0);
@@ -2193,6 +2414,7 @@ module mammoth_cte_tb;
   // Tests of one run: a comma-separated list, each started after a reset of both domains
 
   string names [$];
+  bit pair_minimum = 1'b0;
   bit require_gate_monitor = 1'b0;
   realtime watchdog_deadline = 2_000_000;
 
@@ -2223,6 +2445,8 @@ module mammoth_cte_tb;
       "cache_policy": test_cache_policy();
       "cache_sweep": test_cache_sweep();
       "status_counters": test_status_counters();
+      "status_held": test_status_held();
+      "flush_held": test_flush_held();
       "busy_gating": test_busy_gating();
       "reset_minimum": test_reset_minimum();
       "fill_rate": test_fill_rate();
@@ -2262,26 +2486,33 @@ module mammoth_cte_tb;
     for (int j = 0; j < 2; j++)
       memory_last_request[j] = -1000;
 
-    // Power-up: both resets from the first edge. The run of reset_minimum holds each for exactly its
+    // Power-up: both resets from time 0. The run of reset_minimum holds them for exactly the pair's
     // minimum; the others release both together once both minimums have passed. Outputs are judged
     // once the core reset has had the cycles it needs to act.
     split_names(test, names);
+    pair_minimum = names.size() > 0 && names[0] == "reset_minimum";
     fork
       begin
-        fork
-          repeat (CORE_RESET_CYCLES) @(posedge core_clk);
-          if (names.size() == 0 || names[0] != "reset_minimum")
+        if (pair_minimum) begin
+          #(RING_RESET_CYCLES * RING_PERIOD_NS + PAIR_CORE_CYCLES * period_ns);
+        end else begin
+          fork
+            repeat (CORE_RESET_CYCLES) @(posedge core_clk);
             repeat (RING_RESET_CYCLES) @(posedge ring_clk);
-        join
-        #(period_ns * random_range(5, 95) / 100.0);
+          join
+          #(period_ns * random_range(5, 95) / 100.0);
+        end
         core_rst_n = 1'b1;
         core_release_cycle = cycle;
       end
       begin
-        repeat (RING_RESET_CYCLES) @(posedge ring_clk);
-        #(random_range(1, 9) * 1.0);
-        if (names.size() == 0 || names[0] != "reset_minimum")
+        if (pair_minimum) begin
+          #(RING_RESET_CYCLES * RING_PERIOD_NS);
+        end else begin
+          repeat (RING_RESET_CYCLES) @(posedge ring_clk);
+          #(random_range(1, 9) * 1.0);
           wait (core_rst_n);
+        end
         ring_rst_n = 1'b1;
       end
       begin

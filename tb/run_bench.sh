@@ -17,31 +17,25 @@ if [ "${1:-}" = "-n" ]; then
   shift
 fi
 
-# The sign-off bench takes twelve runs at most, so some runs hold two tests (+test=A,B runs A, then
-# B after a reset of both domains). This list and the bench section of designs/*.json are the same.
+# The sign-off bench takes twelve runs at most, so some runs hold two or three tests (+test=A,B runs A,
+# then B after a reset of both domains). The bench sections of designs/*.json list the same runs, the
+# slice's without cache_sweep. replay_depth, a listed miss (hits behind three or four queued misses
+# take 10 cycles against the limit of 9), has a run of its own so that it hides no other test.
+# reset_minimum goes first in its run, since its power-up reset is the pair's minimum.
 runs=(
   "+test=workload"
   "+test=latency,replay_latency"
   "+test=random +seed=1"
   "+test=random +seed=2"
   "+test=hazards"
-  "+test=gaps"
-  "+test=core_reset,ring_reset +verilator+rand+reset+2"
+  "+test=gaps,flush_held"
+  "+test=reset_minimum,core_reset,ring_reset +verilator+rand+reset+2"
   "+test=displace_small"
-  "+test=cache_policy"
-  "+test=status_counters"
-  "+test=busy_gating"
+  "+test=cache_policy,status_held"
+  "+test=status_counters,busy_gating"
   "+test=fill_rate,cache_sweep"
-)
-
-# Runs outside the sign-off list, each a listed miss. reset_minimum: both resets held for exactly
-# their minimum lengths flip the epoch instead of clearing it. replay_depth: hits behind three or
-# four queued misses take 10 cycles, above the limit of 9.
-extra_runs=(
-  "+test=reset_minimum +verilator+rand+reset+2"
   "+test=replay_depth"
 )
-runs+=("${extra_runs[@]}")
 
 bench_files=(
   tb/cte_ref_model.sv

@@ -9,6 +9,7 @@ module cte_slice_xcheck;
   localparam real RING_PERIOD = 10.0;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int RING_RESET_CYCLES = 4;
+  localparam int PAIR_CORE_CYCLES = 8;
 
   logic core_clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -112,12 +113,20 @@ module cte_slice_xcheck;
     skip_ring = $test$plusargs("skip_ring_reset");
     void'($value$plusargs("idle_cycles=%d", idle_cycles));
 
+    // Both resets from time zero at the pair's minimum
     core_rst_n = skip_core ? 1'b1 : 1'b0;
     ring_rst_n = skip_ring ? 1'b1 : 1'b0;
     fork
       begin
-        repeat (CORE_RESET_CYCLES) @(posedge core_clk);
-        #0.2 core_rst_n = 1'b1;
+        fork
+          begin
+            repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+            #0.2;
+          end
+          if (!skip_ring)
+            #(RING_RESET_CYCLES * RING_PERIOD + PAIR_CORE_CYCLES * CORE_PERIOD);
+        join
+        core_rst_n = 1'b1;
       end
       begin
         repeat (RING_RESET_CYCLES) @(posedge ring_clk);

@@ -1,6 +1,6 @@
-// Four-state reset check of mammoth_cte: from an all-X start, both resets for
-// their minimum lengths, then an idle run in which every control output must
-// be 0 or 1.
+// Four-state reset check of mammoth_cte: from an all-X start, both resets at
+// the pair's minimum, then an idle run in which every control output and every
+// slice's epoch must be 0 or 1.
 `timescale 1ns/1ps
 
 module mammoth_cte_xcheck;
@@ -9,6 +9,7 @@ module mammoth_cte_xcheck;
   localparam real RING_PERIOD = 10.0;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int RING_RESET_CYCLES = 4;
+  localparam int PAIR_CORE_CYCLES = 8;
 
   logic core_clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -95,6 +96,10 @@ module mammoth_cte_xcheck;
   assign md_req_valid[7:2] = '0;
   assign md_req_write[7:2] = '0;
 
+  // The epoch register of each slice, which only a reset of both domains clears
+  wire [7:0] epoch = {dut.u_slice7.epoch, dut.u_slice6.epoch, dut.u_slice5.epoch, dut.u_slice4.epoch,
+                      dut.u_slice3.epoch, dut.u_slice2.epoch, dut.u_slice1.epoch, dut.u_slice0.epoch};
+
   // Names of the control outputs that are X or Z. md_req_write is payload
   // and counts only while its valid is not low.
   function automatic string unknown_controls();
@@ -111,6 +116,8 @@ module mammoth_cte_xcheck;
     if ($isunknown(ring_out_valid)) names = {names, " ring_out_valid"};
     for (int k = 0; k < 5; k++)
       if ($isunknown(scan_out[k])) names = {names, $sformatf(" scan_out[%0d]", k)};
+    for (int i = 0; i < 8; i++)
+      if ($isunknown(epoch[i])) names = {names, $sformatf(" u_slice%0d.epoch", i)};
     return names;
   endfunction
 
@@ -132,14 +139,22 @@ module mammoth_cte_xcheck;
     skip_ring = $test$plusargs("skip_ring_reset");
     void'($value$plusargs("idle_cycles=%d", idle_cycles));
 
-    // Both resets from time zero, each for its minimum length. A skipped
-    // reset is held inactive throughout.
+    // Both resets from time zero, each for its minimum length, and core_rst_n
+    // also until PAIR_CORE_CYCLES core cycles after the ring reset's minimum. A
+    // skipped reset is held inactive throughout.
     core_rst_n = skip_core ? 1'b1 : 1'b0;
     ring_rst_n = skip_ring ? 1'b1 : 1'b0;
     fork
       begin
-        repeat (CORE_RESET_CYCLES) @(posedge core_clk);
-        #0.2 core_rst_n = 1'b1;
+        fork
+          begin
+            repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+            #0.2;
+          end
+          if (!skip_ring)
+            #(RING_RESET_CYCLES * RING_PERIOD + PAIR_CORE_CYCLES * CORE_PERIOD);
+        join
+        core_rst_n = 1'b1;
       end
       begin
         repeat (RING_RESET_CYCLES) @(posedge ring_clk);
@@ -147,7 +162,7 @@ module mammoth_cte_xcheck;
       end
     join
     $display("XCHECK resets released at %0.3f ns (core %0s, ring %0s)", $realtime,
-             skip_core ? "skipped" : "16 cycles", skip_ring ? "skipped" : "4 cycles");
+             skip_core ? "skipped" : skip_ring ? "16 cycles" : "the pair's minimum", skip_ring ? "skipped" : "4 cycles");
 
     // Idle run, sampled away from the core clock edge
     repeat (idle_cycles) begin
@@ -166,6 +181,7 @@ module mammoth_cte_xcheck;
       $display("XCHECK still unknown at the end:%s", unknown_controls());
     end
     $display("XCHECK payload bits unknown at the end (valids low): %0d", unknown_data_bits());
+    $display("XCHECK epoch of slices 7 to 0 at the end: %b", epoch);
     if (failures == 0)
       $display("XCHECK CLEAN");
     else
