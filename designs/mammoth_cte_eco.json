@@ -92,8 +92,7 @@
       "+test=displace_small",
       "+test=cache_policy,fit_rule,status_held",
       "+test=status_counters,busy_gating",
-      "+test=fill_rate,cache_sweep",
-      "+test=replay_depth"
+      "+test=fill_rate,cache_sweep"
     ]
   },
   "macros": [

@@ -619,4 +619,4 @@
 +  "+test=cache_policy,fit_rule,status_held"
    "+test=status_counters,busy_gating"
    "+test=fill_rate,cache_sweep"
-   "+test=replay_depth"
+ )

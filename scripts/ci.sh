@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Landing checks: function at both levels, the slice flow through global
-# placement with its floorplan check, and early constraint checks.
+# Landing checks: function and coverage at both levels, the slice flow
+# through global placement with its floorplan check, and early constraint
+# checks.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -38,16 +39,17 @@ mkdir -p build/ci
 
 # The function checks and the slice's flow are independent, so they run side
 # by side; the early runs read what the flow wrote. The top's mutants are the
-# longest part (38 min at 4 threads), so they get half the machine.
+# longest part (38 min at 4 threads), so they get half the machine. Coverage
+# runs beside the bench inside each sign-off run.
 machine_cores=$(nproc)
 top_function_cores=${CI_TOP_FUNCTION_CORES:-$((machine_cores / 2 > 4 ? machine_cores / 2 : 4))}
 function_cores=${CI_FUNCTION_CORES:-3}
 (cores=$function_cores step slice_function signoff_step build/ci/slice_function.log signoff/cte_slice.toml \
-  --only lock,design,bench --out build/ci/slice_function; echo "$passed $failed" > build/ci/slice_function.status) \
+  --only lock,design,bench,coverage --out build/ci/slice_function; echo "$passed $failed" > build/ci/slice_function.status) \
   > build/ci/slice_function.step.log 2>&1 &
 slice_function_job=$!
 (cores=$top_function_cores step top_function signoff_step build/ci/top_function.log signoff/mammoth_cte.toml \
-  --only ${CI_TOP_CHECKS:-lock,design,bench,mutants} --out build/ci/top_function; \
+  --only ${CI_TOP_CHECKS:-lock,design,bench,mutants,coverage} --out build/ci/top_function; \
   echo "$passed $failed" > build/ci/top_function.status) > build/ci/top_function.step.log 2>&1 &
 top_function_job=$!
 

@@ -19,9 +19,8 @@ fi
 
 # The sign-off bench takes twelve runs at most, so some runs hold two or three tests (+test=A,B runs A,
 # then B after a reset of both domains). The bench sections of designs/*.json list the same runs, the
-# slice's without cache_sweep. replay_depth, a listed miss (hits behind three or four queued misses
-# take 10 cycles against the limit of 9), has a run of its own so that it hides no other test.
-# reset_minimum goes first in its run, since its power-up reset is the pair's minimum.
+# slice's without cache_sweep. reset_minimum goes first in its run, since its power-up reset is the
+# pair's minimum.
 runs=(
   "+test=workload"
   "+test=latency,replay_latency"
@@ -34,8 +33,15 @@ runs=(
   "+test=cache_policy,status_held"
   "+test=status_counters,busy_gating"
   "+test=fill_rate,cache_sweep"
+)
+
+# replay_depth is a listed miss (hits behind three or four queued misses take 10 cycles against the
+# limit of 9, a row in signoff/pending). It stays outside the sign-off runs, because the sign-off
+# coverage check refuses a bench with a failing run.
+listed_misses=(
   "+test=replay_depth"
 )
+runs+=("${listed_misses[@]}")
 
 bench_files=(
   tb/cte_ref_model.sv

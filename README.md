@@ -18,23 +18,39 @@ left no router marker. The top (top_route_t13) is in
 runs/mammoth_cte_route.png; the pictures are written by flow/picture.py
 and flow/usage_picture.py (`make pictures`).*
 
-**Status: the base revision is signed off at both levels.** The slice's
-whole sign-off run on slice_route_r13 (signoff_r6) ends SIGNOFF PASS with
-28 checks passed: setup +1.0 ps at SS, hold +3.8 ps at FF, no router
-marker, lvs 7 of 7, mutants 90% and 85%, gatesim 24 of 24, IR drop 0.50%.
-The top's whole run on top_route_t13 with slice_route_r13 (signoff_r7)
-then ends SIGNOFF PASS with 29 checks passed, levels among them: setup
-+14.0 ps and hold +8.6 ps, drc and lvs pass, IR drop 1.24%. Both ran
-signoff 1.6d on the layouts built by the flow of commit 8c4dcba (the
-top's own stages unchanged since commit 3b51c5f) and are recorded in
-runs/signoff.csv (commits 2995e32 and 6ed6983). The change
-order (ECO revision) is not signed off, release 1.0 is not marked, and
-the project's flat timing check passes on these layouts (flat_timing_r14:
-setup +0.8 ps at SS, hold +3.8 ps at FF). The figures below come
-from the runs that each row names.
+**Status: the current RTL is not laid out, so it is not signed off.**
+Commit 4d37fa4 changed the RTL at both levels: STATUS bit 2 now counts
+commands waiting in the top's command port registers, and a FLUSH ends
+(STATUS bit 1 falls) only once the top's metadata ports have taken every
+metadata word of the slice (new slice inputs `cmd_held` and `md_held`).
+The layouts of record, slice_route_r13 and top_route_t13, are built from
+the RTL before that commit. Their whole sign-off runs ended SIGNOFF PASS
+(signoff_r6 at the slice, 28 checks: setup +1.0 ps at SS, hold +3.8 ps at
+FF, lvs 7 of 7, IR drop 0.50%; signoff_r7 at the top, 29 checks with
+levels: setup +14.0 ps, hold +8.6 ps, drc and lvs pass, IR drop 1.24%;
+signoff 1.6d, flow of commit 8c4dcba, recorded in runs/signoff.csv at
+commits 2995e32 and 6ed6983), and flat timing met on them
+(flat_timing_r14). Those runs judged the earlier RTL, with the bench's two
+listed misses outside its sign-off runs. Setup at SS and hold at FF of
+paths through the SRAM macros, and the macros' power, are estimates
+throughout, because the kit's macro views model the typical condition
+only. A layout of the current RTL was started and had not finished when
+this README was written. The change order (ECO revision) is not signed
+off, and release 1.0 is not marked. The figures below come from the runs
+that each row names.
 
 The second pass stands as follows:
 
+- RTL, commit 4d37fa4 (with 7fc39cf): the slice takes `cmd_held` from its
+  command port and `md_held` from the metadata crossbar, so STATUS bit 2
+  stays high while a command of the slice waits in the top's command port
+  registers, and a FLUSH ends only once the metadata ports have taken every
+  metadata word of the slice. The bench runs `status_held` and
+  `flush_held` fail on the RTL before it and pass on it. Both resets now
+  have a stated pair minimum (`core_rst_n` low until 4 `ring_clk` plus 8
+  `core_clk` cycles after `ring_rst_n` falls, 49.4 ns), at which
+  `reset_minimum` passes from a random start and the four-state X check
+  ends with epoch 0.
 - RTL (commit 2b6b497 on): `busy` from a register at the pin, one core
   reset register per region, the metadata responses registered at the pins,
   and the command ports' constant cmd_id bit 4. The benches pass at both
@@ -89,21 +105,21 @@ The second pass stands as follows:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 850 MHz (1.176 ns) | slice_route_r13: setup +1.0 ps at SS (s4_old_window[98]), +197.4 ps at TT, +289.1 ps at FF (met); top_route_t13: +14.0 ps at SS, +127.2 ps at TT, +185.0 ps at FF (met); flat across the hierarchy +0.8 ps at SS (flat_timing_r14) | slice_route_r13 (signoff_r6), top_route_t13 (signoff_r7) |
-| hold, every mode and corner | >= 0 | slice_route_r13 met at every corner in both modes (worst +3.8 ps at FF); top_route_t13 met at every corner in both modes (+16.2 / +13.1 / +8.6 ps at SS / TT / FF) | signoff_r6, signoff_r7 |
+| core clock, SS 0.63 V 100 C | 850 MHz (1.176 ns) | estimate where a path starts or ends at a macro (typical-only macro views): slice_route_r13: setup +1.0 ps at SS (s4_old_window[98], in the macro read cone), +197.4 ps at TT, +289.1 ps at FF (met); top_route_t13: +14.0 ps at SS, +127.2 ps at TT, +185.0 ps at FF (met); flat across the hierarchy +0.8 ps at SS (flat_timing_r14) | slice_route_r13 (signoff_r6), top_route_t13 (signoff_r7) |
+| hold, every mode and corner | >= 0 | estimate at FF where a path starts or ends at a macro: slice_route_r13 met at every corner in both modes (worst +3.8 ps at FF); top_route_t13 met at every corner in both modes (+16.2 / +13.1 / +8.6 ps at SS / TT / FF) | signoff_r6, signoff_r7 |
 | port skew at port registers, clock slew at TT | at most 58.8 ps, at most 60 ps | slice_route_r13 36.1 ps and 42.1 ps; top_route_t13 48.6 ps and 42.7 ps (clocks passes at both levels) | signoff_r6, signoff_r7 |
 | placement target of this phase | WNS no worse than -59 ps | slice placed +0.2 ps, tree +0.7 ps (ideal then propagated clocks) | slice_route_r5 |
 | fit-loop reserve for the change order | >= 100 ps at SS | 127.1 ps on slice_route_r13 (110.4 ps on slice_route_r12, 112.9 ps on slice_route_r10, 104.8 ps before its Vt-swap stage); after the change order -832.6 ps routed on slice_route_r10 (slice_eco_r3) and -525.5 ps after sizing (slice_eco_t4, before its route) | scripts/fit_loop.tcl, slice_route_r13, slice_eco_r3, slice_eco_t4 |
 | hit throughput | 1,000 translations per 1,000 cycles | 1,000 at both levels | bench run `workload` (signoff_r6, signoff_r7) |
-| hit READ latency | <= 9 cycles | 8 isolated, at most 9 behind a replayed WRITE; 10 behind three or four queued misses (listed miss) | bench runs `latency`, `replay_latency`, `replay_depth` |
+| hit READ latency | <= 9 cycles, counted in `core_clk` edges from the edge that transfers the request to the first edge that samples `cmd{i}_valid` high | 8 isolated, at most 9 behind a replayed WRITE; 10 behind three or four queued misses (listed miss) | bench runs `latency`, `replay_latency`, `replay_depth` |
 | slice cells | about 26,000 (lock 52,000, size check 1.5 times that) | 55,764 synthesized and 60,768 placed after routing | slice_route_r13 (signoff_r6) |
 | die area | slice at most 25,600 um2, top at most 262,000 um2 (locked goals) | slice 25,516 um2, and 25,506 um2 on the new floorplan; top 259,634 um2 (top_route_r7), 260,932 um2 before | signoff_r3, signoff_r4, slice_grt_r7, flow/mammoth_cte/outline.py |
 | SLVT share | <= 35% of cells | 6.4% of the slice's 60,768 cells on slice_route_r13, 6.2% of the whole chip's 515,040 (the top with eight slices) | scripts/slvt_share.py on slice_route_r13 and top_route_t13 |
-| idle power | <= 15% of full load | slice 0 2.5% (0.1600 of 6.3771 mW), whole chip 9.3% (5.2941 of 56.9774 mW); change order 2.5% and 9.3% on its placed slice | scripts/idle_power.py, idle_power_r1 |
+| idle power | <= 15% of full load | estimate (typical-only macro views): slice 0 2.5% (0.1600 of 6.3771 mW), whole chip 9.3% (5.2941 of 56.9774 mW); change order 2.5% and 9.3% on its placed slice | scripts/idle_power.py, idle_power_r1 |
 | coverage | 90% of lines and branches | coverage passes at the slice (3 of 3) and at the top (3 of 3) | signoff_r6, signoff_r7 |
 | mutants | 85% of 30 and 70% of 20 | top 28 of 30 and 20 of 20 with survivors 21 and 26 (the bench with cache_sweep); slice 90% and 85%; the top's whole run 93.3% and 100% | mutants_r5, signoff_r6, signoff_r7 |
-| power | | slice 35.9 mW (29.5 mW of it in the macros); the whole block 293.3 mW, the top's own cells 6.3 mW | signoff_r6, signoff_r7 |
-| IR drop | 1% slice, 2% top | slice 0.50%; top 1.24% with each slice's 35.9 mW from the slice's own run (293.3 mW in all) | signoff_r6, signoff_r7 |
+| power | | estimate (typical-only macro views): slice 35.9 mW (29.5 mW of it in the macros); the whole block 293.3 mW, the top's own cells 6.3 mW | signoff_r6, signoff_r7 |
+| IR drop | 1% slice, 2% top | estimate, from the power above: slice 0.50%; top 1.24% with each slice's 35.9 mW from the slice's own run (293.3 mW in all) | signoff_r6, signoff_r7 |
 | global routing | no overflow | slice 0 (slice_route_r10); top 0 (top_route_t13) | slice_route_r10, top_route_t13 |
 | DRC, LVS, detailed routing | clean | slice_route_r13: drc, lvs (7 of 7) and routing pass with 0 router markers; top_route_t13 with slice_route_r13's GDS: drc (528 windows), lvs (7 of 7) and routing pass | signoff_r6, signoff_r7 |
 | scan | every chain flushes | slice and top final netlists pass (chains of 1,666 and 14,487 flops) | scripts/scan_shift.py, signoff_r3, signoff_r4 |
@@ -136,7 +152,7 @@ Yosys with read_slang, Verilator 5, Icarus Verilog, KLayout and Python 3.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: what CI runs through `.ci/run` (function checks at both levels, the slice through global placement with the floorplan check, early constraint checks) |
+| `make ci` | the test command: what CI runs through `.ci/run` (lock, design, bench and coverage at both levels, mutants at the top, the slice through global placement with the floorplan check, early constraint checks) |
 | `make bench` | the top-level bench through signoff |
 | `tb/run_bench.sh [RUN]` | the bench under Verilator alone, for debugging |
 | `make` | both levels to GDS with their hand-off views (GDS, LEF, Liberty by corner, netlist, SPEF, SDC) in build/handoff |
@@ -149,11 +165,12 @@ Yosys with read_slang, Verilator 5, Icarus Verilog, KLayout and Python 3.
 ## Closed and open
 
 Closed: the specification with its review table, interface and protocol
-models; the RTL of both levels with the second-pass changes; the testbench
-(passing at both levels) and its directed runs for mutant survivors; line
+models; the RTL of both levels with the second-pass changes and the STATUS
+change of commit 4d37fa4; the testbench (every run passing at both levels
+but `replay_depth`) and its directed runs for mutant survivors; line
 and branch coverage and the mutation bars at both levels; constraints by
 mode; floorplans, pins, grids and scan stitching of both levels (every
-floorplan item passes on the final databases); the base revision signed
+floorplan item passes on the final databases); the earlier RTL signed
 off at both levels by whole runs (signoff_r6 on slice_route_r13, signoff_r7
 on top_route_t13), with the fit-loop reserve (127.1 ps); the idle-power
 ratio of both revisions at both levels; the project's own checks, each
@@ -167,17 +184,27 @@ Open (each with its figure in signoff/pending where sign-off judges it):
   and -525.5 ps after sizing (slice_eco_t4), so it cannot close as an ECO
   on this base; it was not run again on slice_route_r12 or r13. The top
   with eight ECO slices is not built.
+- The current RTL (commit 4d37fa4 on) is not laid out or signed off at
+  either level. Its slice flow was started from synthesis with
+  `make handoff` and had reached the repair after global routing (no
+  overflow) when this README was written; the top follows the slice's
+  views. The flow's stages after routing (route fix, Vt swaps, the three
+  passes of flow/timing_eco.tcl) are those of commit 8c4dcba and run on
+  the new layout as they stand.
 - Release 1.0 is not marked. No clean-checkout `make signoff` has
-  finished: one started in a clean clone of commit 50c2528 reached the
-  slice's global routing in 1 h 25 min and was stopped to leave memory to
-  the sign-off runs, and the stages after it (the slice's detailed route,
-  route fix, Vt swaps and three passes after routing, then the top) take
-  several hours more, beyond one working session. `make signoff` does not
+  finished; slice and top together take longer than one working
+  session. `make signoff` does not
   yet build or sign off the ECO revision, which is not signed off, and
   `signoff run --release` was not run at either level.
 - The hit READ latency behind three or four queued misses is 10 cycles
-  against 9 (bench run `replay_depth`, a listed miss at both RTL
-  revisions), and `reset_minimum` is the bench's other listed miss.
+  against 9 (bench run `replay_depth`, counted in `core_clk` edges from the
+  edge that transfers the request to the first edge that samples
+  `cmd{i}_valid` high). It is the bench's one listed miss, with its row
+  (`replay_depth`) in signoff/pending. tb/run_bench.sh runs it after the
+  eleven sign-off runs. It stays outside the sign-off runs because the
+  sign-off coverage check refuses a bench with a failing run (seen when it
+  was among them: 'run test=replay_depth of mammoth_cte_tb does not
+  pass').
 - The credit loop from a slice back to the distributor is 7 cycles against
   the specification's "under six" (bench figure write_burst_per_kcycle
   863).
@@ -189,7 +216,8 @@ Open (each with its figure in signoff/pending where sign-off judges it):
   runs/mutants_r1.rst with their reasons, which rest on reasoning over the
   RTL, not on a proof.
 
-The figures of this README come from the runs named in each row: the
+The figures of this README come from the runs named in each row, all of
+the RTL before commit 4d37fa4 but the bench's: the
 slice's from slice_route_r13 (whole run signoff_r6, flow of commit
 8c4dcba, RTL of commit 5ad9f2f); the top's from top_route_t13 (flow of
 commit 3b51c5f, built on slice_route_r10's views) with slice_route_r13's
