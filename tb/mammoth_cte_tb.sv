@@ -1721,6 +1721,8 @@ module mammoth_cte_tb;
         int words_before;
         int polls = 0;
         int fell = 0;
+        int releases;
+        bit waiting;
         longint flush_cycle;
 
         request(line_address(3'(s), set, line), OP_WRITE, 2'd1);
@@ -1749,12 +1751,38 @@ module mammoth_cte_tb;
         if (written_back[s] != words_before)
           report_error($sformatf("bench: slice %0d write-backs taken while the metadata ports were held", s));
 
+        // Ports released a few words at a time, so the last words wait in the crossbar with nothing
+        // left in the slice. Bits 1 and 2 must stay high while a word of the slice waits at a port.
+        waiting = 1'b1;
+        releases = 0;
+        while (waiting && releases < 64) begin
+          int taken = written_back[s];
+          int spin = 0;
+
+          md_ready_percent = 100;
+          while (written_back[s] == taken && spin < 50) begin
+            @(posedge core_clk);
+            spin++;
+          end
+          md_ready_percent = 0;
+          wait_cycles(8);
+          waiting = (md_req_valid[0] && md_req_addr[0][35:33] == 3'(s)) ||
+                    (md_req_valid[1] && md_req_addr[1][35:33] == 3'(s));
+          slice_read(s, REG_STATUS, status);
+          if (waiting && status[2:1] != 2'b11) begin
+            fell++;
+            report_error($sformatf("slice %0d STATUS reads %h with %0d write-back words taken while a word of the slice waits at a metadata port",
+                                   s, status, written_back[s] - words_before));
+          end
+          releases++;
+        end
+
         md_ready_percent = 100;
         wait_flush(8'(1 << s));
         wait_quiet();
         check_status(s, 1'b0);
-        $display("NOTE %0.3f ns slice %0d FLUSH after %0d WRITEs: %0d of %0d STATUS reads while held showed bit 1 or 2 low, %0d words written back once released",
-                 $realtime, s, writes, fell, polls, written_back[s] - words_before);
+        $display("NOTE %0.3f ns slice %0d FLUSH after %0d WRITEs: %0d of %0d STATUS reads while held showed bit 1 or 2 low, %0d words written back in %0d releases",
+                 $realtime, s, writes, fell, polls + releases, written_back[s] - words_before, releases);
         if (written_back[s] - words_before < 2 * (writes + 1))
           report_error($sformatf("slice %0d FLUSH wrote back %0d words, expected both words of %0d hint entries and a vector",
                                  s, written_back[s] - words_before, writes));

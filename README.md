@@ -116,8 +116,8 @@ The second pass stands as follows:
 | die area | slice at most 25,600 um2, top at most 262,000 um2 (locked goals) | slice 25,516 um2, and 25,506 um2 on the new floorplan; top 259,634 um2 (top_route_r7), 260,932 um2 before | signoff_r3, signoff_r4, slice_grt_r7, flow/mammoth_cte/outline.py |
 | SLVT share | <= 35% of cells | 6.4% of the slice's 60,768 cells on slice_route_r13, 6.2% of the whole chip's 515,040 (the top with eight slices) | scripts/slvt_share.py on slice_route_r13 and top_route_t13 |
 | idle power | <= 15% of full load | estimate (typical-only macro views): slice 0 2.5% (0.1600 of 6.3771 mW), whole chip 9.3% (5.2941 of 56.9774 mW); change order 2.5% and 9.3% on its placed slice | scripts/idle_power.py, idle_power_r1 |
-| coverage | 90% of lines and branches | coverage passes at the slice (3 of 3) and at the top (3 of 3) | signoff_r6, signoff_r7 |
-| mutants | 85% of 30 and 70% of 20 | top 28 of 30 and 20 of 20 with survivors 21 and 26 (the bench with cache_sweep); slice 90% and 85%; the top's whole run 93.3% and 100% | mutants_r5, signoff_r6, signoff_r7 |
+| coverage | 90% of lines and branches | current RTL: slice 99.78% of lines and 97.74% of branches, top 99.82% and 98.16% (earlier RTL: 3 of 3 at both levels) | function_r1 (CI in a clean clone of commit 0bc3d2a), signoff_r6, signoff_r7 |
+| mutants | 85% of 30 and 70% of 20 | current RTL at the top: 28 of 30 and 19 of 20 (93.3% and 95%), survivors 21, 26 and 96 (`md_held_q` of slice 7 stuck at 0, for which `flush_held` now releases the ports a few words at a time); earlier RTL: top 93.3% and 100%, slice 90% and 85% | function_r1, mutants_r5, signoff_r6, signoff_r7 |
 | power | | estimate (typical-only macro views): slice 35.9 mW (29.5 mW of it in the macros); the whole block 293.3 mW, the top's own cells 6.3 mW | signoff_r6, signoff_r7 |
 | IR drop | 1% slice, 2% top | estimate, from the power above: slice 0.50%; top 1.24% with each slice's 35.9 mW from the slice's own run (293.3 mW in all) | signoff_r6, signoff_r7 |
 | global routing | no overflow | slice 0 (slice_route_r10); top 0 (top_route_t13) | slice_route_r10, top_route_t13 |
