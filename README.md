@@ -205,6 +205,12 @@ Open (each with its figure in signoff/pending where sign-off judges it):
   sign-off coverage check refuses a bench with a failing run (seen when it
   was among them: 'run test=replay_depth of mammoth_cte_tb does not
   pass').
+- CI took 2,417 s in its trial (function_r1), against the statement of
+  work's aim of 20 minutes. The top's mutants take 2,414 s of it, and the
+  trial shared the machine with a layout run.
+- The mutants check was not rerun after flush_held gained its release
+  phase, so survivor 96 is caught by the bench on a hand-mutated copy of
+  the RTL only (function_r1).
 - The credit loop from a slice back to the distributor is 7 cycles against
   the specification's "under six" (bench figure write_burst_per_kcycle
   863).
