@@ -11,7 +11,7 @@ macros each (48 in all), in ASAP7 at 850 MHz.
 ![cte_slice routed](runs/cte_slice_route.png)
 
 *cte_slice after detailed routing (run slice_route_r13, the slice of
-record: the floorplan of commit e98b564, the flow of commit 8c4dcba): the
+record, built from the RTL before commit 4d37fa4: the floorplan of commit e98b564, the flow of commit 8c4dcba): the
 four 256x128 macros in two columns along the west and east edges, the tags
 back to back at the north edge, the logic between them; the last route
 left no router marker. The top (top_route_t13) is in
@@ -185,12 +185,13 @@ Open (each with its figure in signoff/pending where sign-off judges it):
   on this base; it was not run again on slice_route_r12 or r13. The top
   with eight ECO slices is not built.
 - The current RTL (commit 4d37fa4 on) is not laid out or signed off at
-  either level. Its slice flow was started from synthesis with
-  `make handoff` and had reached the repair after global routing (no
-  overflow) when this README was written; the top follows the slice's
-  views. The flow's stages after routing (route fix, Vt swaps, the three
-  passes of flow/timing_eco.tcl) are those of commit 8c4dcba and run on
-  the new layout as they stand.
+  either level, in either revision. Its slice (slice_route_r14,
+  runs/slice_route_r14.rst) was built from synthesis with `make handoff`
+  to detailed routing with 0 violations and no route-fix marker, and was
+  stopped in the Vt-swap stage with SS setup at -52.1 ps and the fit-loop
+  reserve at 51.4 ps before the swaps. The three passes of
+  flow/timing_eco.tcl (those of commit 8c4dcba), the slice's views, the
+  top and both whole runs are still to come.
 - Release 1.0 is not marked. No clean-checkout `make signoff` has
   finished; slice and top together take longer than one working
   session. `make signoff` does not
