@@ -3,9 +3,10 @@ slice_route_r14: the slice from synthesis on the RTL with cmd_held and md_held
 
 ``make handoff NUM_CORES=8`` from an empty build folder, at commit 4d37fa4
 for the slice's stages (flow of commit 8c4dcba, unchanged, and the pin
-groups and SDC with the two new inputs). The run was stopped in the Vt-swap
-stage when the working session ended, so the stages after routing, the
-slice's views and the top are not built. Nothing was tuned for it.
+groups and SDC with the two new inputs). The run was stopped in the final
+report after the Vt swaps when the working session ended, so the three
+passes of flow/timing_eco.tcl, the slice's views and the top are not
+built. Nothing was tuned for it.
 
 Stage figures, from the flow's logs::
 
@@ -20,16 +21,21 @@ Stage figures, from the flow's logs::
     Vt swaps, before SS setup -52.1 ps (TNS -2,690.9 ps, 226 endpoints),
                      fit loop reserve 51.4 ps, FF hold 7.6 ps,
                      11 slew pins over, 17 endpoints at clock gate enables
+    Vt swaps, after  14 rounds, 258 cells and 18 clock gates swapped:
+                     SS setup 0.0 ps (0 endpoints), fit loop reserve
+                     113.6 ps, FF hold 7.6 ps, 11 slew pins still over,
+                     SLVT 5.1%                                       22 min
 
 =================  ==================  ===================
 figure             slice_route_r13     slice_route_r14
 =================  ==================  ===================
 synthesized cells  55,764              56,448
 detailed route     0 (after closing)   0 (first route)
-SS setup, routed   +1.0 ps (closed)    -52.1 ps (before Vt swaps)
-fit-loop reserve   127.1 ps            51.4 ps (before Vt swaps)
+SS setup, routed   +1.0 ps (closed)    0.0 ps after Vt swaps (-52.1 before)
+fit-loop reserve   127.1 ps            113.6 ps after Vt swaps (51.4 before)
 =================  ==================  ===================
 
-The fit-loop reserve before the Vt swaps is below the 100 ps that the
-change order needs. On slice_route_r10 the same point read 104.8 ps. The
-cause was not looked into in this run.
+The Vt stage's figures come from its own extraction; the final report
+that the next pass reads was running when the work stopped, and no
+sign-off run has read this layout. The 11 pins over the slew limit are not
+yet looked into; the passes after routing repair slew too.

@@ -187,11 +187,13 @@ Open (each with its figure in signoff/pending where sign-off judges it):
 - The current RTL (commit 4d37fa4 on) is not laid out or signed off at
   either level, in either revision. Its slice (slice_route_r14,
   runs/slice_route_r14.rst) was built from synthesis with `make handoff`
-  to detailed routing with 0 violations and no route-fix marker, and was
-  stopped in the Vt-swap stage with SS setup at -52.1 ps and the fit-loop
-  reserve at 51.4 ps before the swaps. The three passes of
-  flow/timing_eco.tcl (those of commit 8c4dcba), the slice's views, the
-  top and both whole runs are still to come.
+  to detailed routing with 0 violations and no route-fix marker. Its Vt
+  swaps took SS setup from -52.1 ps to 0.0 ps and the fit-loop reserve
+  from 51.4 ps to 113.6 ps, with 11 pins still over the slew limit (the
+  stage's own extraction, read by no sign-off run). It was stopped in the
+  final report after that stage. The three passes of flow/timing_eco.tcl
+  (those of commit 8c4dcba), the slice's views, the top and both whole
+  runs are still to come.
 - Release 1.0 is not marked. No clean-checkout `make signoff` has
   finished; slice and top together take longer than one working
   session. `make signoff` does not
