@@ -75,4 +75,4 @@ signoff_r6,2026-12-26,cte_slice,"whole sign-off run on slice_route_r13",1.0,0.0,
 signoff_r7,2026-12-26,mammoth_cte,"whole sign-off run on top_route_t13 with slice_route_r13",14.0,0.0,8.6,0,0,4158.4,28896,80.7%,"signoff run signoff/mammoth_cte.toml -j 6 --record (signoff 1.6d), 90 min: SIGNOFF PASS, 29 passed (frozen, antenna, rebuilt, faults, record not applicable); levels passes on signoff_r6; setup +14.0/+127.2/+185.0 ps, hold +16.2/+13.1/+8.6 ps; mutants 93.3%/100%; gatesim 24 of 24; drc 3 of 3; lvs 7 of 7; ir 1.24%; port skew 48.6 ps, clock slew 42.7 ps (runs/signoff_r7.rst)"
 flat_timing_r14,2026-12-26,mammoth_cte,"flat timing of top_route_t13 with slice_route_r13",0.8,0.0,3.8,,,,,,"make -f scripts/checks.mk flat-timing FLAT_ARGS=--serial (71 min, about 20 GB a session): PASS, setup +0.8 ps at SS (u_slice4 s4_old_window[21]), hold +3.8 ps at FF (u_fit.vector[153]); through a slice boundary setup +7.9 ps, hold +14.3 ps; reference registers as the top's sign-off run chose them; pending row flat_timing removed (runs/flat_timing_r14.rst)"
 function_r1,2026-12-26,both,"CI in a clean clone of commit 0bc3d2a (RTL with cmd_held and md_held)",,,,,,,,,".ci/run with an empty HOME, 2,417 s beside the slice's global-route repair: 5 of 5 steps pass; coverage slice 99.779% lines / 97.737% branches, top 99.822% / 98.157%; top mutants 28 of 30 and 19 of 20 (survivors 21, 26, 96; flush_held improved for 96 afterwards) (runs/function_r1.rst)"
-slice_route_r14,2026-12-26,cte_slice,"Vt swaps after detailed route (stopped in the final report)",0.0,0.0,7.6,0,0,,,,"make handoff NUM_CORES=8 from synthesis on the RTL of commit 4d37fa4 (flow of commit 8c4dcba): 56,448 cells synthesized; tree +1.8 ps; global route overflow 0, repair to -28.8 ps; detailed route 0 violations after iteration 6 (1 h 45 min, 23.9 GB); route fix 0 markers; Vt swaps from -52.1 ps to 0.0 ps at SS, fit-loop reserve 51.4 to 113.6 ps, 11 slew pins over, figures of the stage's own extraction (runs/slice_route_r14.rst)"
+slice_route_r14,2026-12-26,cte_slice,"Vt swaps after detailed route (stopped in the sizing pass)",5.1,0.0,7.6,0,0,,,,"make handoff NUM_CORES=8 from synthesis on the RTL of commit 4d37fa4 (flow of commit 8c4dcba): 56,448 cells synthesized; tree +1.8 ps; global route overflow 0, repair to -28.8 ps; detailed route 0 violations after iteration 6 (1 h 45 min, 23.9 GB); route fix 0 markers; Vt swaps from -52.1 ps to 0.0 ps at SS, fit-loop reserve 51.4 to 113.6 ps, 11 slew pins over (the stage's extraction); the final report of that layout +5.1 ps SS setup, +7.6 ps FF hold as flow/timing_eco.tcl read it (runs/slice_route_r14.rst)"

@@ -3,10 +3,9 @@ slice_route_r14: the slice from synthesis on the RTL with cmd_held and md_held
 
 ``make handoff NUM_CORES=8`` from an empty build folder, at commit 4d37fa4
 for the slice's stages (flow of commit 8c4dcba, unchanged, and the pin
-groups and SDC with the two new inputs). The run was stopped in the final
-report after the Vt swaps when the working session ended, so the three
-passes of flow/timing_eco.tcl, the slice's views and the top are not
-built. Nothing was tuned for it.
+groups and SDC with the two new inputs). The run was stopped in the first
+pass of flow/timing_eco.tcl when the working session ended, so the passes
+after routing, the slice's views and the top are not built. Nothing was tuned for it.
 
 Stage figures, from the flow's logs::
 
@@ -35,7 +34,14 @@ SS setup, routed   +1.0 ps (closed)    0.0 ps after Vt swaps (-52.1 before)
 fit-loop reserve   127.1 ps            113.6 ps after Vt swaps (51.4 before)
 =================  ==================  ===================
 
-The Vt stage's figures come from its own extraction; the final report
-that the next pass reads was running when the work stopped, and no
-sign-off run has read this layout. The 11 pins over the slew limit are not
+The Vt stage's figures come from its own extraction. The final report of
+the Vt-swapped layout, as the sizing pass of flow/timing_eco.tcl read it
+with that report's SPEF, gives::
+
+    Timing ECO before, slow corner: setup 5.1 ps (0 endpoints failing), hold 13.3 ps
+    Timing ECO before, fast corner: setup 275.3 ps (0 endpoints failing), hold 7.6 ps
+
+The sizing pass (2 cells resized, 51 Vt-swapped, 13 nets to route again)
+was in its detailed route when the work stopped. No sign-off run has read
+this layout. The 11 pins over the slew limit are not
 yet looked into; the passes after routing repair slew too.

@@ -190,10 +190,12 @@ Open (each with its figure in signoff/pending where sign-off judges it):
   to detailed routing with 0 violations and no route-fix marker. Its Vt
   swaps took SS setup from -52.1 ps to 0.0 ps and the fit-loop reserve
   from 51.4 ps to 113.6 ps, with 11 pins still over the slew limit (the
-  stage's own extraction, read by no sign-off run). It was stopped in the
-  final report after that stage. The three passes of flow/timing_eco.tcl
-  (those of commit 8c4dcba), the slice's views, the top and both whole
-  runs are still to come.
+  stage's own extraction). The final report of that layout reads +5.1 ps
+  of setup at SS and +7.6 ps of hold at FF, as the first pass of
+  flow/timing_eco.tcl read it; no sign-off run has read the layout. The
+  run was stopped in that pass. The passes after routing (those of commit
+  8c4dcba), the slice's views, the top and both whole runs are still to
+  come.
 - Release 1.0 is not marked. No clean-checkout `make signoff` has
   finished; slice and top together take longer than one working
   session. `make signoff` does not
