@@ -126,7 +126,11 @@ $(FLOW_BUILD)/stamps/slice_vt_eco.done: $(FLOW_BUILD)/stamps/slice_route_fix.don
 # and their nets routed again. The stage reads a final report of the Vt-swap
 # stage's layout, kept as 6_vt.*, and writes the routed database that the
 # final stage reads. A pin that loses its access point (DRT-1231) puts its
-# net into the next attempt.
+# net into the next attempt. Each pass also gives a buffer or inverter whose
+# loads see more than Liberty's slew limit a stronger drive (ECO_SLEW), and
+# changes nothing where the report that it reads already meets setup, hold
+# to its margin and slew with no router marker (ECO_SKIP_IF_MET): the later
+# passes were written for the residual misses of slice_route_r11 and r12.
 # $(1) copy's stem: the final report of the routed database, kept aside
 define slice_report
 	$(SLICE_ORFS) clean_finish
@@ -139,7 +143,8 @@ define slice_timing_eco
 	rm -f $(FLOW_BUILD)/objects/asap7/cte_slice/base/$(1)_nets.txt
 	for attempt in 1 2 3 4; do \
 	  $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=$(1) \
-	    ECO_IN=$(2).odb ECO_OUT=5_route.odb ECO_EXTRACT=1 ECO_REPAIR="setup hold" ECO_HOLD_MARGIN=3 $(3) && break; \
+	    ECO_IN=$(2).odb ECO_OUT=5_route.odb ECO_EXTRACT=1 ECO_REPAIR="setup hold" ECO_HOLD_MARGIN=3 \
+    ECO_SLEW=1 ECO_SKIP_IF_MET=1 $(3) && break; \
 	  grep -q 'FLW-0203' $(FLOW_BUILD)/logs/asap7/cte_slice/base/$(1).log && [ $$attempt -lt 4 ] || exit 1; \
 	done
 endef

@@ -144,6 +144,67 @@ if {$timed && [env_var_equals ECO_GATE_VT 1]} {
   report_state "after the clock gates' Vt"
 }
 
+# Slew violators (load pins over Liberty's limit) and the instance of a
+# name, with its escapes or without them
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 1
+  set text [sta::redirect_string_end]
+  return [regexp -all -inline -line {^[^\s-]\S*/\S+(?=\s.*\(VIOLATED\)$)} $text]
+}
+proc find_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst [string map {\\ ""} $name]]
+  }
+  return $inst
+}
+# The markers of a detailed-route report: {sources x0 y0 x1 y1} in um. The
+# sources are split at white space, not read as a Tcl list, which would
+# take the backslashes out of escaped names such as tag_rdata\[31\].
+proc read_markers {path} {
+  set markers {}
+  set sources {}
+  set report [open $path]
+  while {[gets $report line] >= 0} {
+    if {[regexp {^\s*srcs:(.*)$} $line -> text]} {
+      set sources [regexp -all -inline {\S+} $text]
+      continue
+    }
+    if {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend markers [list $sources $x0 $y0 $x1 $y1]
+    }
+  }
+  close $report
+  return $markers
+}
+
+# ECO_SKIP_IF_MET=1: where the report read already meets setup at every
+# corner and hold to ECO_HOLD_MARGIN, with no pin over the slew limit and no
+# marker in ECO_MARKERS, the pass changes nothing: ECO_OUT, the database
+# that the report was made from, is left as it is, and an empty marker
+# report stands for the route that did not run.
+if {$timed && [env_var_equals ECO_SKIP_IF_MET 1]} {
+  set met 1
+  foreach corner $::env(CORNERS) {
+    if {[worst max $corner] < 0 || [worst min $corner] < $hold_margin} {
+      set met 0
+    }
+  }
+  set slew_pins [llength [slew_violators]]
+  set markers 0
+  if {[info exists ::env(ECO_MARKERS)] && $::env(ECO_MARKERS) ne ""} {
+    set markers [llength [read_markers $::env(REPORTS_DIR)/$::env(ECO_MARKERS)]]
+  }
+  if {$met && $slew_pins == 0 && $markers == 0} {
+    set report [open $::env(REPORTS_DIR)/${log_stem}_drc.rpt w]
+    close $report
+    utl::info FLW 227 "Timing ECO: setup and hold met, no slew pin over and no marker; $eco_out left as it is."
+    exit 0
+  }
+  utl::info FLW 228 "Timing ECO: to repair (timing met $met, $slew_pins slew pins over, $markers markers)."
+}
+
 remove_fillers
 global_route -start_incremental
 foreach repair $repairs {
@@ -165,6 +226,102 @@ foreach repair $repairs {
     source $::env(PROJECT)/flow/hold_cells.tcl
     repair_timing -hold -hold_margin $hold_margin -max_iterations 600 -verbose
   }
+}
+
+# ECO_SLEW=1: a buffer or inverter whose net breaks Liberty's slew limit
+# at a load takes the next stronger drive of its kind and Vt, step by step
+# (BUFx10 to BUFx12f to BUFx16f, say), until no load of the net is over.
+# None of the repairs above looks at slew; on slice_route_r14 the one net
+# over, net16033 (a BUFx10 with 103 loads), missed by up to 3.3 ps at SS.
+# The flow's DONT_USE_CELLS patterns
+proc dont_use {name} {
+  if {![info exists ::env(DONT_USE_CELLS)]} {
+    return 0
+  }
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+# Stronger masters of a driver's kind and Vt, weakest first
+proc stronger_masters {master} {
+  if {![regexp {^(BUF|INV)x(\d+)(f?)_ASAP7_75t_(L|R|SL)$} $master -> kind drive fast vt]} {
+    return {}
+  }
+  set rank [expr {$drive * 2 + ($fast eq "f")}]
+  set found {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach cell [$lib getMasters] {
+      set name [$cell getName]
+      if {[regexp "^${kind}x(\\d+)(f?)_ASAP7_75t_${vt}\$" $name -> d f]
+          && [expr {$d * 2 + ($f eq "f")}] > $rank && ![dont_use $name]} {
+        lappend found [list [expr {$d * 2 + ($f eq "f")}] $name]
+      }
+    }
+  }
+  set names {}
+  foreach entry [lsort -integer -index 0 -unique $found] {
+    lappend names [lindex $entry 1]
+  }
+  return $names
+}
+set slew_swaps 0
+if {$timed && [env_var_equals ECO_SLEW 1]} {
+  set nets {}
+  foreach pin [slew_violators] {
+    set inst [find_inst [file dirname $pin]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 222 "Timing ECO: no instance for the slew pin $pin."
+    }
+    set net [[$inst findITerm [file tail $pin]] getNet]
+    dict set nets [$net getName] $net
+  }
+  utl::info FLW 223 "Timing ECO: [dict size $nets] nets over the slew limit."
+  dict for {name net} $nets {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      utl::warn FLW 224 "Timing ECO: net $name over the slew limit has no driving cell."
+      continue
+    }
+    set original [[$driver getMaster] getName]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    set cleared 0
+    foreach twin [stronger_masters $original] {
+      replace_cell [$driver getName] $twin
+      set over 0
+      foreach pin [slew_violators] {
+        if {[string map {\\ ""} $pin] in [string map {\\ ""} $loads]} {
+          incr over
+        }
+      }
+      if {$over == 0} {
+        set cleared 1
+        break
+      }
+    }
+    set now [[$driver getMaster] getName]
+    if {$now ne $original} {
+      incr slew_swaps
+    }
+    if {$cleared} {
+      utl::info FLW 225 "Timing ECO: driver [$driver getName] of $name ([llength $loads] loads) from $original to $now for slew."
+    } else {
+      utl::warn FLW 226 "Timing ECO: driver [$driver getName] of $name ([llength $loads] loads) at $now still leaves loads over the slew limit."
+    }
+  }
+  report_state "after the slew repair"
 }
 
 # A Vt swap keeps the cell's footprint and its wires. Any other change of
@@ -210,26 +367,6 @@ foreach inst [$block getInsts] {
 # _091704_/A1, whose pin (x 104.076 um) lies 36 nm from the M3 landing of
 # the VSS strap's via stack (x 103.92 to 104.04 um), and three reroutes of
 # the nets around it left it in place.
-# The markers of a detailed-route report: {sources x0 y0 x1 y1} in um. The
-# sources are split at white space, not read as a Tcl list, which would
-# take the backslashes out of escaped names such as tag_rdata\[31\].
-proc read_markers {path} {
-  set markers {}
-  set sources {}
-  set report [open $path]
-  while {[gets $report line] >= 0} {
-    if {[regexp {^\s*srcs:(.*)$} $line -> text]} {
-      set sources [regexp -all -inline {\S+} $text]
-      continue
-    }
-    if {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x0 y0 x1 y1]} {
-      lappend markers [list $sources $x0 $y0 $x1 $y1]
-    }
-  }
-  close $report
-  return $markers
-}
-
 # The net of a marker's source (net:NAME), or NULL
 proc marker_net {source} {
   if {![regexp {^net:(.+)$} $source -> name]} {
@@ -419,7 +556,15 @@ if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/${log_stem}_drc.rpt -
   set stream [open $access_file a]
   foreach line $pins {
     regexp {Pin (\S+) does not} $line -> pin
-    set inst [$block findInst [string map {\\ ""} [file dirname $pin]]]
+    # The database keeps an escaped name's backslashes (entry_data\[143\]),
+    # as the router prints it; a name without them is tried second.
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} [file dirname $pin]]]
+    }
+    if {$inst eq "NULL"} {
+      utl::error FLW 221 "Timing ECO: no instance for the pin $pin of DRT-1231."
+    }
     puts $stream [[[$inst findITerm [file tail $pin]] getNet] getName]
   }
   close $stream
