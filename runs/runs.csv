@@ -68,11 +68,12 @@ slice_eco_t4,2026-12-25,cte_slice,"sizing after routing on the change order's sl
 slice_route_r12,2026-12-26,cte_slice,"buffering pass after routing on slice_route_r11 with the markers' nets routed again, final and GDS; signed off in groups",-13.8,-45.9,4.4,0,4,,,,"flow/timing_eco.tcl with ECO_BUFFER=1 and ECO_MARKERS=5_6_setup_eco_drc.rpt on slice_route_r11's routed database and final SPEF at 6 threads (build/s13slice, copied into build/flow): 8 buffers (3 to split loads), 25 resizes, 25 pin swaps, 3 of 63352 cells moved, 1125 nets rerouted (931 at the 5 markers); detailed route 26 iterations 9908 to 4 (50 min, 25.8 GB); stage's extraction -23.1 to -13.8 ps; signoff groups timing, layout, logic, decks: setup -13.8 ps at SS on 7 endpoints (disp_req[11] into clock gate _101050__split7's enable), hold +4.4 ps; 4 markers, M3 spacing to the rails at 104 to 110 um east, the u_tag1 shorts cleared; lvs 6 of 7 (VDD to net13693); gatesim 24 of 24 on its netlist; bench, coverage and mutants not rerun (runs/slice_route_r12.rst)"
 flat_timing_t13,2026-12-26,mammoth_cte,flat timing of top_route_t13 with slice_route_r11,-672.5,-386453.6,-27.3,,,,,,"make -f scripts/checks.mk flat-timing (two sta sessions, 36 GB): through a slice boundary setup +8.2 ps and hold +14.5 ps (-60.6 ps on t11 before the hold budget); setup -672.5 ps on a core_clk to ring_clk crossing inside a slice (u_ring.status_held into status_ring) that the flat run times without the slice's path-delay exception; top ports -72.4 ps setup (cmd1_addr) and -27.3 ps hold (scan_in[3], md1_req_ready, req_tag[11]) with budgets at the flat mean arrival; FAIL (runs/flat_timing_t13.rst)"
 slice_route_t13,2026-12-26,cte_slice,"route of the nets at slice_route_r12's markers (trial, stopped)",,,,,67,,,,"flow/timing_eco.tcl with ECO_REPAIR empty and ECO_MARKERS=5_8_combined_drc.rpt on slice_route_r12's routed database at 6 threads (build/s13slice): 1162 nets within 5 um of the 4 M3 markers rerouted; detailed route 10552 to 67 violations in 18 iterations, stalled at 67 and stopped for the end of the session; nothing written (runs/slice_route_t13.rst)"
-top_lvs_r1,2026-12-26,mammoth_cte,"lvs of top_route_t13 merged with slice_route_r12",,,,,0,,,,"signoff run signoff/mammoth_cte.toml --only lvs -j 1 (signoff 1.6d), alone on the machine: PASS, 7 of 7 items, 480 s, 9.2 GB peak; earlier runs on tops with shorted slices were killed for memory; pending row mammoth_cte:lvs removed (runs/top_lvs_r1.rst)"
+top_lvs_r1,2026-12-26,mammoth_cte,lvs of top_route_t13 merged with slice_route_r12,,,,,0,,,,"signoff run signoff/mammoth_cte.toml --only lvs -j 1 (signoff 1.6d), alone on the machine: PASS, 7 of 7 items, 480 s, 9.2 GB peak; earlier runs on tops with shorted slices were killed for memory; pending row mammoth_cte:lvs removed (runs/top_lvs_r1.rst)"
 flat_timing_t14,2026-12-26,mammoth_cte,"flat timing of top_route_t13 with slice_route_r12, with the top port references and the slice crossings stated",-16.5,-372.8,4.7,,,,,,"scripts/flat_timing.py with a flat SDC (reference registers from an sta session, since replaced by the database session that chooses as sign-off does): setup -16.5 ps at SS, hold +4.7 ps at FF; the -672.5 ps crossing and the port misses of flat_timing_t13 are gone; TNS close to eight times the slice's own; FAIL (runs/flat_timing_t14.rst)"
 slice_route_r13,2026-12-26,cte_slice,"closing pass after routing on slice_route_r12 (clock gates' Vt, buffering to 20 ps, markers rerouted and one cell moved), final, GDS and views",1.0,0.0,3.8,0,0,,,,"flow/timing_eco.tcl with ECO_BUFFER=1 ECO_GATE_VT=1 ECO_SETUP_MARGIN=20 ECO_MARKERS=5_8_buffer_eco_drc.rpt ECO_MARKER_RADIUS=1 ECO_MARKER_MOVE=4 on slice_route_r12 at 6 threads (build/s14slice, copied into build/flow): clock gates _101050__split6 and 7 R to L, 4 buffers, 18 resizes, 75 Vt swaps, 23 pin swaps, _091704_ moved 0.216 um, 449 nets rerouted; detailed route 6425 to 0 in 17 iterations (36 min, 25.9 GB); signoff groups slack, routing, lvs pass apart from their pending rows (removed): setup +1.0 ps SS (s4_old_window[98]), hold +3.8 ps FF (u_fit.vector[153]); fit loop 127.1 ps (runs/slice_route_r13.rst)"
-signoff_r6,2026-12-26,cte_slice,"whole sign-off run on slice_route_r13",1.0,0.0,3.8,0,0,8069.2,60768,58.4%,"signoff run signoff/cte_slice.toml -j 6 --record (signoff 1.6d), 56 min: SIGNOFF PASS, 28 passed (frozen, antenna, rebuilt, levels, faults, record not applicable); bench 16 of 16, coverage 3 of 3, mutants 90%/85%, gatesim 24 of 24, ir 0.50%, port skew 36.1 ps, clock slew 42.1 ps (runs/signoff_r6.rst)"
-signoff_r7,2026-12-26,mammoth_cte,"whole sign-off run on top_route_t13 with slice_route_r13",14.0,0.0,8.6,0,0,4158.4,28896,80.7%,"signoff run signoff/mammoth_cte.toml -j 6 --record (signoff 1.6d), 90 min: SIGNOFF PASS, 29 passed (frozen, antenna, rebuilt, faults, record not applicable); levels passes on signoff_r6; setup +14.0/+127.2/+185.0 ps, hold +16.2/+13.1/+8.6 ps; mutants 93.3%/100%; gatesim 24 of 24; drc 3 of 3; lvs 7 of 7; ir 1.24%; port skew 48.6 ps, clock slew 42.7 ps (runs/signoff_r7.rst)"
-flat_timing_r14,2026-12-26,mammoth_cte,"flat timing of top_route_t13 with slice_route_r13",0.8,0.0,3.8,,,,,,"make -f scripts/checks.mk flat-timing FLAT_ARGS=--serial (71 min, about 20 GB a session): PASS, setup +0.8 ps at SS (u_slice4 s4_old_window[21]), hold +3.8 ps at FF (u_fit.vector[153]); through a slice boundary setup +7.9 ps, hold +14.3 ps; reference registers as the top's sign-off run chose them; pending row flat_timing removed (runs/flat_timing_r14.rst)"
-function_r1,2026-12-26,both,"CI in a clean clone of commit 0bc3d2a (RTL with cmd_held and md_held)",,,,,,,,,".ci/run with an empty HOME, 2,417 s beside the slice's global-route repair: 5 of 5 steps pass; coverage slice 99.779% lines / 97.737% branches, top 99.822% / 98.157%; top mutants 28 of 30 and 19 of 20 (survivors 21, 26, 96; flush_held improved for 96 afterwards) (runs/function_r1.rst)"
-slice_route_r14,2026-12-26,cte_slice,"Vt swaps after detailed route (stopped in the sizing pass)",5.1,0.0,7.6,0,0,,,,"make handoff NUM_CORES=8 from synthesis on the RTL of commit 4d37fa4 (flow of commit 8c4dcba): 56,448 cells synthesized; tree +1.8 ps; global route overflow 0, repair to -28.8 ps; detailed route 0 violations after iteration 6 (1 h 45 min, 23.9 GB); route fix 0 markers; Vt swaps from -52.1 ps to 0.0 ps at SS, fit-loop reserve 51.4 to 113.6 ps, 11 slew pins over (the stage's extraction); the final report of that layout +5.1 ps SS setup, +7.6 ps FF hold as flow/timing_eco.tcl read it (runs/slice_route_r14.rst)"
+signoff_r6,2026-12-26,cte_slice,whole sign-off run on slice_route_r13,1.0,0.0,3.8,0,0,8069.2,60768,58.4%,"signoff run signoff/cte_slice.toml -j 6 --record (signoff 1.6d), 56 min: SIGNOFF PASS, 28 passed (frozen, antenna, rebuilt, levels, faults, record not applicable); bench 16 of 16, coverage 3 of 3, mutants 90%/85%, gatesim 24 of 24, ir 0.50%, port skew 36.1 ps, clock slew 42.1 ps (runs/signoff_r6.rst)"
+signoff_r7,2026-12-26,mammoth_cte,whole sign-off run on top_route_t13 with slice_route_r13,14.0,0.0,8.6,0,0,4158.4,28896,80.7%,"signoff run signoff/mammoth_cte.toml -j 6 --record (signoff 1.6d), 90 min: SIGNOFF PASS, 29 passed (frozen, antenna, rebuilt, faults, record not applicable); levels passes on signoff_r6; setup +14.0/+127.2/+185.0 ps, hold +16.2/+13.1/+8.6 ps; mutants 93.3%/100%; gatesim 24 of 24; drc 3 of 3; lvs 7 of 7; ir 1.24%; port skew 48.6 ps, clock slew 42.7 ps (runs/signoff_r7.rst)"
+flat_timing_r14,2026-12-26,mammoth_cte,flat timing of top_route_t13 with slice_route_r13,0.8,0.0,3.8,,,,,,"make -f scripts/checks.mk flat-timing FLAT_ARGS=--serial (71 min, about 20 GB a session): PASS, setup +0.8 ps at SS (u_slice4 s4_old_window[21]), hold +3.8 ps at FF (u_fit.vector[153]); through a slice boundary setup +7.9 ps, hold +14.3 ps; reference registers as the top's sign-off run chose them; pending row flat_timing removed (runs/flat_timing_r14.rst)"
+function_r1,2026-12-26,both,CI in a clean clone of commit 0bc3d2a (RTL with cmd_held and md_held),,,,,,,,,".ci/run with an empty HOME, 2,417 s beside the slice's global-route repair: 5 of 5 steps pass; coverage slice 99.779% lines / 97.737% branches, top 99.822% / 98.157%; top mutants 28 of 30 and 19 of 20 (survivors 21, 26, 96; flush_held improved for 96 afterwards) (runs/function_r1.rst)"
+slice_route_r14,2026-12-26,cte_slice,"passes after routing, final, GDS and views",9.7,0.0,5.8,0,0,8026.4,60287,,"make handoff NUM_CORES=8 from synthesis on the RTL of commit 4d37fa4 (stages to the Vt swaps with the flow of commit 8c4dcba; passes after routing of commit 8245f30, resumed from stamps): 56,448 cells synthesized; tree +1.8 ps; global route overflow 0; detailed route 0 violations after iteration 6 (1 h 45 min, 23.9 GB); Vt swaps -52.1 to 0.0 ps; sizing pass with slew repair (net16033 BUFx10 to BUFx12) to +9.7 ps SS extracted, FF hold +7.6 ps, 0 violations; buffering and closing passes found nothing to mend; fit loop 113.6 ps, SLVT 5.2% (runs/slice_route_r14.rst)"
+signoff_r8,2026-12-26,cte_slice,whole sign-off run on slice_route_r14,9.7,0.0,5.8,0,0,8026.4,60287,,"signoff run signoff/cte_slice.toml -j 6 --record (signoff 1.6d), 76 min: SIGNOFF PASS, 28 passed (frozen, antenna, rebuilt, levels, faults, record not applicable); bench 15 of 15, coverage 99.779%/97.737%, mutants 86.7%/85%, gatesim 22 of 22, ir 0.43%, port skew 31.1 ps, clock slew 46.5 ps, power 35.87 mW (runs/signoff_r8.rst)"

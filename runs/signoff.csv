@@ -10,19 +10,19 @@ cte_slice,bench_load_start_ns,3225
 cte_slice,bench_read_after_writes_latency_cycles,8
 cte_slice,bench_read_latency_loaded_worst_cycles,1561
 cte_slice,bench_write_burst_per_kcycle,863
-cte_slice,cell_area_um2,8069.16
+cte_slice,cell_area_um2,8026.39
 cte_slice,core_area_um2,24819.1
 cte_slice,die_area_um2,25505.9
 cte_slice,excepted_endpoints,340
 cte_slice,exceptions,10
-cte_slice,hold_slack_ns,0.003824
+cte_slice,hold_slack_ns,0.005828
 cte_slice,max_delays_ns,11.176
 cte_slice,period_ns,1.176
-cte_slice,power_mw,35.8701
-cte_slice,setup_slack_ns,0.001049
-cte_slice,synth_cells,55764
-cte_slice,timed_endpoints,30616
-cte_slice,wire_length_um,688001
+cte_slice,power_mw,35.8665
+cte_slice,setup_slack_ns,0.009725
+cte_slice,synth_cells,56442
+cte_slice,timed_endpoints,30636
+cte_slice,wire_length_um,701004
 mammoth_cte,bench_cycles,32349
 mammoth_cte,bench_hit_latency_behind_miss_cycles,9
 mammoth_cte,bench_hit_latency_isolated_cycles,8
