@@ -417,7 +417,20 @@ again, and the one cell whose pin stood 36 nm from a landing (_091704_/A1,
 the marker that slice_route_r10, r11 and r12 all kept) is moved 4 sites
 away from it (``ECO_MARKER_MOVE=4``). On slice_route_r12 this gave
 slice_route_r13: 0 markers after 17 iterations, and setup +1.0 ps at SS
-with hold +3.8 ps at FF on the stage's own extraction. On the top ``make top-eco``
+with hold +3.8 ps at FF on the stage's own extraction.
+
+None of those repairs looks at slew. Each pass therefore also gives a
+buffer or inverter whose loads see more than Liberty's slew limit the next
+stronger drive of its kind and Vt, until no load of its net is over
+(``ECO_SLEW=1``): on slice_route_r14 the one such net (net16033, a BUFx10
+with 103 loads, 323.3 ps against 320 ps at SS) took BUFx12. A pass whose
+report already meets setup at every corner and hold to its margin, with no
+pin over the slew limit and no marker in ``ECO_MARKERS``, changes nothing
+(``ECO_SKIP_IF_MET=1``): the routed database that the report was made from
+stays as it is, and an empty marker report stands for the route that did
+not run. On slice_route_r14 the sizing pass reached +9.7 ps at SS with
+hold +7.6 ps at FF, and the buffering and closing passes were skipped so.
+On the top ``make top-eco``
 runs it for hold on 6_final.odb and writes 6_eco.odb; it is not yet a
 stage of ``make`` there. On the top of top_route_r5 the first trial
 repaired hold from -13.1 to +5.1 ps (17 HB delay cells, 4 cells resized,
