@@ -60,6 +60,7 @@ $(FLOW_BUILD)/stamps/slice_route.sha: STAMP_INPUTS = flow/cte_slice/route.mk flo
 $(FLOW_BUILD)/stamps/slice_route_fix.sha: STAMP_INPUTS = flow/route_fix.tcl flow/route_args.tcl
 $(FLOW_BUILD)/stamps/slice_vt_eco.sha: STAMP_INPUTS = flow/vt_eco.tcl
 $(FLOW_BUILD)/stamps/slice_setup_eco.sha: STAMP_INPUTS = flow/timing_eco.tcl flow/hold_cells.tcl flow/route_args.tcl
+$(FLOW_BUILD)/stamps/top_hold_vt.sha: STAMP_INPUTS = flow/hold_vt_eco.tcl
 $(FLOW_BUILD)/stamps/top_route.sha: STAMP_INPUTS = flow/mammoth_cte/route.mk flow/grt_pre.tcl flow/hold_cells.tcl flow/mammoth_cte/final_rc.tcl
 
 # Slice
@@ -249,11 +250,27 @@ $(FLOW_BUILD)/stamps/top_cts.done: $(FLOW_BUILD)/stamps/top_place.done $(FLOW_BU
 	touch $@
 
 $(FLOW_BUILD)/stamps/top_route.done: $(FLOW_BUILD)/stamps/top_cts.done $(FLOW_BUILD)/stamps/top_route.sha
+	rm -f $(TOP_RESULTS)/5_route_unswapped.odb
 	$(TOP_ORFS) clean_route
 	$(TOP_ORFS) do-route
 	touch $@
 
-$(FLOW_BUILD)/stamps/top_final.done: $(FLOW_BUILD)/stamps/top_route.done
+# Hold misses at FF after extraction, closed by swaps to the slower Vt, and
+# port registers whose clock comes more than 55 ps after the mean (sign-off
+# allows 58.8), closed by a faster Vt on their clock driver
+# (flow/hold_vt_eco.tcl): neither changes a wire. As at the slice's Vt stage,
+# the route's result is kept aside and each rerun starts from it.
+$(FLOW_BUILD)/stamps/top_hold_vt.done: $(FLOW_BUILD)/stamps/top_route.done $(FLOW_BUILD)/stamps/top_hold_vt.sha
+	if [ -f $(TOP_RESULTS)/5_route_unswapped.odb ]; then \
+	  cp $(TOP_RESULTS)/5_route_unswapped.odb $(TOP_RESULTS)/5_route.odb; \
+	else \
+	  cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_unswapped.odb; \
+	fi
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_vt_eco.tcl RUN_LOG_NAME_STEM=5_5_hold_vt_eco HOLD_VT_PORT_SKEW_PS=55
+	! grep -q '^\[ERROR' $(FLOW_BUILD)/logs/asap7/mammoth_cte/base/5_5_hold_vt_eco.log
+	touch $@
+
+$(FLOW_BUILD)/stamps/top_final.done: $(FLOW_BUILD)/stamps/top_hold_vt.done
 	$(TOP_ORFS) clean_finish
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) do-gds
