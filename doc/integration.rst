@@ -634,17 +634,19 @@ slice, so its netlist, SPEF, SDC, outline and pins are the base's, and the
 base LEF describes it. No Liberty of the ECO top is written, and its
 sign-off configuration times it with the ECO slice's Liberty views.
 
-The top of record (top_route_t13) is built on this outline, with slice_route_r13's
-layout merged into its GDS.
+The current top (top_route_r14) is built on this outline, with
+slice_route_r14's layout merged into its GDS.
 
 Open items
 ==========
 
-The current RTL is not laid out. The layouts of record (slice_route_r13
-and top_route_t13, whose whole sign-off runs end SIGNOFF PASS, with flat
-timing met in flat_timing_r14) are built from the RTL before the slice
-gained ``cmd_held`` and ``md_held``, so their netlists and views lack both
-pins and the STATUS change. The ECO revision is not signed off. The figures of each item
+The current RTL is laid out at both levels (slice_route_r14 and
+top_route_r14). The slice is signed off by a whole run (signoff_r8). The
+top's whole run on its routed layout (signoff_r9) failed hold at FF on two
+scan paths and port skew on three command-port registers; after the top's
+Vt stage the groups that the stage can change pass (signoff_t9), but no
+whole run has read that layout, so the top is not signed off. Flat timing
+was not run on the current layouts. The ECO revision is not signed off. The figures of each item
 are those in the sign-off's pending list (``signoff/pending``) under the
 item's name and in the Targets and results table of the project's README,
 and they change with each run.
