@@ -430,8 +430,17 @@ pin over the slew limit and no marker in ``ECO_MARKERS``, changes nothing
 stays as it is, and an empty marker report stands for the route that did
 not run. On slice_route_r14 the sizing pass reached +9.7 ps at SS with
 hold +7.6 ps at FF, and the buffering and closing passes were skipped so.
-On the top ``make top-eco``
-runs it for hold on 6_final.odb and writes 6_eco.odb; it is not yet a
+On the top, a Vt stage after routing (flow/hold_vt_eco.tcl, between the
+route and the final report) mends the last hold misses at FF and port
+registers that come late, without changing a wire: cells on paths under
+5 ps of hold go to the slower Vt while their pins keep 30 ps of setup, and
+a port register more than 55 ps after the mean clock arrival (sign-off
+allows 58.8) gets the faster Vt on its clock driver while the earliest
+stays inside the window and hold does not fall. On top_route_r14 it
+swapped 9 cells and took hold from -3.4 to +4.8 ps at FF and port skew
+from 62.8 to 54.0 ps at SS (57.2 ps at FF) in sign-off (signoff_t9).
+Besides it, ``make top-eco``
+runs flow/timing_eco.tcl for hold on 6_final.odb and writes 6_eco.odb; it is not yet a
 stage of ``make`` there. On the top of top_route_r5 the first trial
 repaired hold from -13.1 to +5.1 ps (17 HB delay cells, 4 cells resized,
 on the extracted SPEF), but its detailed route began from 1,795 violations
