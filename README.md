@@ -112,9 +112,9 @@ The second pass stands as follows:
 | slice cells | about 26,000 (lock 52,000, size check 1.5 times that) | 56,442 synthesized (49,592 without buffers and ties, against 78,000) and 60,287 standard cells placed after routing | slice_route_r14 (signoff_r8) |
 | die area | slice at most 25,600 um2, top at most 262,000 um2 (locked goals) | slice 25,516 um2, and 25,506 um2 on the new floorplan; top 259,634 um2 (top_route_r7), 260,932 um2 before | signoff_r3, signoff_r4, slice_grt_r7, flow/mammoth_cte/outline.py |
 | SLVT share | <= 35% of cells | 5.2% of the slice's 60,287 cells on slice_route_r14, 5.0% of the whole chip's 512,557 (top_route_r14 before its Vt stage with eight slices) | scripts/slvt_share.py on slice_route_r14 and top_route_r14 |
-| idle power | <= 15% of full load | estimate (typical-only macro views): slice 0 2.5% (0.1600 of 6.3771 mW), whole chip 9.3% (5.2941 of 56.9774 mW); change order 2.5% and 9.3% on its placed slice | scripts/idle_power.py, idle_power_r1 |
+| idle power | <= 15% of full load | estimate (typical-only macro views), on the layouts of the earlier RTL: slice 0 2.5% (0.1600 of 6.3771 mW), whole chip 9.3% (5.2941 of 56.9774 mW); change order 2.5% and 9.3% on its placed slice | scripts/idle_power.py, idle_power_r1 |
 | coverage | 90% of lines and branches | slice 99.78% of lines and 97.74% of branches; top passes (3 of 3; 99.82% and 98.16% in CI trial function_r1) | signoff_r8, signoff_r9 |
-| mutants | 85% of 30 and 70% of 20 | slice 26 of 30 and 17 of 20 (86.7% and 85%); top 28 of 30 and 19 of 20 in CI trial function_r1 (survivors 21, 26 and 96; `flush_held` has since gained a release phase that catches 96 on a hand-mutated copy); CI at the landing after that change passed the top's mutants check, with its figures not on record | signoff_r8, signoff_r9 |
+| mutants | 85% of 30 and 70% of 20 | slice 26 of 30 and 17 of 20 (86.7% and 85%); top 28 of 30 and 19 of 20 in CI trial function_r1 (survivors 21, 26 and 96; `flush_held` has since gained a release phase that catches 96 on a hand-mutated copy); CI at the landing after that change passed the top's mutants check, with its figures not on record | signoff_r8, function_r1 |
 | power | | estimate (typical-only macro views): slice 35.87 mW on the workload at TT; the whole block 293 mW (signoff_r9, its drop analysis's total) | signoff_r8, signoff_r9 |
 | IR drop | 1% slice, 2% top | estimate, from the power above: slice 0.43%; top 1.21% on VDD (signoff_r9, routed layout before the Vt stage) | signoff_r8, signoff_r9 |
 | global routing | no overflow | slice 0 and top 0 (slice_route_r14, top_route_r14) | slice_route_r14, top_route_r14 |
