@@ -77,6 +77,6 @@ flat_timing_r14,2026-12-26,mammoth_cte,flat timing of top_route_t13 with slice_r
 function_r1,2026-12-26,both,CI in a clean clone of commit 0bc3d2a (RTL with cmd_held and md_held),,,,,,,,,".ci/run with an empty HOME, 2,417 s beside the slice's global-route repair: 5 of 5 steps pass; coverage slice 99.779% lines / 97.737% branches, top 99.822% / 98.157%; top mutants 28 of 30 and 19 of 20 (survivors 21, 26, 96; flush_held improved for 96 afterwards) (runs/function_r1.rst)"
 slice_route_r14,2026-12-26,cte_slice,"passes after routing, final, GDS and views",9.7,0.0,5.8,0,0,8026.4,60287,,"make handoff NUM_CORES=8 from synthesis on the RTL of commit 4d37fa4 (stages to the Vt swaps with the flow of commit 8c4dcba; passes after routing of commit 8245f30, resumed from stamps): 56,448 cells synthesized; tree +1.8 ps; global route overflow 0; detailed route 0 violations after iteration 6 (1 h 45 min, 23.9 GB); Vt swaps -52.1 to 0.0 ps; sizing pass with slew repair (net16033 BUFx10 to BUFx12) to +9.7 ps SS extracted, FF hold +7.6 ps, 0 violations; buffering and closing passes found nothing to mend; fit loop 113.6 ps, SLVT 5.2% (runs/slice_route_r14.rst)"
 signoff_r8,2026-12-26,cte_slice,whole sign-off run on slice_route_r14,9.7,0.0,5.8,0,0,8026.4,60287,,"signoff run signoff/cte_slice.toml -j 6 --record (signoff 1.6d), 76 min: SIGNOFF PASS, 28 passed (frozen, antenna, rebuilt, levels, faults, record not applicable); bench 15 of 15, coverage 99.779%/97.737%, mutants 86.7%/85%, gatesim 22 of 22, ir 0.43%, port skew 31.1 ps, clock slew 46.5 ps, power 35.87 mW (runs/signoff_r8.rst)"
-top_route_r14,2026-12-27,mammoth_cte,"routed, Vt stage after routing, final, GDS and views",2.9,0.0,4.8,0,0,4342.1,,,"make handoff NUM_CORES=8 from synthesis on slice_route_r14's views (RTL of commit 4d37fa4, flow of commit 8c4dcba): 2 h 03 min to GDS; tree 4,140 hold buffers; global route overflow 0, setup +21.0 ps, 387 hold buffers; detailed route 0 violations after iteration 4 (1 h 29 min, 12.3 GB); whole run signoff_r9 failed hold (-3.4 ps FF) and port skew (62.8 ps); Vt stage of commit 132b194 (9 cells swapped, no wire changed), after which signoff_t9 reads setup +2.9 ps SS, hold +4.8 ps FF, port skew 57.2 ps (runs/top_route_r14.rst)"
-signoff_r9,2026-12-27,mammoth_cte,"whole sign-off run on top_route_r14 before its Vt stage (stopped, no verdict)",,,-3.4,0,,,,,"signoff run signoff/mammoth_cte.toml -j 6 --record (signoff 1.6d), stopped after 1 h 50 min inside drc (103 of 528 windows) and mutants: slack FAIL (hold -3.4 and -1.9 ps at FF on two scan paths), clocks FAIL (port skew 62.8 ps on 3 registers); bench, coverage, gatesim, lvs, equiv, rtl, power, ir (1.21%) and the rest pass (runs/signoff_r9.rst)"
+top_route_r14,2026-12-27,mammoth_cte,"routed, Vt stage after routing, final, GDS and views",2.9,0.0,4.8,0,0,4342.1,,,"make handoff NUM_CORES=8 from synthesis on slice_route_r14's views (RTL of commit 4d37fa4, flow of commit 8c4dcba): 2 h 03 min to GDS; tree 4,140 hold buffers; global route overflow 0, setup +21.0 ps, 387 hold buffers; detailed route 0 violations after iteration 4 (1 h 29 min, 12.3 GB); whole run signoff_r9 (stopped in drc) failed hold (-3.4 ps FF) and port skew (62.8 ps); Vt stage of commit 132b194 (9 cells swapped, no wire changed), after which signoff_t9 reads setup +2.9 ps SS, hold +4.8 ps FF, port skew 57.2 ps (runs/top_route_r14.rst)"
+signoff_r9,2026-12-27,mammoth_cte,"whole sign-off run on top_route_r14 before its Vt stage (stopped, no verdict)",,,-3.4,0,,,,,"signoff run signoff/mammoth_cte.toml -j 6 --record (signoff 1.6d), stopped after about 2 h 30 min inside drc (131 of 528 windows): slack FAIL (hold -3.4 and -1.9 ps at FF on two scan paths), clocks FAIL (port skew 62.8 ps on 3 registers); mutants pass (26 of 30; control 16 caught, 2 hung, 2 survived), bench, coverage, gatesim, lvs, equiv, rtl, power, ir (1.21%) and the rest pass (runs/signoff_r9.rst)"
 signoff_t9,2026-12-27,mammoth_cte,"timing, logic and layout groups on top_route_r14 after its Vt stage",2.9,0.0,4.8,0,,4342.1,,,"signoff run with a copy of signoff/mammoth_cte.toml pointed at build/s16_top_eco --only timing,equiv,structure,lvs,placement,routing -j 3, 17 min: SIGNOFF PARTIAL, 13 of 13 pass; setup +2.9 ps SS, hold +4.8 ps FF, port skew 54.0/55.5/57.2 ps at SS/TT/FF, clock slew 41.9 ps, lvs 7 of 7 (runs/signoff_t9.rst)"

@@ -4,9 +4,9 @@ signoff_r9: the top's whole run on top_route_r14 before its Vt stage (stopped)
 ``signoff run signoff/mammoth_cte.toml -j 6 --record`` with ``signoff``
 1.6d on top_route_r14 as routed (build/flow, with slice_route_r14's GDS
 and views), started beside the first trials of the top's Vt stage. The
-run was stopped at the end of the working session, 1 h 50 min in, inside
-drc (103 of 528 windows written) and mutants, so it gave no verdict and
-wrote no figures. The checks that finished, in the order of the log:
+run was stopped at the end of the working session, about 2 h 30 min in,
+inside drc (131 of 528 windows written when last counted), so it gave no
+verdict and wrote no figures. The checks that finished, in the order of the log:
 
 =====================  ==============================================
 check                  result
@@ -32,7 +32,14 @@ power, rtl, routing,
 coverage (3 of 3), ir
 equiv, gatesim (22     pass
 of 22)
-drc, mutants           not finished
+mutants                pass (2 of 2, 7,015 s): of the 30 drawn over all
+                       modules 26 caught, 4 survived (6: u_slice1.u_tag1
+                       ce stuck at 1; 11: u_slice3.u_control.state[2]
+                       stuck at 0 in macro_request; 21; 26); of the 20
+                       in control logic 16 caught, 2 hung, 2 survived
+                       (93: u_slice4.s3_valid stuck at 1 in s4_word;
+                       100: u_slice2.u_md.md_req_write stuck at 1)
+drc                    not finished
 levels, goals, record  not reached
 =====================  ==============================================
 

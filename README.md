@@ -35,8 +35,8 @@ word of the slice) is laid out at both levels by one `make handoff` run.
   failed two checks: slack (hold -3.4 and -1.9 ps at FF on two scan
   paths) and clocks (three command-port registers 61 to 63 ps from the
   mean clock arrival, against 58.8). It passed every other check that it
-  finished, and was stopped at the end of the working session inside drc
-  (103 of 528 windows) and mutants, with no verdict. The Vt stage after routing of commit
+  finished, mutants among them, and was stopped at the end of the working
+  session inside drc, with no verdict. The Vt stage after routing of commit
   132b194 (flow/hold_vt_eco.tcl: 9 cells swapped, no wire changed) closes
   both: on its layout a run of the timing, logic and layout groups that a
   Vt swap can change (signoff_t9, `--only`, so SIGNOFF PARTIAL) passes 13
@@ -114,11 +114,11 @@ The second pass stands as follows:
 | SLVT share | <= 35% of cells | 5.2% of the slice's 60,287 cells on slice_route_r14, 5.0% of the whole chip's 512,557 (top_route_r14 before its Vt stage with eight slices) | scripts/slvt_share.py on slice_route_r14 and top_route_r14 |
 | idle power | <= 15% of full load | estimate (typical-only macro views), on the layouts of the earlier RTL: slice 0 2.5% (0.1600 of 6.3771 mW), whole chip 9.3% (5.2941 of 56.9774 mW); change order 2.5% and 9.3% on its placed slice | scripts/idle_power.py, idle_power_r1 |
 | coverage | 90% of lines and branches | slice 99.78% of lines and 97.74% of branches; top passes (3 of 3; 99.82% and 98.16% in CI trial function_r1) | signoff_r8, signoff_r9 |
-| mutants | 85% of 30 and 70% of 20 | slice 26 of 30 and 17 of 20 (86.7% and 85%); top 28 of 30 and 19 of 20 in CI trial function_r1 (survivors 21, 26 and 96; `flush_held` has since gained a release phase that catches 96 on a hand-mutated copy); CI at the landing after that change passed the top's mutants check, with its figures not on record | signoff_r8, function_r1 |
+| mutants | 85% of 30 and 70% of 20 | slice 26 of 30 and 17 of 20 (86.7% and 85%); top: the check passes in signoff_r9 with 26 of 30 caught (survivors 6, 11, 21, 26) and, of the 20 in control logic, 16 caught and 2 hung (survivors 93, 100); 96, which survived in CI trial function_r1, is caught | signoff_r8, signoff_r9 |
 | power | | estimate (typical-only macro views): slice 35.87 mW on the workload at TT; the whole block 293 mW (signoff_r9, its drop analysis's total) | signoff_r8, signoff_r9 |
 | IR drop | 1% slice, 2% top | estimate, from the power above: slice 0.43%; top 1.21% on VDD (signoff_r9, routed layout before the Vt stage) | signoff_r8, signoff_r9 |
 | global routing | no overflow | slice 0 and top 0 (slice_route_r14, top_route_r14) | slice_route_r14, top_route_r14 |
-| DRC, LVS, detailed routing | clean | slice_route_r14: drc (258 rules), lvs (7 of 7) and routing pass with 0 router markers; top_route_r14 with slice_route_r14's GDS: drc not finished (signoff_r9 stopped at 103 of 528 windows; not run after the Vt stage); lvs 7 of 7 and routing pass before and after its Vt stage | signoff_r8, signoff_r9, signoff_t9 |
+| DRC, LVS, detailed routing | clean | slice_route_r14: drc (258 rules), lvs (7 of 7) and routing pass with 0 router markers; top_route_r14 with slice_route_r14's GDS: drc not finished (signoff_r9 stopped in it, at about 131 of 528 windows; not run after the Vt stage); lvs 7 of 7 and routing pass before and after its Vt stage | signoff_r8, signoff_r9, signoff_t9 |
 | scan | every chain flushes | slice_route_r14's final netlist passes (chains of 1,736, 1,736, 1,736, 1,737 and 115 flops); the top's final netlist was not run again (the run was stopped to free memory) | scripts/scan_shift.py |
 | floorplan | near-square slice, channels at most 12 um, ports on the spine edge | slice and top pass every item, 25 of 25 each (slice outline 149.47 x 170.64 um; top 653.53 x 397.28 um, channels 11.81 to 11.95 um) | scripts/check_floorplan.py on the final databases of slice_route_r14 and top_route_r14 |
 
@@ -215,6 +215,11 @@ Open (each with its figure in signoff/pending where sign-off judges it):
   in-flight table stays at 16 entries (runs/ift_depth_trial.rst).
 - `busy_gating` keeps scan_en at 0, so the root gates opened by scan_en
   are not exercised under traffic by any run.
+- The top's mutants in signoff_r9 left four new survivors (6: a tag
+  macro's chip enable stuck at 1; 11: a control state bit stuck at 0 in
+  the macro request; 93: s3_valid stuck at 1 in s4_word; 100: the metadata
+  request's write bit stuck at 1). Each still needs a better test; none
+  was looked into.
 - Mutant survivors that change no port or readable register are listed in
   runs/mutants_r1.rst with their reasons, which rest on reasoning over the
   RTL, not on a proof.
