@@ -16,6 +16,9 @@ ECO_BASE_SLICE ?= $(SLICE_RESULTS)
 ECO_BASE_TOP ?= $(TOP_RESULTS)
 ECO_BASE_SLICE_DONE ?= $(FLOW_BUILD)/stamps/slice_final.done
 ECO_BASE_TOP_DONE ?= $(FLOW_BUILD)/stamps/top_final.done
+# Setup repair iterations of the sizing after routing. On slice_eco_t4 it
+# gained about 0.5 ps an iteration after the first 100, an hour in.
+ECO_SETUP_MAX_ITER ?= 60
 
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   PROJECT=$(CURDIR) WORK_HOME=$(CURDIR)/$(ECO_FLOW) NUM_CORES=$(NUM_CORES) \
@@ -86,7 +89,7 @@ ifneq ($(ECO_STOP_BEFORE_ROUTE),1)
 	for attempt in 1 2 3 4; do \
 	  $(ECO_SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=6_2_timing_eco \
 	    ECO_IN=6_cut.odb ECO_OUT=6_1_fill.odb ECO_EXTRACT=1 ECO_REPAIR="setup hold" ECO_HOLD_MARGIN=3 \
-	    ECO_KEEP_REGISTERS=1 && break; \
+	    ECO_KEEP_REGISTERS=1 ECO_SETUP_MAX_ITER=$(ECO_SETUP_MAX_ITER) && break; \
 	  grep -q 'FLW-0203' $(ECO_FLOW)/logs/asap7/cte_slice/$(ECO_VARIANT)/6_2_timing_eco.log && [ $$attempt -lt 4 ] || exit 1; \
 	done
 	cp $(ECO_SLICE_RESULTS)/6_1_fill.sdc $(ECO_SLICE_RESULTS)/6_final.sdc

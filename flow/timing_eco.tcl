@@ -221,6 +221,11 @@ foreach repair $repairs {
       read_parasitics $spef
       set moves {-skip_buffer_removal}
     }
+    # ECO_SETUP_MAX_ITER bounds a repair that gains little an iteration
+    # (the change order's slice: about 0.5 ps after 100 iterations)
+    if {[info exists ::env(ECO_SETUP_MAX_ITER)]} {
+      lappend moves -max_iterations $::env(ECO_SETUP_MAX_ITER)
+    }
     repair_timing -setup -setup_margin $setup_margin {*}$moves -skip_gate_cloning -verbose
   } else {
     source $::env(PROJECT)/flow/hold_cells.tcl
