@@ -21,8 +21,15 @@ Flow results, from the flow's logs::
 The tree's hold repair works on placement estimates and on the flow SDC's
 hold budget at the slice outputs; it inserted 4,140 buffers, against 512 on
 top_route_t13, whose slice views were slice_route_r10's. Global routing's
-repair then left 387 more. The cause of the difference at the tree was not
-looked into.
+repair then left 387 more. The tree stage's log (4_1_cts.log) shows where
+they went: every endpoint named in the first 250 rows of the hold repair
+is a top register loaded from a slice output (the command ports'
+``spare_command`` registers, the metadata crossbar's column words and its
+ports' response words), starting at -177.1 ps. The port registers' mean
+clock arrival after the tree is 1028.7 ps, against 957.2 ps on
+top_route_t13 (71.5 ps later). Whether that shift, the new slice's
+clock-to-output times or both made the difference was not traced, since
+top_route_t13's logs are no longer kept.
 
 The whole sign-off run on this routed layout (signoff_r9,
 runs/signoff_r9.rst) failed two checks:
