@@ -95,6 +95,11 @@ scheme = "synchroniser"
 from = ["u_slice*.ring_wake"]
 reason = "each slice's ring_wake into the core_clk synchronizer of its root gate"
 
+[[allow]]
+what = "constant_output"
+names = ["cmd0_id[4]", "cmd1_id[4]", "cmd2_id[4]", "cmd3_id[4]", "cmd4_id[4]", "cmd5_id[4]", "cmd6_id[4]", "cmd7_id[4]"]
+reason = "bit 4 of each subchannel command's in-flight entry number, passed through from the slices: their tables have 16 entries, so the bit is always 0; the ports keep the interface's 5-bit identifier"
+
 # Power over the measured full-load window of the workload run; the run goes
 # on with an idle window and a pass over the slice's units for coverage.
 [power]
