@@ -16,8 +16,11 @@ ECO_BASE_SLICE ?= $(SLICE_RESULTS)
 ECO_BASE_TOP ?= $(TOP_RESULTS)
 ECO_BASE_SLICE_DONE ?= $(FLOW_BUILD)/stamps/slice_final.done
 ECO_BASE_TOP_DONE ?= $(FLOW_BUILD)/stamps/top_final.done
-# Setup repair iterations of the sizing after routing. On slice_eco_t4 it
-# gained about 0.5 ps an iteration after the first 100, an hour in.
+# Sizing after routing is left out unless ECO_SIZING=1. On slice_eco_t4 it
+# took the fit loop from -932.6 to -525.5 ps in 130 iterations, an hour,
+# gaining about 0.5 ps an iteration at the end, and the route that follows
+# takes as long again. ECO_SETUP_MAX_ITER bounds its setup repair.
+ECO_SIZING ?= 0
 ECO_SETUP_MAX_ITER ?= 60
 
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -62,9 +65,9 @@ $(ECO_SLICE_RESULTS)/1_2_yosys.v: $(ECO_SRC)/.done flow/synth.tcl flow/cte_slice
 eco-synth: $(ECO_SLICE_RESULTS)/1_2_yosys.v
 
 # ECO stage on the routed base slice, its final report (kept as 6_cut.*),
-# then sizing after routing on that report's SPEF for the paths that the
-# new cells slow (flow/timing_eco.tcl, registers and clock gates kept), then
-# the final report again and GDS. An
+# with ECO_SIZING=1 sizing after routing on that report's SPEF for the
+# paths that the new cells slow (flow/timing_eco.tcl, registers and clock
+# gates kept) and the final report again, then GDS. An
 # attempt that the router stops on a pin without an access point (DRT-1231)
 # is run again with that pin's net among the nets routed again.
 # ECO_STOP_BEFORE_ROUTE=1 ends the stage after its check of the nets without
@@ -85,6 +88,7 @@ ifneq ($(ECO_STOP_BEFORE_ROUTE),1)
 	cp $(ECO_SLICE_RESULTS)/6_1_fill.sdc $(ECO_SLICE_RESULTS)/6_final.sdc
 	$(ECO_SLICE_ORFS) do-6_report
 	for ext in odb sdc spef; do cp $(ECO_SLICE_RESULTS)/6_final.$$ext $(ECO_SLICE_RESULTS)/6_cut.$$ext; done
+ifeq ($(ECO_SIZING),1)
 	rm -f $(ECO_FLOW)/objects/asap7/cte_slice/$(ECO_VARIANT)/6_2_timing_eco_nets.txt
 	for attempt in 1 2 3 4; do \
 	  $(ECO_SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=6_2_timing_eco \
@@ -94,6 +98,7 @@ ifneq ($(ECO_STOP_BEFORE_ROUTE),1)
 	done
 	cp $(ECO_SLICE_RESULTS)/6_1_fill.sdc $(ECO_SLICE_RESULTS)/6_final.sdc
 	$(ECO_SLICE_ORFS) do-6_report
+endif
 	$(ECO_SLICE_ORFS) do-gds
 endif
 

@@ -159,3 +159,99 @@ Neither reason is a proof. The hand copies of 21 and 26 pass all twelve runs
 of the sign-off list.
 
 The mutant check has not been rerun with ``cache_sweep`` in the bench.
+
+Survivors of signoff_r9 and signoff_r10
+---------------------------------------
+
+signoff_r9 and signoff_r10 (the top's whole runs on top_route_r14, before
+and after its Vt stage, with the same draw) left four survivors besides 21
+and 26. In signoff_r10 the check's analysis of reads that no output uses
+did not finish (its Yosys process was ended by the kernel for memory, and
+the check notes that survivors were not tried for it). The netlist that the check simulates shows how each one
+acts:
+
+======  =======  ===================================================  =========
+mutant  draw     change, as it acts                                   answer
+======  =======  ===================================================  =========
+6       all      slice 1, hint tag macro ``u_tag1``: ``ce_in`` held   no test
+                 at 1, so the macro reads at every edge
+11      all      slice 3, ``cte_control``: the compare of ``state``   no test
+                 with ``VL_READ`` in ``macro_request`` takes bit 2
+                 as 0, so it also matches ``FL_CHECK``
+93      control  slice 4: ``s4_word`` is loaded at every edge, not    no test
+                 only when ``s3_valid`` is high
+100     control  slice 2, ``cte_slice_md``: when the request          no test
+                 register is free and no word is pending,
+                 ``md_req_write`` is loaded with 1 where it held
+======  =======  ===================================================  =========
+
+None of them changes a port or a ring register, as we read the RTL. On the
+same RTL (``rtl/`` of commit 0bc3d2a is the current one, file for file),
+function_r1 had the check prove 11, 93 and 100 equivalent and set 6 aside
+as reads that no output uses. The check counts a mutant that is still
+undecided after about a minute as a survivor, which is the likely reason
+for the different verdicts in signoff_r9.
+
+Mutant 6 leaves the tag array unchanged, because ``tag_we[1]`` is raised
+only in ``EV_WRITE`` and always together with ``tag_ce[1]``. Only the
+macro's output differs, in cycles after an edge at which the RTL does not
+read. Three places sample that output, and each does so only in the cycle
+after a read that the RTL makes anyway:
+
+* Resolve uses the hint tags while ``s3_valid`` is high, that is after a
+  dispatch. A dispatch excludes displacement and a controller macro cycle,
+  so it drives both tag macros at the request's index.
+* The controller takes the victim's tag word and the write-back key in
+  ``EV_CAPTURE``, which it enters from ``EV_READ`` only with ``own`` and
+  no write-back busy, the condition of its tag read. ``FL_WRITE`` takes the
+  key the same way after the read in ``FL_CHECK``.
+* The displacement controller compares the buddy tags in ``TAG_CHECK``,
+  which it enters from ``TAG_READ`` only with ``own``, when its read is
+  driven.
+
+The registers loaded from these (the s4 stage, ``victim_word``, the
+write-back key in ``cte_slice_md`` and ``buddy_way``) load only in those
+cycles, so the slice takes the same tag words as the RTL.
+
+Mutant 11 changes ``macro_request`` in ``FL_CHECK`` only. Its one reader is
+``control_using = control_own && (macro_request || quiesce)``, and
+``quiesce`` is already high in ``FL_CHECK``, so no other signal changes.
+
+Mutant 93 changes ``s4_word`` only in cycles after an edge with
+``s3_valid`` low. Its one reader is the hint buffer's merge, enabled by
+``issue_write``, which needs ``s4_valid``. ``s4_valid`` is high only after
+an edge at which ``s3_valid`` was high, and the RTL loads ``s4_word`` at
+that edge too, so every merge takes the same word.
+
+Mutant 100 acts only when ``md_req_valid`` is loaded with 0. Every load
+that raises ``md_req_valid`` also loads ``md_req_write`` with its own
+value, so the bit differs only while the slice offers no request. Its
+readers are ``wb_busy``, which ANDs it with ``md_req_valid``, and the
+crossbar's column register, which takes the slice's word only at a
+transfer. The interface leaves ``md_req_write`` undefined while valid is
+low, at the slice and at the top, so no test may judge it there.
+
+Each mutant was planted by hand in a copy of the RTL, in the one instance
+that the check names, and armed by a plusarg of its own. A monitor bound to
+``mammoth_cte`` in that copy folded every output of the top into a checksum
+at each edge of its clock, and counters in the slice counted the cycles in
+which the change acted. The eleven sign-off runs, built and run as
+``tb/run_bench.sh`` does, passed with each mutant, and in all 44 runs the
+checksums equal those of the same build with no mutant armed. Over the
+eleven runs:
+
+======  ==========================================================  =======
+mutant  change seen inside the slice                                reached
+                                                                    a reader
+======  ==========================================================  =======
+6       282,078 extra reads, output different from the RTL's in     0
+        111,800 cycles
+11      ``macro_request`` raised in 21,456 ``FL_CHECK`` cycles      0
+93      ``s4_word`` loaded with a new word 2,639 times without      0
+        ``s3_valid``
+100     ``md_req_write`` different from the RTL's in 438,033        0
+        cycles
+======  ==========================================================  =======
+
+These reasons rest on reading the RTL and on the runs above. Only
+function_r1's verdicts for 11, 93 and 100 come from a proof.

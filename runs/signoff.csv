@@ -23,27 +23,27 @@ cte_slice,setup_slack_ns,0.009725
 cte_slice,synth_cells,56442
 cte_slice,timed_endpoints,30636
 cte_slice,wire_length_um,701004
-mammoth_cte,bench_cycles,32349
+mammoth_cte,bench_cycles,32918
 mammoth_cte,bench_hit_latency_behind_miss_cycles,9
 mammoth_cte,bench_hit_latency_isolated_cycles,8
 mammoth_cte,bench_hit_translations_per_kcycle,1000
-mammoth_cte,bench_idle_end_ns,11494
-mammoth_cte,bench_idle_start_ns,8906
-mammoth_cte,bench_load_end_ns,8074
-mammoth_cte,bench_load_start_ns,3257
+mammoth_cte,bench_idle_end_ns,11460
+mammoth_cte,bench_idle_start_ns,8872
+mammoth_cte,bench_load_end_ns,8042
+mammoth_cte,bench_load_start_ns,3225
 mammoth_cte,bench_read_after_writes_latency_cycles,8
-mammoth_cte,bench_read_latency_loaded_worst_cycles,1507
+mammoth_cte,bench_read_latency_loaded_worst_cycles,1561
 mammoth_cte,bench_write_burst_per_kcycle,863
-mammoth_cte,cell_area_um2,4158.45
+mammoth_cte,cell_area_um2,4342.13
 mammoth_cte,core_area_um2,258420
 mammoth_cte,die_area_um2,259634
 mammoth_cte,excepted_endpoints,76
 mammoth_cte,exceptions,10
-mammoth_cte,hold_slack_ns,0.008565
+mammoth_cte,hold_slack_ns,0.002045
 mammoth_cte,max_delays_ns,16.176
 mammoth_cte,period_ns,1.176
-mammoth_cte,power_mw,293.306
-mammoth_cte,setup_slack_ns,0.014047
-mammoth_cte,synth_cells,14037
-mammoth_cte,timed_endpoints,24524
-mammoth_cte,wire_length_um,734873
+mammoth_cte,power_mw,293.41
+mammoth_cte,setup_slack_ns,0.002916
+mammoth_cte,synth_cells,14212
+mammoth_cte,timed_endpoints,24588
+mammoth_cte,wire_length_um,744156

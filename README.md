@@ -18,31 +18,27 @@ marker. The top (top_route_r14) is in runs/mammoth_cte_route.png; the
 pictures are written by flow/picture.py and flow/usage_picture.py
 (`make pictures`).*
 
-**Status: the slice of the current RTL is signed off; the top is laid
-out, and no whole run has read its final layout, so it is not signed
-off.** The current RTL (commit 4d37fa4 on: STATUS bit 2 counts commands
-waiting in the top's command port registers, and a FLUSH ends, STATUS bit
-1 falling, only once the top's metadata ports have taken every metadata
-word of the slice) is laid out at both levels by one `make handoff` run.
+**Status: the base revision of the current RTL is signed off at both
+levels; the change order (ECO revision) is not.** The current RTL (commit
+4d37fa4 on: STATUS bit 2 counts commands waiting in the top's command port
+registers, and a FLUSH ends, STATUS bit 1 falling, only once the top's
+metadata ports have taken every metadata word of the slice) is laid out at
+both levels by one `make handoff` run.
 
 - Slice, slice_route_r14 (runs/slice_route_r14.rst): whole run signoff_r8
   ends SIGNOFF PASS, 28 checks: setup +9.7 ps at SS, hold +5.8 ps at FF,
   lvs 7 of 7, drc, IR drop 0.43%, bench 15 of 15, coverage 99.78% of
   lines and 97.74% of branches, mutants 86.7% and 85%, gatesim 22 of 22
   (runs/signoff_r8.rst).
-- Top, top_route_r14 (runs/top_route_r14.rst): routed with 0 violations.
-  Its whole run on the routed layout (signoff_r9, runs/signoff_r9.rst)
-  failed two checks: slack (hold -3.4 and -1.9 ps at FF on two scan
-  paths) and clocks (three command-port registers 61 to 63 ps from the
-  mean clock arrival, against 58.8). It passed every other check that it
-  finished, mutants among them, and was stopped at the end of the working
-  session inside drc, with no verdict. The Vt stage after routing of commit
-  132b194 (flow/hold_vt_eco.tcl: 9 cells swapped, no wire changed) closes
-  both: on its layout a run of the timing, logic and layout groups that a
-  Vt swap can change (signoff_t9, `--only`, so SIGNOFF PARTIAL) passes 13
-  of 13: setup +2.9 ps at SS, hold +4.8 ps at FF, port skew 54.0 ps at SS
-  and 57.2 ps at FF, lvs 7 of 7. The other checks on that layout, drc and
-  the simulations among them, have not been run again.
+- Top, top_route_r14 after its Vt stage (runs/top_route_r14.rst): whole
+  run signoff_r10 ends SIGNOFF PASS, 29 checks: setup +2.9 ps at SS, hold
+  +4.8 ps at FF, port skew 57.2 ps at FF against 58.8, drc, lvs 7 of 7,
+  IR drop 1.21%, bench 15 of 15, coverage 99.82% and 98.16%, mutants
+  86.7% and 90%, gatesim 22 of 22, levels (runs/signoff_r10.rst). Its
+  earlier run on the layout before the Vt stage (signoff_r9) had failed
+  hold by 3.4 ps and port skew by 4 ps; the Vt stage after routing of
+  commit 132b194 (flow/hold_vt_eco.tcl: 9 cells swapped, no wire changed)
+  closed both.
 
 Setup at SS and hold at FF of paths through the SRAM macros, and the
 macros' power, are estimates throughout, because the kit's macro views
@@ -102,23 +98,23 @@ The second pass stands as follows:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 850 MHz (1.176 ns) | estimate where a path starts or ends at a macro (typical-only macro views): slice_route_r14: setup +9.7 ps at SS (u_displace.state[1] to a clock gate enable), +253.4 ps at TT, +351.8 ps at FF (met); top_route_r14 after its Vt stage: +2.9 ps at SS (cmd4_ready to u_cmd4.cmd_command[29]), +130.0 ps at TT, +195.5 ps at FF (met) | signoff_r8, signoff_t9 |
-| hold, every mode and corner | >= 0 | estimate at FF where a path starts or ends at a macro: slice_route_r14 met at every corner in both modes (worst +5.8 ps at FF shift); top_route_r14 missed by 3.4 ps at FF before its Vt stage (signoff_r9), met after it at every corner in both modes (+20.9 / +18.0 / +4.8 ps at SS / TT / FF) | signoff_r8, signoff_r9, signoff_t9 |
-| port skew at port registers, clock slew at TT | at most 58.8 ps, at most 60 ps | slice_route_r14 31.1 ps and 46.5 ps; top_route_r14 62.8 ps before its Vt stage (signoff_r9), 54.0 ps at SS and 57.2 ps at FF after it, clock slew 41.9 ps | signoff_r8, signoff_r9, signoff_t9 |
+| core clock, SS 0.63 V 100 C | 850 MHz (1.176 ns) | estimate where a path starts or ends at a macro (typical-only macro views): slice_route_r14: setup +9.7 ps at SS (u_displace.state[1] to a clock gate enable), +253.4 ps at TT, +351.8 ps at FF (met); top_route_r14 after its Vt stage: +2.9 ps at SS (cmd4_ready to u_cmd4.cmd_command[29]), +130.0 ps at TT, +195.5 ps at FF (met) | signoff_r8, signoff_r10 |
+| hold, every mode and corner | >= 0 | estimate at FF where a path starts or ends at a macro: slice_route_r14 met at every corner in both modes (worst +5.8 ps at FF shift); top_route_r14 missed by 3.4 ps at FF before its Vt stage (signoff_r9), met after it at every corner in both modes (registers +20.9 / +18.0 / +4.8 ps at SS / TT / FF; the scan_out[0] output +2.0 ps at TT) | signoff_r8, signoff_r9, signoff_r10 |
+| port skew at port registers, clock slew at TT | at most 58.8 ps, at most 60 ps | slice_route_r14 31.1 ps and 46.5 ps; top_route_r14 62.8 ps before its Vt stage (signoff_r9), 54.0 ps at SS and 57.2 ps at FF after it, clock slew 41.9 ps | signoff_r8, signoff_r9, signoff_r10 |
 | placement target of this phase | WNS no worse than -59 ps | slice placed +0.2 ps, tree +0.7 ps (ideal then propagated clocks) | slice_route_r5 |
 | fit-loop reserve for the change order | >= 100 ps at SS | 113.6 ps on slice_route_r14 (127.1 ps on slice_route_r13 of the earlier RTL); after the change order -832.6 ps routed on slice_route_r10 (slice_eco_r3) and -525.5 ps after sizing (slice_eco_t4, before its route) | scripts/fit_loop.tcl, slice_route_r14, slice_eco_r3, slice_eco_t4 |
-| hit throughput | 1,000 translations per 1,000 cycles | 1,000 at both levels | bench run `workload` (signoff_r8, signoff_r9) |
+| hit throughput | 1,000 translations per 1,000 cycles | 1,000 at both levels | bench run `workload` (signoff_r8, signoff_r10) |
 | hit READ latency | <= 9 cycles, counted in `core_clk` edges from the edge that transfers the request to the first edge that samples `cmd{i}_valid` high | 8 isolated, at most 9 behind a replayed WRITE; 10 behind three or four queued misses (listed miss) | bench runs `latency`, `replay_latency`, `replay_depth` |
 | slice cells | about 26,000 (lock 52,000, size check 1.5 times that) | 56,442 synthesized (49,592 without buffers and ties, against 78,000) and 60,287 standard cells placed after routing | slice_route_r14 (signoff_r8) |
 | die area | slice at most 25,600 um2, top at most 262,000 um2 (locked goals) | slice 25,516 um2, and 25,506 um2 on the new floorplan; top 259,634 um2 (top_route_r7), 260,932 um2 before | signoff_r3, signoff_r4, slice_grt_r7, flow/mammoth_cte/outline.py |
 | SLVT share | <= 35% of cells | 5.2% of the slice's 60,287 cells on slice_route_r14, 5.0% of the whole chip's 512,557 (top_route_r14 before its Vt stage with eight slices) | scripts/slvt_share.py on slice_route_r14 and top_route_r14 |
 | idle power | <= 15% of full load | estimate (typical-only macro views), on the layouts of the earlier RTL: slice 0 2.5% (0.1600 of 6.3771 mW), whole chip 9.3% (5.2941 of 56.9774 mW); change order 2.5% and 9.3% on its placed slice | scripts/idle_power.py, idle_power_r1 |
-| coverage | 90% of lines and branches | slice 99.78% of lines and 97.74% of branches; top passes (3 of 3; 99.82% and 98.16% in CI trial function_r1) | signoff_r8, signoff_r9 |
-| mutants | 85% of 30 and 70% of 20 | slice 26 of 30 and 17 of 20 (86.7% and 85%); top: the check passes in signoff_r9 with 26 of 30 caught (survivors 6, 11, 21, 26) and, of the 20 in control logic, 16 caught and 2 hung (survivors 93, 100); 96, which survived in CI trial function_r1, is caught | signoff_r8, signoff_r9 |
-| power | | estimate (typical-only macro views): slice 35.87 mW on the workload at TT; the whole block 293 mW (signoff_r9, its drop analysis's total) | signoff_r8, signoff_r9 |
-| IR drop | 1% slice, 2% top | estimate, from the power above: slice 0.43%; top 1.21% on VDD (signoff_r9, routed layout before the Vt stage) | signoff_r8, signoff_r9 |
+| coverage | 90% of lines and branches | slice 99.78% of lines and 97.74% of branches; top 99.82% of lines and 98.16% of branches | signoff_r8, signoff_r10 |
+| mutants | 85% of 30 and 70% of 20 | slice 26 of 30 and 17 of 20 (86.7% and 85%); top 26 of 30 (survivors 6, 11, 21, 26) and 18 of 20 with 2 hung (survivors 93, 100), 86.7% and 90%; each survivor changes no port or readable register (runs/mutants_r1.rst, from reading the RTL and hand-planted runs) | signoff_r8, signoff_r10 |
+| power | | estimate (typical-only macro views): slice 35.87 mW on the workload at TT; the whole block 293.4 mW on the workload at TT | signoff_r8, signoff_r10 |
+| IR drop | 1% slice, 2% top | estimate, from the power above: slice 0.43%; top 1.21% on VDD, 1.24% on VSS | signoff_r8, signoff_r10 |
 | global routing | no overflow | slice 0 and top 0 (slice_route_r14, top_route_r14) | slice_route_r14, top_route_r14 |
-| DRC, LVS, detailed routing | clean | slice_route_r14: drc (258 rules), lvs (7 of 7) and routing pass with 0 router markers; top_route_r14 with slice_route_r14's GDS: drc not finished (signoff_r9 stopped in it, at about 131 of 528 windows; not run after the Vt stage); lvs 7 of 7 and routing pass before and after its Vt stage | signoff_r8, signoff_r9, signoff_t9 |
+| DRC, LVS, detailed routing | clean | slice_route_r14: drc (258 rules), lvs (7 of 7) and routing pass with 0 router markers; top_route_r14 with slice_route_r14's GDS after its Vt stage: drc (258 rules, 528 windows), lvs (7 of 7) and routing pass | signoff_r8, signoff_r10 |
 | scan | every chain flushes | slice_route_r14's final netlist passes (chains of 1,736, 1,736, 1,736, 1,737 and 115 flops); the top's final netlist was not run again (the run was stopped to free memory) | scripts/scan_shift.py |
 | floorplan | near-square slice, channels at most 12 um, ports on the spine edge | slice and top pass every item, 25 of 25 each (slice outline 149.47 x 170.64 um; top 653.53 x 397.28 um, channels 11.81 to 11.95 um) | scripts/check_floorplan.py on the final databases of slice_route_r14 and top_route_r14 |
 
@@ -167,27 +163,25 @@ change of commit 4d37fa4; the testbench (every run passing at both levels
 but `replay_depth`) and its directed runs for mutant survivors; line
 and branch coverage and the mutation bars at both levels; constraints by
 mode; floorplans, pins, grids and scan stitching of both levels (every
-floorplan item passes on the final databases); the slice of the current
-RTL signed off by a whole run (signoff_r8 on slice_route_r14), with the
-fit-loop reserve (113.6 ps); the project's own checks, each seen to fail
+floorplan item passes on the final databases); the base revision of the
+current RTL signed off by whole runs at both levels (signoff_r8 on
+slice_route_r14, signoff_r10 on top_route_r14), with the fit-loop reserve
+(113.6 ps); the project's own checks, each seen to fail
 once on a bad input. The integration note (doc/integration.rst) and the
 change order's patch, stage, configurations and tests (doc/eco.rst) are
 written.
 
 Open (each with its figure in signoff/pending where sign-off judges it):
 
-- The top of the current RTL is not signed off. Its whole run on the
-  routed layout (signoff_r9) failed slack and clocks; the layout after its
-  Vt stage passed the 13 checks of the timing, logic and layout groups
-  that the stage can change (signoff_t9, `--only`), but no whole run has
-  read it: drc, the simulations, power and drop, mutants and the level
-  check on that layout are still to be run. The top's own hold-time
-  reserve is small (+4.8 ps at FF), and so is port skew at FF (57.2 ps
-  against 58.8).
+- The top's own hold-time reserve is small (+4.8 ps at FF on registers,
+  +2.0 ps at TT on the scan_out[0] output), and so is port skew at FF
+  (57.2 ps against 58.8).
 - Flat timing, the top's scan shift and idle power were not run on the
   current layouts (their last runs read the earlier ones).
 - The top's tree stage inserted 4,140 hold buffers against 512 on
-  top_route_t13; the cause was not looked into.
+  top_route_t13, all to top registers loaded by slice outputs, with the
+  port registers' clock 71.5 ps later on average; why the tree came out
+  later was not traced (runs/top_route_r14.rst).
 - Change order: the fit loop reads -832.6 ps routed on slice_route_r10
   and -525.5 ps after sizing (slice_eco_t4), so it cannot close as an ECO
   on this base; it was not run again on the current slice. The top with
@@ -215,20 +209,17 @@ Open (each with its figure in signoff/pending where sign-off judges it):
   in-flight table stays at 16 entries (runs/ift_depth_trial.rst).
 - `busy_gating` keeps scan_en at 0, so the root gates opened by scan_en
   are not exercised under traffic by any run.
-- The top's mutants in signoff_r9 left four new survivors (6: a tag
-  macro's chip enable stuck at 1; 11: a control state bit stuck at 0 in
-  the macro request; 93: s3_valid stuck at 1 in s4_word; 100: the metadata
-  request's write bit stuck at 1). Each still needs a better test; none
-  was looked into.
-- Mutant survivors that change no port or readable register are listed in
-  runs/mutants_r1.rst with their reasons, which rest on reasoning over the
-  RTL, not on a proof.
+- Mutant survivors that change no port or readable register, the top's
+  6, 11, 93 and 100 among them, are listed in runs/mutants_r1.rst with
+  their reasons. These rest on reading the RTL and on runs with each
+  mutant planted by hand, not on a proof, so no test was added for them.
+  On the same RTL the check itself proved 11, 93 and 100 equivalent in
+  function_r1.
 
 The figures of this README come from the runs named in each row. The
 slice's are from slice_route_r14 (RTL of commit 4d37fa4, stages to the Vt
 swaps with the flow of commit 8c4dcba, passes after routing of commit
 8245f30; whole run signoff_r8); the top's from top_route_r14 (the same
-`make handoff` run, on slice_route_r14's views; whole run signoff_r9 on
-the routed layout, and signoff_t9 on the layout after the Vt stage of
-commit 132b194); flat timing from flat_timing_r14 and idle power from
+`make handoff` run, on slice_route_r14's views; whole run signoff_r10 on
+the layout after the Vt stage of commit 132b194); flat timing from flat_timing_r14 and idle power from
 idle_power_r1, both of the earlier layouts.
