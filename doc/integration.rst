@@ -436,8 +436,9 @@ stacks nearest its pins, so the top's share of the drop lies in those
 stacks and in the M8 between them, not in M9.
 
 At full load, over the full-load window of the bench's ``workload`` run,
-the block measures 293.3 mW (signoff_r7, on top_route_t13), and a slice
-35.9 mW, 29.5 mW of it in its macros (signoff_r6). The top's figure counts
+the block measures 293.4 mW (signoff_r10, on top_route_r14), and a slice
+35.9 mW (signoff_r8, on slice_route_r14). On the earlier slice 29.5 mW of
+its 35.9 mW were in its macros (signoff_r6). The top's figure counts
 each slice with its own run's power. The macros' share, and with it both
 totals, is an estimate, because the kit's SRAM views model the typical
 condition only (Hand-off views).
@@ -641,12 +642,9 @@ Open items
 ==========
 
 The current RTL is laid out at both levels (slice_route_r14 and
-top_route_r14). The slice is signed off by a whole run (signoff_r8). The
-top's whole run on its routed layout (signoff_r9) failed hold at FF on two
-scan paths and port skew on three command-port registers; after the top's
-Vt stage the groups that the stage can change pass (signoff_t9), but no
-whole run has read that layout, so the top is not signed off. Flat timing
-was not run on the current layouts. The ECO revision is not signed off. The figures of each item
+top_route_r14) and its base revision is signed off by a whole run at each
+level (signoff_r8 for the slice, signoff_r10 for the top after its Vt
+stage). The ECO revision is not signed off. The figures of each item
 are those in the sign-off's pending list (``signoff/pending``) under the
 item's name and in the Targets and results table of the project's README,
 and they change with each run.
