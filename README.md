@@ -115,7 +115,7 @@ The second pass stands as follows:
 | IR drop | 1% slice, 2% top | estimate, from the power above: slice 0.43%; top 1.21% on VDD, 1.24% on VSS | signoff_r8, signoff_r10 |
 | global routing | no overflow | slice 0 and top 0 (slice_route_r14, top_route_r14) | slice_route_r14, top_route_r14 |
 | DRC, LVS, detailed routing | clean | slice_route_r14: drc (258 rules), lvs (7 of 7) and routing pass with 0 router markers; top_route_r14 with slice_route_r14's GDS after its Vt stage: drc (258 rules, 528 windows), lvs (7 of 7) and routing pass | signoff_r8, signoff_r10 |
-| scan | every chain flushes | slice_route_r14's final netlist passes (chains of 1,736, 1,736, 1,736, 1,737 and 115 flops); the top's final netlist was not run again (the run was stopped to free memory) | scripts/scan_shift.py |
+| scan | every chain flushes | slice_route_r14's final netlist passes (chains of 1,736, 1,736, 1,736, 1,737 and 115 flops); top_route_r14's final netlist after its Vt stage passes, a 256-bit pattern through chains of 15,044, 15,045, 15,045, 15,053 and 966 flops | scripts/scan_shift.py (`make -f scripts/checks.mk scan-shift-top`) |
 | floorplan | near-square slice, channels at most 12 um, ports on the spine edge | slice and top pass every item, 25 of 25 each (slice outline 149.47 x 170.64 um; top 653.53 x 397.28 um, channels 11.81 to 11.95 um) | scripts/check_floorplan.py on the final databases of slice_route_r14 and top_route_r14 |
 
 ## Layout of the repository
@@ -176,8 +176,8 @@ Open (each with its figure in signoff/pending where sign-off judges it):
 - The top's own hold-time reserve is small (+4.8 ps at FF on registers,
   +2.0 ps at TT on the scan_out[0] output), and so is port skew at FF
   (57.2 ps against 58.8).
-- Flat timing, the top's scan shift and idle power were not run on the
-  current layouts (their last runs read the earlier ones).
+- Flat timing and idle power were not run on the current layouts (their
+  last runs read the earlier ones).
 - The top's tree stage inserted 4,140 hold buffers against 512 on
   top_route_t13, all to top registers loaded by slice outputs, with the
   port registers' clock 71.5 ps later on average; why the tree came out
