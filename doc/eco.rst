@@ -298,6 +298,32 @@ slice failed against a fresh synthesis of its own RTL too. On the current
 slice the duplicated registers pair (see Checks), so that failure had
 another cause, which was not looked into.
 
+On the current slice (slice_eco_r4)
+-----------------------------------
+
+The stage ran on slice_route_r14, the slice of record, with ``make
+eco-slice`` at four threads (runs/slice_eco_r4.rst). It added 46 cells,
+two of them flip-flops, moved none of the 62,883 placed cells and rerouted
+94 nets. The detailed route went from 561 violations to none in seven
+iterations (45 minutes, 24.7 GB at its peak). ``fit_cut.py`` found five
+cuts on this netlist: two free nets of candidate 0, the overlap root of
+candidate 1 and two free nets of candidate 2.
+
+Sizing after routing is now left out unless ``ECO_SIZING=1`` is given. On
+slice_eco_t4 it gained about 0.5 ps an iteration after an hour, and the
+route that follows it takes as long as the stage's own. When it runs,
+``ECO_SETUP_MAX_ITER`` (60 by default) bounds its setup repair.
+
+The fit loop reads -355.5 ps against the 100 ps reserve
+(``scripts/fit_loop.tcl`` on the final database and SPEF), against
+-832.6 ps on slice_route_r10. Its worst path again runs through a border
+tree of the base, from ``u_fit.vector[254]`` through x1 OR4 gates to
+``eco_fit_border0`` at 1,141 ps, then through the rule logic to the cut at
+1,300 ps and through the pick's own fanout to ``u_fit.vector[133]`` at
+1,833 ps. The cause is the one found on slice_route_r10, so this is a
+fourth attempt on the same limit, and the ECO revision goes on from this
+database with the miss listed.
+
 Open items
 ----------
 
