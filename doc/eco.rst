@@ -358,7 +358,15 @@ Open items
   swaps as a measurement (-106.7 ps on the loop, -288.2 ps on the counter
   path, at global route), the routed cut (-832.6 ps) and sizing after
   routing (-525.5 ps before its route). The cause is the base's border
-  trees, which no change of the ECO's own cells can reach.
+  trees, which no change of the ECO's own cells can reach. The stage on
+  slice_route_r14 (slice_eco_r4), a fourth attempt, reads -355.5 ps on
+  the loop and -469.9 ps of setup at SS. Its sign-off run ends SIGNOFF
+  OPEN with 27 checks passed, frozen, goals, equiv, lvs and drc among
+  them, and slack and electrical open (runs/slice_eco_r4.rst). The ECO
+  revision goes on from that database with both misses listed.
+* Two ring inputs, ``ring_in_data[0]`` and ``ring_in_valid``, reach the
+  new CTRL read logic with no buffer, which the electrical check fails.
+  The stage should take them after the slice's input buffers.
 * ``gatesim`` failed ``busy_gating`` on the layout's netlist because the run
   raised ``scan_en`` for 1 to 24 cycles between bursts, while the
   specification keeps ``scan_en`` static at 0 in functional operation. In

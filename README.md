@@ -81,14 +81,19 @@ The second pass stands as follows:
 - Flat timing (scripts/flat_timing.py) was not run on the current layouts;
   its last run (flat_timing_r14) read top_route_t13 with slice_route_r13:
   setup +0.8 ps at SS, hold +3.8 ps at FF.
-- Change order (doc/eco.rst): on slice_route_r10 (slice_eco_r3) the stage
-  added 48 cells (2 flops), moved none and routed to 0 violations with
-  GDS; equivalence against the patched RTL, frozen, goals, placement,
-  structure, routing and lvs pass. The fit loop reads -832.6 ps and SS
-  setup -867.3 ps: the bordering rule's flag trees, which the base leaves
-  off the loop, were built slow. Sizing after routing on it (slice_eco_t4)
-  reached -525.5 ps before it was stopped, so the change cannot close as
-  an ECO on this base (three attempts, doc/eco.rst).
+- Change order (doc/eco.rst, runs/slice_eco_r4.rst): on slice_route_r14
+  (slice_eco_r4) the stage added 46 cells (2 flops), moved none and routed
+  to 0 violations. Its whole run ends SIGNOFF OPEN, 27 checks passed
+  (frozen, goals, equiv against the patched RTL, lvs, drc, bench, gatesim,
+  coverage and mutants among them), with slack open (setup -469.9 ps at
+  SS, -23.9 ps at TT) and electrical open (two ring inputs reach the new
+  logic unbuffered). The fit loop reads -355.5 ps: the bordering rule's
+  flag trees, which the base leaves off the loop, were built slow. This is
+  the fourth attempt after slice_eco_r1, r3 and t4 (-287.1, -832.6 and
+  -525.5 ps), so the change cannot close as an ECO on this base. At the
+  top with eight ECO slices the timing, logic and layout groups pass but
+  frozen (the database is the base's own file) and levels (the slice is
+  open).
 - Idle power (runs/idle_power_r1.rst, on the earlier layouts): 2.5% of
   full load for slice 0 and 9.3% for the whole chip (the top's cells and
   all eight slices, each with its own activity), for both revisions,
@@ -102,7 +107,7 @@ The second pass stands as follows:
 | hold, every mode and corner | >= 0 | estimate at FF where a path starts or ends at a macro: slice_route_r14 met at every corner in both modes (worst +5.8 ps at FF shift); top_route_r14 missed by 3.4 ps at FF before its Vt stage (signoff_r9), met after it at every corner in both modes (registers +20.9 / +18.0 / +4.8 ps at SS / TT / FF; the scan_out[0] output +2.0 ps at TT) | signoff_r8, signoff_r9, signoff_r10 |
 | port skew at port registers, clock slew at TT | at most 58.8 ps, at most 60 ps | slice_route_r14 31.1 ps and 46.5 ps; top_route_r14 62.8 ps before its Vt stage (signoff_r9), 54.0 ps at SS and 57.2 ps at FF after it, clock slew 41.9 ps | signoff_r8, signoff_r9, signoff_r10 |
 | placement target of this phase | WNS no worse than -59 ps | slice placed +0.2 ps, tree +0.7 ps (ideal then propagated clocks) | slice_route_r5 |
-| fit-loop reserve for the change order | >= 100 ps at SS | 113.6 ps on slice_route_r14 (127.1 ps on slice_route_r13 of the earlier RTL); after the change order -832.6 ps routed on slice_route_r10 (slice_eco_r3) and -525.5 ps after sizing (slice_eco_t4, before its route) | scripts/fit_loop.tcl, slice_route_r14, slice_eco_r3, slice_eco_t4 |
+| fit-loop reserve for the change order | >= 100 ps at SS | 113.6 ps on slice_route_r14 (127.1 ps on slice_route_r13 of the earlier RTL); after the change order -355.5 ps routed on slice_route_r14 (slice_eco_r4), -832.6 ps on slice_route_r10 (slice_eco_r3) and -525.5 ps after sizing there (slice_eco_t4, before its route) | scripts/fit_loop.tcl, slice_route_r14, slice_eco_r4, slice_eco_r3, slice_eco_t4 |
 | hit throughput | 1,000 translations per 1,000 cycles | 1,000 at both levels | bench run `workload` (signoff_r8, signoff_r10) |
 | hit READ latency | <= 9 cycles, counted in `core_clk` edges from the edge that transfers the request to the first edge that samples `cmd{i}_valid` high | 8 isolated, at most 9 behind a replayed WRITE; 10 behind three or four queued misses (listed miss) | bench runs `latency`, `replay_latency`, `replay_depth` |
 | slice cells | about 26,000 (lock 52,000, size check 1.5 times that) | 56,442 synthesized (49,592 without buffers and ties, against 78,000) and 60,287 standard cells placed after routing | slice_route_r14 (signoff_r8) |
@@ -182,15 +187,20 @@ Open (each with its figure in signoff/pending where sign-off judges it):
   top_route_t13, all to top registers loaded by slice outputs, with the
   port registers' clock 71.5 ps later on average; why the tree came out
   later was not traced (runs/top_route_r14.rst).
-- Change order: the fit loop reads -832.6 ps routed on slice_route_r10
-  and -525.5 ps after sizing (slice_eco_t4), so it cannot close as an ECO
-  on this base; it was not run again on the current slice. The top with
-  eight ECO slices is not built, and the ECO revision is not signed off at
-  either level.
+- Change order: the ECO revision is not signed off at either level. The
+  slice's run (slice_eco_r4) is open on slack (fit loop -355.5 ps, setup
+  -469.9 ps at SS) and electrical (ring_in_data[0] and ring_in_valid
+  unbuffered into the new logic), each with its row in signoff/pending.
+  The top with eight ECO slices was run only in groups: frozen stops
+  because its database is the base top's own file, levels is open with
+  the slice, and its function checks, drc, power and drop were not run
+  (its whole run was ended by the kernel for memory).
 - Release 1.0 is not marked. No clean-checkout `make signoff` has
   finished; slice and top together take longer than one working
-  session. `make signoff` does not yet build or sign off the ECO
-  revision, and `signoff run --release` was not run at either level.
+  session. `make signoff` builds the ECO revision too and runs its
+  sign-off (`eco-signoff` in eco/eco.mk) ahead of the base's; no such run
+  has finished either. `signoff run --release` was not run at either
+  level.
 - The hit READ latency behind three or four queued misses is 10 cycles
   against 9 (bench run `replay_depth`, counted in `core_clk` edges from the
   edge that transfers the request to the first edge that samples
