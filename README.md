@@ -231,5 +231,7 @@ slice's are from slice_route_r14 (RTL of commit 4d37fa4, stages to the Vt
 swaps with the flow of commit 8c4dcba, passes after routing of commit
 8245f30; whole run signoff_r8); the top's from top_route_r14 (the same
 `make handoff` run, on slice_route_r14's views; whole run signoff_r10 on
-the layout after the Vt stage of commit 132b194); flat timing from flat_timing_r14 and idle power from
-idle_power_r1, both of the earlier layouts.
+the layout after the Vt stage of commit 132b194); the change order's
+from slice_eco_r4 (the stage of eco/slice_eco.tcl on slice_route_r14, as
+committed at ba1d219); flat timing from flat_timing_r14 and idle power
+from idle_power_r1, both of the earlier layouts.
