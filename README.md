@@ -78,9 +78,13 @@ The second pass stands as follows:
 - Top, top_route_r14: from synthesis on slice_route_r14's views with the
   hold budget at the slice outputs, 2 h 03 min to GDS; then the Vt stage
   for the last hold misses and late port registers.
-- Flat timing (scripts/flat_timing.py) was not run on the current layouts;
-  its last run (flat_timing_r14) read top_route_t13 with slice_route_r13:
-  setup +0.8 ps at SS, hold +3.8 ps at FF.
+- Flat timing (scripts/flat_timing.py, flat_timing_r15) on top_route_r14
+  with slice_route_r14 in all eight placements: setup +2.9 ps at SS (the
+  top's own worst path), +6.4 ps inside the slices against +9.7 ps in the
+  slice's own run, +15.8 ps through a slice boundary. The FF session,
+  which judges hold, had not finished. The last complete run
+  (flat_timing_r14, on the earlier layouts) read setup +0.8 ps and hold
+  +3.8 ps.
 - Change order (doc/eco.rst, runs/slice_eco_r4.rst): on slice_route_r14
   (slice_eco_r4) the stage added 46 cells (2 flops), moved none and routed
   to 0 violations. Its whole run ends SIGNOFF OPEN, 27 checks passed
@@ -94,10 +98,10 @@ The second pass stands as follows:
   top with eight ECO slices the timing, logic and layout groups pass but
   frozen (the database is the base's own file) and levels (the slice is
   open).
-- Idle power (runs/idle_power_r1.rst, on the earlier layouts): 2.5% of
-  full load for slice 0 and 9.3% for the whole chip (the top's cells and
-  all eight slices, each with its own activity), for both revisions,
-  against 15%.
+- Idle power (runs/idle_power_r2.rst, on the current layouts): 2.7% of
+  full load for slice 0 and 9.9% for the whole chip (the top's cells and
+  all eight slices, each with its own activity), and 2.9% and 10.0% for
+  the ECO revision, against 15%.
 
 ## Targets and results
 
@@ -113,7 +117,7 @@ The second pass stands as follows:
 | slice cells | about 26,000 (lock 52,000, size check 1.5 times that) | 56,442 synthesized (49,592 without buffers and ties, against 78,000) and 60,287 standard cells placed after routing | slice_route_r14 (signoff_r8) |
 | die area | slice at most 25,600 um2, top at most 262,000 um2 (locked goals) | slice 25,516 um2, and 25,506 um2 on the new floorplan; top 259,634 um2 (top_route_r7), 260,932 um2 before | signoff_r3, signoff_r4, slice_grt_r7, flow/mammoth_cte/outline.py |
 | SLVT share | <= 35% of cells | 5.2% of the slice's 60,287 cells on slice_route_r14, 5.0% of the whole chip's 512,557 (top_route_r14 before its Vt stage with eight slices) | scripts/slvt_share.py on slice_route_r14 and top_route_r14 |
-| idle power | <= 15% of full load | estimate (typical-only macro views), on the layouts of the earlier RTL: slice 0 2.5% (0.1600 of 6.3771 mW), whole chip 9.3% (5.2941 of 56.9774 mW); change order 2.5% and 9.3% on its placed slice | scripts/idle_power.py, idle_power_r1 |
+| idle power | <= 15% of full load | estimate (typical-only macro views): slice 0 2.7% (0.1755 of 6.3823 mW), whole chip 9.9% (5.6660 of 57.3827 mW) on slice_route_r14 and top_route_r14; change order 2.9% and 10.0% on slice_eco_r4 | scripts/idle_power.py, idle_power_r2 |
 | coverage | 90% of lines and branches | slice 99.78% of lines and 97.74% of branches; top 99.82% of lines and 98.16% of branches | signoff_r8, signoff_r10 |
 | mutants | 85% of 30 and 70% of 20 | slice 26 of 30 and 17 of 20 (86.7% and 85%); top 26 of 30 (survivors 6, 11, 21, 26) and 18 of 20 with 2 hung (survivors 93, 100), 86.7% and 90%; each survivor changes no port or readable register (runs/mutants_r1.rst, from reading the RTL and hand-planted runs) | signoff_r8, signoff_r10 |
 | power | | estimate (typical-only macro views): slice 35.87 mW on the workload at TT; the whole block 293.4 mW on the workload at TT | signoff_r8, signoff_r10 |
@@ -181,8 +185,9 @@ Open (each with its figure in signoff/pending where sign-off judges it):
 - The top's own hold-time reserve is small (+4.8 ps at FF on registers,
   +2.0 ps at TT on the scan_out[0] output), and so is port skew at FF
   (57.2 ps against 58.8).
-- Flat timing and idle power were not run on the current layouts (their
-  last runs read the earlier ones).
+- Flat timing on the current layouts is not complete: its SS session
+  reads setup +2.9 ps (runs/flat_timing_r15.rst), and its FF session,
+  which judges hold, had not ended when this was written.
 - The top's tree stage inserted 4,140 hold buffers against 512 on
   top_route_t13, all to top registers loaded by slice outputs, with the
   port registers' clock 71.5 ps later on average; why the tree came out
@@ -233,5 +238,5 @@ swaps with the flow of commit 8c4dcba, passes after routing of commit
 `make handoff` run, on slice_route_r14's views; whole run signoff_r10 on
 the layout after the Vt stage of commit 132b194); the change order's
 from slice_eco_r4 (the stage of eco/slice_eco.tcl on slice_route_r14, as
-committed at ba1d219); flat timing from flat_timing_r14 and idle power
-from idle_power_r1, both of the earlier layouts.
+committed at ba1d219); flat timing from flat_timing_r15 (SS only) and
+idle power from idle_power_r2.
