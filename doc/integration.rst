@@ -642,9 +642,11 @@ Open items
 ==========
 
 The current RTL is laid out at both levels (slice_route_r14 and
-top_route_r14) and its base revision is signed off by a whole run at each
+top_route_r14), and its base revision passes a whole sign-off run at each
 level (signoff_r8 for the slice, signoff_r10 for the top after its Vt
-stage). The ECO revision is not signed off. The figures of each item
+stage). Flat timing of the two levels fails hold by 6.0 ps at FF on four
+scan paths (flat_timing_r15), so the design is not signed off. The ECO
+revision is not signed off. The figures of each item
 are those in the sign-off's pending list (``signoff/pending``) under the
 item's name and in the Targets and results table of the project's README,
 and they change with each run.

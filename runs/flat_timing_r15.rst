@@ -27,8 +27,32 @@ Worst endpoints at SS (slack in ps)::
     6.8   u_slice5/u_displace.state[1]$_SDFFE_PN0P_/QN -> u_slice5/_102395_/ENA
     15.8  u_distributor.broadcast_request[15] -> u_slice7/u_input_queue.entries[1][51] (through a slice boundary)
 
-The worst path is the top's own, as in its sign-off run (signoff_r10,
-+2.9 ps). Inside the slices the worst endpoint is the one that binds the
+The worst setup path is the top's own, as in its sign-off run
+(signoff_r10, +2.9 ps). Inside the slices the worst endpoint is the one that binds the
 slice's own run, 3.3 ps worse flat (+6.4 ps against +9.7 ps).
 
-The FF session, which judges hold, was still running when this record was written, so flat timing on the current layouts is not complete.
+The FF session's hold results came 18 minutes in, while its report of
+the paths through the slice boundaries was still running when this record
+was written::
+
+    RESULT wns -6.0
+    RESULT tns -7.5
+
+Hold at FF fails on four endpoints (slack in ps)::
+
+    -6.0  u_slice4/u_input_queue.entries[1][33]$_DFFE_PP_/QN -> scan_out[0]
+    -1.0  u_slice3/u_ring.u_node.reg_addr[3]$_DFFE_PP_/QN -> u_slice3/u_ring.ring_wake$_SDFF_PN0_/SI
+    -0.4  u_slice4/u_ring.u_node.reg_addr[3]$_DFFE_PP_/QN -> u_slice4/u_ring.ring_wake$_SDFF_PN0_/SI
+    -0.2  u_slice0/u_ring.u_node.reg_addr[3]$_DFFE_PP_/QN -> u_slice0/u_ring.ring_wake$_SDFF_PN0_/SI
+
+Both are scan paths. The first ends at the top's scan_out[0] port from the
+last flop of slice 4's chain, where the top's sign-off run, timed by the
+slice's Liberty view, reads +3.5 ps at FF. The others are the ring_clk
+chain's step into ``ring_wake`` inside three slices, which the slice's own
+run reads with positive slack; flat, with each placement's own clock
+arrival, they miss by up to 1.0 ps. This is the 4 to 6 ps by which hold
+inside a block reads worse flat than alone, and the slice's hold reserve
+(+5.8 ps at FF shift) does not cover it on these paths. flat timing
+therefore fails on the current layouts. Mending it needs hold margin on
+the slice's last chain stage and ring_clk scan steps (a Vt or delay change
+on those paths), and the runs after it, which were not done.

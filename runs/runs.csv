@@ -83,4 +83,4 @@ signoff_t9,2026-12-27,mammoth_cte,"timing, logic and layout groups on top_route_
 signoff_r10,2026-12-27,mammoth_cte,whole sign-off run on top_route_r14 after its Vt stage,2.9,0.0,4.8,0,0,4342.1,,,"signoff run signoff/mammoth_cte.toml -j 10 --record (signoff 1.6d), 1 h 30 min: SIGNOFF PASS, 29 passed; hold +4.8 ps FF shift and output hold +2.0 ps TT, port skew 54.0/55.5/57.2 ps, clock slew 41.9 ps, drc, lvs 7 of 7, ir 1.21%, power 293.4 mW, bench 15 of 15, coverage 99.82%/98.16%, mutants 26 of 30 and 18 of 20, gatesim 22 of 22 (runs/signoff_r10.rst)"
 slice_eco_r4,2026-12-27,cte_slice,"change order on slice_route_r14: ECO stage, detailed route, final report, GDS and views",-469.9,,0.8,,0,,,,"make eco-synth eco-slice eco-views ECO_BASE_SLICE_DONE= NUM_CORES=4: 46 cells added (2 flops), 0 of 62,883 moved, 94 nets rerouted; detailed route 561 to 0 violations in 7 iterations (44 min 54 s, 24.7 GB); sizing after routing left out (ECO_SIZING); fit loop -355.5 ps against the 100 ps reserve; sign-off run SIGNOFF OPEN, 27 passed, open slack (setup -469.9 ps SS, -23.9 ps TT) and electrical (two unbuffered ring inputs); scan shift passes; the top's groups on eight ECO slices pass timing, lvs and equiv, frozen stops (start is the final layout itself), levels open (runs/slice_eco_r4.rst)"
 idle_power_r2,2026-12-27,mammoth_cte,idle against full-load power on slice_route_r14 and top_route_r14 (and slice_eco_r4),,,,,,,,,"make -f scripts/checks.mk idle-power CHECK_THREADS=4, 20 min: slice 0 2.7% (0.1755 of 6.3823 mW), whole chip 9.9% (5.6660 of 57.3827 mW); ECO revision 2.9% and 10.0%; all 16 replays without mismatch (runs/idle_power_r2.rst)"
-flat_timing_r15,2026-12-27,mammoth_cte,flat timing of top_route_r14 with slice_route_r14 (SS session only),2.9,0.0,,,,,,,"make -f scripts/checks.mk flat-timing FLAT_ARGS=--serial: SS session 67 min, setup +2.9 ps (the top's cmd4_ready path), +6.4 ps inside the slices, +15.8 ps through a boundary; the first start was ended by the kernel for memory; FF session not finished (runs/flat_timing_r15.rst)"
+flat_timing_r15,2026-12-27,mammoth_cte,flat timing of top_route_r14 with slice_route_r14,2.9,0.0,-6.0,,,,,,"make -f scripts/checks.mk flat-timing FLAT_ARGS=--serial: FAIL on hold; SS session 67 min, setup +2.9 ps (the top's cmd4_ready path), +6.4 ps inside the slices, +15.8 ps through a boundary; FF hold -6.0 ps (TNS -7.5 ps) on four scan endpoints (scan_out[0] from slice 4, ring_wake/SI in three slices); the first start was ended by the kernel for memory (runs/flat_timing_r15.rst)"

@@ -18,8 +18,10 @@ marker. The top (top_route_r14) is in runs/mammoth_cte_route.png; the
 pictures are written by flow/picture.py and flow/usage_picture.py
 (`make pictures`).*
 
-**Status: the base revision of the current RTL is signed off at both
-levels; the change order (ECO revision) is not.** The current RTL (commit
+**Status: the base revision of the current RTL passes the sign-off
+command at both levels (SIGNOFF PASS), but the project's flat timing fails
+hold by 6.0 ps at FF, so the design is not signed off; the change order
+(ECO revision) is not signed off either.** The current RTL (commit
 4d37fa4 on: STATUS bit 2 counts commands waiting in the top's command port
 registers, and a FLUSH ends, STATUS bit 1 falling, only once the top's
 metadata ports have taken every metadata word of the slice) is laid out at
@@ -79,12 +81,12 @@ The second pass stands as follows:
   hold budget at the slice outputs, 2 h 03 min to GDS; then the Vt stage
   for the last hold misses and late port registers.
 - Flat timing (scripts/flat_timing.py, flat_timing_r15) on top_route_r14
-  with slice_route_r14 in all eight placements: setup +2.9 ps at SS (the
-  top's own worst path), +6.4 ps inside the slices against +9.7 ps in the
-  slice's own run, +15.8 ps through a slice boundary. The FF session,
-  which judges hold, had not finished. The last complete run
-  (flat_timing_r14, on the earlier layouts) read setup +0.8 ps and hold
-  +3.8 ps.
+  with slice_route_r14 in all eight placements fails hold at FF by 6.0 ps
+  on four scan endpoints: slice 4's last chain flop to scan_out[0] (+3.5
+  ps in the top's own run) and the ring_clk chain's step into
+  `u_ring.ring_wake` in three slices (-1.0 to -0.2 ps). Setup is +2.9 ps
+  at SS, +6.4 ps inside the slices against +9.7 ps in the slice's own
+  run, and +15.8 ps through a slice boundary.
 - Change order (doc/eco.rst, runs/slice_eco_r4.rst): on slice_route_r14
   (slice_eco_r4) the stage added 46 cells (2 flops), moved none and routed
   to 0 violations. Its whole run ends SIGNOFF OPEN, 27 checks passed
@@ -108,7 +110,7 @@ The second pass stands as follows:
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C | 850 MHz (1.176 ns) | estimate where a path starts or ends at a macro (typical-only macro views): slice_route_r14: setup +9.7 ps at SS (u_displace.state[1] to a clock gate enable), +253.4 ps at TT, +351.8 ps at FF (met); top_route_r14 after its Vt stage: +2.9 ps at SS (cmd4_ready to u_cmd4.cmd_command[29]), +130.0 ps at TT, +195.5 ps at FF (met) | signoff_r8, signoff_r10 |
-| hold, every mode and corner | >= 0 | estimate at FF where a path starts or ends at a macro: slice_route_r14 met at every corner in both modes (worst +5.8 ps at FF shift); top_route_r14 missed by 3.4 ps at FF before its Vt stage (signoff_r9), met after it at every corner in both modes (registers +20.9 / +18.0 / +4.8 ps at SS / TT / FF; the scan_out[0] output +2.0 ps at TT) | signoff_r8, signoff_r9, signoff_r10 |
+| hold, every mode and corner | >= 0 | estimate at FF where a path starts or ends at a macro: slice_route_r14 met at every corner in both modes (worst +5.8 ps at FF shift); top_route_r14 missed by 3.4 ps at FF before its Vt stage (signoff_r9), met after it at every corner in both modes (registers +20.9 / +18.0 / +4.8 ps at SS / TT / FF; the scan_out[0] output +2.0 ps at TT); flat timing of both levels misses by 6.0 ps at FF on four scan endpoints | signoff_r8, signoff_r9, signoff_r10, flat_timing_r15 |
 | port skew at port registers, clock slew at TT | at most 58.8 ps, at most 60 ps | slice_route_r14 31.1 ps and 46.5 ps; top_route_r14 62.8 ps before its Vt stage (signoff_r9), 54.0 ps at SS and 57.2 ps at FF after it, clock slew 41.9 ps | signoff_r8, signoff_r9, signoff_r10 |
 | placement target of this phase | WNS no worse than -59 ps | slice placed +0.2 ps, tree +0.7 ps (ideal then propagated clocks) | slice_route_r5 |
 | fit-loop reserve for the change order | >= 100 ps at SS | 113.6 ps on slice_route_r14 (127.1 ps on slice_route_r13 of the earlier RTL); after the change order -355.5 ps routed on slice_route_r14 (slice_eco_r4), -832.6 ps on slice_route_r10 (slice_eco_r3) and -525.5 ps after sizing there (slice_eco_t4, before its route) | scripts/fit_loop.tcl, slice_route_r14, slice_eco_r4, slice_eco_r3, slice_eco_t4 |
@@ -173,9 +175,9 @@ but `replay_depth`) and its directed runs for mutant survivors; line
 and branch coverage and the mutation bars at both levels; constraints by
 mode; floorplans, pins, grids and scan stitching of both levels (every
 floorplan item passes on the final databases); the base revision of the
-current RTL signed off by whole runs at both levels (signoff_r8 on
-slice_route_r14, signoff_r10 on top_route_r14), with the fit-loop reserve
-(113.6 ps); the project's own checks, each seen to fail
+current RTL through whole sign-off runs at both levels (SIGNOFF PASS in
+signoff_r8 on slice_route_r14 and signoff_r10 on top_route_r14), with the
+fit-loop reserve (113.6 ps); the project's own checks, each seen to fail
 once on a bad input. The integration note (doc/integration.rst) and the
 change order's patch, stage, configurations and tests (doc/eco.rst) are
 written.
@@ -185,9 +187,11 @@ Open (each with its figure in signoff/pending where sign-off judges it):
 - The top's own hold-time reserve is small (+4.8 ps at FF on registers,
   +2.0 ps at TT on the scan_out[0] output), and so is port skew at FF
   (57.2 ps against 58.8).
-- Flat timing on the current layouts is not complete: its SS session
-  reads setup +2.9 ps (runs/flat_timing_r15.rst), and its FF session,
-  which judges hold, had not ended when this was written.
+- Flat timing fails hold at FF by 6.0 ps (TNS -7.5 ps, 4 scan endpoints,
+  runs/flat_timing_r15.rst), with its row in signoff/pending. The slice's
+  hold reserve (+5.8 ps) does not cover the flat reading on the last chain
+  stage and the ring_clk chain's step into `ring_wake`. The mend (hold
+  margin on those paths, then the runs after it) was not done.
 - The top's tree stage inserted 4,140 hold buffers against 512 on
   top_route_t13, all to top registers loaded by slice outputs, with the
   port registers' clock 71.5 ps later on average; why the tree came out
@@ -238,5 +242,5 @@ swaps with the flow of commit 8c4dcba, passes after routing of commit
 `make handoff` run, on slice_route_r14's views; whole run signoff_r10 on
 the layout after the Vt stage of commit 132b194); the change order's
 from slice_eco_r4 (the stage of eco/slice_eco.tcl on slice_route_r14, as
-committed at ba1d219); flat timing from flat_timing_r15 (SS only) and
-idle power from idle_power_r2.
+committed at ba1d219); flat timing from flat_timing_r15 and idle power
+from idle_power_r2.
