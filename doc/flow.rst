@@ -439,6 +439,29 @@ allows 58.8) gets the faster Vt on its clock driver while the earliest
 stays inside the window and hold does not fall. On top_route_r14 it
 swapped 9 cells and took hold from -3.4 to +4.8 ps at FF and port skew
 from 62.8 to 54.0 ps at SS (57.2 ps at FF) in sign-off (signoff_t9).
+
+The same script closes the slice, after its closing pass, as a hold stage
+for flat timing (``slice_hold_vt``), and both levels give it two more
+settings. Flat timing of top_route_r14 with slice_route_r14
+(flat_timing_r15) missed hold at FF on two kinds of scan step that neither
+level's own run sees. At a chain end, the slice's view gives scan_out[0]
+the clock-to-output of its latest path, 10.1 ps after its earliest (rise
+against fall, the slice's output spread file), and flat timing read the
+path to the top's scan_out[0] 9.5 ps under the top's own run; the flow
+SDC's spread budget does not reach a path that ends at an output port,
+since that exception times it from the launch edge alone. So
+``HOLD_VT_SLOW_PORTS`` names the four core_clk scan outputs at both
+levels, and every cell on the earliest path to each goes to the slower Vt
+while its pins keep the setup margin: the chain-end register and the
+output buffer in the slice (scan_out[0] from +58.0 to +71.4 ps alone), the
+output buffer in the top (+4.1 ps). In the ring_clk chain, the step from
+u_ring.u_node.reg_addr[3] to u_ring.ring_wake/SI reads +10.2 ps in the
+slice alone and -1.0 to +8.6 ps flat over the eight placements: the two
+clocks part at the slice's ring_clk pin, so the pin's slew, which differs
+between placements, moves their skew. ``HOLD_VT_CLOCK_FLOORS = "ring_clk
+15"`` lets the slice's ring_clk endpoints work to 15 ps instead of 5. On
+slice_route_r14 the stage swapped 48 cells, all LVT to RVT, and setup at
+SS stayed +9.7 ps (runs/hold_margin_r1.rst).
 Besides it, ``make top-eco``
 runs flow/timing_eco.tcl for hold on 6_final.odb and writes 6_eco.odb; it is not yet a
 stage of ``make`` there. On the top of top_route_r5 the first trial

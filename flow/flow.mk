@@ -61,6 +61,7 @@ $(FLOW_BUILD)/stamps/slice_route_fix.sha: STAMP_INPUTS = flow/route_fix.tcl flow
 $(FLOW_BUILD)/stamps/slice_vt_eco.sha: STAMP_INPUTS = flow/vt_eco.tcl
 $(FLOW_BUILD)/stamps/slice_setup_eco.sha: STAMP_INPUTS = flow/timing_eco.tcl flow/hold_cells.tcl flow/route_args.tcl
 $(FLOW_BUILD)/stamps/top_hold_vt.sha: STAMP_INPUTS = flow/hold_vt_eco.tcl
+$(FLOW_BUILD)/stamps/slice_hold_vt.sha: STAMP_INPUTS = flow/hold_vt_eco.tcl
 $(FLOW_BUILD)/stamps/top_route.sha: STAMP_INPUTS = flow/mammoth_cte/route.mk flow/grt_pre.tcl flow/hold_cells.tcl flow/mammoth_cte/final_rc.tcl
 
 # Slice
@@ -187,7 +188,28 @@ $(FLOW_BUILD)/stamps/slice_close_eco.done: $(FLOW_BUILD)/stamps/slice_buffered_r
 	$(call slice_timing_eco,5_9_close_eco,6_buffered,ECO_BUFFER=1 ECO_GATE_VT=1 ECO_SETUP_MARGIN=20 ECO_MARKERS=5_8_buffer_eco_drc.rpt ECO_MARKER_RADIUS=1 ECO_MARKER_MOVE=4)
 	touch $@
 
-$(FLOW_BUILD)/stamps/slice_final.done: $(FLOW_BUILD)/stamps/slice_close_eco.done
+# Hold margin for flat timing, by Vt swaps that change no wire
+# (flow/hold_vt_eco.tcl). Flat timing of top_route_r14 with this slice
+# (flat_timing_r15) read the ring_clk scan step into u_ring.ring_wake up to
+# 11.2 ps under the slice's own reading, as the ring clock's slew at the
+# slice pin differs between the eight placements, and the chain end behind
+# scan_out[0] 9.5 ps under the top's reading of the slice's view, which
+# gives each output its latest clock-to-output. So ring_clk endpoints work
+# to 15 ps here, and the paths to the core_clk chain ends go to the slower
+# Vt. As at the other Vt stages, the closing pass's result is kept aside
+# and each rerun starts from it.
+$(FLOW_BUILD)/stamps/slice_hold_vt.done: $(FLOW_BUILD)/stamps/slice_close_eco.done $(FLOW_BUILD)/stamps/slice_hold_vt.sha
+	if [ -f $(SLICE_RESULTS)/5_route_closed.odb ]; then \
+	  cp $(SLICE_RESULTS)/5_route_closed.odb $(SLICE_RESULTS)/5_route.odb; \
+	else \
+	  cp $(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_route_closed.odb; \
+	fi
+	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_vt_eco.tcl RUN_LOG_NAME_STEM=5_10_hold_vt_eco \
+	  HOLD_VT_CLOCK_FLOORS="ring_clk 15" HOLD_VT_SLOW_PORTS="scan_out[0] scan_out[1] scan_out[2] scan_out[3]"
+	! grep -q '^\[ERROR' $(FLOW_BUILD)/logs/asap7/cte_slice/base/5_10_hold_vt_eco.log
+	touch $@
+
+$(FLOW_BUILD)/stamps/slice_final.done: $(FLOW_BUILD)/stamps/slice_hold_vt.done
 	$(SLICE_ORFS) clean_finish
 	$(SLICE_ORFS) do-finish
 	$(SLICE_ORFS) do-gds
@@ -258,7 +280,11 @@ $(FLOW_BUILD)/stamps/top_route.done: $(FLOW_BUILD)/stamps/top_cts.done $(FLOW_BU
 # Hold misses at FF after extraction, closed by swaps to the slower Vt, and
 # port registers whose clock comes more than 55 ps after the mean (sign-off
 # allows 58.8), closed by a faster Vt on their clock driver
-# (flow/hold_vt_eco.tcl): neither changes a wire. As at the slice's Vt stage,
+# (flow/hold_vt_eco.tcl): neither changes a wire. The buffers before the
+# scan outputs go to the slower Vt too, as the slice's chain ends do at its
+# hold stage: the slice's view gives those outputs their latest
+# clock-to-output, and flat timing read scan_out[0] 9.5 ps under the top's
+# own run (flat_timing_r15). As at the slice's Vt stage,
 # the route's result is kept aside and each rerun starts from it.
 $(FLOW_BUILD)/stamps/top_hold_vt.done: $(FLOW_BUILD)/stamps/top_route.done $(FLOW_BUILD)/stamps/top_hold_vt.sha
 	if [ -f $(TOP_RESULTS)/5_route_unswapped.odb ]; then \
@@ -266,7 +292,8 @@ $(FLOW_BUILD)/stamps/top_hold_vt.done: $(FLOW_BUILD)/stamps/top_route.done $(FLO
 	else \
 	  cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_unswapped.odb; \
 	fi
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_vt_eco.tcl RUN_LOG_NAME_STEM=5_5_hold_vt_eco HOLD_VT_PORT_SKEW_PS=55
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_vt_eco.tcl RUN_LOG_NAME_STEM=5_5_hold_vt_eco HOLD_VT_PORT_SKEW_PS=55 \
+	  HOLD_VT_SLOW_PORTS="scan_out[0] scan_out[1] scan_out[2] scan_out[3]"
 	! grep -q '^\[ERROR' $(FLOW_BUILD)/logs/asap7/mammoth_cte/base/5_5_hold_vt_eco.log
 	touch $@
 

@@ -14,7 +14,8 @@
 # crossbar register's QN through three wire buffers (LVT, SLVT, LVT) to the
 # next register's SI, where the capturing register's clock comes 80 ps later.
 # The stage reads the routed layout that the finish step reads and writes
-# it back; HOLD_VT_FLOOR (default 5 ps) is the hold it works to.
+# it back; HOLD_VT_FLOOR (default 5 ps) is the hold it works to, and
+# HOLD_VT_CLOCK_FLOORS may give the endpoints of a clock a higher one.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 
@@ -82,11 +83,30 @@ proc setup_slack {sta_inst} {
   return $worst
 }
 
-# Endpoints under the floor at the fast corner: {pin slack {instances}}
+# Floors by capturing clock (HOLD_VT_CLOCK_FLOORS, pairs of clock and ps):
+# an endpoint of such a clock works to its own floor, the others to
+# HOLD_VT_FLOOR.
+set clock_floors [expr {[info exists ::env(HOLD_VT_CLOCK_FLOORS)] ? $::env(HOLD_VT_CLOCK_FLOORS) : {}}]
+proc end_floor {end floor} {
+  set clock [$end target_clk]
+  if {$clock ne "NULL" && $clock ne "" && [dict exists $::clock_floors [get_name $clock]]} {
+    return [dict get $::clock_floors [get_name $clock]]
+  }
+  return $floor
+}
+
+# Endpoints under their floor at the fast corner: {pin slack {instances}}
 proc hold_ends {floor} {
   set ends {}
+  set widest $floor
+  dict for {clock clock_floor} $::clock_floors {
+    set widest [expr {max($widest, $clock_floor)}]
+  }
   foreach end [sta::find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
-                 -endpoint_path_count 1 -slack_max $floor] {
+                 -endpoint_path_count 1 -slack_max $widest] {
+    if {[sta::time_sta_ui [$end slack]] >= [end_floor $end $floor]} {
+      continue
+    }
     set insts {}
     foreach point [get_property $end points] {
       set pin [get_property $point pin]
@@ -108,8 +128,9 @@ proc worst {delay corner} {
 }
 
 proc report_state {label} {
-  utl::info FLW 230 [format "Hold Vt ECO %s: fast-corner hold %.1f ps (%d endpoints under %.1f ps), slow-corner setup %.1f ps" \
-    $label [worst min fast] [llength [hold_ends $::floor]] $::floor [worst max slow]]
+  utl::info FLW 230 [format "Hold Vt ECO %s: fast-corner hold %.1f ps (%d endpoints under %.1f ps%s), slow-corner setup %.1f ps" \
+    $label [worst min fast] [llength [hold_ends $::floor]] $::floor \
+    [join [lmap {clock clock_floor} $::clock_floors {format ", %.1f ps on %s" $clock_floor $clock}] ""] [worst max slow]]
 }
 
 report_state before
@@ -161,6 +182,71 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
   }
   report_state "round $round ([dict size $chosen] swapped, $undone undone)"
+}
+
+# Outputs that leave hold to a timing view (HOLD_VT_SLOW_PORTS): every cell
+# on the earliest path to each named output port takes the slower Vt, one
+# step, while each of its pins keeps the setup margin. A hardened block's
+# view gives an output the clock-to-output of its latest path, so the level
+# above times hold there against an arc that can be later than the
+# earliest one: flat timing of top_route_r14 (flat_timing_r15) read the
+# slice's scan_out[0] path 9.5 ps under the top's own run, close to the
+# 10.1 ps by which that output's earliest core_clk arrival at the fast
+# corner stands before its latest (the slice's output spread file). The
+# swaps are made at both levels, on the slice's chain ends and on the top's
+# scan output buffers, whatever the slack that this session reads.
+set slow_ports [expr {[info exists ::env(HOLD_VT_SLOW_PORTS)] ? $::env(HOLD_VT_SLOW_PORTS) : {}}]
+foreach port $slow_ports {
+  set ports [get_ports -quiet $port]
+  if {[llength $ports] != 1 || [get_property $ports direction] ne "output"} {
+    utl::error FLW 241 "Hold Vt ECO: $port is not one output port."
+  }
+  set paths [sta::find_timing_paths -path_delay min -corner fast -to $ports -group_path_count 1]
+  if {[llength $paths] == 0} {
+    utl::error FLW 242 "Hold Vt ECO: no timed path reaches $port."
+  }
+  set before [sta::time_sta_ui [[lindex $paths 0] slack]]
+  set on_path {}
+  foreach point [get_property [lindex $paths 0] points] {
+    set pin [get_property $point pin]
+    if {![$pin is_top_level_port]} {
+      dict set on_path [get_full_name [$pin instance]] [$pin instance]
+    }
+  }
+  set done {}
+  dict for {sta_name sta_inst} $on_path {
+    set inst [find_inst $sta_name]
+    if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+      continue
+    }
+    set twin [slower_master [$inst getMaster]]
+    if {$twin eq "NULL"} {
+      continue
+    }
+    # the database's name, as the rounds above use it
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[setup_slack $sta_inst] < $setup_margin + 10.0} {
+      utl::info FLW 243 [format "Hold Vt ECO: %s on the path to %s kept as %s (setup %.1f ps)." \
+        $name $port $master [setup_slack $sta_inst]]
+      continue
+    }
+    replace_cell $name [$twin getName]
+    if {[setup_slack $sta_inst] < $setup_margin} {
+      replace_cell $name $master
+      utl::info FLW 243 [format "Hold Vt ECO: %s on the path to %s kept as %s (setup %.1f ps with %s)." \
+        $name $port $master [setup_slack $sta_inst] [$twin getName]]
+      continue
+    }
+    if {![dict exists $swapped $name]} {
+      dict set swapped $name $master
+    }
+    lappend done "$name ($master to [$twin getName])"
+  }
+  set after [sta::time_sta_ui [[lindex [sta::find_timing_paths -path_delay min -corner fast -to $ports \
+    -group_path_count 1] 0] slack]]
+  utl::info FLW 244 [format "Hold Vt ECO: %s from %.1f to %.1f ps at the fast corner, swapped %s." \
+    $port $before $after [expr {[llength $done] ? [join $done ", "] : "none"}]]
 }
 
 # Late port registers (HOLD_VT_PORT_SKEW_PS, 0 leaves them): a register on a

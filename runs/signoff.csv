@@ -18,7 +18,7 @@ cte_slice,exceptions,10
 cte_slice,hold_slack_ns,0.005828
 cte_slice,max_delays_ns,11.176
 cte_slice,period_ns,1.176
-cte_slice,power_mw,35.8665
+cte_slice,power_mw,35.8662
 cte_slice,setup_slack_ns,0.009725
 cte_slice,synth_cells,56442
 cte_slice,timed_endpoints,30636

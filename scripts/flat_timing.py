@@ -202,8 +202,9 @@ flat_sdcs = {corner: flat_sdc(corner, references[corner], crossings) for corner 
 if args.references_only:
     fail(f"stopped after the reference sessions (--references-only): {' '.join(flat_sdcs.values())}")
 
+# FF first: with --serial its hold reading comes before the longer SS session.
 runs = {}
-for corner, side, libs in (("SS", "max", args.libs_ss), ("FF", "min", args.libs_ff)):
+for corner, side, libs in (("FF", "min", args.libs_ff), ("SS", "max", args.libs_ss)):
     sdcs = [flat_sdcs[corner]]
     script = os.path.join(args.out, f"flat_{corner}.tcl")
     log = os.path.join(args.out, f"flat_{corner}.log")
