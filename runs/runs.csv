@@ -84,3 +84,8 @@ signoff_r10,2026-12-27,mammoth_cte,whole sign-off run on top_route_r14 after its
 slice_eco_r4,2026-12-27,cte_slice,"change order on slice_route_r14: ECO stage, detailed route, final report, GDS and views",-469.9,,0.8,,0,,,,"make eco-synth eco-slice eco-views ECO_BASE_SLICE_DONE= NUM_CORES=4: 46 cells added (2 flops), 0 of 62,883 moved, 94 nets rerouted; detailed route 561 to 0 violations in 7 iterations (44 min 54 s, 24.7 GB); sizing after routing left out (ECO_SIZING); fit loop -355.5 ps against the 100 ps reserve; sign-off run SIGNOFF OPEN, 27 passed, open slack (setup -469.9 ps SS, -23.9 ps TT) and electrical (two unbuffered ring inputs); scan shift passes; the top's groups on eight ECO slices pass timing, lvs and equiv, frozen stops (start is the final layout itself), levels open (runs/slice_eco_r4.rst)"
 idle_power_r2,2026-12-27,mammoth_cte,idle against full-load power on slice_route_r14 and top_route_r14 (and slice_eco_r4),,,,,,,,,"make -f scripts/checks.mk idle-power CHECK_THREADS=4, 20 min: slice 0 2.7% (0.1755 of 6.3823 mW), whole chip 9.9% (5.6660 of 57.3827 mW); ECO revision 2.9% and 10.0%; all 16 replays without mismatch (runs/idle_power_r2.rst)"
 flat_timing_r15,2026-12-27,mammoth_cte,flat timing of top_route_r14 with slice_route_r14,2.9,0.0,-6.0,,,,,,"make -f scripts/checks.mk flat-timing FLAT_ARGS=--serial: FAIL on hold; SS session 67 min, setup +2.9 ps (the top's cmd4_ready path), +6.4 ps inside the slices, +15.8 ps through a boundary; FF hold -6.0 ps (TNS -7.5 ps) on four scan endpoints (scan_out[0] from slice 4, ring_wake/SI in three slices); the first start was ended by the kernel for memory (runs/flat_timing_r15.rst)"
+hold_margin_r1,2026-12-27,cte_slice,"hold stage after the closing pass of slice_route_r14, final report, GDS and views",9.7,0.0,7.6,0,0,,,,"make build/flow/stamps/slice_views_final.done NUM_CORES=8 (flow/hold_vt_eco.tcl with HOLD_VT_CLOCK_FLOORS=""ring_clk 15"" and HOLD_VT_SLOW_PORTS on scan_out[0..3]): 48 cells LVT to RVT (36 ring_clk registers, 4 chain-end registers, 4 scan output buffers, 4 wire buffers), no wire changed; stage session setup +9.7 ps SS, hold +7.6 ps FF; scan_out[0] +58.0 to +71.4 ps alone; fit loop 113.6 ps (runs/hold_margin_r1.rst)"
+hold_margin_r1,2026-12-27,mammoth_cte,"Vt stage again on top_route_r14's route with the new slice views, final report and GDS",,,,0,,,,,"make build/flow/stamps/top_views.done NUM_CORES=6: the 9 swaps of before and the 4 scan output buffers LVT to RVT (+4.1 to +4.5 ps each at FF), no wire changed; the top was not laid out again from synthesis on the new views (runs/hold_margin_r1.rst)"
+signoff_r11,2026-12-27,cte_slice,whole sign-off run on slice_route_r14 after its hold stage,9.7,0.0,5.8,0,0,8026.4,60287,58.2%,"signoff run signoff/cte_slice.toml -j 8 --record (signoff 1.6d), 71 min: SIGNOFF PASS, 28 passed; figures as signoff_r8 (runs/signoff_r11.rst)"
+flat_timing_r16,2026-12-27,mammoth_cte,flat timing of top_route_r14 with slice_route_r14 after the hold stages,2.9,0.0,5.5,,,,,,"make -f scripts/checks.mk flat-timing FLAT_ARGS=""--serial --threads 4"": PASS; FF 30 min, hold +5.5 ps (the top's md0_rsp_data[119] path), scan_out[0] +11.0 ps, ring_wake step +8.1 ps; SS 48 min, setup +2.9 ps (runs/flat_timing_r16.rst)"
+idle_power_r3,2026-12-27,mammoth_cte,idle against full-load power after the hold stages,,,,,,,,,"make -f scripts/checks.mk idle-power CHECK_THREADS=4, 20 min: slice 0 2.7% (0.1752 of 6.3820 mW), whole chip 9.9% (5.6639 of 57.3804 mW) (runs/idle_power_r3.rst)"
