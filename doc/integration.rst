@@ -436,8 +436,8 @@ stacks nearest its pins, so the top's share of the drop lies in those
 stacks and in the M8 between them, not in M9.
 
 At full load, over the full-load window of the bench's ``workload`` run,
-the block measures 293.4 mW (signoff_r10, on top_route_r14), and a slice
-35.9 mW (signoff_r8, on slice_route_r14). On the earlier slice 29.5 mW of
+the block measures 293.4 mW (signoff_r12, on top_route_r14), and a slice
+35.9 mW (signoff_r11, on slice_route_r14). On the earlier slice 29.5 mW of
 its 35.9 mW were in its macros (signoff_r6). The top's figure counts
 each slice with its own run's power. The macros' share, and with it both
 totals, is an estimate, because the kit's SRAM views model the typical
@@ -636,17 +636,22 @@ base LEF describes it. No Liberty of the ECO top is written, and its
 sign-off configuration times it with the ECO slice's Liberty views.
 
 The current top (top_route_r14) is built on this outline, with
-slice_route_r14's layout merged into its GDS.
+slice_route_r14's layout merged into its GDS. Both have a hold stage
+after routing that changes only cell flavours (Vt swaps of the same
+footprint): the slice's ring_clk endpoints keep 15 ps of hold at FF, and
+the paths to the four core_clk scan outputs are slowed at both levels,
+because the slice's view gives each output its latest clock-to-output
+and the level above times hold against it.
 
 Open items
 ==========
 
 The current RTL is laid out at both levels (slice_route_r14 and
-top_route_r14), and its base revision passes a whole sign-off run at each
-level (signoff_r8 for the slice, signoff_r10 for the top after its Vt
-stage). Flat timing of the two levels fails hold by 6.0 ps at FF on four
-scan paths (flat_timing_r15), so the design is not signed off. The ECO
-revision is not signed off. The figures of each item
+top_route_r14, each after its hold stage), its base revision passes a
+whole sign-off run at each level (signoff_r11 for the slice, signoff_r12
+for the top), and flat timing of the two levels passes (flat_timing_r16:
+hold +5.5 ps at FF, setup +2.9 ps at SS). The ECO revision is not signed
+off. The figures of each item
 are those in the sign-off's pending list (``signoff/pending``) under the
 item's name and in the Targets and results table of the project's README,
 and they change with each run.

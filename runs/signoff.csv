@@ -64,10 +64,10 @@ mammoth_cte,core_area_um2,258420
 mammoth_cte,die_area_um2,259634
 mammoth_cte,excepted_endpoints,76
 mammoth_cte,exceptions,10
-mammoth_cte,hold_slack_ns,0.002045
+mammoth_cte,hold_slack_ns,0.004798
 mammoth_cte,max_delays_ns,16.176
 mammoth_cte,period_ns,1.176
-mammoth_cte,power_mw,293.41
+mammoth_cte,power_mw,293.408
 mammoth_cte,setup_slack_ns,0.002916
 mammoth_cte,synth_cells,14212
 mammoth_cte,timed_endpoints,24588

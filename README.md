@@ -11,44 +11,60 @@ macros each (48 in all), in ASAP7 at 850 MHz.
 ![cte_slice routed](runs/cte_slice_route.png)
 
 *cte_slice after detailed routing (run slice_route_r14, the slice of
-record, RTL of commit 4d37fa4, passes after routing of commit 8245f30):
+record, RTL of commit 4d37fa4, passes after routing of commit 8245f30;
+its hold stage changed no wire):
 the four 256x128 macros in two columns along the west and east edges, the
 tags back to back at the north edge, the logic between them; no router
 marker. The top (top_route_r14) is in runs/mammoth_cte_route.png; the
 pictures are written by flow/picture.py and flow/usage_picture.py
 (`make pictures`).*
 
-**Status: the base revision of the current RTL passes the sign-off
-command at both levels (SIGNOFF PASS), but the project's flat timing fails
-hold by 6.0 ps at FF, so the design is not signed off; the change order
-(ECO revision) is not signed off either.** The current RTL (commit
-4d37fa4 on: STATUS bit 2 counts commands waiting in the top's command port
-registers, and a FLUSH ends, STATUS bit 1 falling, only once the top's
-metadata ports have taken every metadata word of the slice) is laid out at
-both levels by one `make handoff` run.
+**Status: the base revision of the current RTL is signed off: it passes
+the sign-off command at both levels (SIGNOFF PASS) and the project's flat
+timing passes; the change order (ECO revision) is not signed off.** The
+current RTL (commit 4d37fa4 on: STATUS bit 2 counts commands waiting in
+the top's command port registers, and a FLUSH ends, STATUS bit 1 falling,
+only once the top's metadata ports have taken every metadata word of the
+slice) is laid out at both levels by one `make handoff` run, with hold
+stages after routing at both levels (commit 693f3f1).
 
-- Slice, slice_route_r14 (runs/slice_route_r14.rst): whole run signoff_r8
-  ends SIGNOFF PASS, 28 checks: setup +9.7 ps at SS, hold +5.8 ps at FF,
-  lvs 7 of 7, drc, IR drop 0.43%, bench 15 of 15, coverage 99.78% of
-  lines and 97.74% of branches, mutants 86.7% and 85%, gatesim 22 of 22
-  (runs/signoff_r8.rst).
-- Top, top_route_r14 after its Vt stage (runs/top_route_r14.rst): whole
-  run signoff_r10 ends SIGNOFF PASS, 29 checks: setup +2.9 ps at SS, hold
-  +4.8 ps at FF, port skew 57.2 ps at FF against 58.8, drc, lvs 7 of 7,
-  IR drop 1.21%, bench 15 of 15, coverage 99.82% and 98.16%, mutants
-  86.7% and 90%, gatesim 22 of 22, levels (runs/signoff_r10.rst). Its
-  earlier run on the layout before the Vt stage (signoff_r9) had failed
-  hold by 3.4 ps and port skew by 4 ps; the Vt stage after routing of
-  commit 132b194 (flow/hold_vt_eco.tcl: 9 cells swapped, no wire changed)
-  closed both.
+- Slice, slice_route_r14 after its hold stage (runs/slice_route_r14.rst,
+  runs/hold_margin_r1.rst): whole run signoff_r11 ends SIGNOFF PASS, 28
+  checks: setup +9.7 ps at SS, hold +5.8 ps at FF, lvs 7 of 7, drc, IR
+  drop 0.43%, bench 15 of 15, coverage 99.78% of lines and 97.74% of
+  branches, mutants 86.7% and 85%, gatesim 22 of 22 (runs/signoff_r11.rst).
+- Top, top_route_r14 after its second Vt stage (runs/top_route_r14.rst,
+  runs/hold_margin_r1.rst): whole run signoff_r12 ends SIGNOFF PASS, 29
+  checks: setup +2.9 ps at SS, hold +4.8 ps at FF, output hold at
+  scan_out[0] +20.8 ps at FF, port skew 57.2 ps at FF against 58.8, drc,
+  lvs 7 of 7, IR drop 1.21%, bench 15 of 15, coverage 99.82% and 98.16%,
+  mutants 86.7% and 90%, gatesim 22 of 22, levels (runs/signoff_r12.rst).
+  The run before the hold stages, signoff_r10, had also ended SIGNOFF
+  PASS, and signoff_r9 before the first Vt stage had failed hold by 3.4 ps
+  and port skew by 4 ps.
+- Flat timing (scripts/flat_timing.py, flat_timing_r16) of both levels
+  with the slice in all eight placements passes: hold +5.5 ps at FF (the
+  top's own md0_rsp_data[119] input path), setup +2.9 ps at SS. Before
+  the hold stages (flat_timing_r15) it had failed hold by 6.0 ps on two
+  kinds of scan step that neither level's own run sees: scan_out[0] from
+  slice 4's chain end, which the slice's view times from its latest
+  clock-to-output (10.1 ps after its earliest), and the ring_clk step
+  into `u_ring.ring_wake`, whose two clocks part at the slice pin, where
+  the ring clock's slew differs between placements. The hold stages
+  (flow/hold_vt_eco.tcl) put 48 slice cells and 4 top buffers on those
+  paths to the slower Vt, with no wire changed: the two read +11.0 and
+  +8.1 ps now.
 
 Setup at SS and hold at FF of paths through the SRAM macros, and the
 macros' power, are estimates throughout, because the kit's macro views
-model the typical condition only. The layouts of the earlier RTL
-(slice_route_r13 and top_route_t13, whole runs signoff_r6 and signoff_r7,
-both SIGNOFF PASS) are superseded. The change order (ECO revision) is not
-signed off, and release 1.0 is not marked. The figures below come from the
-runs that each row names.
+model the typical condition only. The top's placement, tree and routing
+were made on the slice's views before its hold stage; `make` from a clean
+checkout lays the top out again on the new views, and that run has not
+been made. The layouts of the earlier RTL (slice_route_r13 and
+top_route_t13, whole runs signoff_r6 and signoff_r7, both SIGNOFF PASS)
+are superseded. The change order (ECO revision) is not signed off, and
+release 1.0 is not marked. The figures below come from the runs that each
+row names.
 
 The second pass stands as follows:
 
@@ -79,14 +95,14 @@ The second pass stands as follows:
   mend. Fit-loop reserve 113.6 ps against 100.
 - Top, top_route_r14: from synthesis on slice_route_r14's views with the
   hold budget at the slice outputs, 2 h 03 min to GDS; then the Vt stage
-  for the last hold misses and late port registers.
-- Flat timing (scripts/flat_timing.py, flat_timing_r15) on top_route_r14
-  with slice_route_r14 in all eight placements fails hold at FF by 6.0 ps
-  on four scan endpoints: slice 4's last chain flop to scan_out[0] (+3.5
-  ps in the top's own run) and the ring_clk chain's step into
-  `u_ring.ring_wake` in three slices (-1.0 to -0.2 ps). Setup is +2.9 ps
-  at SS, +6.4 ps inside the slices against +9.7 ps in the slice's own
-  run, and +15.8 ps through a slice boundary.
+  for the last hold misses and late port registers, run again after the
+  slice's hold stage with the scan output buffers.
+- Hold stages (runs/hold_margin_r1.rst): after the closing pass the
+  slice's ring_clk endpoints work to 15 ps of hold at FF (36 registers to
+  RVT), and the paths to the four core_clk scan outputs go to RVT at both
+  levels (the chain-end register and the output buffer in the slice, the
+  output buffer in the top). Setup at SS and the fit-loop reserve (113.6
+  ps) are unchanged.
 - Change order (doc/eco.rst, runs/slice_eco_r4.rst): on slice_route_r14
   (slice_eco_r4) the stage added 46 cells (2 flops), moved none and routed
   to 0 violations. Its whole run ends SIGNOFF OPEN, 27 checks passed
@@ -100,33 +116,33 @@ The second pass stands as follows:
   top with eight ECO slices the timing, logic and layout groups pass but
   frozen (the database is the base's own file) and levels (the slice is
   open).
-- Idle power (runs/idle_power_r2.rst, on the current layouts): 2.7% of
+- Idle power (runs/idle_power_r3.rst, on the current layouts): 2.7% of
   full load for slice 0 and 9.9% for the whole chip (the top's cells and
-  all eight slices, each with its own activity), and 2.9% and 10.0% for
-  the ECO revision, against 15%.
+  all eight slices, each with its own activity), against 15%; 2.9% and
+  10.0% for the ECO revision (runs/idle_power_r2.rst).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 850 MHz (1.176 ns) | estimate where a path starts or ends at a macro (typical-only macro views): slice_route_r14: setup +9.7 ps at SS (u_displace.state[1] to a clock gate enable), +253.4 ps at TT, +351.8 ps at FF (met); top_route_r14 after its Vt stage: +2.9 ps at SS (cmd4_ready to u_cmd4.cmd_command[29]), +130.0 ps at TT, +195.5 ps at FF (met) | signoff_r8, signoff_r10 |
-| hold, every mode and corner | >= 0 | estimate at FF where a path starts or ends at a macro: slice_route_r14 met at every corner in both modes (worst +5.8 ps at FF shift); top_route_r14 missed by 3.4 ps at FF before its Vt stage (signoff_r9), met after it at every corner in both modes (registers +20.9 / +18.0 / +4.8 ps at SS / TT / FF; the scan_out[0] output +2.0 ps at TT); flat timing of both levels misses by 6.0 ps at FF on four scan endpoints | signoff_r8, signoff_r9, signoff_r10, flat_timing_r15 |
-| port skew at port registers, clock slew at TT | at most 58.8 ps, at most 60 ps | slice_route_r14 31.1 ps and 46.5 ps; top_route_r14 62.8 ps before its Vt stage (signoff_r9), 54.0 ps at SS and 57.2 ps at FF after it, clock slew 41.9 ps | signoff_r8, signoff_r9, signoff_r10 |
+| core clock, SS 0.63 V 100 C | 850 MHz (1.176 ns) | estimate where a path starts or ends at a macro (typical-only macro views): slice_route_r14 after its hold stage: setup +9.7 ps at SS (u_displace.state[1] to a clock gate enable), +253.4 ps at TT, +351.8 ps at FF (met); top_route_r14 after its second Vt stage: +2.9 ps at SS (cmd4_ready to u_cmd4.cmd_command[29]), +130.0 ps at TT, +195.5 ps at FF (met); flat timing +2.9 ps at SS | signoff_r11, signoff_r12, flat_timing_r16 |
+| hold, every mode and corner | >= 0 | estimate at FF where a path starts or ends at a macro: slice_route_r14 after its hold stage met at every corner in both modes (worst +5.8 ps at FF shift); top_route_r14 missed by 3.4 ps at FF before its first Vt stage (signoff_r9), met after its second at every corner in both modes (registers +20.9 / +18.0 / +4.8 ps at SS / TT / FF; the scan_out[0] output +59.8 / +31.9 / +20.8 ps); flat timing of both levels +5.5 ps at FF (-6.0 ps on four scan endpoints before the hold stages, flat_timing_r15) | signoff_r11, signoff_r9, signoff_r12, flat_timing_r16 |
+| port skew at port registers, clock slew at TT | at most 58.8 ps, at most 60 ps | slice_route_r14 31.1 ps and 46.5 ps; top_route_r14 62.8 ps before its first Vt stage (signoff_r9), 54.0 ps at SS and 57.2 ps at FF after its second, clock slew 41.9 ps | signoff_r11, signoff_r9, signoff_r12 |
 | placement target of this phase | WNS no worse than -59 ps | slice placed +0.2 ps, tree +0.7 ps (ideal then propagated clocks) | slice_route_r5 |
 | fit-loop reserve for the change order | >= 100 ps at SS | 113.6 ps on slice_route_r14 (127.1 ps on slice_route_r13 of the earlier RTL); after the change order -355.5 ps routed on slice_route_r14 (slice_eco_r4), -832.6 ps on slice_route_r10 (slice_eco_r3) and -525.5 ps after sizing there (slice_eco_t4, before its route) | scripts/fit_loop.tcl, slice_route_r14, slice_eco_r4, slice_eco_r3, slice_eco_t4 |
-| hit throughput | 1,000 translations per 1,000 cycles | 1,000 at both levels | bench run `workload` (signoff_r8, signoff_r10) |
+| hit throughput | 1,000 translations per 1,000 cycles | 1,000 at both levels | bench run `workload` (signoff_r11, signoff_r12) |
 | hit READ latency | <= 9 cycles, counted in `core_clk` edges from the edge that transfers the request to the first edge that samples `cmd{i}_valid` high | 8 isolated, at most 9 behind a replayed WRITE; 10 behind three or four queued misses (listed miss) | bench runs `latency`, `replay_latency`, `replay_depth` |
-| slice cells | about 26,000 (lock 52,000, size check 1.5 times that) | 56,442 synthesized (49,592 without buffers and ties, against 78,000) and 60,287 standard cells placed after routing | slice_route_r14 (signoff_r8) |
+| slice cells | about 26,000 (lock 52,000, size check 1.5 times that) | 56,442 synthesized (49,592 without buffers and ties, against 78,000) and 60,287 standard cells placed after routing | slice_route_r14 (signoff_r11) |
 | die area | slice at most 25,600 um2, top at most 262,000 um2 (locked goals) | slice 25,516 um2, and 25,506 um2 on the new floorplan; top 259,634 um2 (top_route_r7), 260,932 um2 before | signoff_r3, signoff_r4, slice_grt_r7, flow/mammoth_cte/outline.py |
 | SLVT share | <= 35% of cells | 5.2% of the slice's 60,287 cells on slice_route_r14, 5.0% of the whole chip's 512,557 (top_route_r14 before its Vt stage with eight slices) | scripts/slvt_share.py on slice_route_r14 and top_route_r14 |
-| idle power | <= 15% of full load | estimate (typical-only macro views): slice 0 2.7% (0.1755 of 6.3823 mW), whole chip 9.9% (5.6660 of 57.3827 mW) on slice_route_r14 and top_route_r14; change order 2.9% and 10.0% on slice_eco_r4 | scripts/idle_power.py, idle_power_r2 |
-| coverage | 90% of lines and branches | slice 99.78% of lines and 97.74% of branches; top 99.82% of lines and 98.16% of branches | signoff_r8, signoff_r10 |
-| mutants | 85% of 30 and 70% of 20 | slice 26 of 30 and 17 of 20 (86.7% and 85%); top 26 of 30 (survivors 6, 11, 21, 26) and 18 of 20 with 2 hung (survivors 93, 100), 86.7% and 90%; each survivor changes no port or readable register (runs/mutants_r1.rst, from reading the RTL and hand-planted runs) | signoff_r8, signoff_r10 |
-| power | | estimate (typical-only macro views): slice 35.87 mW on the workload at TT; the whole block 293.4 mW on the workload at TT | signoff_r8, signoff_r10 |
-| IR drop | 1% slice, 2% top | estimate, from the power above: slice 0.43%; top 1.21% on VDD, 1.24% on VSS | signoff_r8, signoff_r10 |
+| idle power | <= 15% of full load | estimate (typical-only macro views): slice 0 2.7% (0.1752 of 6.3820 mW), whole chip 9.9% (5.6639 of 57.3804 mW) on slice_route_r14 and top_route_r14 after the hold stages; change order 2.9% and 10.0% on slice_eco_r4 | scripts/idle_power.py, idle_power_r3, idle_power_r2 |
+| coverage | 90% of lines and branches | slice 99.78% of lines and 97.74% of branches; top 99.82% of lines and 98.16% of branches | signoff_r11, signoff_r12 |
+| mutants | 85% of 30 and 70% of 20 | slice 26 of 30 and 17 of 20 (86.7% and 85%); top 26 of 30 (survivors 6, 11, 21, 26) and 18 of 20 with 2 hung (survivors 93, 100), 86.7% and 90%; each survivor changes no port or readable register (runs/mutants_r1.rst, from reading the RTL and hand-planted runs) | signoff_r11, signoff_r12 |
+| power | | estimate (typical-only macro views): slice 35.87 mW on the workload at TT; the whole block 293.4 mW on the workload at TT | signoff_r11, signoff_r12 |
+| IR drop | 1% slice, 2% top | estimate, from the power above: slice 0.43%; top 1.21% on VDD, 1.24% on VSS | signoff_r11, signoff_r12 |
 | global routing | no overflow | slice 0 and top 0 (slice_route_r14, top_route_r14) | slice_route_r14, top_route_r14 |
-| DRC, LVS, detailed routing | clean | slice_route_r14: drc (258 rules), lvs (7 of 7) and routing pass with 0 router markers; top_route_r14 with slice_route_r14's GDS after its Vt stage: drc (258 rules, 528 windows), lvs (7 of 7) and routing pass | signoff_r8, signoff_r10 |
-| scan | every chain flushes | slice_route_r14's final netlist passes (chains of 1,736, 1,736, 1,736, 1,737 and 115 flops); top_route_r14's final netlist after its Vt stage passes, a 256-bit pattern through chains of 15,044, 15,045, 15,045, 15,053 and 966 flops | scripts/scan_shift.py (`make -f scripts/checks.mk scan-shift-top`) |
+| DRC, LVS, detailed routing | clean | slice_route_r14 after its hold stage: drc (258 rules), lvs (7 of 7) and routing pass with 0 router markers; top_route_r14 with that slice's GDS after its second Vt stage: drc (258 rules), lvs (7 of 7) and routing pass | signoff_r11, signoff_r12 |
+| scan | every chain flushes | slice_route_r14's final netlist after its hold stage passes (chains of 1,736, 1,736, 1,736, 1,737 and 115 flops); top_route_r14's final netlist after its second Vt stage passes, a 256-bit pattern through chains of 15,044, 15,045, 15,045, 15,053 and 966 flops | scripts/scan_shift.py (`make -f scripts/checks.mk scan-shift-top`) |
 | floorplan | near-square slice, channels at most 12 um, ports on the spine edge | slice and top pass every item, 25 of 25 each (slice outline 149.47 x 170.64 um; top 653.53 x 397.28 um, channels 11.81 to 11.95 um) | scripts/check_floorplan.py on the final databases of slice_route_r14 and top_route_r14 |
 
 ## Layout of the repository
@@ -176,7 +192,8 @@ and branch coverage and the mutation bars at both levels; constraints by
 mode; floorplans, pins, grids and scan stitching of both levels (every
 floorplan item passes on the final databases); the base revision of the
 current RTL through whole sign-off runs at both levels (SIGNOFF PASS in
-signoff_r8 on slice_route_r14 and signoff_r10 on top_route_r14), with the
+signoff_r11 on slice_route_r14 and signoff_r12 on top_route_r14, each
+after its hold stage) and through flat timing (flat_timing_r16), with the
 fit-loop reserve (113.6 ps); the project's own checks, each seen to fail
 once on a bad input. The integration note (doc/integration.rst) and the
 change order's patch, stage, configurations and tests (doc/eco.rst) are
@@ -184,14 +201,17 @@ written.
 
 Open (each with its figure in signoff/pending where sign-off judges it):
 
-- The top's own hold-time reserve is small (+4.8 ps at FF on registers,
-  +2.0 ps at TT on the scan_out[0] output), and so is port skew at FF
-  (57.2 ps against 58.8).
-- Flat timing fails hold at FF by 6.0 ps (TNS -7.5 ps, 4 scan endpoints,
-  runs/flat_timing_r15.rst), with its row in signoff/pending. The slice's
-  hold reserve (+5.8 ps) does not cover the flat reading on the last chain
-  stage and the ring_clk chain's step into `ring_wake`. The mend (hold
-  margin on those paths, then the runs after it) was not done.
+- The top's own hold-time reserve is small (+4.8 ps at FF on registers;
+  +5.5 ps in flat timing), and so is port skew at FF (57.2 ps against
+  58.8).
+- The top's layout was made on the slice's views before its hold stage,
+  which changed 64 of the fast view's 490 pins (scan_out[0] by +12.4 ps,
+  the rest by under 9 ps). A clean `make` reruns the top from synthesis
+  on the new views; no such run has been made, so its result is not
+  known to equal top_route_r14.
+- The ECO revision of record (slice_eco_r4) was laid out on
+  slice_route_r14 before its hold stage; `make` now starts the change
+  order from the slice after it, and that run has not been made.
 - The top's tree stage inserted 4,140 hold buffers against 512 on
   top_route_t13, all to top registers loaded by slice outputs, with the
   port registers' clock 71.5 ps later on average; why the tree came out
@@ -219,7 +239,7 @@ Open (each with its figure in signoff/pending where sign-off judges it):
   sign-off coverage check refuses a bench with a failing run (seen when it
   was among them: 'run test=replay_depth of mammoth_cte_tb does not
   pass').
-- CI took 2,303 s at its last landing, against the statement of work's
+- CI took 2,508 s at its last landing, against the statement of work's
   aim of 20 minutes; the top's mutants take most of it.
 - The credit loop from a slice back to the distributor is 7 cycles against
   the specification's "under six" (bench figure write_burst_per_kcycle
@@ -238,9 +258,11 @@ Open (each with its figure in signoff/pending where sign-off judges it):
 The figures of this README come from the runs named in each row. The
 slice's are from slice_route_r14 (RTL of commit 4d37fa4, stages to the Vt
 swaps with the flow of commit 8c4dcba, passes after routing of commit
-8245f30; whole run signoff_r8); the top's from top_route_r14 (the same
-`make handoff` run, on slice_route_r14's views; whole run signoff_r10 on
-the layout after the Vt stage of commit 132b194); the change order's
-from slice_eco_r4 (the stage of eco/slice_eco.tcl on slice_route_r14, as
-committed at ba1d219); flat timing from flat_timing_r15 and idle power
-from idle_power_r2.
+8245f30, hold stage of commit 693f3f1; whole run signoff_r11); the top's
+from top_route_r14 (the same `make handoff` run, on slice_route_r14's
+views before its hold stage; whole run signoff_r12 on the layout after
+the second Vt stage, of commit 693f3f1); the change order's from
+slice_eco_r4 (the stage of eco/slice_eco.tcl on slice_route_r14 before
+its hold stage, as committed at ba1d219); flat timing from
+flat_timing_r16 and idle power from idle_power_r3 (the ECO revision's
+from idle_power_r2).
