@@ -111,12 +111,16 @@ $(ECO_FLOW)/stamps/slice_views.done: $(ECO_SLICE_RESULTS)/6_final.gds flow/views
 
 eco-views: $(ECO_FLOW)/stamps/slice_views.done
 
-# The top is unchanged but for its slices: its GDS is merged again with the ECO slice's
-$(ECO_TOP_RESULTS)/6_final.gds: $(ECO_FLOW)/stamps/slice_views.done $(ECO_BASE_TOP_DONE)
+# The top is unchanged but for its slices: its database is the base top's
+# final DEF read anew with the ECO slice's abstract (eco/top_db.tcl), and
+# its GDS is merged again with the ECO slice's
+$(ECO_TOP_RESULTS)/6_final.gds: $(ECO_FLOW)/stamps/slice_views.done $(ECO_BASE_TOP_DONE) eco/top_db.tcl
 	mkdir -p $(ECO_TOP_RESULTS) $(ECO_FLOW)/logs/asap7/mammoth_cte/$(ECO_VARIANT)
-	for file in 1_2_yosys.v 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef; do \
+	for file in 1_2_yosys.v 6_final.def 6_final.v 6_final.sdc 6_final.spef; do \
 	  cp $(ECO_BASE_TOP)/$$file $(ECO_TOP_RESULTS)/$$file; \
 	done
+	rm -f $(ECO_TOP_RESULTS)/6_final.odb
+	$(ECO_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/top_db.tcl RUN_LOG_NAME_STEM=6_0_top_db
 	$(ECO_TOP_ORFS) do-gds
 
 eco-top: $(ECO_TOP_RESULTS)/6_final.gds

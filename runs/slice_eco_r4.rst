@@ -110,3 +110,22 @@ the final layout itself", since the ECO top's database and the base's are
 the same file, and goals could not judge the hit rate without the bench,
 which this run left out. The function checks, drc, power and drop of the
 ECO top were not run.
+
+The ECO top's own database
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-top`` now writes the ECO top's database by reading the base
+top's final DEF anew with the ECO slice's abstract (eco/top_db.tcl),
+rather than copying the base's file, and then merges the GDS again. It
+was run on top_route_r14 after its second Vt stage (runs/hold_margin_r1.rst)
+with slice_eco_r4's abstract and GDS (``make -o`` on the ECO slice's views
+and the base top's stamp, so that neither was rebuilt; 2 minutes)::
+
+    [INFO FLW-0251] ECO top: 217716 instances, 8 slices, written to 6_final.odb.
+
+``signoff run signoff/mammoth_cte_eco.toml --only frozen`` then judged it
+against the base top: 6 of 6 items pass (netlist, clock tree, placement,
+pins, pin order and outline, 0 changes each). Its first run also failed
+the pending row of the stop, which the sign-off asks to remove, and the
+row was removed. The ECO slices in this top are slice_eco_r4's, made on
+slice_route_r14 before its hold stage.
