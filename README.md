@@ -25,8 +25,13 @@ timing passes; the change order (ECO revision) is not signed off.** The
 current RTL (commit 4d37fa4 on: STATUS bit 2 counts commands waiting in
 the top's command port registers, and a FLUSH ends, STATUS bit 1 falling,
 only once the top's metadata ports have taken every metadata word of the
-slice) is laid out at both levels by one `make handoff` run, with hold
-stages after routing at both levels (commit 693f3f1).
+slice) is laid out at both levels by one `make handoff` run
+(slice_route_r14, top_route_r14); hold stages after routing at both
+levels were added to the flow afterwards (commit 693f3f1) and run on that
+layout. Two specification figures stay missed outside what the sign-off
+judges, as listed under Open: a hit READ behind three or four queued
+misses takes 10 cycles against 9, and the credit loop is 7 cycles against
+under six.
 
 - Slice, slice_route_r14 after its hold stage (runs/slice_route_r14.rst,
   runs/hold_margin_r1.rst): whole run signoff_r11 ends SIGNOFF PASS, 28
