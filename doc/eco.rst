@@ -363,7 +363,12 @@ Open items
   the loop and -469.9 ps of setup at SS. Its sign-off run ends SIGNOFF
   OPEN with 27 checks passed, frozen, goals, equiv, lvs and drc among
   them, and slack and electrical open (runs/slice_eco_r4.rst). The ECO
-  revision goes on from that database with both misses listed.
+  revision goes on from that database with both misses listed. The top
+  with eight such slices, on a database of its own (eco/top_db.tcl reads
+  the base top's final DEF anew with the ECO slice's abstract), ends
+  SIGNOFF OPEN with 29 checks passed and levels open with the slice.
+  Those slices were made on the base slice before its hold stage, which
+  ``make`` now runs ahead of the change order.
 * Two ring inputs, ``ring_in_data[0]`` and ``ring_in_valid``, reach the
   new CTRL read logic with no buffer, which the electrical check fails.
   The stage should take them after the slice's input buffers.

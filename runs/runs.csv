@@ -90,3 +90,4 @@ signoff_r11,2026-12-27,cte_slice,whole sign-off run on slice_route_r14 after its
 flat_timing_r16,2026-12-27,mammoth_cte,flat timing of top_route_r14 with slice_route_r14 after the hold stages,2.9,0.0,5.5,,,,,,"make -f scripts/checks.mk flat-timing FLAT_ARGS=""--serial --threads 4"": PASS; FF 30 min, hold +5.5 ps (the top's md0_rsp_data[119] path), scan_out[0] +11.0 ps, ring_wake step +8.1 ps; SS 48 min, setup +2.9 ps (runs/flat_timing_r16.rst)"
 idle_power_r3,2026-12-27,mammoth_cte,idle against full-load power after the hold stages,,,,,,,,,"make -f scripts/checks.mk idle-power CHECK_THREADS=4, 20 min: slice 0 2.7% (0.1752 of 6.3820 mW), whole chip 9.9% (5.6639 of 57.3804 mW) (runs/idle_power_r3.rst)"
 signoff_r12,2026-12-27,mammoth_cte,whole sign-off run on top_route_r14 after its second Vt stage,2.9,0.0,4.8,0,0,4342.1,,,"signoff run signoff/mammoth_cte.toml -j 10 --record (signoff 1.6d), 1 h 24 min: SIGNOFF PASS, 29 passed; hold +4.8 ps FF shift, output hold at scan_out[0] +20.8 ps FF (+3.5 in signoff_r10), port skew 54.0/55.5/57.2 ps, clock slew 41.9 ps, drc, lvs 7 of 7, ir 1.21%, power 293.4 mW, bench 15 of 15, coverage 99.82%/98.16%, mutants 26 of 30 and 18 of 20, gatesim 22 of 22, levels on signoff_r11 (runs/signoff_r12.rst)"
+eco_top_signoff_r1,2026-12-27,mammoth_cte,"whole sign-off run of the ECO top (slice_eco_r4 in top_route_r14 after its second Vt stage, own database)",2.9,0.0,4.8,0,0,4342.1,,,"signoff run signoff/mammoth_cte_eco.toml -D eco=build/eco -j 10 --record, 1 h 21 min: SIGNOFF OPEN, 29 passed, open levels (the ECO slice's run is open); frozen 0 changes, output hold scan_out[0] +8.1 ps FF, mutants 28 of 30 and 20 of 20, drc, lvs 7 of 7, ir 1.21% (runs/slice_eco_r4.rst)"

@@ -72,3 +72,27 @@ mammoth_cte,setup_slack_ns,0.002916
 mammoth_cte,synth_cells,14212
 mammoth_cte,timed_endpoints,24588
 mammoth_cte,wire_length_um,744156
+mammoth_cte_eco,bench_cycles,32918
+mammoth_cte_eco,bench_hit_latency_behind_miss_cycles,9
+mammoth_cte_eco,bench_hit_latency_isolated_cycles,8
+mammoth_cte_eco,bench_hit_translations_per_kcycle,1000
+mammoth_cte_eco,bench_idle_end_ns,11460
+mammoth_cte_eco,bench_idle_start_ns,8872
+mammoth_cte_eco,bench_load_end_ns,8042
+mammoth_cte_eco,bench_load_start_ns,3225
+mammoth_cte_eco,bench_read_after_writes_latency_cycles,8
+mammoth_cte_eco,bench_read_latency_loaded_worst_cycles,1561
+mammoth_cte_eco,bench_write_burst_per_kcycle,863
+mammoth_cte_eco,cell_area_um2,4342.13
+mammoth_cte_eco,core_area_um2,258420
+mammoth_cte_eco,die_area_um2,259634
+mammoth_cte_eco,excepted_endpoints,76
+mammoth_cte_eco,exceptions,10
+mammoth_cte_eco,hold_slack_ns,0.004798
+mammoth_cte_eco,max_delays_ns,16.176
+mammoth_cte_eco,period_ns,1.176
+mammoth_cte_eco,power_mw,293.427
+mammoth_cte_eco,setup_slack_ns,0.002916
+mammoth_cte_eco,synth_cells,14212
+mammoth_cte_eco,timed_endpoints,24588
+mammoth_cte_eco,wire_length_um,744156

@@ -129,3 +129,28 @@ pins, pin order and outline, 0 changes each). Its first run also failed
 the pending row of the stop, which the sign-off asks to remove, and the
 row was removed. The ECO slices in this top are slice_eco_r4's, made on
 slice_route_r14 before its hold stage.
+
+The ECO top's whole run
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/mammoth_cte_eco.toml -D eco=build/eco -j 10
+--record`` on that database (eight slice_eco_r4 slices in top_route_r14
+after its second Vt stage), from 13:52 to 15:13 (1 h 21 min), with the
+machine to itself::
+
+    SIGNOFF OPEN mammoth_cte_eco (not signed off): 29 passed; open: levels; not applicable: antenna, rebuilt, faults, record
+
+Every check but levels passes: frozen (0 changes), slack (setup +2.9 ps
+at SS, hold +4.8 ps at FF, output hold at scan_out[0] +8.1 ps at FF),
+clocks (port skew 57.2 ps at FF, clock slew 41.9 ps), bench 15 of 15,
+coverage 99.82% of lines and 98.16% of branches, mutants 28 of 30 and 20
+of 20 (the survivors' equivalence was not tried: its Yosys process ended
+with -9), gatesim 22 of 22, equiv, rtl, lvs 7 of 7, drc (258 rules), IR
+drop 1.21% and 1.24%, power 293.4 mW, goals. levels is open because the
+ECO slice's own run is open (slack and electrical, above). The figures
+went to runs/signoff.csv.
+
+Flat timing of the ECO revision was not run. Its slices were made before
+the slice's hold stage, so the path to scan_out[0] has only the top's
+output buffer swap (+4.1 ps) of the margin that flat_timing_r15 showed to
+be needed there: the top reads +8.1 ps, where the base reads +20.8 ps.

@@ -118,9 +118,10 @@ The second pass stands as follows:
   flag trees, which the base leaves off the loop, were built slow. This is
   the fourth attempt after slice_eco_r1, r3 and t4 (-287.1, -832.6 and
   -525.5 ps), so the change cannot close as an ECO on this base. At the
-  top with eight ECO slices the timing, logic and layout groups pass, and
-  frozen passes (0 changes) on a database of its own, read anew from the
-  base top's DEF; levels is open with the slice.
+  top with eight ECO slices, on a database of its own read anew from the
+  base top's DEF, the whole run ends SIGNOFF OPEN with 29 checks passed
+  (frozen with 0 changes, slack, drc, lvs, bench, coverage, mutants 28 of
+  30 and 20 of 20, gatesim, power, drop) and levels open with the slice.
 - Idle power (runs/idle_power_r3.rst, on the current layouts): 2.7% of
   full load for slice 0 and 9.9% for the whole chip (the top's cells and
   all eight slices, each with its own activity), against 15%; 2.9% and
@@ -225,10 +226,11 @@ Open (each with its figure in signoff/pending where sign-off judges it):
   slice's run (slice_eco_r4) is open on slack (fit loop -355.5 ps, setup
   -469.9 ps at SS) and electrical (ring_in_data[0] and ring_in_valid
   unbuffered into the new logic), each with its row in signoff/pending.
-  The top with eight ECO slices was run only in groups: frozen passes on
-  its own database (eco/top_db.tcl), levels is open with the slice, and
-  its function checks, drc, power and drop were not run (its whole run was
-  ended by the kernel for memory).
+  The top with eight ECO slices ends SIGNOFF OPEN on levels alone (its
+  own database from eco/top_db.tcl; runs/slice_eco_r4.rst). Its slices
+  were made before the slice's hold stage, so its scan_out[0] output has
+  +8.1 ps of hold at FF against the base's +20.8 ps, and flat timing of
+  the ECO revision was not run.
 - Release 1.0 is not marked. No clean-checkout `make signoff` has
   finished; slice and top together take longer than one working
   session. `make signoff` builds the ECO revision too and runs its
